@@ -1,0 +1,32 @@
+{
+  "top": "tof_depth",
+  "files": [
+    "rtl/sram_256x64.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_level.sv",
+    "rtl/reset_sync.sv",
+    "rtl/tof_depth.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.9375, "target_ns": 0.9375},
+    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tof_depth_tb",
+    "files": ["tb/tof_depth_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tof_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tof_depth_flow.sdc"]},
+  "goal": {"figure": "bench_pixels_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,541 @@
+.. ============================================================================
+.. specification.rst
+.. tof_depth functional specification
+.. ============================================================================
+
+==========================================
+tof_depth Depth Processor: Specification
+==========================================
+
+1. Design
+=========
+
+tof_depth is the spot-illumination indirect time-of-flight depth processor of
+the application processor. It reads raw four-tap frames from the camera
+subsystem's stream DMA, finds and tracks the projected spots, measures the
+phase of each tracked spot over a 7x7 footprint, converts it to depth, and
+returns one spot record per spot and a dense depth map on a 4x4-pixel grid.
+It is one flat ASAP7 block at 1066.67 MHz with nine 256x64 single-port SRAMs.
+
+The ports and registers are specified in the document "tof_depth Interface",
+which this specification uses by name. All arithmetic below is on integers.
+``>>`` is an arithmetic shift right (truncation toward minus infinity),
+``floor`` rounds toward minus infinity, and ``clamp(v, lo, hi)`` is
+``min(max(v, lo), hi)``.
+
+1.1 Parameters
+--------------
+
+The block has one sizing parameter and fixed constants, listed below.
+
+=================== ========= ===================================================
+Name                Value     Meaning
+=================== ========= ===================================================
+``LANES``           32        footprint lanes, and spots per spot row (24 to 40)
+``WIDTH``           640       pixels per row
+``BEATS_PER_ROW``   320       beats per row, two pixels each
+``LIST_CAPACITY``   512       entries of the spot list
+``ROW_BAND``        4         rows of a spot row's band (base to base + 3)
+``ROW_SPACING``     11        least distance between the bases of two spot rows
+``GUIDE_RING_ROWS`` 51        bin rows held by the guide ring
+``GUIDE_KEEP``      24        bin rows kept above the lower spot row of a band
+=================== ========= ===================================================
+
+2. Frames and input
+===================
+
+2.1 Frame geometry
+------------------
+
+A frame is 640 pixels wide and H rows high, where H is the effective
+``FRAME_HEIGHT`` of the frame (section 8). Every row is 320 beats. Beat b of
+row y carries the pixels x = 2b (pixel 0) and x = 2b + 1 (pixel 1). A frame is
+320 x H beats.
+
+2.2 Framing and input errors
+----------------------------
+
+The block counts beats itself and uses ``s_pixel_tuser`` and
+``s_pixel_tlast`` only to synchronize and to check.
+
+- Between frames, the block waits for a beat with ``s_pixel_tuser`` high. That
+  beat is pixel pair (0, 0) of a new frame. A beat accepted between frames with
+  ``s_pixel_tuser`` low is discarded and sets the error ``FRAME_SYNC``.
+- Inside a frame, a beat with ``s_pixel_tuser`` high is taken as an ordinary
+  beat and sets ``FRAME_SYNC``.
+- ``s_pixel_tlast`` must be high on beat 319 of every row and low elsewhere.
+  Any other value sets ``ROW_LENGTH``. The beat is used as counted.
+- The frame ends with its beat 320 x H - 1, whatever the flags say.
+
+Errors are reported in the trailer of the frame in which they occur. An error
+raised by a discarded beat is reported in the trailer of the next frame.
+
+2.3 Tap combiner
+----------------
+
+Pixel p of a beat holds tap t (0 to 3) as the unsigned 12-bit value
+``tap[t] = tdata[64p + 16t + 11 : 64p + 16t]``. The upper four bits of each
+container are ignored. Each pixel gives
+
+- ``I = tap[0] - tap[2]`` and ``Q = tap[1] - tap[3]``, 13-bit two's complement
+  (-4095 to 4095),
+- the amplitude ``A = |I| + |Q|``, unsigned 13 bits (0 to 8190).
+
+3. Peak detector
+================
+
+3.1 Peaks
+---------
+
+A pixel (x, y) is a peak when all of the following hold:
+
+- 2 <= x <= 637 and 2 <= y <= H - 3,
+- ``A(x, y) > PEAK_THRESHOLD``,
+- for every other pixel (u, v) of the 5x5 window centred on (x, y),
+  ``A(x, y) > A(u, v)`` when (u, v) comes earlier in raster order
+  (v < y, or v = y and u < x), and ``A(x, y) >= A(u, v)`` when it comes later.
+
+The tie rule makes the first pixel of a plateau, in raster order, the only peak.
+Peaks are reported in raster order as (x, y, A). A peak at row y can be
+reported only once row y + 2 has arrived, so detection lags the input by two
+rows.
+
+3.2 Line buffers
+----------------
+
+The four line buffers ``line_buffer_0`` to ``line_buffer_3`` each hold one past
+row of amplitudes, four 13-bit amplitudes per word in 16-bit fields (pixel
+4w + k in bits 16k + 12 : 16k of word w), 160 words a row. A word is read on one
+valid beat and written on the next, so each single-port SRAM sees at most one
+access per cycle. The buffers rotate by row.
+
+3.3 Guide bins
+--------------
+
+The guide bin (gx, gy), 0 <= gx < 160 and 0 <= gy < H/4, covers pixels
+4gx to 4gx + 3 of rows 4gy to 4gy + 3. With S the sum of its 16 amplitudes,
+its 4-bit value is
+
+``G(gx, gy) = min(15, S >> GUIDE_SHIFT)``
+
+Bin row gy is complete when pixel row 4gy + 3 has arrived. The peak detector
+forms the bins from its window columns and passes them to the densifier's
+guide ring (section 7.4).
+
+4. Spot list and tracking
+=========================
+
+4.1 Spot list entry
+-------------------
+
+The spot list holds up to 512 entries of 64 bits in ``spot_list_0`` (entries
+0 to 255) and ``spot_list_1`` (entries 256 to 511). The entry format is given
+below. Reserved bits are written as zero and ignored when read.
+
+========= ============ ==================================================
+Bits      Field        Meaning
+========= ============ ==================================================
+9:0       ``cx``       centre column, 0 to 639
+18:10     ``cy``       centre row, 0 to 479
+24:19     ``drift``    horizontal movement per frame, signed, -32 to 31
+40:25     ``depth``    depth of the last measurement, 0.25 mm LSB
+44:41     ``conf``     confidence, 1 to 15
+53:45     ``base``     base row of the entry's spot row
+63:54     reserved
+========= ============ ==================================================
+
+4.2 Spot rows
+-------------
+
+The list is ordered by spot row, and within a spot row by ``cx`` (ties in order
+of insertion, section 4.6). A spot row is the set of entries with one ``base``.
+Every entry of a spot row has ``base <= cy <= base + 3``, and the bases of two
+spot rows differ by at least 11. A spot row holds at most ``LANES`` entries, and
+its k-th entry, counted from 0, is measured by lane k. The first frame after a
+core reset starts with an empty list.
+
+A frame reads the list written by the previous frame (the old list) and writes
+the list for the next frame (the new list). An old entry whose ``cy`` is greater
+than H - 3 of the current frame gets no lane, is dropped, and gives a record
+with ``LOST`` and ``DROPPED`` set, depth 0 and magnitude 0.
+
+4.3 Prediction and lanes
+------------------------
+
+For an old entry, the predicted centre is ``px = clamp(cx + drift, 0, 639)``
+and ``py = cy``. Its lane accumulates every pixel (x, y) of the current frame
+with ``|x - px| <= 3`` and ``|y - py| <= 3`` (section 5).
+
+4.4 Matching
+------------
+
+Peaks are taken in raster order. A peak (x, y) matches an old entry when
+``|x - px| <= MATCH_WINDOW`` and ``|y - py| <= MATCH_WINDOW``, and the entry
+has not matched an earlier peak. Among several such entries, the first in list
+order takes the peak. An entry matches at most one peak and a peak at most one
+entry.
+
+An entry stays open for matching until every peak with y <= cy + MATCH_WINDOW
+has been taken, which is when the detector has passed input row
+cy + MATCH_WINDOW + 2. Its lane may have closed before.
+
+4.5 Entry update
+----------------
+
+Each old entry that got a lane is updated as follows, where d and m are the
+depth and magnitude of this frame's measurement (section 6).
+
+========== ========================================= ========================================
+Field      Matched by peak (x, y)                    Not matched (lost)
+========== ========================================= ========================================
+``cx``     x                                         ``px``
+``cy``     ``clamp(y, base, base + 3)``              ``cy``
+``drift``  ``clamp(x - cx, -32, 31)``                ``drift``
+``depth``  d                                         d
+``conf``   ``min(conf + 1, 15)``                     ``conf - 1``; dropped when it reaches 0
+``base``   ``base``                                  ``base``
+========== ========================================= ========================================
+
+A lost entry sets ``LOST`` in its record. One whose confidence reaches 0 also
+sets ``DROPPED`` and leaves the list.
+
+4.6 New spots
+-------------
+
+A peak that matches no entry is a new spot candidate. In raster order:
+
+1. If y lies in the band [base, base + 3] of a spot row of the new list (an old
+   row, or a row opened earlier in this frame), the candidate joins that row.
+2. Otherwise, if ``|y - b| >= 11`` for the base b of every row of the old list
+   and every row opened earlier in this frame, the candidate opens a new spot
+   row with ``base = y``.
+3. Otherwise it is untracked for spacing.
+
+A candidate that would join or open a row is admitted only if both hold:
+
+- the row then has at most ``LANES`` members, counting every old entry of the
+  row (including those that are later dropped) and every candidate admitted to
+  it before;
+- N_new + N_after < 512, where N_new is the number of members of the new list
+  in rows with a base at most that of the candidate's row (counted as in the
+  previous item, before this candidate), and N_after is the number of old-list
+  entries in rows with a greater base.
+
+Otherwise it is untracked for capacity. Untracked peaks are counted in the
+trailer and in ``UNTRACKED_COUNT`` and give no record. An admitted candidate
+becomes an entry with ``cx = x``, ``cy = y``, ``drift = 0``, ``depth = 0``,
+``conf = 1`` and the row's base, and gives a record with ``NEW`` set.
+
+Within a spot row of the new list, entries are in ascending ``cx``. Entries
+with equal ``cx`` keep the order old entries first (in old-list order), then
+new entries in raster order.
+
+4.7 List ring
+-------------
+
+The list is kept as a ring of 512 entries. The old list starts at entry
+``start`` and holds ``count`` entries. The new list is written from entry
+``(start + count) mod 512`` on, behind the reader, which reads the old list one
+spot row ahead of the pixel stream. The admission rule of section 4.6 keeps the
+writer from overwriting an old entry that has not been read. The start and count
+are reset to 0 by a core reset.
+
+5. Footprint lanes and valley
+=============================
+
+5.1 Lane accumulation
+---------------------
+
+A lane holds the window of one old entry: columns px - 3 to px + 3 and rows
+cy - 3 to cy + 3. For every pixel of the current frame inside the window it adds
+I and Q into 21-bit sums and counts the pixel in n (at most 49). Pixels
+outside the frame are not counted. The lane closes once the stream has passed
+the window's last pixel, and its result (sum of I, sum of Q, n, and the tile of
+(px, cy)) goes to the close arbiter. The arbiter takes one lane per cycle, the
+lowest lane number first. A lane is reloaded only after its result has been
+taken.
+
+5.2 Valley estimate
+-------------------
+
+The frame is cut into tiles of 40 x 40 pixels: tile (tx, ty) = (x / 40, y / 40),
+16 tiles across and ceil(H / 40) bands down (the last band may be shorter).
+For every tile, the valley estimator sums I and Q of the pixels that lie in no
+lane's window, and counts them (c). When a band is complete (its last row has
+arrived, or the frame has ended) each of its tiles gets the means
+
+``mean_I = sign(sum_I) * floor((|sum_I| + floor(c / 2)) / c)``, and likewise
+``mean_Q``, with mean 0 where c = 0.
+
+Each word of ``valley_memory`` (address ty * 16 + tx) holds the means of two
+frames, selected by the frame's parity: bits 12:0 ``mean_I`` and 25:13
+``mean_Q`` of even frames, bits 44:32 and 57:45 of odd frames. The estimator
+counts the bands that each frame wrote. A band that the previous frame did not
+write has means of 0, as has every tile in the first frame after a core reset.
+
+5.3 Close and valley subtraction
+--------------------------------
+
+At close, with ``mean_I`` and ``mean_Q`` of the lane's tile from the previous
+frame:
+
+``I_c = sum_I - n * mean_I`` and ``Q_c = sum_Q - n * mean_Q``
+
+Both fit in 21-bit two's complement.
+
+6. Phase, magnitude and depth
+=============================
+
+6.1 Vectoring CORDIC
+--------------------
+
+The phase unit takes (I_c, Q_c) and runs the sequence below on 24-bit two's
+complement x and y and a 20-bit angle z (2^20 per turn, taken modulo 2^20).
+
+1. If I_c < 0: x = -I_c, y = -Q_c, z = 2^19. Otherwise x = I_c, y = Q_c, z = 0.
+2. For i = 0 to 15, with the values of x and y from before the step:
+   if y >= 0: ``x += y >> i``, ``y -= x >> i``, ``z += ATAN[i]``;
+   otherwise: ``x -= y >> i``, ``y += x >> i``, ``z -= ATAN[i]``.
+3. ``phase = (z mod 2^20) >> 4`` (16 bits, 2^16 per turn) and
+   ``magnitude = min(x >> 4, 65535)``.
+
+The shifts act on the resolved two's-complement values of x and y at every
+iteration. A redundant form inside the unit must give exactly these results.
+``ATAN[i] = floor(2^20 * atan(2^-i) / (2 * pi) + 0.5)``, which is the table below.
+
+=== ======= === ======= === ======= === =======
+i   ATAN    i   ATAN    i   ATAN    i   ATAN
+=== ======= === ======= === ======= === =======
+0   131072  4   10417   8   652     12  41
+1   77376   5   5213    9   326     13  20
+2   40884   6   2607    10  163     14  10
+3   20753   7   1304    11  81      15  5
+=== ======= === ======= === ======= === =======
+
+6.2 Depth
+---------
+
+With f the effective ``MOD_FREQ_KHZ`` of the frame, the unambiguous range in
+0.25 mm units is ``R = floor(599584916 / f)`` (the speed of light over twice
+the frequency), and
+
+``depth = (phase * R + 2^15) >> 16``
+
+which rounds half up. R is computed once per configuration.
+
+7. Densifier
+============
+
+7.1 Grid and spot rows
+----------------------
+
+The dense map has 160 x H/4 points. Point (gx, gy) lies at pixel
+X = 4gx + 2, Y = 4gy + 2, and its guide value is G(gx, gy).
+
+The densifier uses the spot rows of the new list, in order, and within each row
+only the entries that were matched in this frame (the measured spots), with
+their new ``cx``, ``cy``, this frame's depth d, and the guide value
+g = G(cx >> 2, cy >> 2). A row with no measured spot is skipped. The rows that
+remain are D_0 to D_(K-1), with bases Y_0 < Y_1 < ...
+
+7.2 Bands and the four spots
+----------------------------
+
+Point (gx, gy) belongs to
+
+- the band above D_0 if Y < Y_0, which uses D_0 alone,
+- band k (between D_k and D_(k+1)) if Y_k <= Y < Y_(k+1),
+- the band below D_(K-1) if Y >= Y_(K-1), which uses D_(K-1) alone.
+
+In each row used, the left spot is the last spot with ``cx <= X`` and the right
+spot is the first with ``cx > X``. If one side has none, the other spot stands
+for both. A band between two rows uses the left and right spots of each row. A
+band with one row uses its left and right spots twice. If K = 0, every point of
+the frame has the depth ``FILL_DEPTH``.
+
+7.3 Weights and normalization
+-----------------------------
+
+For each of the four spots i at (x_i, y_i) with depth d_i and guide g_i:
+
+- ``dist_i = |X - x_i| + |Y - y_i|``
+- ``wpos_i = floor(2048 / (min(dist_i >> 3, 63) + 8))`` (256 down to 28)
+- ``wamp_i = 16 - |G(gx, gy) - g_i|`` if the point's bin is kept, else 16
+- ``w_i = wpos_i * wamp_i``
+
+and the point's depth is
+
+``depth = floor((sum(w_i * d_i) + floor(sum(w_i) / 2)) / sum(w_i))``
+
+which rounds half up.
+
+7.4 Guide ring and retention
+----------------------------
+
+The guide bins are held in ``guide_strip_0`` and ``guide_strip_1`` used as one
+ring of 51 bin rows. A bin row is 160 4-bit bins, ten words (bin 16j + k in
+bits 4k + 3 : 4k of word j). Ring slot s uses words 10s to 10s + 9 of the
+512-word pair (``guide_strip_0`` holds words 0 to 255).
+
+A point's bin is kept if its bin row gy is at most 24 bin rows above the bin row
+of its band's lower limit: gy >= (Y_(k+1) >> 2) - 24 for band k and for the band
+above D_0 (with Y_0), and gy >= H/4 - 25 for the band below the last row and for
+a frame with K = 0. A bin row is freed once its grid row has been sent.
+
+The ring never fills while both output sinks are ready. The densifier sends at
+least one point per cycle, so the worst band (one measured row near the top of
+a 480-row frame) needs at most about 40 ring rows.
+
+7.5 Dense output
+----------------
+
+Grid rows are sent in order, 40 beats each. A beat holds four points gx = 4j
+to 4j + 3 of one grid row, point 4j in bits 15:0. ``m_dense_tlast`` marks the
+last beat of a grid row, and ``m_dense_tuser`` the first beat of a frame.
+
+8. Configuration
+================
+
+8.1 Effective values
+--------------------
+
+The configuration registers are listed in the interface document. The core
+uses them with these limits: H = clamp(FRAME_HEIGHT with bits 1:0 cleared,
+16, 480), f = clamp(MOD_FREQ_KHZ, 10000, 300000).
+
+8.2 Frame configuration
+-----------------------
+
+The core holds three copies: the next configuration (loaded by a commit or a
+refresh, section 10) and the configuration of the frames of each parity. At the
+first beat of a frame of parity p, the copy of parity p takes the next
+configuration. Every unit uses the copy of the frame its data belongs to, so a
+frame's trailing work (last lane closes, last band, list write-back, trailer)
+always uses its own configuration.
+
+The first frame after a core reset has parity 0. The frame number counts
+frames from 0 after a core reset, modulo 2^16.
+
+9. Outputs
+==========
+
+9.1 Spot records
+----------------
+
+Records of a spot row are sent once the row has been written back, in new-list
+order, followed by the row's dropped entries in old-list order. Old entries
+whose ``cy`` exceeds H - 3 are reported when their row's turn comes. The record
+format is given below.
+
+========= ============== ==================================================
+Bits      Field          Meaning
+========= ============== ==================================================
+9:0       ``x``          ``cx`` after the update (or of the dropped entry)
+18:10     ``y``          ``cy`` after the update
+34:19     ``depth``      this frame's depth, 0 for a new spot
+50:35     ``magnitude``  this frame's magnitude, 0 for a new spot
+54:51     ``conf``       confidence after the update (0 when dropped)
+55        ``NEW``        admitted in this frame
+56        ``LOST``       had a lane and no matching peak
+57        ``DROPPED``    removed from the list
+61:58     reserved, 0
+63:62     type           0
+========= ============== ==================================================
+
+Every frame ends with one trailer, which carries ``m_spot_tlast``:
+
+========= ================ ================================================
+Bits      Field            Meaning
+========= ================ ================================================
+15:0      frame number     section 8.2
+26:16     records          spot records of the frame, 0 to 1024
+36:27     untracked        untracked peaks, saturating at 1023
+40:37     errors           bit 37 ``ROW_LENGTH``, 38 ``FRAME_SYNC``,
+                           39 untracked for capacity, 40 for spacing
+61:41     reserved, 0
+63:62     type             1
+========= ================ ================================================
+
+9.2 Latency of a frame's last outputs
+-------------------------------------
+
+With both sinks ready and no further input, the last dense beat and the trailer
+of a frame leave within 24,000 core cycles after its last beat.
+
+9.3 Backpressure
+----------------
+
+``s_pixel_tready`` is low during a core reset, until the first configuration
+refresh after it is complete, and while ``CTRL.ENABLE`` (synchronized) is low
+between frames. Once a frame has started it continues to its last beat even if
+``ENABLE`` falls. Otherwise ``s_pixel_tready`` falls only when an output FIFO,
+the tracker's write-back or the guide ring would overflow, which happens only
+while an output sink holds ``tready`` low, and at the first beat of a frame
+while the trailing work of the frame two before it is still running. The last
+case cannot occur while every frame has at least 64 rows. With both sinks always
+ready and frames of at least 64 rows, ``s_pixel_tready`` stays high.
+
+10. Clock domains and resets
+============================
+
+10.1 Domains
+------------
+
+The register file is in the ``reg_clk`` domain and everything else in the
+``core_clk`` domain. Each reset pin is sampled by a two-flop synchronizer of its
+domain, so a reset acts from the second rising clock edge after the pin falls
+and ends two edges after it rises.
+
+10.2 Core reset alone
+---------------------
+
+A core reset clears the pixel pipeline, lanes, tracker, list (count 0), valley
+band counts, densifier and output FIFOs, and abandons the frame in progress
+without a trailer. The register file keeps its values. After the reset the core
+performs a configuration refresh before its first frame, and the first frame is
+number 0 with an empty list and zero valley means. A status snapshot in flight
+to the register side is not changed.
+
+10.3 Register reset alone
+-------------------------
+
+A register reset returns every register to its default and clears the sticky
+errors. ``ENABLE`` is 0 after it, so the core finishes the frame in progress with
+the configuration it holds, and then idles. The register port stays silent
+(``reg_ack`` low) for four ``reg_clk`` cycles after the reset ends. The staging
+copy is not reset at once: it keeps its value until the quiet period ends and
+then takes the default configuration, so a capture by the core that has begun
+reads a stable copy.
+
+10.4 Configuration handshake
+----------------------------
+
+The core fetches the staging copy through a four-phase handshake of two
+levels, each passed through a two-flop synchronizer: the core raises
+``request``, the register side raises ``acknowledge``, the core captures the
+staging copy into the next configuration and lowers ``request``, and the
+register side lowers ``acknowledge``. The staging copy does not change while
+``acknowledge`` or the synchronized ``request`` is high. The core fetches
+
+- a refresh, after every core reset and on every rise of the synchronized
+  ``ENABLE``, before it raises ``s_pixel_tready``;
+- a commit, whenever the synchronized commit-pending level is high and no
+  fetch is in progress.
+
+``CTRL.COMMIT`` freezes the registers into the staging copy and raises the
+commit-pending level, which sets ``STATUS.COMMIT_BUSY``. The level falls at the
+end of the next completed handshake, which clears ``COMMIT_BUSY``. A commit
+while ``COMMIT_BUSY`` is set, or while a refresh handshake is in progress, is
+refused and sets ``ERRORS.COMMIT_REFUSED``. A commit applies to the first frame
+whose first beat comes after the handshake. A write of ``CTRL`` with both
+``COMMIT`` and ``ENABLE`` set freezes the staging copy in the same cycle as
+``ENABLE`` rises, so the refresh that ``ENABLE`` starts reads the new copy.
+
+10.5 Status crossing
+--------------------
+
+At the end of every frame (its trailer) the core loads a status snapshot: frame
+number, records, untracked peaks, list count and the frame's errors. The
+snapshot crosses to the register side through a four-phase handshake like the
+one above and is held until acknowledged. A snapshot that is ready while one is
+in flight waits and then sends the newest values.

@@ -1,0 +1,27 @@
+// ============================================================================
+// sync_level.sv
+// Two-flop level synchronizer
+// ============================================================================
+
+module sync_level #(
+    parameter int WIDTH = 1
+) (
+    input  logic             clk,
+    input  logic             rst,
+    input  logic [WIDTH-1:0] async_in,
+    output logic [WIDTH-1:0] sync_out
+);
+
+    logic [WIDTH-1:0] stage_1;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            stage_1  <= '0;
+            sync_out <= '0;
+        end else begin
+            stage_1  <= async_in;
+            sync_out <= stage_1;
+        end
+    end
+
+endmodule
