@@ -169,11 +169,11 @@ with ``|x - px| <= 3`` and ``|y - py| <= 3`` (section 5).
 4.4 Matching
 ------------
 
-Peaks are taken in raster order. A peak (x, y) matches an old entry when
-``|x - px| <= MATCH_WINDOW`` and ``|y - py| <= MATCH_WINDOW``, and the entry
-has not matched an earlier peak. Among several such entries, the first in list
-order takes the peak. An entry matches at most one peak and a peak at most one
-entry.
+Peaks are taken in raster order. A peak (x, y) matches an old entry that got
+a lane when ``|x - px| <= MATCH_WINDOW`` and ``|y - py| <= MATCH_WINDOW``, and
+the entry has not matched an earlier peak. Among several such entries, the
+first in list order takes the peak. An entry matches at most one peak and a
+peak at most one entry.
 
 An entry stays open for matching until every peak with y <= cy + MATCH_WINDOW
 has been taken, which is when the detector has passed input row
@@ -221,10 +221,11 @@ A candidate that would join or open a row is admitted only if both hold:
   previous item, before this candidate), and N_after is the number of old-list
   entries in rows with a greater base.
 
-Otherwise it is untracked for capacity. Untracked peaks are counted in the
-trailer and in ``UNTRACKED_COUNT`` and give no record. An admitted candidate
-becomes an entry with ``cx = x``, ``cy = y``, ``drift = 0``, ``depth = 0``,
-``conf = 1`` and the row's base, and gives a record with ``NEW`` set.
+Otherwise it is untracked for capacity and opens no row. Untracked peaks are
+counted in the trailer and in ``UNTRACKED_COUNT`` and give no record. An
+admitted candidate becomes an entry with ``cx = x``, ``cy = y``, ``drift = 0``,
+``depth = 0``, ``conf = 1`` and the row's base, and gives a record with ``NEW``
+set.
 
 Within a spot row of the new list, entries are in ascending ``cx``. Entries
 with equal ``cx`` keep the order old entries first (in old-list order), then
@@ -430,13 +431,13 @@ format is given below.
 ========= ============== ==================================================
 Bits      Field          Meaning
 ========= ============== ==================================================
-9:0       ``x``          ``cx`` after the update (or of the dropped entry)
+9:0       ``x``          ``cx`` after the update (as read if it had no lane)
 18:10     ``y``          ``cy`` after the update
 34:19     ``depth``      this frame's depth, 0 for a new spot
 50:35     ``magnitude``  this frame's magnitude, 0 for a new spot
 54:51     ``conf``       confidence after the update (0 when dropped)
 55        ``NEW``        admitted in this frame
-56        ``LOST``       had a lane and no matching peak
+56        ``LOST``       not matched, or had no lane (section 4.2)
 57        ``DROPPED``    removed from the list
 61:58     reserved, 0
 63:62     type           0
@@ -460,7 +461,9 @@ Bits      Field            Meaning
 -------------------------------------
 
 With both sinks ready and no further input, the last dense beat and the trailer
-of a frame leave within 24,000 core cycles after its last beat.
+of a frame of H rows leave within 40 x H + 2,000 core cycles after its last beat
+(21,200 cycles for 480 rows, 3,280 for 32 rows). The term 40 x H is the band
+below the last spot row, at one point per cycle.
 
 9.3 Backpressure
 ----------------
@@ -471,9 +474,11 @@ between frames. Once a frame has started it continues to its last beat even if
 ``ENABLE`` falls. Otherwise ``s_pixel_tready`` falls only when an output FIFO,
 the tracker's write-back or the guide ring would overflow, which happens only
 while an output sink holds ``tready`` low, and at the first beat of a frame
-while the trailing work of the frame two before it is still running. The last
-case cannot occur while every frame has at least 64 rows. With both sinks always
-ready and frames of at least 64 rows, ``s_pixel_tready`` stays high.
+while the trailing work of the frame two before it is still running. By the
+bound of section 9.2, the last case needs 40 x H_a + 2,000 > 320 x H_b, where
+H_a is the height of the frame two before and H_b that of the frame between,
+which never holds for frames of equal height. With both sinks always ready and
+frames of equal height, ``s_pixel_tready`` stays high.
 
 10. Clock domains and resets
 ============================

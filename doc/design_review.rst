@@ -1,0 +1,99 @@
+.. ============================================================================
+.. design_review.rst
+.. Faults found in the plan, and their fixes
+.. ============================================================================
+
+=================================
+tof_depth Depth Processor: Review
+=================================
+
+1. Scope
+========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was later worked from the
+plan and the requirements. Every fault below was shown with a concrete case. The
+table gives the case, its severity, the fix now in the specification, and the
+bench run or flow run that covers it. Bench runs are named by their plusargs
+(``test=NAME``), and the tall-frame regression is ``make regression``.
+
+2. First review
+===============
+
+The faults of the first review are listed below.
+
+.. table:: First review
+
+   ==== ========= ========================================== ============================================ ===============================
+   ID   Severity  Failing case                               Fix                                          Covered by
+   ==== ========= ========================================== ============================================ ===============================
+   R1   serious   Two ping-pong band buffers for the guide   One ring of guide bin rows, freed row by     ``make regression`` (480-row
+                  strip stall the input every 480-row frame  row. Only the 24 bin rows above a band's     frames: first spot row at 100,
+                  and deadlock on a band of over 48 rows     lower spot row keep their bins. No spot      rows down to 477, rows 8 apart,
+                                                             rows give a fill value. The densifier        first frame after reset);
+                                                             never waits on rows its own backpressure     ``test=workload`` checks that
+                                                             holds                                        tready never falls
+   R2   serious   A pipeline that advances only on accepted  Every stage has a valid bit and advances     ``test=single``: every output
+                  beats holds a frame's last outputs for     every cycle. The latency of a frame's last   of the frame within the bound of
+                  the whole 33 ms frame period               outputs is bounded (specification 9.2)       the specification
+   R3   serious   A spot list addressed as slot x LANES +    The list holds 512 entries in spot-row and   ``test=events`` (a row of LANES
+                  lane leaves rows without lanes and         x order in any split over rows. A row holds  + 1 peaks), ``test=overflow``
+                  overflows on legal patterns                at most LANES spots. Excess peaks are        (more than 512 peaks)
+                                                             untracked and counted
+   R4   serious   A carry-save CORDIC that shifts the        Truncation is defined on resolved values at  CORDIC unit test against the
+                  redundant words truncates differently      every iteration; a redundant form must give  specification's sequence on
+                  from the model (6 = 3 + 3, 6 >> 2 = 1,     the same results                             100,000 vectors rich in carries
+                  but 0 + 0 = 0)                                                                          and with y near zero
+   R5   serious   Toggle crossings with one side reset       Four-phase level handshakes. A core reset    ``test=core_reset``,
+                  alone give a phantom commit, lose the      starts a refresh. ``ENABLE`` crosses as its  ``test=reg_reset``, and the
+                  next one, and tear the status snapshot     own level. A commit while busy is refused.   register-side unit test with
+                                                             The snapshot is held until acknowledged      each reset in mid-handshake
+   R6   serious   A configuration switched at the next       The core holds the configuration of each     ``test=config`` (heights 32,
+                  frame's first beat scales the previous     frame parity, and trailing units use their   48, 32, 16 and three
+                  frame's last spots and band with the new   data's frame. Bands that the previous frame  frequencies, back to back)
+                  values, and reads valley tiles that were   did not write have a mean of zero
+                  never written
+   R7   moderate  A frame without spots has no beat to       Every frame ends with a trailer that         ``test=dark``
+                  carry ``m_spot_tlast``                     carries ``m_spot_tlast``
+   R8   moderate  The size estimate leaves no room for       The 52,000 cells are counted as placed.      Cell counts at synthesis and
+                  scan, tree and hold buffers, and the SRAM  The SRAM clocks are early, so their input    placement in the runs table
+                  input hold costs thousands of buffers      hold closes without buffers
+   R9   moderate  OpenSTA passes no edge through an ICG      The flow's SDC leaves ``scan_en`` free.      Shift-mode hold in the first
+                  whose test enable is held at 1, so a flow  The case-analysis modes are for sign-off     routed sign-off run
+                  run in the shift mode leaves its flops
+                  untimed
+   ==== ========= ========================================== ============================================ ===============================
+
+3. Second review
+================
+
+The second set of cases is listed below. Each held for the plan.
+
+.. table:: Second review
+
+   ==== ========= ========================================== ============================================ ===============================
+   ID   Severity  Failing case                               Fix                                          Covered by
+   ==== ========= ========================================== ============================================ ===============================
+   S1   serious   A 25-row ring of 8-bit bins cannot keep    Bins are 4 bits, so the ring holds 51 bin    ``make regression`` (a single
+                  24 bin rows and also take the rows that    rows. The densifier sends one point per      spot row near the top of a
+                  arrive before the lower spot row closes    cycle, so the worst band needs about 40      480-row frame, tready never
+                  (spot rows at 23 and 263): deadlock        rows                                         falls)
+   S2   serious   A peak that moves down inside the match    Each entry stays open for matching until     ``test=events`` (peaks that
+                  window is reported after its lane closes,  the detector has passed cy + window,         move down by 2 rows)
+                  so the spot is lost and added again        separately from its lane
+   S3   serious   Nothing forms spot rows from new peaks,    A spot row has a band of four rows from its  ``test=events`` (the peaks
+                  so peaks 4 rows apart take one lane        base. A new peak outside every band opens a  (200,6), (40,10), (200,14) of a
+                  twice                                      row only 11 or more rows from every other    first frame, and a peak 8 rows
+                                                             base; otherwise it is untracked              from a spot row)
+   S4   serious   New spots early in a frame overwrite       A new spot is admitted only while the new    ``test=overflow`` (a full list
+                  unread entries of a full list              list's entries plus the unread old entries   gains 16 spots in each of its
+                                                             stay below 512, and the new list is written  first two rows)
+                                                             after the old one in the ring
+   S5   moderate  ``COMMIT`` and ``ENABLE`` in one write     A rise of the synchronized ``ENABLE`` starts ``test=reg_reset`` (the combined
+                  let the first frame start with the old     a refresh before ``s_pixel_tready`` rises,   write with the first beat
+                  configuration                              and the staging copy is frozen in the same   already waiting)
+                                                             cycle as ``ENABLE`` rises
+   S6   moderate  A register reset changes the staging copy  The staging copy is not reset at once. The   ``test=reg_reset`` (reset in
+                  while the core captures it                 register side stays silent for four cycles   mid-handshake) and the
+                                                             and then loads the defaults                  register-side unit test
+   ==== ========= ========================================== ============================================ ===============================
