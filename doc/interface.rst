@@ -61,7 +61,8 @@ on a rising ``reg_clk`` edge and raises ``reg_ack`` for exactly the following
 cycle, with ``reg_rdata`` valid in that cycle for a read. A write takes effect
 on the sampling edge. The next request may start in the cycle after the
 acknowledge. During a register reset, and for four cycles after it, ``reg_ack``
-stays low and requests wait. Every access completes within seven ``reg_clk``
+stays low and requests wait. Each reset pin must be held low for at least two
+cycles of its domain's clock. Every access completes within seven ``reg_clk``
 cycles of the end of a register reset, whatever the core domain does. Reads of
 unlisted addresses return 0 and writes to them are ignored. ``reg_rdata`` is 0
 outside the acknowledge cycle.
@@ -110,8 +111,10 @@ The outcome of each case below is fixed.
    ================================================ ==============================================
    Register write while a commit is in flight       The register changes; the staging copy does
                                                     not, so the write applies at the next commit
-   Commit while ``COMMIT_BUSY`` or a refresh runs   Refused: ``ERRORS.COMMIT_REFUSED`` is set and
+   Commit while ``COMMIT_BUSY`` is set              Refused: ``ERRORS.COMMIT_REFUSED`` is set and
                                                     nothing else changes
+   Commit while a refresh handshake runs            Accepted: the staging copy is frozen when the
+                                                    refresh ends, and the commit follows it
    ``COMMIT`` and ``ENABLE`` in one write           The staging copy is frozen first, so the first
                                                     frame uses the committed values
    Commit handshake ends as a frame starts          The frame uses the copy captured before its

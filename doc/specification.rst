@@ -253,8 +253,12 @@ I and Q into 21-bit sums and counts the pixel in n (at most 49). Pixels
 outside the frame are not counted. The lane closes once the stream has passed
 the window's last pixel, and its result (sum of I, sum of Q, n, and the tile of
 (px, cy)) goes to the close arbiter. The arbiter takes one lane per cycle, the
-lowest lane number first. A lane is reloaded only after its result has been
-taken.
+lowest lane number first. Each lane holds its result in a register of its own
+and has a pending window, loaded while the current one is open, which becomes
+current with the pixel after the close. A lane whose window ends with the last
+beat of a frame can therefore take the first beat of the next frame, as happens
+when a spot at the bottom of one frame and a spot at the top of the next use the
+same lane.
 
 5.2 Valley estimate
 -------------------
@@ -383,9 +387,17 @@ of its band's lower limit: gy >= (Y_(k+1) >> 2) - 24 for band k and for the band
 above D_0 (with Y_0), and gy >= H/4 - 25 for the band below the last row and for
 a frame with K = 0. A bin row is freed once its grid row has been sent.
 
+Only the old list's rows can be measured, so the lower limit of a band that is
+still open is at least the base b of the first old-list row not yet written
+back (H when none remains). A bin row gy < (b >> 2) - 24 can therefore never be
+kept, and it is not held in the ring at all. Without this rule a single spot row
+at base 300 would fill the ring with bin rows 0 to 50, which nothing can free
+before that row is written back, and the input would stop for good.
+
 The ring never fills while both output sinks are ready. The densifier sends at
-least one point per cycle, so the worst band (one measured row near the top of
-a 480-row frame) needs at most about 40 ring rows.
+least one point per cycle, so the worst case (one measured row near the bottom
+of a 480-row frame, whose whole grid is sent after the row is written back)
+holds the 25 kept rows and at most 15 rows of the next frame, 40 of the 51.
 
 7.5 Dense output
 ----------------
@@ -461,9 +473,12 @@ Bits      Field            Meaning
 -------------------------------------
 
 With both sinks ready and no further input, the last dense beat and the trailer
-of a frame of H rows leave within 40 x H + 2,000 core cycles after its last beat
-(21,200 cycles for 480 rows, 3,280 for 32 rows). The term 40 x H is the band
-below the last spot row, at one point per cycle.
+of a frame of H rows leave within 40 x H + 2,000 core cycles after the later of
+its own last beat and the previous frame's last dense beat (21,200 cycles for
+480 rows, 3,280 for 32 rows). The term 40 x H is the whole grid of the frame,
+which in the worst case waits for a spot row at its bottom, at one point per
+cycle. A short frame that follows a tall one can therefore end later than its
+own bound counted from its last beat.
 
 9.3 Backpressure
 ----------------
@@ -475,9 +490,9 @@ between frames. Once a frame has started it continues to its last beat even if
 the tracker's write-back or the guide ring would overflow, which happens only
 while an output sink holds ``tready`` low, and at the first beat of a frame
 while the trailing work of the frame two before it is still running. By the
-bound of section 9.2, the last case needs 40 x H_a + 2,000 > 320 x H_b, where
-H_a is the height of the frame two before and H_b that of the frame between,
-which never holds for frames of equal height. With both sinks always ready and
+bound of section 9.2, the last case needs the tail of the frame two before to
+outlast the frame between, which never happens for frames of equal height
+(40 x H + 2,000 < 320 x H for every H of at least 16). With both sinks always ready and
 frames of equal height, ``s_pixel_tready`` stays high.
 
 10. Clock domains and resets
@@ -508,9 +523,11 @@ A register reset returns every register to its default and clears the sticky
 errors. ``ENABLE`` is 0 after it, so the core finishes the frame in progress with
 the configuration it holds, and then idles. The register port stays silent
 (``reg_ack`` low) for four ``reg_clk`` cycles after the reset ends. The staging
-copy is not reset at once: it keeps its value until the quiet period ends and
-then takes the default configuration, so a capture by the core that has begun
-reads a stable copy.
+copy is not reset at once: it keeps its value until the quiet period has ended
+and both ``acknowledge`` and the synchronized ``request`` are low, and then
+takes the default configuration, so a capture by the core that has begun reads
+a stable copy. A reset pin must be held low for at least two cycles of its
+domain's clock.
 
 10.4 Configuration handshake
 ----------------------------
@@ -527,13 +544,16 @@ register side lowers ``acknowledge``. The staging copy does not change while
 - a commit, whenever the synchronized commit-pending level is high and no
   fetch is in progress.
 
-``CTRL.COMMIT`` freezes the registers into the staging copy and raises the
-commit-pending level, which sets ``STATUS.COMMIT_BUSY``. The level falls at the
-end of the next completed handshake, which clears ``COMMIT_BUSY``. A commit
-while ``COMMIT_BUSY`` is set, or while a refresh handshake is in progress, is
-refused and sets ``ERRORS.COMMIT_REFUSED``. A commit applies to the first frame
-whose first beat comes after the handshake. A write of ``CTRL`` with both
-``COMMIT`` and ``ENABLE`` set freezes the staging copy in the same cycle as
+``CTRL.COMMIT`` sets ``STATUS.COMMIT_BUSY``. If no handshake is in progress
+it freezes the registers into the staging copy at once and raises the
+commit-pending level. If a refresh handshake is in progress, the freeze and the
+level wait until that handshake has ended. Commit-pending falls when
+``acknowledge`` rises for the commit's fetch, so the core never sees it high
+after the fetch, and ``COMMIT_BUSY`` clears when ``acknowledge`` falls. A commit
+is refused, setting ``ERRORS.COMMIT_REFUSED`` and changing nothing else, only
+while ``COMMIT_BUSY`` is set, which software can read. A commit applies to the
+first frame whose first beat comes after its handshake. A write of ``CTRL`` with
+both ``COMMIT`` and ``ENABLE`` set freezes the staging copy in the same cycle as
 ``ENABLE`` rises, so the refresh that ``ENABLE`` starts reads the new copy.
 
 10.5 Status crossing
