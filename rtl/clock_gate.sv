@@ -10,7 +10,7 @@ module clock_gate (
     output logic gated_clk
 );
 
-    ICGx2_ASAP7_75t_L cell (
+    ICGx2_ASAP7_75t_L gate (
         .CLK  (clk),
         .ENA  (enable),
         .SE   (scan_en),

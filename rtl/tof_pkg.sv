@@ -73,7 +73,7 @@ package tof_pkg;
         logic        parity;
         logic [6:0]  row;
         logic [3:0]  index;
-        logic [63:0] bins;
+        logic [63:0] word;
     } guide_word_t;
 
     // One measured spot of a written-back spot row
