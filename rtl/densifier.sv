@@ -1,0 +1,1079 @@
+// ============================================================================
+// densifier.sv
+// Dense depth grid from the measured spot rows
+// ============================================================================
+
+module densifier
+    import tof_pkg::*;
+#(
+    parameter int LANES = 32
+) (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        scan_en,
+    input  frame_cfg_t  cfg_even,
+    input  frame_cfg_t  cfg_odd,
+
+    // Frame starts, from the tap combiner
+    input  logic        frame_start,
+    input  logic        frame_parity,
+
+    // Guide bins, from the peak detector
+    input  guide_word_t guide,
+
+    // Measured spot rows, from the tracker's write-back. A row may start only
+    // while dense_spot_ready is high, and then runs to its row_end beat.
+    input  dense_spot_t dense_spot,
+    output logic        dense_spot_ready,
+    input  logic        frame_rows_done_valid,
+    input  logic        frame_rows_done_parity,
+
+    // Dense beats, toward dense_output
+    output logic        beat_valid,
+    output logic [63:0] beat_data,
+    output logic        beat_last,
+    output logic        beat_first,
+    input  logic        beat_ready,
+
+    // Input backpressure and trailing work
+    output logic        hold_input,
+    output logic [1:0]  busy
+);
+
+    localparam logic [5:0] RING_ROWS    = 6'(GUIDE_RING);
+    localparam logic [7:0] COLUMNS_LAST = 8'd159;
+    localparam logic [5:0] BEATS_LAST   = 6'd39;
+
+    // Ring slot of a bin row, from the slot of bin row 0 of its frame
+    function automatic logic [5:0] ring_slot(input logic [5:0] first, input logic [6:0] row);
+        logic [7:0] sum;
+        logic [1:0] wraps;
+
+        sum   = {2'b00, first} + {1'b0, row};
+        wraps = 2'(sum >= 8'(RING_ROWS)) + 2'(sum >= 8'(2 * RING_ROWS)) + 2'(sum >= 8'(3 * RING_ROWS));
+        return 6'(sum - 8'(RING_ROWS) * {6'd0, wraps});
+    endfunction
+
+    // First word of a ring slot, ten words a slot
+    function automatic logic [8:0] slot_word(input logic [5:0] slot);
+        return {slot, 3'b000} + {2'b00, slot, 1'b0};
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Input registers
+    // ------------------------------------------------------------------------
+
+    guide_word_t guide_in;
+    dense_spot_t spot_in;
+    logic        rows_done_in_valid;
+    logic        rows_done_in_parity;
+    logic        guide_in_clk;
+    logic        spot_in_clk;
+
+    clock_gate guide_in_gate (
+        .clk       (clk),
+        .enable    (guide.valid | guide_in.valid | rst),
+        .scan_en   (scan_en),
+        .gated_clk (guide_in_clk)
+    );
+
+    always_ff @(posedge guide_in_clk) begin
+        guide_in <= guide;
+        if (rst) begin
+            guide_in.valid <= 1'b0;
+        end
+    end
+
+    clock_gate spot_in_gate (
+        .clk       (clk),
+        .enable    (dense_spot.valid | spot_in.valid | rst),
+        .scan_en   (scan_en),
+        .gated_clk (spot_in_clk)
+    );
+
+    always_ff @(posedge spot_in_clk) begin
+        spot_in <= dense_spot;
+        if (rst) begin
+            spot_in.valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            rows_done_in_valid <= 1'b0;
+        end else begin
+            rows_done_in_valid <= frame_rows_done_valid;
+        end
+        rows_done_in_parity <= frame_rows_done_parity;
+    end
+
+    // ------------------------------------------------------------------------
+    // Frames
+    // ------------------------------------------------------------------------
+
+    // A frame is active from its first beat to its last grid row's issue
+    logic        current_parity;
+    logic [1:0]  active;
+    logic [1:0]  rows_done;
+    logic        frame_finish;
+    logic [6:0]  grid_rows;
+    logic [15:0] fill_depth;
+
+    assign grid_rows  = current_parity ? cfg_odd.height[8:2] : cfg_even.height[8:2];
+    assign fill_depth = current_parity ? cfg_odd.fill_depth : cfg_even.fill_depth;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            current_parity <= 1'b0;
+            active         <= '0;
+            rows_done      <= '0;
+        end else begin
+            for (int p = 0; p < 2; p++) begin
+                if (frame_start && frame_parity == 1'(p)) begin
+                    active[p] <= 1'b1;
+                end else if (frame_finish && current_parity == 1'(p)) begin
+                    active[p] <= 1'b0;
+                end
+                if (rows_done_in_valid && rows_done_in_parity == 1'(p)) begin
+                    rows_done[p] <= 1'b1;
+                end else if (frame_finish && current_parity == 1'(p)) begin
+                    rows_done[p] <= 1'b0;
+                end
+            end
+            if (frame_finish) begin
+                current_parity <= ~current_parity;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Guide ring bookkeeping
+    // ------------------------------------------------------------------------
+
+    // Slots taken in arrival order, freed from the tail
+    logic [5:0] ring_count;
+    logic [5:0] next_slot;
+    logic [8:0] next_word;
+    logic [8:0] row_word;
+    logic [5:0] first_slot    [2];
+    logic [6:0] rows_complete [2];
+    logic       tail_parity;
+    logic [6:0] tail_row;
+    logic       ring_new_row;
+    logic       ring_free;
+    logic [8:0] guide_address;
+    logic [6:0] tail_rows;
+
+    assign ring_new_row  = guide_in.valid & (guide_in.index == 4'd0);
+    assign guide_address = (ring_new_row ? next_word : row_word) + {5'd0, guide_in.index};
+    assign tail_rows     = tail_parity ? cfg_odd.height[8:2] : cfg_even.height[8:2];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ring_count    <= '0;
+            next_slot     <= '0;
+            next_word     <= '0;
+            tail_parity   <= 1'b0;
+            tail_row      <= '0;
+            rows_complete <= '{default: '0};
+        end else begin
+            ring_count <= ring_count + {5'd0, ring_new_row} - {5'd0, ring_free};
+
+            if (ring_new_row) begin
+                if (next_slot == RING_ROWS - 6'd1) begin
+                    next_slot <= '0;
+                    next_word <= '0;
+                end else begin
+                    next_slot <= next_slot + 6'd1;
+                    next_word <= next_word + 9'd10;
+                end
+            end
+
+            if (ring_free) begin
+                if (tail_row == tail_rows - 7'd1) begin
+                    tail_row    <= '0;
+                    tail_parity <= ~tail_parity;
+                end else begin
+                    tail_row <= tail_row + 7'd1;
+                end
+            end
+
+            for (int p = 0; p < 2; p++) begin
+                if (frame_start && frame_parity == 1'(p)) begin
+                    rows_complete[p] <= '0;
+                end else if (guide_in.valid && guide_in.index == 4'd9 && guide_in.parity == 1'(p)) begin
+                    rows_complete[p] <= guide_in.row + 7'd1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (ring_new_row) begin
+            row_word <= next_word;
+            if (guide_in.row == 7'd0) begin
+                first_slot[guide_in.parity] <= next_slot;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Spot rows
+    // ------------------------------------------------------------------------
+
+    // Two row buffers take the measured rows in turn. A buffer is held from
+    // its first spot until the band below its row has been issued.
+    logic [1:0]  held;
+    logic [1:0]  ended;
+    logic [1:0]  fetched;
+    logic [1:0]  held_next;
+    logic        load_buffer;
+    logic        load_buffer_next;
+    logic [1:0]  row_parity;
+    logic [8:0]  row_base       [2];
+    logic [5:0]  row_count      [2];
+    logic [1:0]  row_write;
+    logic        row_close;
+    logic [1:0]  row_release;
+    logic        fetch_buffer;
+    logic        fetch_complete;
+
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            row_write[b] = spot_in.valid & spot_in.spot & (load_buffer == 1'(b));
+        end
+    end
+
+    assign row_close = spot_in.valid & spot_in.row_end & held[load_buffer] & ~ended[load_buffer];
+
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            if (row_release[b]) begin
+                held_next[b] = 1'b0;
+            end else if (row_write[b]) begin
+                held_next[b] = 1'b1;
+            end else begin
+                held_next[b] = held[b];
+            end
+        end
+        load_buffer_next = load_buffer ^ row_close;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            held             <= '0;
+            ended            <= '0;
+            fetched          <= '0;
+            load_buffer      <= 1'b0;
+            dense_spot_ready <= 1'b0;
+        end else begin
+            held             <= held_next;
+            load_buffer      <= load_buffer_next;
+            dense_spot_ready <= ~held_next[load_buffer_next];
+            for (int b = 0; b < 2; b++) begin
+                if (row_write[b] && !held[b]) begin
+                    ended[b]   <= 1'b0;
+                    fetched[b] <= 1'b0;
+                end
+                if (row_close && load_buffer == 1'(b)) begin
+                    ended[b] <= 1'b1;
+                end
+                if (fetch_complete && fetch_buffer == 1'(b)) begin
+                    fetched[b] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int b = 0; b < 2; b++) begin
+            if (row_write[b] && !held[b]) begin
+                row_parity[b] <= spot_in.parity;
+                row_base[b]   <= spot_in.base;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Row buffers
+    // ------------------------------------------------------------------------
+
+    logic [1:0]  fetch_mode;
+    logic [5:0]  fetch_next;
+    logic [9:0]  fetch_x        [2];
+    logic [1:0]  fetch_dy       [2];
+    logic [1:0]  guide_write;
+    logic [5:0]  guide_index;
+    logic [3:0]  guide_value;
+    logic [1:0]  sweep_start;
+    logic [1:0]  sweep_step;
+    logic [1:0]  left_valid;
+    logic [9:0]  left_x         [2];
+    logic [1:0]  left_dy        [2];
+    logic [15:0] left_depth     [2];
+    logic [3:0]  left_guide     [2];
+    logic [1:0]  right_valid;
+    logic [9:0]  right_x        [2];
+    logic [1:0]  right_dy       [2];
+    logic [15:0] right_depth    [2];
+    logic [3:0]  right_guide    [2];
+
+    for (genvar b = 0; b < 2; b++) begin : row
+        densifier_row #(
+            .LANES (LANES)
+        ) buffer (
+            .clk         (clk),
+            .rst         (rst),
+            .scan_en     (scan_en),
+            .write_valid (row_write[b]),
+            .write_first (~held[b]),
+            .write_x     (spot_in.x),
+            .write_dy    (spot_in.y[1:0] - spot_in.base[1:0]),
+            .write_depth (spot_in.depth),
+            .count       (row_count[b]),
+            .guide_valid (guide_write[b]),
+            .guide_index (guide_index),
+            .guide_value (guide_value),
+            .fetch_mode  (fetch_mode[b]),
+            .fetch_index (fetch_next),
+            .fetch_x     (fetch_x[b]),
+            .fetch_dy    (fetch_dy[b]),
+            .sweep_start (sweep_start[b]),
+            .sweep_step  (sweep_step[b]),
+            .left_valid  (left_valid[b]),
+            .left_x      (left_x[b]),
+            .left_dy     (left_dy[b]),
+            .left_depth  (left_depth[b]),
+            .left_guide  (left_guide[b]),
+            .right_valid (right_valid[b]),
+            .right_x     (right_x[b]),
+            .right_dy    (right_dy[b]),
+            .right_depth (right_depth[b]),
+            .right_guide (right_guide[b])
+        );
+    end
+
+    // ------------------------------------------------------------------------
+    // Guide fetch of the spots
+    // ------------------------------------------------------------------------
+
+    // Each spot reads its own bin from the ring while its row loads. A read
+    // that finds the ring port taken, or its bin row not yet complete, is
+    // replayed from that spot on.
+    logic        fetch_active;
+    logic [5:0]  fetch_count;
+    logic [5:0]  fetch_done;
+    logic        fetch_issue;
+    logic        fetch_replay;
+    logic        fetch_request;
+    logic        fetch_grant;
+    logic        fetch_parity;
+    logic [6:0]  fetch_row;
+    logic [63:0] ring_read_data;
+
+    logic        fetch_1_valid;
+    logic [5:0]  fetch_1_index;
+    logic [6:0]  fetch_1_row;
+    logic [3:0]  fetch_1_word;
+    logic [3:0]  fetch_1_nibble;
+    logic        fetch_2_valid;
+    logic [5:0]  fetch_2_index;
+    logic [5:0]  fetch_2_slot;
+    logic [3:0]  fetch_2_word;
+    logic [3:0]  fetch_2_nibble;
+    logic        fetch_2_complete;
+    logic        fetch_3_valid;
+    logic [5:0]  fetch_3_index;
+    logic [8:0]  fetch_3_address;
+    logic [3:0]  fetch_3_nibble;
+    logic        fetch_3_complete;
+    logic        fetch_4_valid;
+    logic [5:0]  fetch_4_index;
+    logic [3:0]  fetch_4_nibble;
+
+    assign fetch_active   = held[fetch_buffer] & ~fetched[fetch_buffer];
+    assign fetch_count    = row_count[fetch_buffer];
+    assign fetch_parity   = row_parity[fetch_buffer];
+    assign fetch_complete = fetch_active & ended[fetch_buffer] & (fetch_done == fetch_count);
+    assign fetch_request  = fetch_3_valid & fetch_3_complete;
+    assign fetch_replay   = fetch_3_valid & ~fetch_grant;
+    assign fetch_issue    = fetch_active & (fetch_next < fetch_count) & ~fetch_replay;
+    assign fetch_row      = 7'((row_base[fetch_buffer] + {7'd0, fetch_dy[fetch_buffer]}) >> 2);
+
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            fetch_mode[b]  = fetch_active & (fetch_buffer == 1'(b));
+            guide_write[b] = fetch_4_valid & (fetch_buffer == 1'(b));
+        end
+    end
+
+    assign guide_index = fetch_4_index;
+    assign guide_value = ring_read_data[{fetch_4_nibble, 2'b00} +: 4];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            fetch_buffer  <= 1'b0;
+            fetch_next    <= '0;
+            fetch_done    <= '0;
+            fetch_1_valid <= 1'b0;
+            fetch_2_valid <= 1'b0;
+            fetch_3_valid <= 1'b0;
+            fetch_4_valid <= 1'b0;
+        end else begin
+            if (fetch_complete) begin
+                fetch_buffer <= ~fetch_buffer;
+                fetch_next   <= '0;
+                fetch_done   <= '0;
+            end else begin
+                if (fetch_replay) begin
+                    fetch_next <= fetch_3_index;
+                end else if (fetch_issue) begin
+                    fetch_next <= fetch_next + 6'd1;
+                end
+                if (fetch_4_valid) begin
+                    fetch_done <= fetch_done + 6'd1;
+                end
+            end
+            fetch_1_valid <= fetch_issue;
+            fetch_2_valid <= fetch_1_valid & ~fetch_replay;
+            fetch_3_valid <= fetch_2_valid & ~fetch_replay;
+            fetch_4_valid <= fetch_grant;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        fetch_1_index    <= fetch_next;
+        fetch_1_row      <= fetch_row;
+        fetch_1_word     <= fetch_x[fetch_buffer][9:6];
+        fetch_1_nibble   <= fetch_x[fetch_buffer][5:2];
+        fetch_2_index    <= fetch_1_index;
+        fetch_2_slot     <= ring_slot(first_slot[fetch_parity], fetch_1_row);
+        fetch_2_word     <= fetch_1_word;
+        fetch_2_nibble   <= fetch_1_nibble;
+        fetch_2_complete <= rows_complete[fetch_parity] > fetch_1_row;
+        fetch_3_index    <= fetch_2_index;
+        fetch_3_address  <= slot_word(fetch_2_slot) + {5'd0, fetch_2_word};
+        fetch_3_nibble   <= fetch_2_nibble;
+        fetch_3_complete <= fetch_2_complete;
+        fetch_4_index    <= fetch_3_index;
+        fetch_4_nibble   <= fetch_3_nibble;
+    end
+
+    // ------------------------------------------------------------------------
+    // Bands
+    // ------------------------------------------------------------------------
+
+    // Band sequence of a frame
+    typedef enum logic [2:0] {
+        BAND_WAIT,
+        BAND_ROW_START,
+        BAND_ADDRESS,
+        BAND_RUN,
+        BAND_FILL
+    } band_state_t;
+
+    typedef enum logic [1:0] {
+        KIND_TOP,
+        KIND_MID,
+        KIND_LAST
+    } band_kind_t;
+
+    // The oldest buffer holds the frame's first row until the top band is
+    // done, and then the upper row of each band.
+    band_state_t       band_state;
+    band_kind_t        band_kind;
+    logic              past_top;
+    logic              oldest;
+    logic [1:0]        band_use;
+    logic [6:0]        band_end;
+    logic [6:0]        grid_row;
+    logic [7:0]        grid_column;
+    logic [7:0]        grid_column_next;
+    logic [9:0]        point_x;
+    logic [9:0]        point_x_next;
+    logic signed [9:0] offset      [2];
+    logic              row_kept;
+    logic [5:0]        row_slot;
+    logic [8:0]        row_first_word;
+    logic [5:0]        fill_beat;
+
+    logic              lower_buffer;
+    logic              lower_row;
+    logic              lower_known;
+    logic signed [7:0] keep_low;
+    logic [6:0]        lower_end;
+    logic              band_done;
+    logic              point_issue;
+    logic              fill_issue;
+    logic              pipe_empty;
+    logic [8:0]        point_y;
+
+    assign lower_buffer = past_top ? ~oldest : oldest;
+    assign lower_row    = held[lower_buffer] & (row_parity[lower_buffer] == current_parity);
+    assign lower_known  = lower_row | rows_done[current_parity];
+    assign lower_end    = 7'(({1'b0, row_base[lower_buffer]} + 10'd1) >> 2);
+    assign point_y      = {grid_row, 2'b10};
+
+    // First kept grid row of the band
+    always_comb begin
+        if (lower_row) begin
+            keep_low = $signed({1'b0, row_base[lower_buffer][8:2]}) - $signed(8'(GUIDE_KEEP));
+        end else if (past_top) begin
+            keep_low = $signed({1'b0, grid_rows}) - $signed(8'(GUIDE_KEEP + 1));
+        end else begin
+            keep_low = 8'sd127;
+        end
+    end
+
+    // Band ends, including a top band without grid rows
+    always_comb begin
+        band_done = 1'b0;
+        if (band_state == BAND_WAIT) begin
+            band_done = lower_row & fetched[lower_buffer] & ~past_top & (grid_row >= lower_end);
+        end else if (band_state == BAND_RUN) begin
+            band_done = point_issue & (grid_column == COLUMNS_LAST) & (grid_row + 7'd1 == band_end);
+        end
+    end
+
+    always_comb begin
+        row_release = '0;
+        if (band_done && band_kind != KIND_TOP && (band_state == BAND_RUN)) begin
+            row_release[oldest] = 1'b1;
+        end
+    end
+
+    assign frame_finish = (band_done & (band_kind == KIND_LAST) & (band_state == BAND_RUN))
+                        | (fill_issue & (fill_beat == BEATS_LAST) & (grid_row + 7'd1 == grid_rows));
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            band_state <= BAND_WAIT;
+            band_kind  <= KIND_TOP;
+            past_top   <= 1'b0;
+            oldest     <= 1'b0;
+            band_use   <= '0;
+            band_end   <= '0;
+            grid_row   <= '0;
+            fill_beat  <= '0;
+        end else begin
+            case (band_state)
+                BAND_WAIT: begin
+                    if (band_done) begin
+                        past_top <= 1'b1;
+                    end else if (lower_row && fetched[lower_buffer]) begin
+                        band_kind  <= past_top ? KIND_MID : KIND_TOP;
+                        band_use   <= past_top ? 2'b11 : (oldest ? 2'b10 : 2'b01);
+                        band_end   <= lower_end;
+                        band_state <= BAND_ROW_START;
+                    end else if (!lower_row && rows_done[current_parity]) begin
+                        if (past_top) begin
+                            band_kind  <= KIND_LAST;
+                            band_use   <= oldest ? 2'b10 : 2'b01;
+                            band_end   <= grid_rows;
+                            band_state <= BAND_ROW_START;
+                        end else begin
+                            band_state <= BAND_FILL;
+                        end
+                    end
+                end
+
+                BAND_ROW_START: begin
+                    band_state <= BAND_ADDRESS;
+                end
+
+                BAND_ADDRESS: begin
+                    band_state <= BAND_RUN;
+                end
+
+                BAND_RUN: begin
+                    if (point_issue && grid_column == COLUMNS_LAST) begin
+                        if (band_done) begin
+                            band_state <= BAND_WAIT;
+                            case (band_kind)
+                                KIND_TOP: begin
+                                    past_top <= 1'b1;
+                                    grid_row <= grid_row + 7'd1;
+                                end
+                                KIND_MID: begin
+                                    oldest   <= ~oldest;
+                                    grid_row <= grid_row + 7'd1;
+                                end
+                                default: begin
+                                    oldest   <= ~oldest;
+                                    past_top <= 1'b0;
+                                    grid_row <= '0;
+                                end
+                            endcase
+                        end else begin
+                            band_state <= BAND_ROW_START;
+                            grid_row   <= grid_row + 7'd1;
+                        end
+                    end
+                end
+
+                default: begin
+                    if (fill_issue) begin
+                        if (fill_beat == BEATS_LAST) begin
+                            fill_beat <= '0;
+                            if (frame_finish) begin
+                                grid_row   <= '0;
+                                band_state <= BAND_WAIT;
+                            end else begin
+                                grid_row <= grid_row + 7'd1;
+                            end
+                        end else begin
+                            fill_beat <= fill_beat + 6'd1;
+                        end
+                    end
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Grid rows
+    // ------------------------------------------------------------------------
+
+    // Row start
+    assign sweep_start = (band_state == BAND_ROW_START) ? band_use : 2'b00;
+
+    always_ff @(posedge clk) begin
+        if (band_state == BAND_ROW_START) begin
+            row_kept    <= $signed({1'b0, grid_row}) >= keep_low;
+            row_slot    <= ring_slot(first_slot[current_parity], grid_row);
+            offset[0]   <= $signed({1'b0, point_y}) - $signed({1'b0, row_base[0]});
+            offset[1]   <= $signed({1'b0, point_y}) - $signed({1'b0, row_base[1]});
+        end
+        if (band_state == BAND_ADDRESS) begin
+            row_first_word <= slot_word(row_slot);
+        end
+    end
+
+    assign grid_column_next = grid_column + 8'd1;
+    assign point_x          = {grid_column, 2'b10};
+    assign point_x_next     = {grid_column_next, 2'b10};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            grid_column <= '0;
+        end else if (band_state == BAND_ROW_START) begin
+            grid_column <= '0;
+        end else if (point_issue) begin
+            grid_column <= grid_column_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Guide words of the grid row
+    // ------------------------------------------------------------------------
+
+    // Word in use and the next one
+    logic        guide_current_valid;
+    logic        guide_next_valid;
+    logic [63:0] guide_current;
+    logic [63:0] guide_next;
+    logic [3:0]  guide_word;
+    logic        guide_pending;
+    logic        point_request;
+    logic        point_grant;
+    logic [8:0]  point_address;
+    logic        guide_pop;
+    logic        guide_current_load;
+    logic        guide_next_load;
+    logic        guide_current_clk;
+    logic        guide_next_clk;
+    logic [1:0]  guide_held;
+
+    assign guide_held    = {1'b0, guide_current_valid} + {1'b0, guide_next_valid} + {1'b0, guide_pending};
+    assign point_request = (band_state == BAND_RUN) & row_kept & (rows_complete[current_parity] > grid_row)
+                         & (guide_word != 4'd10) & (guide_held < 2'd2);
+    assign point_address = row_first_word + {5'd0, guide_word};
+    assign guide_pop     = point_issue & row_kept & (grid_column[3:0] == 4'd15);
+
+    assign guide_current_load = (guide_pending & (~guide_current_valid | (guide_pop & ~guide_next_valid)))
+                              | (guide_pop & guide_next_valid);
+    assign guide_next_load    = guide_pending & guide_current_valid & ~(guide_pop & ~guide_next_valid);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            guide_current_valid <= 1'b0;
+            guide_next_valid    <= 1'b0;
+            guide_word          <= '0;
+            guide_pending       <= 1'b0;
+        end else begin
+            guide_pending <= point_grant;
+            if (band_state == BAND_ROW_START) begin
+                guide_current_valid <= 1'b0;
+                guide_next_valid    <= 1'b0;
+                guide_word          <= '0;
+            end else begin
+                if (point_grant) begin
+                    guide_word <= guide_word + 4'd1;
+                end
+                if (guide_current_load) begin
+                    guide_current_valid <= 1'b1;
+                end else if (guide_pop) begin
+                    guide_current_valid <= 1'b0;
+                end
+                if (guide_next_load) begin
+                    guide_next_valid <= 1'b1;
+                end else if (guide_pop) begin
+                    guide_next_valid <= 1'b0;
+                end
+            end
+        end
+    end
+
+    clock_gate guide_current_gate (
+        .clk       (clk),
+        .enable    (guide_current_load),
+        .scan_en   (scan_en),
+        .gated_clk (guide_current_clk)
+    );
+
+    always_ff @(posedge guide_current_clk) begin
+        if (guide_pop && guide_next_valid) begin
+            guide_current <= guide_next;
+        end else begin
+            guide_current <= ring_read_data;
+        end
+    end
+
+    clock_gate guide_next_gate (
+        .clk       (clk),
+        .enable    (guide_next_load),
+        .scan_en   (scan_en),
+        .gated_clk (guide_next_clk)
+    );
+
+    always_ff @(posedge guide_next_clk) begin
+        guide_next <= ring_read_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Point issue
+    // ------------------------------------------------------------------------
+
+    // Each sweep steps ahead while a point issues, so that one point can
+    // leave every cycle unless two spots of a row fall between two points.
+    logic [1:0]  sweep_late;
+    logic [1:0]  sweep_ahead;
+    logic [9:0]  spot_x      [4];
+    logic [1:0]  spot_dy     [4];
+    logic [15:0] spot_depth  [4];
+    logic [3:0]  spot_guide  [4];
+    logic [3:0]  point_guide;
+
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            sweep_late[b]  = band_use[b] & right_valid[b] & (right_x[b] <= point_x);
+            sweep_ahead[b] = band_use[b] & right_valid[b] & (right_x[b] <= point_x_next);
+        end
+    end
+
+    assign point_issue = (band_state == BAND_RUN) & (sweep_late == 2'b00)
+                       & (~row_kept | guide_current_valid) & beat_ready;
+
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            if (band_state != BAND_RUN) begin
+                sweep_step[b] = 1'b0;
+            end else if (point_issue) begin
+                sweep_step[b] = sweep_ahead[b];
+            end else begin
+                sweep_step[b] = sweep_late[b];
+            end
+        end
+    end
+
+    // Missing side taken from the other spot
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            if (left_valid[b]) begin
+                spot_x[2*b]     = left_x[b];
+                spot_dy[2*b]    = left_dy[b];
+                spot_depth[2*b] = left_depth[b];
+                spot_guide[2*b] = left_guide[b];
+            end else begin
+                spot_x[2*b]     = right_x[b];
+                spot_dy[2*b]    = right_dy[b];
+                spot_depth[2*b] = right_depth[b];
+                spot_guide[2*b] = right_guide[b];
+            end
+            if (right_valid[b]) begin
+                spot_x[2*b+1]     = right_x[b];
+                spot_dy[2*b+1]    = right_dy[b];
+                spot_depth[2*b+1] = right_depth[b];
+                spot_guide[2*b+1] = right_guide[b];
+            end else begin
+                spot_x[2*b+1]     = left_x[b];
+                spot_dy[2*b+1]    = left_dy[b];
+                spot_depth[2*b+1] = left_depth[b];
+                spot_guide[2*b+1] = left_guide[b];
+            end
+        end
+    end
+
+    assign point_guide = guide_current[{grid_column[3:0], 2'b00} +: 4];
+
+    // ------------------------------------------------------------------------
+    // Datapath
+    // ------------------------------------------------------------------------
+
+    logic        sums_valid;
+    logic        sums_last;
+    logic        sums_first;
+    logic [29:0] numerator;
+    logic [14:0] denominator;
+    logic        point_busy;
+    logic        quotient_valid;
+    logic        quotient_last;
+    logic        quotient_first;
+    logic [15:0] quotient;
+    logic        divider_busy;
+
+    densifier_point point (
+        .clk         (clk),
+        .rst         (rst),
+        .scan_en     (scan_en),
+        .advance     (beat_ready),
+        .in_valid    (point_issue),
+        .in_last     (grid_column == COLUMNS_LAST),
+        .in_first    ((grid_row == 7'd0) & (grid_column == 8'd3)),
+        .point_x     (point_x),
+        .offset_a    (offset[0]),
+        .offset_b    (offset[1]),
+        .point_guide (point_guide),
+        .kept        (row_kept),
+        .use_row     (band_use),
+        .spot_x      (spot_x),
+        .spot_dy     (spot_dy),
+        .spot_depth  (spot_depth),
+        .spot_guide  (spot_guide),
+        .out_valid   (sums_valid),
+        .out_last    (sums_last),
+        .out_first   (sums_first),
+        .numerator   (numerator),
+        .denominator (denominator),
+        .busy        (point_busy)
+    );
+
+    densifier_divider divider (
+        .clk         (clk),
+        .rst         (rst),
+        .scan_en     (scan_en),
+        .advance     (beat_ready),
+        .in_valid    (sums_valid),
+        .in_last     (sums_last),
+        .in_first    (sums_first),
+        .numerator   (numerator),
+        .denominator (denominator),
+        .out_valid   (quotient_valid),
+        .out_last    (quotient_last),
+        .out_first   (quotient_first),
+        .quotient    (quotient),
+        .busy        (divider_busy)
+    );
+
+    // ------------------------------------------------------------------------
+    // Beats
+    // ------------------------------------------------------------------------
+
+    // A frame without rows sends its fill beats from here, one a cycle,
+    // once the points of the frame before have left the pipe.
+    logic [1:0]  beat_position;
+    logic [47:0] beat_points;
+    logic        beat_points_clk;
+    logic        fill_valid;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pipe_empty <= 1'b1;
+        end else begin
+            pipe_empty <= ~point_busy & ~divider_busy & (beat_position == 2'd0) & ~point_issue;
+        end
+    end
+
+    assign fill_valid = (band_state == BAND_FILL) & pipe_empty;
+    assign fill_issue = fill_valid & beat_ready;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            beat_position <= '0;
+        end else if (beat_ready && quotient_valid) begin
+            beat_position <= beat_position + 2'd1;
+        end
+    end
+
+    clock_gate beat_points_gate (
+        .clk       (clk),
+        .enable    (beat_ready & quotient_valid & (beat_position != 2'd3)),
+        .scan_en   (scan_en),
+        .gated_clk (beat_points_clk)
+    );
+
+    always_ff @(posedge beat_points_clk) begin
+        beat_points <= {quotient, beat_points[47:16]};
+    end
+
+    assign beat_valid = fill_valid | (quotient_valid & (beat_position == 2'd3));
+    assign beat_data  = fill_valid ? {4{fill_depth}} : {quotient, beat_points};
+    assign beat_last  = fill_valid ? (fill_beat == BEATS_LAST) : quotient_last;
+    assign beat_first = fill_valid ? ((grid_row == 7'd0) & (fill_beat == 6'd0)) : quotient_first;
+
+    // ------------------------------------------------------------------------
+    // Ring port
+    // ------------------------------------------------------------------------
+
+    // One access a cycle over both memories: bin writes first, since the
+    // peak detector cannot wait, then the grid row's words, then the fetch.
+    logic        ring_write;
+    logic        ring_access;
+    logic [8:0]  ring_address;
+    logic        read_strip;
+    logic [63:0] strip_read_data [2];
+
+    assign ring_write  = guide_in.valid;
+    assign point_grant = point_request & ~ring_write;
+    assign fetch_grant = fetch_request & ~ring_write & ~point_request;
+    assign ring_access = ring_write | point_grant | fetch_grant;
+
+    always_comb begin
+        if (ring_write) begin
+            ring_address = guide_address;
+        end else if (point_request) begin
+            ring_address = point_address;
+        end else begin
+            ring_address = fetch_3_address;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_strip <= ring_address[8];
+    end
+
+    assign ring_read_data = read_strip ? strip_read_data[1] : strip_read_data[0];
+
+    logic [1:0]  strip_enable;
+    logic [1:0]  strip_clk;
+    logic [63:0] guide_bins;
+
+    // The bins are taken by position: their field name is a keyword to some
+    // readers.
+    assign guide_bins = guide_in[63:0];
+
+    assign strip_enable[0] = ring_access & ~ring_address[8];
+    assign strip_enable[1] = ring_access & ring_address[8];
+
+    clock_gate strip_0_gate (
+        .clk       (clk),
+        .enable    (strip_enable[0]),
+        .scan_en   (scan_en),
+        .gated_clk (strip_clk[0])
+    );
+
+    sram_256x64 guide_strip_0 (
+        .clk        (strip_clk[0]),
+        .scan_en    (scan_en),
+        .enable     (strip_enable[0]),
+        .write      (ring_write),
+        .address    (ring_address[7:0]),
+        .write_data (guide_bins),
+        .read_data  (strip_read_data[0])
+    );
+
+    clock_gate strip_1_gate (
+        .clk       (clk),
+        .enable    (strip_enable[1]),
+        .scan_en   (scan_en),
+        .gated_clk (strip_clk[1])
+    );
+
+    sram_256x64 guide_strip_1 (
+        .clk        (strip_clk[1]),
+        .scan_en    (scan_en),
+        .enable     (strip_enable[1]),
+        .write      (ring_write),
+        .address    (ring_address[7:0]),
+        .write_data (guide_bins),
+        .read_data  (strip_read_data[1])
+    );
+
+    // ------------------------------------------------------------------------
+    // Ring tail and input backpressure
+    // ------------------------------------------------------------------------
+
+    // A tail row of the frame being filled is free once its grid row has
+    // been issued, or once the band it lies in is known and it lies more than
+    // 24 bin rows above the band's lower row. While that row is unknown, the
+    // tail is dropped only with the ring full: a spot row is written back
+    // long before 26 more bin rows arrive, so the tail cannot be kept. The
+    // drop also waits until dense_spot_ready has been high for three cycles,
+    // so that a row the tracker held back for this unit has had time to start.
+    logic       tail_current;
+    logic       tail_free;
+    logic       tail_droppable;
+    logic [1:0] ready_age;
+
+    always_ff @(posedge clk) begin
+        if (rst || !dense_spot_ready) begin
+            ready_age <= '0;
+        end else if (ready_age != 2'd3) begin
+            ready_age <= ready_age + 2'd1;
+        end
+    end
+
+    assign tail_current = active[tail_parity] & (tail_parity == current_parity);
+
+    always_comb begin
+        if (!active[tail_parity]) begin
+            tail_free = 1'b1;
+        end else if (tail_parity != current_parity) begin
+            tail_free = 1'b0;
+        end else if (tail_row < grid_row) begin
+            tail_free = 1'b1;
+        end else if (lower_known) begin
+            tail_free = $signed({1'b0, tail_row}) < keep_low;
+        end else begin
+            tail_free = (ring_count == RING_ROWS) & (ready_age == 2'd3);
+        end
+    end
+
+    assign ring_free      = (ring_count != 6'd0) & tail_free;
+    assign tail_droppable = tail_free | (tail_current & ~lower_known & (ring_count != RING_ROWS));
+
+    // At most one more bin row can start once the input stops
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            hold_input <= 1'b0;
+        end else begin
+            hold_input <= (ring_count >= RING_ROWS - 6'd1) & ~tail_droppable;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            busy <= '0;
+        end else begin
+            for (int p = 0; p < 2; p++) begin
+                busy[p] <= active[p] | ((ring_count != 6'd0) & (tail_parity == 1'(p)));
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            assert (!(ring_new_row && ring_count == RING_ROWS && !ring_free))
+                else $error("guide ring overflow");
+            assert (!(spot_in.valid && spot_in.spot && held[load_buffer] && ended[load_buffer]))
+                else $error("spot row started while dense_spot_ready was low");
+            assert (!(row_write[load_buffer] && held[load_buffer] && row_count[load_buffer] == 6'(LANES)))
+                else $error("spot row longer than LANES");
+        end
+    end
+
+endmodule

@@ -1,0 +1,173 @@
+// ============================================================================
+// densifier_row.sv
+// One measured spot row and its sweep
+// ============================================================================
+
+module densifier_row #(
+    parameter int LANES = 32
+) (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        scan_en,
+
+    // Spots of the row, in list order
+    input  logic        write_valid,
+    input  logic        write_first,
+    input  logic [9:0]  write_x,
+    input  logic [1:0]  write_dy,
+    input  logic [15:0] write_depth,
+    output logic [5:0]  count,
+
+    // Guide values, written back by the fetch
+    input  logic        guide_valid,
+    input  logic [5:0]  guide_index,
+    input  logic [3:0]  guide_value,
+
+    // Read port of the fetch
+    input  logic        fetch_mode,
+    input  logic [5:0]  fetch_index,
+    output logic [9:0]  fetch_x,
+    output logic [1:0]  fetch_dy,
+
+    // Sweep along a grid row
+    input  logic        sweep_start,
+    input  logic        sweep_step,
+    output logic        left_valid,
+    output logic [9:0]  left_x,
+    output logic [1:0]  left_dy,
+    output logic [15:0] left_depth,
+    output logic [3:0]  left_guide,
+    output logic        right_valid,
+    output logic [9:0]  right_x,
+    output logic [1:0]  right_dy,
+    output logic [15:0] right_depth,
+    output logic [3:0]  right_guide
+);
+
+    // ------------------------------------------------------------------------
+    // Spot entries
+    // ------------------------------------------------------------------------
+
+    logic [5:0]  write_index;
+    logic [27:0] entry     [LANES];
+    logic [3:0]  bin_value [LANES];
+
+    assign write_index = write_first ? 6'd0 : count;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            count <= '0;
+        end else if (write_valid) begin
+            count <= write_index + 6'd1;
+        end
+    end
+
+    // One gate per entry and per guide value
+    for (genvar e = 0; e < LANES; e++) begin : slot
+        logic        entry_clk;
+        logic        bin_value_clk;
+        logic [27:0] entry_data;
+        logic [3:0]  bin_value_data;
+
+        clock_gate entry_gate (
+            .clk       (clk),
+            .enable    (write_valid & (write_index == 6'(e))),
+            .scan_en   (scan_en),
+            .gated_clk (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry_data <= {write_depth, write_dy, write_x};
+        end
+
+        clock_gate bin_value_gate (
+            .clk       (clk),
+            .enable    (guide_valid & (guide_index == 6'(e))),
+            .scan_en   (scan_en),
+            .gated_clk (bin_value_clk)
+        );
+
+        always_ff @(posedge bin_value_clk) begin
+            bin_value_data <= guide_value;
+        end
+
+        assign entry[e]     = entry_data;
+        assign bin_value[e] = bin_value_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Read port
+    // ------------------------------------------------------------------------
+
+    logic [5:0]  pointer;
+    logic [5:0]  read_index;
+    logic [27:0] read_entry;
+    logic [3:0]  read_bin_value;
+
+    always_comb begin
+        if (fetch_mode) begin
+            read_index = fetch_index;
+        end else if (sweep_start) begin
+            read_index = '0;
+        end else begin
+            read_index = pointer;
+        end
+    end
+
+    always_comb begin
+        read_entry = '0;
+        read_bin_value = '0;
+        for (int e = 0; e < LANES; e++) begin
+            if (read_index == 6'(e)) begin
+                read_entry = entry[e];
+                read_bin_value = bin_value[e];
+            end
+        end
+    end
+
+    assign fetch_x  = read_entry[9:0];
+    assign fetch_dy = read_entry[11:10];
+
+    // ------------------------------------------------------------------------
+    // Sweep
+    // ------------------------------------------------------------------------
+
+    // Left is the last spot at or before the point, right the first after it
+    logic sweep_clk;
+
+    clock_gate sweep_gate (
+        .clk       (clk),
+        .enable    (sweep_start | sweep_step | rst),
+        .scan_en   (scan_en),
+        .gated_clk (sweep_clk)
+    );
+
+    always_ff @(posedge sweep_clk) begin
+        if (rst) begin
+            left_valid  <= 1'b0;
+            right_valid <= 1'b0;
+            pointer     <= '0;
+        end else if (sweep_start) begin
+            left_valid  <= 1'b0;
+            right_valid <= count != 6'd0;
+            pointer     <= 6'd1;
+        end else begin
+            left_valid  <= right_valid;
+            right_valid <= pointer < count;
+            pointer     <= pointer + 6'd1;
+        end
+    end
+
+    // Left takes a stale copy at a start, which its valid bit hides
+    always_ff @(posedge sweep_clk) begin
+        left_x      <= right_x;
+        left_dy     <= right_dy;
+        left_depth  <= right_depth;
+        left_guide  <= right_guide;
+        right_x     <= read_entry[9:0];
+        right_dy    <= read_entry[11:10];
+        right_depth <= read_entry[27:12];
+        right_guide <= read_bin_value;
+    end
+
+endmodule
