@@ -1,0 +1,690 @@
+// ============================================================================
+// spot_tracker_writer.sv
+// Row write-back, records, trailer and status
+// ============================================================================
+
+module spot_tracker_writer
+    import tof_pkg::*;
+#(
+    parameter  int LANES = 32,
+    localparam int INDEX = $clog2(LANES),
+    localparam int COUNT = $clog2(LANES + 1)
+) (
+    input  logic              clk,
+    input  logic              rst,
+    input  logic              scan_en,
+
+    // Frames from the input
+    input  logic              frame_start,
+    input  logic              frame_parity,
+    input  logic              frame_end,
+    input  logic [1:0]        frame_errors,
+    input  logic [15:0]       frame_number,
+
+    // Progress of the reader and the matcher
+    input  logic [1:0]        event_frame,
+    input  logic [1:0]        reader_frame,
+    input  logic              slot_valid,
+    input  logic [1:0]        slot_frame,
+
+    // Row under construction
+    input  logic              bank_busy,
+    input  logic              bank_filling,
+    input  logic              bank_closed,
+    input  logic [8:0]        bank_base,
+    input  logic [1:0]        bank_frame,
+    input  logic [COUNT-1:0]  bank_count,
+    input  logic              measured,
+    input  logic              update_busy,
+    input  logic [LANES-1:0]  dropped,
+    output logic              bank_clear,
+
+    // Element reads
+    output logic              reading,
+    output logic [INDEX-1:0]  read_index,
+    input  logic              read_old,
+    input  logic              read_matched,
+    input  logic              read_lane,
+    input  logic [9:0]        read_x,
+    input  logic [5:0]        read_drift,
+    input  logic [1:0]        read_offset,
+    input  logic [3:0]        read_conf,
+    input  logic [15:0]       read_depth,
+    input  logic [15:0]       read_magnitude,
+
+    // Sorting
+    output logic              sort_active,
+    output logic              sort_load,
+    output logic              rank_valid,
+    output logic [INDEX-1:0]  rank_index,
+    input  logic              sorter_busy,
+    output logic [INDEX-1:0]  position,
+    input  logic [INDEX-1:0]  position_index,
+
+    // List memory
+    output logic              store_request,
+    output logic              store_write,
+    output logic [8:0]        store_address,
+    output logic [63:0]       store_data,
+    input  logic              store_grant,
+    input  logic              store_data_valid,
+    input  logic [18:0]       tail_data,
+    output logic [9:0]        write_pointer,
+
+    // The next frame's old list, once this frame has written it
+    output logic              list_set,
+    output logic              list_parity,
+    output logic [9:0]        list_end,
+    output logic [9:0]        list_room,
+
+    // Old rows past the last lane row
+    input  logic [1:0]        beyond_valid,
+    input  logic [9:0]        beyond_start_even,
+    input  logic [9:0]        beyond_start_odd,
+    input  logic [9:0]        beyond_count_even,
+    input  logic [9:0]        beyond_count_odd,
+    output logic              beyond_clear,
+    output logic              beyond_parity,
+
+    // Untracked peaks
+    input  logic [9:0]        untracked_even,
+    input  logic [9:0]        untracked_odd,
+    input  logic [1:0]        capacity_error,
+    input  logic [1:0]        spacing_error,
+
+    // Records
+    output logic              record_valid,
+    output logic [63:0]       record_data,
+    output logic              record_last,
+    input  logic              record_ready,
+
+    // Measured spots and frame status
+    output dense_spot_t       dense_spot,
+    input  logic              dense_spot_ready,
+    output logic              dense_spot_waiting,
+    output logic              frame_rows_done_valid,
+    output logic              frame_rows_done_parity,
+    output logic              status_valid,
+    output logic [15:0]       status_frame,
+    output logic [10:0]       status_records,
+    output logic [9:0]        status_untracked,
+    output logic [9:0]        status_list_count,
+    output logic [3:0]        status_errors,
+    output logic              hold_input,
+    output logic [1:0]        busy
+);
+
+    typedef enum logic [2:0] {
+        IDLE,
+        RANK,
+        RANK_DRAIN,
+        EMIT,
+        DROP,
+        CLEAR,
+        TAIL,
+        TRAILER
+    } phase_t;
+
+    typedef enum logic [1:0] {
+        ITEM_RANK,
+        ITEM_EMIT,
+        ITEM_ROW_END,
+        ITEM_DROP
+    } item_t;
+
+    // The comparators take the sort keys while the row is ranked
+    phase_t           phase;
+    logic [1:0]       frame;
+    logic [COUNT-1:0] counter;
+    logic [COUNT-1:0] live_count;
+
+    // ------------------------------------------------------------------------
+    // Output stage
+    // ------------------------------------------------------------------------
+
+    // A record and a list entry leave together. Each is held until taken,
+    // and the items behind wait for both.
+    logic        out_record;
+    logic        out_entry;
+    logic        out_trailer;
+    logic [63:0] out_word;
+    logic [5:0]  out_drift;
+    logic [8:0]  out_base;
+    logic        record_free;
+    logic        advance;
+    logic        record_taken;
+
+    assign record_taken = out_record & record_ready;
+    assign record_free  = ~out_record | record_ready;
+    assign advance      = record_free & (~out_entry | store_grant);
+
+    assign record_valid = out_record;
+    assign record_data  = out_word;
+    assign record_last  = out_trailer;
+
+    assign store_data = {10'd0, out_base, out_word[54:51], out_word[34:19], out_drift,
+                         out_word[18:10], out_word[9:0]};
+
+    // ------------------------------------------------------------------------
+    // Element pipeline: index, element, output
+    // ------------------------------------------------------------------------
+
+    logic             issue;
+    item_t            issue_item;
+    logic [INDEX-1:0] issue_index;
+
+    logic             x_valid;
+    item_t            x_item;
+    logic [INDEX-1:0] x_index;
+    logic             x_clk;
+
+    logic             y_valid;
+    item_t            y_item;
+    logic [INDEX-1:0] y_index;
+    logic             y_old;
+    logic             y_matched;
+    logic             y_lane;
+    logic [9:0]       y_x;
+    logic [5:0]       y_drift;
+    logic [1:0]       y_offset;
+    logic [3:0]       y_conf;
+    logic [15:0]      y_depth;
+    logic [15:0]      y_magnitude;
+    logic             y_clk;
+
+    clock_gate x_gate (
+        .clk       (clk),
+        .enable    (advance & issue),
+        .scan_en   (scan_en),
+        .gated_clk (x_clk)
+    );
+
+    always_ff @(posedge x_clk) begin
+        x_item  <= issue_item;
+        x_index <= issue_index;
+    end
+
+    clock_gate y_gate (
+        .clk       (clk),
+        .enable    (advance & x_valid),
+        .scan_en   (scan_en),
+        .gated_clk (y_clk)
+    );
+
+    always_ff @(posedge y_clk) begin
+        y_item      <= x_item;
+        y_index     <= x_index;
+        y_old       <= read_old;
+        y_matched   <= read_matched;
+        y_lane      <= read_lane;
+        y_x         <= read_x;
+        y_drift     <= read_drift;
+        y_offset    <= read_offset;
+        y_conf      <= read_conf;
+        y_depth     <= read_depth;
+        y_magnitude <= read_magnitude;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            x_valid <= 1'b0;
+            y_valid <= 1'b0;
+        end else if (advance) begin
+            x_valid <= issue;
+            y_valid <= x_valid;
+        end
+    end
+
+    assign reading    = (phase == RANK) | (phase == RANK_DRAIN) | (phase == EMIT)
+                      | (phase == DROP) | (phase == CLEAR);
+    assign read_index = x_index;
+
+    // Rank of each kept element
+    logic y_kept;
+
+    assign y_kept      = ~y_old | (y_lane & (y_matched | (y_conf != 4'd1)));
+    assign sort_load   = advance & x_valid & (x_item == ITEM_RANK);
+    assign rank_valid  = y_valid & (y_item == ITEM_RANK) & y_kept;
+    assign rank_index  = y_index;
+    assign position    = counter[INDEX-1:0];
+
+    // Record of an element
+    logic [8:0]  y_row;
+    logic [15:0] y_result_depth;
+    logic [15:0] y_result_magnitude;
+    logic [3:0]  y_new_conf;
+    logic [63:0] element_word;
+
+    assign y_row              = bank_base + {7'd0, y_offset};
+    assign y_result_depth     = y_lane ? y_depth : 16'd0;
+    assign y_result_magnitude = y_lane ? y_magnitude : 16'd0;
+
+    always_comb begin
+        if (y_item == ITEM_DROP) begin
+            y_new_conf = 4'd0;
+        end else if (~y_old) begin
+            y_new_conf = y_conf;
+        end else if (y_matched) begin
+            y_new_conf = (y_conf == 4'd15) ? 4'd15 : y_conf + 4'd1;
+        end else begin
+            y_new_conf = y_conf - 4'd1;
+        end
+    end
+
+    assign element_word = {6'd0,
+                           y_item == ITEM_DROP,
+                           y_old & ~y_matched,
+                           ~y_old,
+                           y_new_conf,
+                           y_result_magnitude,
+                           y_result_depth,
+                           y_row,
+                           y_x};
+
+    // ------------------------------------------------------------------------
+    // Tail: old rows past the last lane row, all dropped
+    // ------------------------------------------------------------------------
+
+    // The tail carries records alone, so its pace does not wait on the
+    // memory grant that its own read request decides.
+
+    logic [9:0] tail_pointer;
+    logic [9:0] tail_left;
+    logic       tail_busy;
+    logic       tail_valid;
+    logic [9:0] tail_cx;
+    logic [8:0] tail_cy;
+    logic       tail_moving;
+    logic       tail_issue;
+    logic       tail_clk;
+    logic       pointer_clk;
+
+    assign tail_moving = (phase == TAIL) & tail_valid & record_free;
+    assign tail_issue  = (phase == TAIL) & (tail_left != 10'd0) & ~tail_busy
+                       & (~tail_valid | tail_moving);
+
+    assign store_request = out_entry | tail_issue;
+    assign store_write   = out_entry;
+    assign store_address = out_entry ? write_pointer[8:0] : tail_pointer[8:0];
+
+    clock_gate tail_gate (
+        .clk       (clk),
+        .enable    (store_data_valid),
+        .scan_en   (scan_en),
+        .gated_clk (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+        tail_cx <= tail_data[9:0];
+        tail_cy <= tail_data[18:10];
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame progress
+    // ------------------------------------------------------------------------
+
+    logic row_ready;
+    logic frame_finished;
+    logic rows_done;
+    logic trailer_taken;
+    logic trailer_loaded;
+
+    // A row starts once the previous row has left, so that the rank pass
+    // never waits on the output stage.
+    assign row_ready      = bank_busy & bank_closed & ~bank_filling & measured & ~update_busy
+                          & (bank_frame == frame) & ~out_record & ~out_entry;
+    assign frame_finished = (event_frame != frame) & (reader_frame != frame)
+                          & ~(slot_valid & (slot_frame == frame))
+                          & ~(bank_busy & (bank_frame == frame)) & ~out_entry;
+    assign rows_done      = (phase == IDLE) & ~row_ready & frame_finished;
+    assign trailer_taken  = out_trailer & record_ready;
+
+    assign list_set      = rows_done;
+    assign list_parity   = ~frame[0];
+    assign list_end      = write_pointer;
+    assign beyond_clear  = trailer_taken;
+    assign beyond_parity = frame[0];
+
+    // Entries and records of the frame
+    logic [10:0] records;
+    logic [9:0]  written;
+
+    assign list_room = 10'd512 - written;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            records       <= '0;
+            written       <= '0;
+            write_pointer <= '0;
+        end else if (trailer_taken) begin
+            records <= '0;
+            written <= '0;
+        end else begin
+            if (record_taken) begin
+                records <= records + 11'd1;
+            end
+            if (out_entry & store_grant) begin
+                written       <= written + 10'd1;
+                write_pointer <= write_pointer + 10'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+
+    always_comb begin
+        issue       = 1'b0;
+        issue_item  = ITEM_RANK;
+        issue_index = counter[INDEX-1:0];
+        case (phase)
+            RANK: begin
+                issue = 1'b1;
+            end
+            EMIT: begin
+                issue       = 1'b1;
+                issue_item  = (counter == live_count) ? ITEM_ROW_END : ITEM_EMIT;
+                issue_index = position_index;
+            end
+            DROP: begin
+                issue      = (counter != bank_count) & dropped[counter[INDEX-1:0]];
+                issue_item = ITEM_DROP;
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            phase          <= IDLE;
+            sort_active    <= 1'b0;
+            frame          <= '0;
+            counter        <= '0;
+            live_count     <= '0;
+            trailer_loaded <= 1'b0;
+            tail_busy      <= 1'b0;
+            tail_valid     <= 1'b0;
+            tail_left      <= '0;
+        end else begin
+            if (rank_valid) begin
+                live_count <= live_count + COUNT'(1);
+            end
+
+            case (phase)
+                IDLE: begin
+                    counter    <= '0;
+                    live_count <= '0;
+                    if (row_ready) begin
+                        phase       <= RANK;
+                        sort_active <= 1'b1;
+                    end else if (rows_done) begin
+                        phase <= TAIL;
+                        if (beyond_valid[frame[0]]) begin
+                            tail_left <= frame[0] ? beyond_count_odd : beyond_count_even;
+                        end
+                    end
+                end
+                RANK: begin
+                    counter <= counter + COUNT'(1);
+                    if (counter == bank_count - COUNT'(1)) begin
+                        phase <= RANK_DRAIN;
+                    end
+                end
+                RANK_DRAIN: begin
+                    counter <= '0;
+                    if (~x_valid & ~y_valid & ~sorter_busy & dense_spot_ready) begin
+                        phase       <= EMIT;
+                        sort_active <= 1'b0;
+                    end
+                end
+                EMIT: begin
+                    if (advance) begin
+                        if (counter == live_count) begin
+                            counter <= '0;
+                            phase   <= DROP;
+                        end else begin
+                            counter <= counter + COUNT'(1);
+                        end
+                    end
+                end
+                DROP: begin
+                    if (counter == bank_count) begin
+                        phase <= CLEAR;
+                    end else if (advance | ~dropped[counter[INDEX-1:0]]) begin
+                        counter <= counter + COUNT'(1);
+                    end
+                end
+                CLEAR: begin
+                    if (~x_valid & ~y_valid) begin
+                        phase <= IDLE;
+                    end
+                end
+                TAIL: begin
+                    if (store_grant) begin
+                        tail_busy <= 1'b1;
+                        tail_left <= tail_left - 10'd1;
+                    end
+                    if ((tail_left == 10'd0) & ~tail_busy & ~tail_valid) begin
+                        phase <= TRAILER;
+                    end
+                end
+                TRAILER: begin
+                    if (~out_record & ~out_entry) begin
+                        trailer_loaded <= 1'b1;
+                    end
+                    if (trailer_taken) begin
+                        trailer_loaded <= 1'b0;
+                        frame          <= frame + 2'd1;
+                        phase          <= IDLE;
+                    end
+                end
+                default: begin
+                    phase <= IDLE;
+                end
+            endcase
+
+            if (store_data_valid) begin
+                tail_busy  <= 1'b0;
+                tail_valid <= 1'b1;
+            end else if (tail_moving) begin
+                tail_valid <= 1'b0;
+            end
+        end
+    end
+
+    assign bank_clear = (phase == CLEAR) & ~x_valid & ~y_valid;
+
+    clock_gate pointer_gate (
+        .clk       (clk),
+        .enable    (rows_done | (store_grant & ~out_entry)),
+        .scan_en   (scan_en),
+        .gated_clk (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
+        if (rows_done) begin
+            tail_pointer <= frame[0] ? beyond_start_odd : beyond_start_even;
+        end else begin
+            tail_pointer <= tail_pointer + 10'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output stage loads
+    // ------------------------------------------------------------------------
+
+    logic        load_element;
+    logic        load_tail;
+    logic        load_trailer;
+    logic [63:0] trailer_word;
+    logic [3:0]  trailer_errors;
+    logic [15:0] frame_numbers [2];
+    logic [1:0]  input_errors  [2];
+    logic        out_clk;
+
+    assign load_element = advance & y_valid & ((y_item == ITEM_EMIT) | (y_item == ITEM_DROP));
+    assign load_tail    = tail_moving;
+    assign load_trailer = (phase == TRAILER) & ~trailer_loaded & ~out_record & ~out_entry;
+
+    assign trailer_errors = {spacing_error[frame[0]], capacity_error[frame[0]], input_errors[frame[0]]};
+    assign trailer_word   = {2'b01, 21'd0, trailer_errors,
+                             frame[0] ? untracked_odd : untracked_even,
+                             records, frame_numbers[frame[0]]};
+
+    clock_gate out_gate (
+        .clk       (clk),
+        .enable    (load_element | load_tail | load_trailer),
+        .scan_en   (scan_en),
+        .gated_clk (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+        if (load_element) begin
+            out_word <= element_word;
+        end else if (load_tail) begin
+            out_word <= {6'd0, 3'b110, 4'd0, 16'd0, 16'd0, tail_cy, tail_cx};
+        end else begin
+            out_word <= trailer_word;
+        end
+        out_drift <= y_drift;
+        out_base  <= bank_base;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            out_record  <= 1'b0;
+            out_entry   <= 1'b0;
+            out_trailer <= 1'b0;
+        end else if (advance) begin
+            out_record  <= load_element | load_tail | load_trailer;
+            out_entry   <= load_element & (y_item == ITEM_EMIT);
+            out_trailer <= load_trailer;
+        end else begin
+            out_record  <= out_record & ~record_ready;
+            out_entry   <= out_entry & ~store_grant;
+        end
+    end
+
+    // The input is held in every cycle that a record waits, or that a row
+    // waits for the densifier. The input then gains at most one beat per step
+    // of the write-back, while a row's write-back takes a few dozen steps
+    // against the thousands of beats before the next row needs the row
+    // builder or the lanes.
+    logic dense_blocked;
+
+    assign dense_blocked = (phase == RANK_DRAIN) & ~x_valid & ~y_valid & ~sorter_busy & ~dense_spot_ready;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            hold_input <= 1'b0;
+        end else begin
+            hold_input <= (out_record & ~record_ready) | dense_blocked;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Measured spots toward the densifier
+    // ------------------------------------------------------------------------
+
+    // A row's spots start only while the densifier is ready, and then run to
+    // the row end. A closed row is waiting from the moment it is ready until
+    // its row end has left.
+    assign dense_spot_waiting = ((phase == IDLE) & row_ready) | (phase == RANK) | (phase == RANK_DRAIN)
+                              | (phase == EMIT)
+                              | (x_valid & (x_item == ITEM_ROW_END)) | (y_valid & (y_item == ITEM_ROW_END));
+
+    logic dense_load;
+    logic dense_clk;
+
+    assign dense_load = advance & y_valid
+                      & (((y_item == ITEM_EMIT) & y_matched) | (y_item == ITEM_ROW_END));
+
+    clock_gate dense_gate (
+        .clk       (clk),
+        .enable    (dense_load),
+        .scan_en   (scan_en),
+        .gated_clk (dense_clk)
+    );
+
+    logic        dense_valid;
+    logic        dense_parity;
+    logic        dense_row_end;
+    logic [8:0]  dense_base;
+    logic [9:0]  dense_x;
+    logic [8:0]  dense_y;
+    logic [15:0] dense_depth;
+
+    always_ff @(posedge dense_clk) begin
+        dense_parity  <= bank_frame[0];
+        dense_row_end <= (y_item == ITEM_ROW_END);
+        dense_base    <= bank_base;
+        dense_x       <= (y_item == ITEM_EMIT) ? y_x : 10'd0;
+        dense_y       <= (y_item == ITEM_EMIT) ? y_row : 9'd0;
+        dense_depth   <= (y_item == ITEM_EMIT) ? y_depth : 16'd0;
+    end
+
+    assign dense_spot = '{valid: dense_valid, parity: dense_parity, row_end: dense_row_end,
+                          spot: ~dense_row_end, base: dense_base, x: dense_x, y: dense_y,
+                          depth: dense_depth};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            dense_valid            <= 1'b0;
+            frame_rows_done_valid  <= 1'b0;
+            frame_rows_done_parity <= 1'b0;
+        end else begin
+            dense_valid            <= dense_load;
+            frame_rows_done_valid  <= rows_done;
+            frame_rows_done_parity <= frame[0];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame facts and status
+    // ------------------------------------------------------------------------
+
+    for (genvar p = 0; p < 2; p++) begin : frame_fact
+        logic        fact_clk;
+        logic [15:0] stored_number;
+        logic [1:0]  stored_errors;
+
+        clock_gate fact_gate (
+            .clk       (clk),
+            .enable    (frame_end & (frame_parity == p[0])),
+            .scan_en   (scan_en),
+            .gated_clk (fact_clk)
+        );
+
+        always_ff @(posedge fact_clk) begin
+            stored_number <= frame_number;
+            stored_errors <= frame_errors;
+        end
+
+        assign frame_numbers[p] = stored_number;
+        assign input_errors[p]  = stored_errors;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            busy <= '0;
+        end else begin
+            if (trailer_taken) begin
+                busy[frame[0]] <= 1'b0;
+            end
+            if (frame_start) begin
+                busy[frame_parity] <= 1'b1;
+            end
+        end
+    end
+
+    // The status leaves with the trailer, straight from the output stage
+    assign status_valid      = trailer_taken;
+    assign status_frame      = out_word[15:0];
+    assign status_records    = out_word[26:16];
+    assign status_untracked  = out_word[36:27];
+    assign status_errors     = out_word[40:37];
+    assign status_list_count = written;
+
+endmodule
