@@ -65,7 +65,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=quarter",
+      "+test=idle",
+      "+test=events",
+      "+test=dark",
+      "+test=config",
+      "+test=overflow",
+      "+test=malformed",
+      "+test=single",
+      "+test=core_reset",
+      "+test=reg_reset"
     ]
   },
   "spec": "doc/specification.rst",
