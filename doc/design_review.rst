@@ -97,3 +97,42 @@ The second set of cases is listed below. Each held for the plan.
                   while the core captures it                 register side stays silent for four cycles   mid-handshake) and the
                                                              and then loads the defaults                  register-side unit test
    ==== ========= ========================================== ============================================ ===============================
+
+4. Review of the changed architecture
+=====================================
+
+The specification changed the plan (4-bit guide bins in a 51-row ring, spot
+rows as four-row bands, pending lane windows, configuration copies by frame
+parity, the refresh on ``ENABLE``), so it was reviewed again in the same way.
+The faults found are listed below.
+
+.. table:: Review of the changed architecture
+
+   ==== ========= ========================================== ============================================ ===============================
+   ID   Severity  Failing case                               Fix                                          Covered by
+   ==== ========= ========================================== ============================================ ===============================
+   N1   serious   A single spot row at base 300: no grid row Bin rows that no band can keep are not       ``make regression``, case
+                  can be sent before it is written back, so  held, and while a band's lower row is still  ``sparse`` (a single row at 300,
+                  bin rows 0 to 50 fill the ring at input    unknown the oldest row is dropped once the   then at 476)
+                  row 207 and the input stops for good       ring is full
+   N2   moderate  Rows written back while the densifier      Open. The densifier holds two rows and asks  Listed as open in the README;
+                  fills a tall band have nowhere to go (rows the tracker to wait. With a measured row at  no bench run yet
+                  at 10, then 300, 311, 322)                 10 and the next at 300, 311 and 322, the
+                                                             input stops for about 20 rows although the
+                                                             sinks are ready
+   N3   moderate  A 32-row frame after a 480-row frame whose The bound counts from the later of the       ``test=single``
+                  only row is at 476 ends 10,400 cycles      frame's last beat and the previous frame's
+                  after its last beat, beyond its bound      last dense beat
+   N4   moderate  A spot at the bottom right of one frame    Lanes keep their result in a register and    ``make regression``, case
+                  and one at the top left of the next share  take a pending window, which becomes         ``lane_wrap``; lane unit bench
+                  lane 0 in consecutive cycles, and the      current on the first beat of the next frame
+                  reload after the arbiter misses beat 0
+   N5   moderate  A commit during a refresh was refused or   A commit is refused only while               ``test=reg_reset``, register
+                  not depending on synchronizer timing that  ``COMMIT_BUSY`` is set; during a refresh it  unit bench
+                  software cannot see                        waits for the refresh to end
+   N6   minor     A reset pulse shorter than a clock cycle   Reset pins must be held low for two cycles   Bench resets of two cycles
+                  is not sampled at all                      of their clock (interface document)
+   N7   minor     At the end of the quiet period the staging Defaults are loaded once the quiet period    Register unit bench
+                  copy was both to take its defaults and to  has ended and both handshake levels are low
+                  stay stable under a held request
+   ==== ========= ========================================== ============================================ ===============================

@@ -387,11 +387,13 @@ of its band's lower limit: gy >= (Y_(k+1) >> 2) - 24 for band k and for the band
 above D_0 (with Y_0), and gy >= H/4 - 25 for the band below the last row and for
 a frame with K = 0. A bin row is freed once its grid row has been sent.
 
-Only the old list's rows can be measured, so the lower limit of a band that is
-still open is at least the base b of the first old-list row not yet written
-back (H when none remains). A bin row gy < (b >> 2) - 24 can therefore never be
-kept, and it is not held in the ring at all. Without this rule a single spot row
-at base 300 would fill the ring with bin rows 0 to 50, which nothing can free
+A bin row that no band can keep is dropped as soon as that is known. While
+the lower row of the band being waited for is still unknown, the oldest held
+bin row is dropped when all 51 slots are full. That row is more than 50 bin
+rows above the newest, and the lower row is written back within a few bin rows
+of its base, so the dropped row lies more than 24 bin rows above any lower
+limit still possible and could never be kept. Without this rule a single spot
+row at base 300 would fill the ring with bin rows 0 to 50, which nothing frees
 before that row is written back, and the input would stop for good.
 
 The ring never fills while both output sinks are ready. The densifier sends at
@@ -492,8 +494,14 @@ while an output sink holds ``tready`` low, and at the first beat of a frame
 while the trailing work of the frame two before it is still running. By the
 bound of section 9.2, the last case needs the tail of the frame two before to
 outlast the frame between, which never happens for frames of equal height
-(40 x H + 2,000 < 320 x H for every H of at least 16). With both sinks always ready and
-frames of equal height, ``s_pixel_tready`` stays high.
+(40 x H + 2,000 < 320 x H for every H of at least 16).
+
+The densifier holds the two spot rows that bound the band it fills. A third
+row that is ready for write-back while a tall band is being filled waits in
+the tracker, and a fourth holds the input. With a measured row at 10 and the
+next ones at 300, 311 and 322, the input stops for about 20 rows although both
+sinks are ready. Apart from this case, ``s_pixel_tready`` stays high with both
+sinks always ready and frames of equal height.
 
 10. Clock domains and resets
 ============================
