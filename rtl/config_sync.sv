@@ -110,13 +110,11 @@ module config_sync
     logic fetch_capture;
     logic cfg_releasing;
 
-    // The refresh after a reset also covers an ENABLE that was already high,
-    // so no rise is taken before the synchronizers have refilled
     always_ff @(posedge clk) begin
         if (rst) begin
-            enable_previous <= 1'b1;
+            enable_previous <= 1'b0;
         end else begin
-            enable_previous <= enable_sync | ~settled;
+            enable_previous <= enable_sync;
         end
     end
 

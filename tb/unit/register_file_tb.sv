@@ -120,13 +120,13 @@ module register_file_tb;
 
     for (genvar b = 0; b < TO_CORE_BITS; b++) begin : to_core_skew
         always @(to_core[b]) begin
-            to_core_late[b] <= #($urandom_range(0, MAX_SKEW_PS)) to_core[b];
+            to_core_late[b] <= #($urandom_range(1, MAX_SKEW_PS)) to_core[b];
         end
     end
 
     for (genvar b = 0; b < TO_REGISTER_BITS; b++) begin : to_register_skew
         always @(to_register[b]) begin
-            to_register_late[b] <= #($urandom_range(0, MAX_SKEW_PS)) to_register[b];
+            to_register_late[b] <= #($urandom_range(1, MAX_SKEW_PS)) to_register[b];
         end
     end
 
@@ -301,7 +301,7 @@ module register_file_tb;
         last_access_wait = waited;
         reg_req          = 1'b0;
         reg_write        = 1'b0;
-        reg_addr         = $urandom();
+        reg_addr         = 8'($urandom());
         reg_wdata        = $urandom();
     endtask
 
@@ -388,11 +388,11 @@ module register_file_tb;
         status_errors     = snapshot.errors;
         @(negedge core_clk);
         status_valid      = 1'b0;
-        status_frame      = $urandom();
-        status_records    = $urandom();
-        status_untracked  = $urandom();
-        status_list_count = $urandom();
-        status_errors     = $urandom();
+        status_frame      = 16'($urandom());
+        status_records    = 11'($urandom());
+        status_untracked  = 10'($urandom());
+        status_list_count = 10'($urandom());
+        status_errors     = 4'($urandom());
     endtask
 
     function automatic snapshot_t random_snapshot(input logic [3:0] errors);
@@ -965,15 +965,16 @@ module register_file_tb;
 
     // Core reset alone at every point of a commit handshake
     task automatic test_core_reset_in_config();
-        settings_t settings;
+        settings_t   settings;
         logic [31:0] data;
+        int          fetches_before;
         for (int delay = 0; delay < 70; delay += 2) begin
             settings = random_settings();
             commit_settings(settings, 1'b1);
             while (!cfg_request_level) @(negedge core_clk);
             repeat (delay) @(negedge core_clk);
             core_reset_pulse($urandom_range(1, 4));
-            while (core_rst) @(negedge core_clk);
+            fetches_before = fetches;
 
             // Register access in the first cycle after the core reset
             read_register(ADDR_STATUS, data);
@@ -982,6 +983,9 @@ module register_file_tb;
             end
             wait_config_idle();
             check_config(effective(settings), $sformatf("core reset %0d cycles into a commit", delay));
+            if (fetches != fetches_before + 1) begin
+                fail($sformatf("%0d fetches after a core reset", fetches - fetches_before));
+            end
             if (!input_allowed) begin
                 fail("input not allowed after a core reset");
             end
