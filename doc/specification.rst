@@ -511,8 +511,10 @@ sinks always ready and frames of equal height.
 
 The register file is in the ``reg_clk`` domain and everything else in the
 ``core_clk`` domain. Each reset pin is sampled by a two-flop synchronizer of its
-domain, so a reset acts from the second rising clock edge after the pin falls
-and ends two edges after it rises.
+domain, so the domain's flops take their reset values at the third rising
+clock edge after the pin falls, and leave reset at the third edge after it
+rises. A register access sampled just before that edge can still be
+acknowledged in the first cycle of the reset.
 
 10.2 Core reset alone
 ---------------------
