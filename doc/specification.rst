@@ -31,7 +31,7 @@ The block has one sizing parameter and fixed constants, listed below.
 =================== ========= ===================================================
 Name                Value     Meaning
 =================== ========= ===================================================
-``LANES``           32        footprint lanes, and spots per spot row (24 to 40)
+``LANES``           24        footprint lanes, and spots per spot row (24 to 40)
 ``WIDTH``           640       pixels per row
 ``BEATS_PER_ROW``   320       beats per row, two pixels each
 ``LIST_CAPACITY``   512       entries of the spot list

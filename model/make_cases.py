@@ -16,9 +16,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from scenes import Lighting, Spot, render  # noqa: E402
 from tof_model import (BEATS_PER_ROW, FILL_DEPTH, FRAME_HEIGHT, GUIDE_SHIFT,  # noqa: E402
-                       LANES, MATCH_WINDOW, MOD_FREQ_KHZ, PEAK_THRESHOLD, BeatStream,
-                       FrameConfig, default_registers, frame_beats, run_model,
-                       write_register)
+                       LANES, LIST_CAPACITY, MATCH_WINDOW, MOD_FREQ_KHZ, PEAK_THRESHOLD,
+                       ROW_SPACING, WIDTH, BeatStream, FrameConfig, clamp, default_registers,
+                       frame_beats, run_model, write_register)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASE_ROOT = ROOT / 'tests' / 'cases'
@@ -27,6 +27,9 @@ STAT_COLUMNS = ('peaks', 'matched', 'lost', 'dropped', 'no_lane', 'new',
                 'untracked_capacity', 'untracked_spacing', 'records', 'list_count')
 STAT_HEADINGS = ('peaks', 'match', 'lost', 'drop', 'nolane', 'new',
                  'u_cap', 'u_space', 'recs', 'list')
+
+# Free places in each of the first two overflow rows
+OVERFLOW_ROOM = 4
 
 # ----------------------------------------------------------------------------
 # Case description
@@ -52,6 +55,7 @@ class Case:
     pattern_rules: bool = True
     frame_errors: tuple = None
     beats: BeatStream = None
+    purpose: object = None
 
 
 def configuration(height, threshold=256, match_window=2, freq_khz=100000,
@@ -94,17 +98,17 @@ def workload_spots(frame, bases=(6, 18)):
     return spots
 
 
-def workload_case():
+def workload_case(lanes):
     frames = [Frame(32, workload_spots(f)) for f in range(4)]
     return Case('workload', frames, {0: configuration(32)}, ('new', 'matched'), seed=1)
 
 
-def quarter_case():
-    frames = [Frame(32, workload_spots(f, bases=(6,))) for f in range(4)]
+def quarter_case(lanes):
+    frames = [Frame(32, workload_spots(f, bases=(6,))) for f in range(3)]
     return Case('quarter', frames, {0: configuration(32)}, ('new', 'matched'), seed=2)
 
 
-def single_case():
+def single_case(lanes):
     frames = [Frame(32, workload_spots(0))]
     return Case('single', frames, {0: configuration(32)}, ('new',), seed=1)
 
@@ -113,7 +117,7 @@ def single_case():
 # ----------------------------------------------------------------------------
 
 
-def events_spots(frame):
+def events_spots(frame, lanes):
     spots = []
 
     # Base 6: the first peak of the frame at (200, 6), two spots that step down
@@ -151,13 +155,13 @@ def events_spots(frame):
             x += 2 * frame
         if k == 10 and frame >= 3:
             y = 32
-        if k == 11 and frame >= 4:
+        if k == 11 and frame >= 3:
             y = 34
         spots.append(Spot(x, y, 250 + 95 * k + 10 * frame, 1000 + 150 * k))
     if frame >= 2:
         spots.append(Spot(47 + 45 * 2, 31, 820, 1700))
         spots.append(Spot(47 + 45 * 8, 31, 1120, 1700))
-    if frame >= 4:
+    if frame >= 3:
         spots.append(Spot(605, 32, 990, 1600))
 
     # A peak 8 rows below the row at base 30
@@ -165,23 +169,35 @@ def events_spots(frame):
         spots.append(Spot(329, 38, 450, 1900))
 
     # Base 42: one peak more than the lanes
-    for k in range(LANES + 1):
-        spots.append(Spot(16 + 19 * k, 42, 100 + 41 * k, 800 + 90 * k))
+    pitch = min(19, 608 // lanes)
+    for k in range(lanes + 1):
+        spots.append(Spot(16 + pitch * k, 42, 100 + 41 * k, 800 + 90 * k))
     return spots
 
 
-def events_case():
-    frames = [Frame(64, events_spots(f)) for f in range(6)]
-    return Case('events', frames, {0: configuration(64, fill_depth=500, guide_shift=10)},
+def events_purpose(case, run, lanes):
+    problems = []
+    for frame in run.frames:
+        full = sum(1 for _, y, _ in frame.peaks if y == 42)
+        members = sum(1 for entry in frame.new_list if entry.base == 42)
+        if (full, members) != (lanes + 1, lanes) or frame.stats['untracked_capacity'] != 1:
+            problems.append(f'frame {frame.number}: {full} peaks on row 42 give {members} '
+                            f'entries and {frame.stats["untracked_capacity"]} untracked')
+    return problems
+
+
+def events_case(lanes):
+    frames = [Frame(48, events_spots(f, lanes)) for f in range(5)]
+    return Case('events', frames, {0: configuration(48, fill_depth=500, guide_shift=10)},
                 ('new', 'matched', 'lost', 'dropped', 'untracked_capacity',
-                 'untracked_spacing'), seed=3, pattern_rules=False)
+                 'untracked_spacing'), seed=3, pattern_rules=False, purpose=events_purpose)
 
 # ----------------------------------------------------------------------------
 # Dark frames
 # ----------------------------------------------------------------------------
 
 
-def dark_case():
+def dark_case(lanes):
     frames = [Frame(32, []) for _ in range(2)]
     return Case('dark', frames, {0: configuration(32, fill_depth=4000)}, (), seed=4)
 
@@ -207,7 +223,7 @@ def config_spots(frame, height):
     return [spot for spot in spots if spot.y <= height - 3]
 
 
-def config_case():
+def config_case(lanes):
     heights = (32, 48, 32, 16)
     frequencies = (100000, 60000, 100000, 80000)
     frames = [Frame(heights[f], config_spots(f, heights[f]), frequencies[f]) for f in range(4)]
@@ -227,34 +243,70 @@ def config_case():
 # ----------------------------------------------------------------------------
 
 
-def overflow_spots(frame):
-    spots = []
-    for row in range(17):
-        base = 6 + 12 * row
-        for k in range(32):
-            j = row * 32 + k
-            spots.append(Spot(10 + 20 * k, base + (k % 2), 20 + (j * 37) % 1450,
-                              800 + (j * 311) % 2400))
+def overflow_rows(lanes):
+    """Spot counts of the rows: two short rows, then full rows past 512 peaks."""
+    counts = [lanes - OVERFLOW_ROOM] * 2
+    while sum(counts) <= LIST_CAPACITY:
+        counts.append(lanes)
+    return counts
 
-    # New spots in the first two rows, which are already full
+
+def overflow_spots(frame, lanes):
+    pitch = 600 // lanes
+    spots = []
+    j = 0
+    for row, count in enumerate(overflow_rows(lanes)):
+        base = 2 + ROW_SPACING * row
+        for k in range(count):
+            spots.append(Spot(10 + pitch * k, base + (k % 2), 20 + (j * 37) % 1450,
+                              800 + (j * 311) % 2400))
+            j += 1
+
+    # New spots in the free places of the two short rows, which the row
+    # capacity would admit but the full list must refuse
     if frame == 1:
-        for base in (6, 18):
-            for k in range(16):
-                spots.append(Spot(20 + 20 * k, base + 2, 700 + 40 * k, 1500))
+        for base in (2, 2 + ROW_SPACING):
+            for k in range(lanes - OVERFLOW_ROOM, lanes):
+                spots.append(Spot(10 + pitch * k, base + 2, 700 + 40 * k, 1500))
     return spots
 
 
-def overflow_case():
-    frames = [Frame(216, overflow_spots(f)) for f in range(2)]
-    return Case('overflow', frames, {0: configuration(216)},
-                ('new', 'matched', 'untracked_capacity'), seed=6, pattern_rules=False)
+def overflow_height(lanes):
+    last_peak = 2 + ROW_SPACING * (len(overflow_rows(lanes)) - 1) + 1
+    return -(-(last_peak + 3) // 4) * 4
+
+
+def overflow_purpose(case, run, lanes):
+    problems = []
+    first, second = run.frames
+    if first.stats['peaks'] <= LIST_CAPACITY or first.stats['list_count'] != LIST_CAPACITY:
+        problems.append(f'frame 0: {first.stats["peaks"]} peaks fill '
+                        f'{first.stats["list_count"]} entries')
+    members = {}
+    for entry in first.new_list:
+        members[entry.base] = members.get(entry.base, 0) + 1
+    short = [members.get(base, 0) for base in (2, 2 + ROW_SPACING)]
+    if max(short) >= lanes or lanes not in members.values():
+        problems.append(f'frame 0: rows of {sorted(set(members.values()))} entries')
+    if second.stats['new'] or second.stats['untracked_capacity'] < 2 * OVERFLOW_ROOM:
+        problems.append(f'frame 1: {second.stats["new"]} new, '
+                        f'{second.stats["untracked_capacity"]} untracked for capacity')
+    return problems
+
+
+def overflow_case(lanes):
+    height = overflow_height(lanes)
+    frames = [Frame(height, overflow_spots(f, lanes)) for f in range(2)]
+    return Case('overflow', frames, {0: configuration(height)},
+                ('new', 'matched', 'untracked_capacity'), seed=6, pattern_rules=False,
+                purpose=overflow_purpose)
 
 # ----------------------------------------------------------------------------
 # Malformed rows and frames
 # ----------------------------------------------------------------------------
 
 
-def malformed_case():
+def malformed_case(lanes):
     spots = [Spot(40 + 50 * k, 7, 200 + 100 * k, 1200 + 100 * k) for k in range(12)]
     frames = [Frame(16, spots) for _ in range(3)]
     case = Case('malformed', frames, {0: configuration(16, fill_depth=100)},
@@ -311,13 +363,87 @@ def tall_spots(frame):
     return spots
 
 
-def tall_case():
+def tall_case(lanes):
     frames = [Frame(480, tall_spots(f)) for f in range(2)]
     return Case('tall', frames, {0: configuration(480)},
                 ('new', 'matched', 'untracked_spacing'), seed=8, pattern_rules=False)
 
 
-CASES = {
+# ----------------------------------------------------------------------------
+# Sparse rows in tall frames
+# ----------------------------------------------------------------------------
+
+
+def sparse_spots(frame):
+    spots = [Spot(24 + 38 * k + frame, 300 + k % 2, 200 + 230 * k, 900 + 150 * k)
+             for k in range(16)]
+    if frame == 1:
+        spots += [Spot(40 + 75 * k, 476 + k % 2, 3000 - 260 * k, 1500 + 100 * k)
+                  for k in range(8)]
+    return spots
+
+
+def sparse_purpose(case, run, lanes):
+    bases = [sorted(set(entry.base for entry in frame.new_list)) for frame in run.frames]
+    measured = [frame.measured_bases for frame in run.frames]
+    if measured != [[], [300]] or bases != [[300], [300, 476]]:
+        return [f'measured rows {measured}, list rows {bases}']
+    return []
+
+
+def sparse_case(lanes):
+    frames = [Frame(480, sparse_spots(f)) for f in range(2)]
+    return Case('sparse', frames, {0: configuration(480)}, ('new', 'matched'), seed=9,
+                purpose=sparse_purpose)
+
+# ----------------------------------------------------------------------------
+# Lane window across a frame boundary
+# ----------------------------------------------------------------------------
+
+
+def lane_wrap_spots(frame):
+    spots = [Spot(3, 2, 1800, 2200)]
+    spots += [Spot(63 + 60 * k, 2 + k % 2, 300 + 150 * k, 1200 + 90 * k) for k in range(9)]
+    spots += [Spot(33 + 60 * k + frame, 15 + k % 2, 2500 - 120 * k, 1000 + 110 * k)
+              for k in range(10)]
+    spots.append(Spot(636, 29, 900, 2400))
+    return spots
+
+
+def window_edges(entry, height):
+    """Whether the lane window takes the first beat, and whether it takes the last."""
+    px = clamp(entry.cx + entry.drift, 0, WIDTH - 1)
+    return (px - 3 <= 0 and entry.cy - 3 <= 0,
+            px + 3 >= WIDTH - 1 and height - 4 <= entry.cy <= height - 3)
+
+
+def lane_wrap_purpose(case, run, lanes):
+    # The old list of frame f is the new list of frame f - 1, and lane 0
+    # takes the first entry of every row
+    wraps = 0
+    for f in range(2, len(run.frames)):
+        ending = run.frames[f - 2].new_list
+        starting = run.frames[f - 1].new_list
+        last_row = [entry for entry in ending if entry.base == ending[-1].base]
+        if (window_edges(last_row[0], run.frames[f - 1].config.height)[1]
+                and window_edges(starting[0], run.frames[f].config.height)[0]):
+            wraps += 1
+    if wraps != len(run.frames) - 2:
+        return [f'lane 0 crosses {wraps} of {len(run.frames) - 2} frame boundaries']
+    return []
+
+
+def lane_wrap_case(lanes, frames=4):
+    return Case('lane_wrap', [Frame(32, lane_wrap_spots(f)) for f in range(frames)],
+                {0: configuration(32)}, ('new', 'matched'), seed=10,
+                purpose=lane_wrap_purpose)
+
+
+def lane_wrap_bench_case(lanes):
+    return lane_wrap_case(lanes, frames=3)
+
+
+BENCH_CASES = {
     'workload': workload_case,
     'quarter': quarter_case,
     'events': events_case,
@@ -326,9 +452,13 @@ CASES = {
     'overflow': overflow_case,
     'malformed': malformed_case,
     'single': single_case,
-    'tall': tall_case,
+    'lane_wrap': lane_wrap_bench_case,
 }
-BUILD_ONLY = ('tall',)
+REGRESSION_CASES = {
+    'tall': tall_case,
+    'sparse': sparse_case,
+    'lane_wrap': lane_wrap_case,
+}
 
 # ----------------------------------------------------------------------------
 # Checks of the scene against the case
@@ -345,7 +475,7 @@ def scene_peaks(frame, config):
     return peaks
 
 
-def check_case(case, run):
+def check_case(case, run, lanes):
     problems = []
     registers = default_registers()
     for index, (frame, result) in enumerate(zip(case.frames, run.frames)):
@@ -382,6 +512,8 @@ def check_case(case, run):
     for name in case.expect:
         if sum(frame.stats[name] for frame in run.frames) == 0:
             problems.append(f'no {name} in any frame')
+    if case.purpose is not None and not problems:
+        problems += case.purpose(case, run, lanes)
     return problems
 
 # ----------------------------------------------------------------------------
@@ -455,15 +587,15 @@ def print_run(case, run, seconds):
           f'errors {status["errors"]:#x}')
 
 
-def make(name, folder):
+def make(build, folder, lanes):
     started = time.time()
-    case = CASES[name]()
+    case = build(lanes)
     if case.beats is None:
         case.beats = BeatStream.concatenate(render_frames(case))
-    run = run_model(case.beats, case.schedule)
-    write_case(folder / name, case, run)
+    run = run_model(case.beats, case.schedule, lanes)
+    write_case(folder / case.name, case, run)
     print_run(case, run, time.time() - started)
-    problems = check_case(case, run)
+    problems = check_case(case, run, lanes)
     for problem in problems:
         print(f'  problem: {problem}')
     return not problems
@@ -471,16 +603,31 @@ def make(name, folder):
 
 def main():
     parser = argparse.ArgumentParser(description='Write the tof_depth test cases.')
-    parser.add_argument('--only', choices=sorted(CASES), help='write one case')
+    parser.add_argument('--only', choices=sorted(set(BENCH_CASES) | set(REGRESSION_CASES)),
+                        help='write one case (a regression case goes to build/cases)')
+    parser.add_argument('--lanes', type=int, default=LANES,
+                        help=f'footprint lanes (default {LANES})')
+    parser.add_argument('--output', type=Path, help='folder for the cases')
     arguments = parser.parse_args()
 
+    # The committed cases hold for the default lane count alone
+    if not 24 <= arguments.lanes <= 40:
+        parser.error('LANES must be 24 to 40')
+    if arguments.lanes != LANES and arguments.output is None:
+        parser.error(f'cases for {arguments.lanes} lanes need --output')
+
+    if arguments.only in REGRESSION_CASES:
+        jobs = [(REGRESSION_CASES[arguments.only], BUILD_ROOT)]
+    elif arguments.only:
+        jobs = [(BENCH_CASES[arguments.only], CASE_ROOT)]
+    else:
+        jobs = [(build, CASE_ROOT) for build in BENCH_CASES.values()]
+
     started = time.time()
-    names = [arguments.only] if arguments.only else [n for n in CASES if n not in BUILD_ONLY]
     passed = True
-    for name in names:
-        folder = BUILD_ROOT if name in BUILD_ONLY else CASE_ROOT
-        passed &= make(name, folder)
-    print(f'{len(names)} cases in {time.time() - started:.1f} s')
+    for build, folder in jobs:
+        passed &= make(build, arguments.output or folder, arguments.lanes)
+    print(f'{len(jobs)} cases for {arguments.lanes} lanes in {time.time() - started:.1f} s')
     return 0 if passed else 1
 
 

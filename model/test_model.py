@@ -208,36 +208,49 @@ def full_list(counts, bases, conf=5):
 
 def test_admission_of_a_nearly_full_list():
     # Fails with the dropped entries left out of N_after
-    bases = [20 + 12 * r for r in range(16)]
-    old = full_list([20] + [32] * 15, bases)
+    bases = [20 + 12 * r for r in range(21)]
+    old = full_list([20] + [24] * 20, bases)
     assert len(old) == 500
 
-    # The last row (cy 201) has no lane in a 200-row frame and is dropped
+    # The last row (cy 261) has no lane in a 260-row frame and is dropped
     peaks = [(5 + 12 * k, 5, 999) for k in range(20)]
     peaks += [(600 + 3 * k, 21, 999) for k in range(5)]
-    result = tm.track(old, peaks, 200, 2, dummy_measure)
+    result = tm.track(old, peaks, 260, 2, dummy_measure)
     assert result.stats['new'] == 12
     assert result.stats['untracked_capacity'] == 13
-    assert result.stats['no_lane'] == 32
-    assert len(result.new_list) == 500 - 32 + 12
+    assert result.stats['no_lane'] == 24
+    assert len(result.new_list) == 500 - 24 + 12
     assert [entry.base for entry in result.new_list[:12]] == [5] * 12
     assert [entry.cx for entry in result.new_list[:12]] == [5 + 12 * k for k in range(12)]
 
 
 def test_admission_of_a_full_list():
     # Fails with the row capacity compared as members < LANES after admission
-    bases = [6 + 12 * r for r in range(16)]
-    old = full_list([32] * 16, bases)
-    peaks = [(620, 7, 999), (5, 200, 999)]
-    result = tm.track(old, peaks, 216, 2, dummy_measure)
+    bases = [6 + 12 * r for r in range(22)]
+    old = full_list([24] * 21 + [8], bases)
+    assert len(old) == 512
+
+    # The first peak finds its row full, the second a row with room in a
+    # full list
+    peaks = [(620, 7, 999), (600, 259, 999)]
+    result = tm.track(old, peaks, 264, 2, dummy_measure)
     assert result.stats['new'] == 0
     assert result.stats['untracked_capacity'] == 2
 
-    old = full_list([31, 30], [6, 18])
+    old = full_list([23, 22], [6, 18])
     peaks = [(620, 7, 999), (625, 8, 999), (610, 19, 999)]
     result = tm.track(old, peaks, 64, 2, dummy_measure)
     assert result.stats['new'] == 2
     assert result.stats['untracked_capacity'] == 1
+
+
+@pytest.mark.parametrize('lanes, new', [(24, 0), (25, 1), (40, 1)])
+def test_row_capacity_follows_the_lanes(lanes, new):
+    # Fails with the row capacity taken from LANES instead of the argument
+    old = full_list([24], [6])
+    result = tm.track(old, [(620, 7, 999)], 32, 2, dummy_measure, lanes)
+    assert result.stats['new'] == new
+    assert result.stats['untracked_capacity'] == 1 - new
 
 
 def test_first_frame_spacing():
@@ -419,7 +432,8 @@ def test_effective_height():
 # ----------------------------------------------------------------------------
 
 
-@pytest.mark.parametrize('name', ['dark', 'malformed', 'config', 'workload', 'events'])
+@pytest.mark.parametrize('name', ['dark', 'malformed', 'config', 'workload', 'events',
+                                  'overflow', 'lane_wrap'])
 def test_committed_case_matches_model(name):
     # Fails on any change of the model that the case files have not followed
     folder = make_cases.CASE_ROOT / name

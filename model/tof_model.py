@@ -12,7 +12,7 @@ import numpy as np
 # Constants
 # ----------------------------------------------------------------------------
 
-LANES = 32
+LANES = 24
 WIDTH = 640
 BEATS_PER_ROW = 320
 LIST_CAPACITY = 512
@@ -539,6 +539,7 @@ class FrameResult:
     peaks: list = field(default_factory=list)
     measurements: dict = field(default_factory=dict)
     new_list: list = field(default_factory=list)
+    measured_bases: list = field(default_factory=list)
 
 
 @dataclass
@@ -616,7 +617,7 @@ class TofModel:
         stats['measured_rows'] = len(tracked.measured_rows)
         result = FrameResult(self.frame_number, config, tracked.records, trailer,
                              dense_beats(grid), stats, errors, peaks, measurements,
-                             list(self.list))
+                             list(self.list), [base for base, _ in tracked.measured_rows])
 
         # Status snapshot
         self.status = dict(frame_count=self.frame_number, spot_count=len(tracked.records),

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module tof_depth #(
-    parameter int LANES = 32
+    parameter int LANES = 24
 ) (
     // Core clock and reset
     input  logic         core_clk,
