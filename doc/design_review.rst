@@ -86,7 +86,7 @@ The second set of cases is listed below. Each held for the plan.
                   twice                                      row only 11 or more rows from every other    first frame, and a peak 8 rows
                                                              base; otherwise it is untracked              from a spot row)
    S4   serious   New spots early in a frame overwrite       A new spot is admitted only while the new    ``test=overflow`` (a full list
-                  unread entries of a full list              list's entries plus the unread old entries   gains 16 spots in each of its
+                  unread entries of a full list              list's entries plus the unread old entries   gains 4 spots in each of its
                                                              stay below 512, and the new list is written  first two rows)
                                                              after the old one in the ring
    S5   moderate  ``COMMIT`` and ``ENABLE`` in one write     A rise of the synchronized ``ENABLE`` starts ``test=reg_reset`` (the combined
