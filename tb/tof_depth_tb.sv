@@ -13,7 +13,7 @@ module tof_depth_tb;
     // ========================================================================
 
     // Case storage
-    localparam int BEAT_DEPTH   = 1 << 18;
+    localparam int BEAT_DEPTH   = 1 << 19;
     localparam int CONFIG_DEPTH = 1024;
     localparam int SPOT_DEPTH   = 1 << 14;
     localparam int DENSE_DEPTH  = 1 << 14;
@@ -270,6 +270,7 @@ module tof_depth_tb;
     logic [31:0]  length_words [4];
     logic [31:0]  status_words [5];
 
+    string case_dir     = "tests/cases";
     string case_name    = "";
     int    beat_total   = 0;
     int    config_total = 0;
@@ -281,7 +282,7 @@ module tof_depth_tb;
 
     task automatic load_config(input string name);
         string path;
-        path = {"tests/cases/", name, "/config.hex"};
+        path = {case_dir, "/", name, "/config.hex"};
         for (int i = 0; i < CONFIG_DEPTH; i++) begin
             config_words[i] = '1;
         end
@@ -300,7 +301,7 @@ module tof_depth_tb;
 
     task automatic load_case(input string name);
         string folder;
-        folder = {"tests/cases/", name, "/"};
+        folder = {case_dir, "/", name, "/"};
         case_name = name;
         length_words = '{default: '0};
         $readmemh({folder, "lengths.hex"}, length_words);
@@ -416,13 +417,13 @@ module tof_depth_tb;
         end
         gap_random = next_random(gap_random);
         value = gap_random;
-        if (value[31:20] == 0) begin
+        if (value[31:19] == 0) begin
             return 256 + int'(value[9:0]);
         end
         if (value[3:0] == 0) begin
-            return 1 + int'(value[7:4]);
+            return 1 + int'(value[5:4]);
         end
-        if (value[3:0] < 3) begin
+        if (value[3:0] == 1) begin
             return 1;
         end
         return 0;
@@ -536,10 +537,14 @@ module tof_depth_tb;
     // Output checkers
     // ========================================================================
 
+    // Outputs count once the first core reset has acted, since a netlist
+    // may start in any state
+    bit core_reset_acted = 0;
+
     always @(posedge core_clk) begin : spot_checker
         logic [63:0] expected;
         bit          expected_last;
-        if (!finished && m_spot_tvalid === 1'b1 && m_spot_tready === 1'b1) begin
+        if (!finished && core_reset_acted && m_spot_tvalid === 1'b1 && m_spot_tready === 1'b1) begin
             if (spot_index >= spot_total) begin
                 spot_mismatches++;
                 if (spot_mismatches <= MESSAGE_LIMIT) begin
@@ -570,7 +575,7 @@ module tof_depth_tb;
     always @(posedge core_clk) begin : dense_checker
         logic [65:0] expected;
         logic [65:0] actual;
-        if (!finished && m_dense_tvalid === 1'b1 && m_dense_tready === 1'b1) begin
+        if (!finished && core_reset_acted && m_dense_tvalid === 1'b1 && m_dense_tready === 1'b1) begin
             actual = {m_dense_tuser, m_dense_tlast, m_dense_tdata};
             if (dense_index >= dense_total) begin
                 dense_mismatches++;
@@ -632,6 +637,7 @@ module tof_depth_tb;
             core_high_samples = 0;
             if (core_low_samples >= 4) begin
                 core_reset_window = 1;
+                core_reset_acted  = 1;
             end
         end
 
@@ -1104,6 +1110,8 @@ module tof_depth_tb;
         note($sformatf("FIGURE traffic_end_ns %0d", last_accept_ns));
     endtask
 
+    // Also serves any other case, such as a regression case kept outside
+    // the repository
     task automatic run_plain(input string name);
         load_case(name);
         watchdog_cycles = 4 * beat_total + 100000;
@@ -1350,6 +1358,7 @@ module tof_depth_tb;
     initial begin : main
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("case_dir=%s", case_dir));
         seed_random(seed);
         $display("test %s, seed %0d, core clock period %0.4f ns", test_name, seed, core_period_ns);
 
@@ -1364,6 +1373,17 @@ module tof_depth_tb;
         end else if (test_name == "events" || test_name == "dark" || test_name == "config"
                      || test_name == "overflow" || test_name == "malformed") begin
             run_plain(test_name);
+        end else if (test_name == "case") begin
+            string name;
+            if (!$value$plusargs("case=%s", name)) begin
+                name = "";
+            end
+            tready_must_hold = $test$plusargs("tready_high");
+            if ($test$plusargs("stress")) begin
+                gap_mode     = GAPS_RANDOM;
+                sinks_random = 1;
+            end
+            run_plain(name);
         end else if (test_name == "single") begin
             run_single();
         end else if (test_name == "core_reset") begin
