@@ -300,7 +300,7 @@ module footprint_lane (
     end
 
     // A result waits at most LANES cycles, far less than the shortest window
-    result_free_at_close: assert property (@(posedge clk) disable iff (rst) !closing || !result_valid);
-    pending_free_at_load: assert property (@(posedge clk) disable iff (rst) !load_valid || !pending_valid || start);
+    result_free_at_close: assert property (@(posedge clk) disable iff (rst !== 1'b0) !closing || !result_valid);
+    pending_free_at_load: assert property (@(posedge clk) disable iff (rst !== 1'b0) !load_valid || !pending_valid || start);
 
 endmodule

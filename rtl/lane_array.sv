@@ -438,6 +438,6 @@ module lane_array
 
     assign free_by_number = 64'(lane_free);
 
-    load_into_free_lane: assert property (@(posedge clk) disable iff (rst) !load.valid || free_by_number[load.lane]);
+    load_into_free_lane: assert property (@(posedge clk) disable iff (rst !== 1'b0) !load.valid || free_by_number[load.lane]);
 
 endmodule

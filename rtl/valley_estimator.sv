@@ -540,7 +540,7 @@ module valley_estimator
     // A band emits a tile every 20 beats and the divider takes 14 cycles, so
     // a waiting tile is taken before the next arrives unless closes hold the
     // port for longer than the lanes can ask
-    finished_kept: assert property (@(posedge clk) disable iff (rst)
+    finished_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(emit && finished_valid && !divide_start));
 
 endmodule
