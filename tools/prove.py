@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+# ============================================================================
+# prove.py
+# Equivalence of a flow netlist to the RTL with eqcheck
+# ============================================================================
+"""Usage: prove.py TOP NETLIST STAGES WORK LIBERTY... -- SOURCE...
+
+Writes the reference of the RTL with gatesyn, a copy of the netlist without
+the scan outputs, and an eqcheck job, then runs the job in WORK.
+"""
+
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+SCAN_OUTPUT = "scan_out"
+IGNORED_CELLS = ["TAPCELL_ASAP7_75t_L"]
+CLOCKS = ["core_clk", "reg_clk"]
+
+
+def strip_port(text, top, port):
+    """The netlist with one output port of the top turned into a wire."""
+    start = text.index(f"module {top}")
+    end = text.index("endmodule", start)
+    module = text[start:end]
+    header_end = module.index(");")
+    header = re.sub(rf"\s*,\s*\\?{port}\b|\b\\?{port}\s*,\s*", "", module[:header_end], count=1)
+    body = re.sub(rf"\boutput(\s*\[[^]]*\])?\s+{port}\s*;", rf"wire\1 {port};", module[header_end:], count=1)
+    return text[:start] + header + body + text[end:]
+
+
+def main(arguments):
+    split = arguments.index("--")
+    top, netlist, stages, work, *libraries = arguments[:split]
+    sources = arguments[split + 1:]
+    threads = os.environ.get("PROVE_THREADS", "4")
+
+    # eqcheck refuses paths through links and inputs in its own folder
+    work = os.path.realpath(work)
+    inputs = os.path.join(work, "in")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(inputs)
+
+    reference = os.path.join(inputs, "ref.v")
+    findings = os.path.join(work, "findings.txt")
+    command = ["gatesyn", "ref", "--top", top, "-o", reference, "--remove-port", SCAN_OUTPUT,
+               "--findings", findings, "--threads", threads]
+    for library in libraries:
+        command += ["--lib", library]
+    subprocess.run(command + sources, check=True)
+
+    # The RTL leaves some values open (an index past an end, a case without a
+    # default), so an x of the reference may take any value in the netlist.
+    # The findings name each such place for review.
+    open_values = [line.rstrip() for line in open(findings)
+                   if line.split()[:1] and line.split()[0] in ("x", "undriven", "full_case", "parallel_case")]
+    for line in open_values:
+        print(f"prove: open value in the RTL: {line}")
+
+    text = open(netlist).read()
+    open(os.path.join(inputs, "net.v"), "w").write(strip_port(text, top, SCAN_OUTPUT))
+    shutil.copytree(stages, os.path.join(inputs, "stages"))
+
+    quoted = ", ".join(f"'{os.path.realpath(library)}'" for library in libraries)
+    job = "\n".join([
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: '{top}'",
+        f"verilog_design2_top: '{top}'",
+        f"liberty_files: [{quoted}]",
+        "mode: replace",
+        "golden_x: dont_care",
+        "coarse_cells: true",
+        f"clock: [{', '.join(CLOCKS)}]",
+        "constants: {scan_en: 0}",
+        "control_rule: off",
+        f"ignored_cells: [{', '.join(IGNORED_CELLS)}]",
+        "hints: ['in/stages']",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+        "budget_wall_s: 1200",
+        f"threads: {threads}",
+        "",
+    ])
+    open(os.path.join(work, "job.yaml"), "w").write(job)
+    return subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work).returncode
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -1,0 +1,102 @@
+# ============================================================================
+# sim.mk
+# Testbench builds and runs in Verilator and Poppy
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Sources, taken from the design description
+# ----------------------------------------------------------------------------
+
+SIM_DIR        ?= build/sim
+SIM_TOP        := tof_depth_tb
+SIM_THREADS    ?= 4
+SIM_SEED       ?= 1
+SIM_PERIOD_NS  ?= 0.9375
+SIM_RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_BENCH      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SIM_MODELS     := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
+SIM_SOURCES    := $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
+SIM_CASES      := $(wildcard tests/cases/*/*.hex)
+
+# Runs, named as in the design description
+SIM_RUNS       := workload backpressure quarter idle events dark config overflow malformed single \
+                  core_reset reg_reset
+SIM_ARGS_backpressure := +seed=$(SIM_SEED)
+
+# ----------------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------------
+
+SIM_VERILATOR  := $(SIM_DIR)/verilator/V$(SIM_TOP)
+
+$(SIM_VERILATOR): $(SIM_SOURCES)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
+	    --top-module $(SIM_TOP) -j $(SIM_THREADS) --threads 1 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	    -Mdir $(SIM_DIR)/verilator -o V$(SIM_TOP) $(SIM_SOURCES) > $(SIM_DIR)/verilator.log 2>&1 \
+	    || (tail -40 $(SIM_DIR)/verilator.log; exit 1)
+
+$(SIM_DIR):
+	mkdir -p $(SIM_DIR)
+
+$(SIM_VERILATOR): | $(SIM_DIR)
+
+.PHONY: sim-build sim-all $(addprefix sim-,$(SIM_RUNS))
+
+sim-build: $(SIM_VERILATOR)
+
+# One run: its log is kept, and the bench's last line decides. Verilator
+# closes with a report whose lines start with a dash.
+SIM_VERDICT = grep -v '^- ' $(1) | tail -1
+
+$(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_VERILATOR) $(SIM_CASES)
+	@$(SIM_VERILATOR) +test=$* $(SIM_ARGS_$*) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$*.log 2>&1; \
+	verdict=$$($(call SIM_VERDICT,$(SIM_DIR)/$*.log)); \
+	seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(SIM_DIR)/$*.log); \
+	printf '%-14s %-12s %8s s\n' $* "$$verdict" "$$seconds"; \
+	test "$$verdict" = "BENCH PASS"
+
+# Any one case through the generic run, such as a regression case:
+# make sim-case SIM_CASE=tall SIM_CASE_DIR=build/cases
+# By default the run also fails where s_pixel_tready falls, which must not
+# happen on frames of equal height with ready sinks.
+SIM_CASE       ?= lane_wrap
+SIM_CASE_DIR   ?= tests/cases
+SIM_CASE_ARGS  ?= +tready_high
+
+.PHONY: sim-case
+
+sim-case: $(SIM_VERILATOR)
+	@$(SIM_VERILATOR) +test=case +case=$(SIM_CASE) +case_dir=$(SIM_CASE_DIR) $(SIM_CASE_ARGS) +period_ns=$(SIM_PERIOD_NS) \
+	    > $(SIM_DIR)/case_$(SIM_CASE).log 2>&1; \
+	verdict=$$($(call SIM_VERDICT,$(SIM_DIR)/case_$(SIM_CASE).log)); \
+	printf '%-14s %s\n' $(SIM_CASE) "$$verdict"; \
+	test "$$verdict" = "BENCH PASS"
+
+# Every run, with a closing count
+sim-all: $(SIM_VERILATOR) $(SIM_CASES)
+	@passed=0; failed=0; \
+	for run in $(SIM_RUNS); do \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-$$run; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Poppy, four-state
+# ----------------------------------------------------------------------------
+
+SIM_POPPY_LIST := $(SIM_DIR)/poppy.f
+
+$(SIM_POPPY_LIST): $(SIM_SOURCES) | $(SIM_DIR)
+	printf '%s\n' --timescale 1ns/1ps $(SIM_SOURCES) > $@
+
+.PHONY: $(addprefix poppy-,$(SIM_RUNS))
+
+$(addprefix poppy-,$(SIM_RUNS)): poppy-%: $(SIM_POPPY_LIST) $(SIM_CASES)
+	poppy sim -f $(SIM_POPPY_LIST) --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	    --cache $(SIM_DIR)/poppy +test=$* $(SIM_ARGS_$*) +period_ns=$(SIM_PERIOD_NS) \
+	    > $(SIM_DIR)/poppy_$*.log 2>&1; \
+	verdict=$$($(call SIM_VERDICT,$(SIM_DIR)/poppy_$*.log)); \
+	printf '%-14s %s\n' $* "$$verdict"; \
+	test "$$verdict" = "BENCH PASS"
