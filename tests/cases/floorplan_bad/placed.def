@@ -1,3 +1,8 @@
+# ============================================================================
+# placed.def
+# Placed layout that breaks the floorplan rules
+# ============================================================================
+
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,0 +1,143 @@
+# ============================================================================
+# Makefile
+# Synthesis and layout of tof_depth through global placement
+# ============================================================================
+
+include tools/tools.mk
+
+TOP         := tof_depth
+BUILD       := build/flow
+RTL         ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_SDC    := constraints/tof_depth_flow.sdc
+
+SYNTH_DIR   := $(BUILD)/synth
+NETLIST     := $(SYNTH_DIR)/$(TOP).v
+LAYOUT_HOME := $(BUILD)/orfs
+RESULTS     := $(LAYOUT_HOME)/results/asap7/$(TOP)/base
+REPORTS     := $(LAYOUT_HOME)/reports/asap7/$(TOP)/base
+STAMPS      := $(BUILD)/stamps
+
+FLOORPLAN_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/taps.tcl flow/power_grid.tcl
+PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/check_place.tcl
+
+FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan
+PLACE_STAGES     := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
+                    3_6_place_repair_timing 3_place
+
+.PHONY: synth floorplan place eqcheck early check-floorplan check-floorplan-bad picture FORCE
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of its inputs' content and of the settings, and is
+# rewritten only when that hash changes. Each stage depends on its stamp, so
+# it is redone on a change of content and never on a date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# Writes a DEF beside each database of the stages named
+define write_defs
+	@for stage in $(1); do \
+	    $(LAYOUT_FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=def_$$stage \
+	        ODB_FILE=$(abspath $(RESULTS))/$$stage.odb DEF_FILE=$(abspath $(RESULTS))/$$stage.def > /dev/null || exit 1; \
+	done
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(TOP) $(RTL))
+
+$(NETLIST): $(STAMPS)/synth
+	@rm -rf $(SYNTH_DIR)/stages
+	@mkdir -p $(SYNTH_DIR)/stages
+	@echo "synthesis: $(TOP) from $(words $(RTL)) files"
+	@$(call SYNTHESIZE,$(TOP),$(RTL),$(FLOW_SDC),$(NETLIST).new,$(SYNTH_DIR),$(SYNTH_DIR)/stages) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@mv $(NETLIST).new $@
+	@grep -h "^SLVT share" $(SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, pins, SRAM row, scan flops, taps and power grid
+# ----------------------------------------------------------------------------
+
+floorplan: $(RESULTS)/2_floorplan.def
+
+$(STAMPS)/floorplan: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS) tools/tools.mk,$(LAYOUT_THREADS))
+
+$(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan
+	@rm -f $(RESULTS)/2_* $(RESULTS)/3_*
+	$(LAYOUT_FLOW) do-yosys do-1_synth do-floorplan
+	$(call write_defs,$(FLOORPLAN_STAGES))
+
+# ----------------------------------------------------------------------------
+# Placement through global placement, repair and legalization
+# ----------------------------------------------------------------------------
+
+place: $(RESULTS)/3_place.def
+
+$(STAMPS)/place: $(RESULTS)/2_floorplan.def FORCE
+	$(call stamp,$(STAMPS)/floorplan $(PLACE_SCRIPTS) $(CONSTRAINTS),)
+
+# The stock placement repairs slew and load alone. Its own timing repair
+# follows, and its result becomes the placed database that later stages read.
+$(RESULTS)/3_place.def: $(STAMPS)/place
+	@rm -f $(RESULTS)/3_*
+	$(LAYOUT_FLOW) do-place do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_check_place
+	@$(LAYOUT_FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=verilog_3_place \
+	    ODB_FILE=$(abspath $(RESULTS))/3_place.odb VERILOG_FILE=$(abspath $(RESULTS))/3_place.v > /dev/null
+	$(call write_defs,$(PLACE_STAGES))
+	@cat $(REPORTS)/3_figures.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist to the RTL
+# ----------------------------------------------------------------------------
+
+eqcheck: $(RESULTS)/3_place.def
+	$(call PROVE_EQUAL,$(TOP),$(RESULTS)/3_place.v,$(SYNTH_DIR)/stages,$(BUILD)/eqcheck,$(RTL))
+
+# ----------------------------------------------------------------------------
+# Checks of the placed design
+# ----------------------------------------------------------------------------
+
+early: $(RESULTS)/3_place.def
+	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out build/signoff-flow-early -j 4
+
+FLOORPLAN_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+check-floorplan: $(RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk $(FLOORPLAN_LEFS)
+
+# The bad case has pins south and east, SRAMs out of order and turned the
+# wrong way, mixed chains and signals allowed on M9. The check must fail it.
+check-floorplan-bad:
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
+	        tests/cases/floorplan_bad/config.mk $(FLOORPLAN_LEFS); then \
+	    echo "check-floorplan-bad: the bad case passed the check"; exit 1; \
+	else \
+	    echo "check-floorplan-bad: the check failed the bad case, as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Picture of the placed layout
+# ----------------------------------------------------------------------------
+
+picture: $(BUILD)/$(TOP)_placed.png
+
+$(BUILD)/$(TOP)_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$@ \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
