@@ -141,3 +141,36 @@ picture: $(BUILD)/$(TOP)_placed.png
 $(BUILD)/$(TOP)_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$@ \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Bench, regression and model tests
+# ----------------------------------------------------------------------------
+
+include tools/sim.mk
+
+.PHONY: sim regression test-model bench ci
+
+sim: sim-all
+
+# 480-row scenes that are too long for the bench's twelve runs
+REGRESSION_CASES := tall sparse lane_wrap
+
+regression: $(SIM_VERILATOR)
+	@for name in $(REGRESSION_CASES); do \
+	    python3 model/make_cases.py --only $$name > build/cases_$$name.log 2>&1 || { cat build/cases_$$name.log; exit 1; }; \
+	    $(MAKE) --no-print-directory sim-case SIM_CASE=$$name SIM_CASE_DIR=build/cases || exit 1; \
+	done
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# The sign-off command's function checks on the RTL and bench
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff-ci -j 8
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	@bash scripts/ci.sh

@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Runs every check of continuous integration
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# Each step runs even after a failure, and the closing line counts them
+steps=(test-model bench place eqcheck early check-floorplan check-floorplan-bad)
+passed=0
+failed=0
+for step in "${steps[@]}"; do
+    echo "=== ci: $step"
+    if make --no-print-directory "$step"; then
+        passed=$((passed + 1))
+    else
+        echo "ci: step $step failed"
+        failed=$((failed + 1))
+    fi
+done
+
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0
