@@ -8,3 +8,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,cells,cell_area_um2,utilization,result
 003_place_repair,place_repair,25.4,0.0,0.7,0.0989,55108,9743.2,0.600,kept: repair with the platform's cells barred
 004_equivalence,eqcheck,,,,,,,,RTL against placed netlist: no answer in 20 min with unknowns free
 004_equivalence,eqcheck,,,,,,,,RTL against placed netlist: equal in 32 s with unknowns open
+005_lane_count,synth,,,,,60629,,,LANES 32: over the plan
+005_lane_count,synth,,,,,52587,,,LANES 24 (kept): lower bound; 55108 placed
