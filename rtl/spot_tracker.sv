@@ -383,7 +383,7 @@ module spot_tracker
         .read_magnitude (read_magnitude)
     );
 
-    fill_and_update_apart: assert property (@(posedge clk) disable iff (rst) !(fill_valid & update_valid));
+    fill_and_update_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fill_valid & update_valid));
 
     spot_tracker_sorter #(
         .LANES (LANES)

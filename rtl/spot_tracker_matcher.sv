@@ -166,7 +166,7 @@ module spot_tracker_matcher
         end
     end
 
-    queue_room: assert property (@(posedge clk) disable iff (rst) (4'(level) + 4'(pushes) - 4'(pop)) <= 4'd4);
+    queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) (4'(level) + 4'(pushes) - 4'(pop)) <= 4'd4);
 
     // ------------------------------------------------------------------------
     // Stage 1: column and row distance to every element
@@ -304,7 +304,7 @@ module spot_tracker_matcher
     assign untracked_spacing  = candidate & ~in_band & crowded;
     assign untracked_capacity = candidate & ~join_row & ~open_row & ~untracked_spacing;
 
-    opening_finds_row_free: assert property (@(posedge clk) disable iff (rst)
+    opening_finds_row_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(candidate & ~in_band & ~crowded & room_left) || bank_free);
 
     // Finished rows close the row whose band and window they have passed
@@ -320,7 +320,7 @@ module spot_tracker_matcher
     assign closing   = finished & bank_busy & (bank_frame == event_frame)
                      & (final_row | ({1'b0, second.y} >= close_row));
 
-    events_in_frame_order: assert property (@(posedge clk) disable iff (rst)
+    events_in_frame_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !second_valid || (second.parity == event_frame[0]));
 
     // The next old row moves in once no new row can open ahead of it

@@ -76,6 +76,19 @@ module spot_tracker_reader
     // the height of that frame is not yet known.
     localparam logic [8:0] SURE_ROW = 9'd13;
 
+    // Predicted column, clamp(cx + drift, 0, 639)
+    function automatic logic [9:0] predict(input logic [9:0] cx, input logic [5:0] drift);
+        logic signed [10:0] sum;
+
+        sum = signed'({1'b0, cx}) + 11'(signed'(drift));
+        if (sum < 11'sd0) begin
+            return 10'd0;
+        end else if (sum > 11'sd639) begin
+            return 10'd639;
+        end
+        return sum[9:0];
+    endfunction
+
     // ------------------------------------------------------------------------
     // Look-ahead read
     // ------------------------------------------------------------------------
@@ -155,15 +168,13 @@ module spot_tracker_reader
                     & (~has_lane | lane_free[slot_count[INDEX-1:0]]);
     assign list_end = ~look_valid & ~look_busy & at_end;
 
-    // Predicted column
-    logic signed [10:0] predicted_sum;
-    logic [9:0]         predicted_x;
-
-    assign predicted_sum = signed'({1'b0, look_cx}) + 11'(signed'(look_drift));
-    assign predicted_x   = (predicted_sum < 11'sd0) ? 10'd0
-                         : (predicted_sum > 11'sd639) ? 10'd639 : predicted_sum[9:0];
-
-    logic load_clk;
+    // Lane load
+    logic       load_valid;
+    logic       load_parity;
+    logic [5:0] load_lane;
+    logic [9:0] load_px;
+    logic [8:0] load_py;
+    logic       load_clk;
 
     clock_gate load_gate (
         .clk       (clk),
@@ -172,16 +183,10 @@ module spot_tracker_reader
         .gated_clk (load_clk)
     );
 
-    logic       load_valid;
-    logic       load_parity;
-    logic [5:0] load_lane;
-    logic [9:0] load_px;
-    logic [8:0] load_py;
-
     always_ff @(posedge load_clk) begin
         load_parity <= parity;
         load_lane   <= 6'(slot_count);
-        load_px     <= predicted_x;
+        load_px     <= predict(look_cx, look_drift);
         load_py     <= look_cy;
     end
 
@@ -220,8 +225,8 @@ module spot_tracker_reader
     end
 
     // Row of the old list waiting for the matcher
-    logic slot_clk;
     logic [9:0] slot_start;
+    logic       slot_clk;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -377,15 +382,12 @@ module spot_tracker_reader
     end
 
     // Element of an old entry
-    logic               entry_lane;
-    logic signed [10:0] entry_sum;
-    logic [9:0]         entry_predicted;
-    logic [1:0]         entry_offset;
+    logic       entry_lane;
+    logic [9:0] entry_predicted;
+    logic [1:0] entry_offset;
 
     assign entry_lane      = entry_cy <= ((fill_parity ? height_odd : height_even) - 9'd3);
-    assign entry_sum       = signed'({1'b0, entry_cx}) + 11'(signed'(entry_drift));
-    assign entry_predicted = (entry_sum < 11'sd0) ? 10'd0
-                           : (entry_sum > 11'sd639) ? 10'd639 : entry_sum[9:0];
+    assign entry_predicted = predict(entry_cx, entry_drift);
     assign entry_offset    = entry_cy[1:0] - fill_base;
 
     clock_gate write_gate (

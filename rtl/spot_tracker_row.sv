@@ -6,8 +6,9 @@
 module spot_tracker_row
     import tof_pkg::*;
 #(
-    parameter  int LANES = 32,
-    localparam int INDEX = $clog2(LANES)
+    parameter  int LANES  = 32,
+    localparam int INDEX  = $clog2(LANES),
+    localparam int GROUPS = (LANES + 7) / 8
 ) (
     input  logic              clk,
     input  logic              rst,
@@ -75,6 +76,7 @@ module spot_tracker_row
     logic [LANES-1:0] lane;
     logic [3:0]       conf [LANES];
 
+    // Measurement register
     logic             result_valid;
     logic [5:0]       result_lane;
     logic [15:0]      result_depth;
@@ -135,8 +137,7 @@ module spot_tracker_row
     // Element data, results and comparators
     // ------------------------------------------------------------------------
 
-    logic [9:0]  key;
-    logic        key_clk;
+    logic [9:0]  key       [GROUPS];
     logic [9:0]  x         [LANES];
     logic [5:0]  delta     [LANES];
     logic [5:0]  drift     [LANES];
@@ -144,16 +145,24 @@ module spot_tracker_row
     logic [15:0] depth     [LANES];
     logic [15:0] magnitude [LANES];
 
-    // The key has its own register, since it fans out to every comparator
-    clock_gate key_gate (
-        .clk       (clk),
-        .enable    (key_load),
-        .scan_en   (scan_en),
-        .gated_clk (key_clk)
-    );
+    // The key is registered once per group of eight elements, so that each
+    // copy drives eight comparators.
+    for (genvar g = 0; g < GROUPS; g++) begin : key_copy
+        logic       key_clk;
+        logic [9:0] stored_key;
 
-    always_ff @(posedge key_clk) begin
-        key <= key_value;
+        clock_gate key_gate (
+            .clk       (clk),
+            .enable    (key_load),
+            .scan_en   (scan_en),
+            .gated_clk (key_clk)
+        );
+
+        always_ff @(posedge key_clk) begin
+            stored_key <= key_value;
+        end
+
+        assign key[g] = stored_key;
     end
 
     for (genvar k = 0; k < LANES; k++) begin : element
@@ -210,7 +219,7 @@ module spot_tracker_row
         logic signed [4:0]  row_difference;
         logic signed [4:0]  reach;
 
-        assign difference     = signed'({1'b0, key}) - signed'({1'b0, stored_x});
+        assign difference     = signed'({1'b0, key[k / 8]}) - signed'({1'b0, stored_x});
         assign row_difference = signed'(peak_dy) - signed'({3'b000, stored_offset});
         assign reach          = signed'({3'b000, window});
 
@@ -254,7 +263,7 @@ module spot_tracker_row
     assign read_magnitude = magnitude[read_index];
 
     // Every measurement lands on an old entry of the row that still waits for it
-    result_expected: assert property (@(posedge clk) disable iff (rst)
+    result_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !result_valid || (valid[result_lane[INDEX-1:0]] & old[result_lane[INDEX-1:0]]
                                 & lane[result_lane[INDEX-1:0]] & ~seen[result_lane[INDEX-1:0]]));
 

@@ -132,7 +132,6 @@ module spot_tracker_writer
         ITEM_DROP
     } item_t;
 
-    // The comparators take the sort keys while the row is ranked
     phase_t           phase;
     logic [1:0]       frame;
     logic [COUNT-1:0] counter;
@@ -285,9 +284,6 @@ module spot_tracker_writer
     // Tail: old rows past the last lane row, all dropped
     // ------------------------------------------------------------------------
 
-    // The tail carries records alone, so its pace does not wait on the
-    // memory grant that its own read request decides.
-
     logic [9:0] tail_pointer;
     logic [9:0] tail_left;
     logic       tail_busy;
@@ -299,6 +295,8 @@ module spot_tracker_writer
     logic       tail_clk;
     logic       pointer_clk;
 
+    // The tail carries records alone, so its pace does not wait on the
+    // memory grant that its own read request decides.
     assign tail_moving = (phase == TAIL) & tail_valid & record_free;
     assign tail_issue  = (phase == TAIL) & (tail_left != 10'd0) & ~tail_busy
                        & (~tail_valid | tail_moving);
