@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Synthesis and layout of tof_depth through global placement
+# Synthesis and layout of tof_depth to GDS
 # ============================================================================
 
 include tools/tools.mk
@@ -141,6 +141,76 @@ picture: $(BUILD)/$(TOP)_placed.png
 $(BUILD)/$(TOP)_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$@ \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# The README's picture, made from the placed layout's picture by this target
+doc/layout_placed.png: $(BUILD)/$(TOP)_placed.png
+	convert $< -resize 900x -colors 64 -strip $@
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final database
+# ----------------------------------------------------------------------------
+
+CTS_SCRIPTS   := flow/clock_prepare.tcl flow/clock_finish.tcl flow/stage_figures.tcl
+ROUTE_SCRIPTS := flow/global_route.tcl flow/fill.tcl flow/stage_figures.tcl
+FINAL_DIR     := $(BUILD)/final
+ROUTE_DRC     := $(abspath $(REPORTS))/5_route_drc.rpt
+CONGESTION    := $(abspath $(REPORTS))/congestion_post_recover_power.rpt
+
+# Figures of a stage: name, database, SDC, wires (placement, global or extracted)
+define stage_figures
+	@$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/stage_figures.tcl) RUN_LOG_NAME_STEM=figures_$(1) \
+	    FIGURES_STAGE=$(1) FIGURES_ODB=$(2) FIGURES_SDC=$(3) FIGURES_WIRES=$(4) \
+	    FIGURES_DRC=$(ROUTE_DRC) FIGURES_CONGESTION=$(CONGESTION) > /dev/null
+	@cat $(REPORTS)/$(1)_figures.txt
+endef
+
+.PHONY: cts route final picture-routed
+
+cts: $(RESULTS)/4_cts.def
+
+$(STAMPS)/cts: $(RESULTS)/3_place.def FORCE
+	$(call stamp,$(STAMPS)/place $(CTS_SCRIPTS),)
+
+# The tree step repairs timing in its own hook, after the SRAM clocks are
+# hung on the tree and the port budgets are read again.
+$(RESULTS)/4_cts.def: $(STAMPS)/cts
+	@rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_* $(ROUTE_DRC) $(REPORTS)/congestion*
+	$(LAYOUT_FLOW) do-cts
+	$(call write_defs,4_cts)
+	$(call stage_figures,4_cts,4_cts.odb,4_cts.sdc,placement)
+
+route: $(RESULTS)/5_route.def
+
+$(STAMPS)/route: $(RESULTS)/4_cts.def FORCE
+	$(call stamp,$(STAMPS)/cts $(ROUTE_SCRIPTS),)
+
+$(RESULTS)/5_route.def: $(STAMPS)/route
+	@rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(ROUTE_DRC) $(REPORTS)/congestion*
+	$(LAYOUT_FLOW) do-route
+	$(call write_defs,5_1_grt 5_route)
+	$(call stage_figures,5_1_grt,5_1_grt.odb,5_1_grt.sdc,global)
+
+final: $(FINAL_DIR)/$(TOP).def
+
+$(STAMPS)/final: $(RESULTS)/5_route.def FORCE
+	$(call stamp,$(STAMPS)/route,)
+
+# The final DEF and GDS are the ones that sign-off reads.
+$(FINAL_DIR)/$(TOP).def: $(STAMPS)/final
+	@rm -f $(RESULTS)/6_* $(FINAL_DIR)/$(TOP).*
+	@mkdir -p $(FINAL_DIR)
+	$(LAYOUT_FLOW) do-finish do-gds
+	$(call stage_figures,6_final,6_final.odb,6_final.sdc,extracted)
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
+	cp $(RESULTS)/6_final.def $@
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
+
+picture-routed: $(BUILD)/$(TOP)_routed.png
+
+$(BUILD)/$(TOP)_routed.png: $(FINAL_DIR)/$(TOP).def flow/picture_routed.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$@ \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_routed.tcl > $(BUILD)/picture_routed.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Bench, regression and model tests
