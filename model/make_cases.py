@@ -206,37 +206,77 @@ def dark_case(lanes):
 # ----------------------------------------------------------------------------
 
 
+# Tall frames: a long band from the row at base 2 down to the row at 300,
+# two rows close behind it, and the last row in the ninth tile band. In each
+# row one spot, the last of the row to be measured, lies at base + 3.
+TALL_HEIGHT = 328
+TALL_BASES = (300, 311, 322)
+LATE_SPOT = (6, 9, 3)
+
+
 def config_spots(frame, height):
     spots = []
     for k in range(10):
         jump = 3 if (k == 4 and frame >= 2) else 0
         spots.append(Spot(40 + 60 * k + jump, 2, 100 + 130 * k, 1500 + 100 * k))
 
+    # Static rows of the tall frames, some spots with a ridge
+    if height == TALL_HEIGHT:
+        for row, base in enumerate(TALL_BASES):
+            for k in range(10):
+                j = 10 * row + k
+                y = base + 3 if k == LATE_SPOT[row] else base + k % 3
+                spots.append(Spot(40 + 60 * k + 7 * row, y, 300 + (j * 197) % 2600,
+                                  1200 + (j * 263) % 1500, ridge=(k % 4 == 1)))
+        return spots
+
     # Weak spots vanish under the higher threshold of frames 2 and 3
     for k in range(10):
         amplitude = 500 if k % 3 == 0 else 1600 + 80 * k
         spots.append(Spot(30 + 60 * k, 15, 1200 - 90 * k, amplitude))
+
+    # Base 29: spots at row 30 join the row in frame 1 and lose their lane in
+    # frame 2, and one spot matches from the row above the base
     for k in range(10):
-        spots.append(Spot(50 + 60 * k, 29, 300 + 100 * k, 1400 + 60 * k))
+        y = 29 + k % 2
+        if k == 4 and frame >= 1:
+            y = 28
+        spots.append(Spot(50 + 60 * k, y, 300 + 100 * k, 1400 + 60 * k))
     for k in range(10):
         spots.append(Spot(20 + 60 * k, 40, 900 + 40 * k, 1800))
     return [spot for spot in spots if spot.y <= height - 3]
 
 
-def config_case(lanes):
-    heights = (32, 48, 32, 16)
-    frequencies = (100000, 60000, 100000, 80000)
-    frames = [Frame(heights[f], config_spots(f, heights[f]), frequencies[f]) for f in range(4)]
+def config_purpose(case, run, lanes):
+    problems = []
+    rows = sorted({entry.cy for entry in run.frames[1].new_list if entry.base == 29})
+    if rows != [29, 30]:
+        problems.append(f'frame 2 reads the row at base 29 at rows {rows}')
+    measured = [frame.measured_bases for frame in run.frames[-2:]]
+    if measured != [[2], [2, *TALL_BASES]]:
+        problems.append(f'tall frames measure the rows {measured}')
+    return problems
 
-    # Height 51 is taken as 48, since bits 1:0 are cleared
+
+def config_case(lanes):
+    heights = (32, 48, 32, 16, TALL_HEIGHT, TALL_HEIGHT)
+    frequencies = (100000, 60000, 100000, 80000, 80000, 80000)
+    frames = [Frame(heights[f], config_spots(f, heights[f]), frequencies[f])
+              for f in range(len(heights))]
+
+    # Height 51 is taken as 48, since bits 1:0 are cleared. Frame 5 matches
+    # with a window of 0, so each row waits for its own measurements.
     schedule = {
         0: configuration(32, fill_depth=1234),
         1: [(FRAME_HEIGHT, 51), (MOD_FREQ_KHZ, 60000), (GUIDE_SHIFT, 11)],
         2: [(FRAME_HEIGHT, 32), (MOD_FREQ_KHZ, 100000), (PEAK_THRESHOLD, 900),
             (MATCH_WINDOW, 3)],
         3: [(FRAME_HEIGHT, 16), (MOD_FREQ_KHZ, 80000), (FILL_DEPTH, 777)],
+        4: [(FRAME_HEIGHT, TALL_HEIGHT), (GUIDE_SHIFT, 9)],
+        5: [(MATCH_WINDOW, 0)],
     }
-    return Case('config', frames, schedule, ('new', 'matched', 'lost', 'no_lane'), seed=5)
+    return Case('config', frames, schedule, ('new', 'matched', 'lost', 'no_lane'), seed=5,
+                purpose=config_purpose)
 
 # ----------------------------------------------------------------------------
 # List overflow

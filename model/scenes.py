@@ -21,6 +21,7 @@ class Spot:
     amplitude: float
     width: float = 1.0
     plateau: bool = False
+    ridge: bool = False
 
 
 @dataclass
@@ -34,6 +35,18 @@ class Lighting:
 
 def phase_of(depth_mm, freq_khz):
     return 4.0 * math.pi * freq_khz * depth_mm / LIGHT_SPEED
+
+
+def lowered(taps, amount):
+    """Taps of one pixel with |I| + |Q| lower by amount."""
+    taps = [int(tap) for tap in taps]
+    for plus, minus in ((0, 2), (1, 3)):
+        step = min(amount, abs(taps[plus] - taps[minus]))
+        taps[plus] += -step if taps[plus] > taps[minus] else step
+        amount -= step
+    if amount:
+        raise ValueError('a ridge spot is too weak for its ridge')
+    return taps
 
 
 def render(spots, height, freq_khz, lighting, seed):
@@ -81,4 +94,22 @@ def render(spots, height, freq_khz, lighting, seed):
             column = int(math.floor(spot.x))
             row = int(round(spot.y))
             taps[row, column + 1] = taps[row, column]
+
+    # Ridge spots: five pixels of the rows above and below lie 1 to 63 under
+    # the centre with bit 6 of their amplitude clear, so that the peak test
+    # must compare them exactly
+    for spot in spots:
+        if spot.ridge:
+            column = int(round(spot.x))
+            row = int(round(spot.y))
+            centre = [int(tap) for tap in taps[row, column]]
+            amplitude = abs(centre[0] - centre[2]) + abs(centre[1] - centre[3])
+
+            # At 0 or 127 modulo 128, every value 1 to 63 below has bit 6 set
+            if amplitude % 128 in (0, 127):
+                centre = lowered(centre, 2)
+                amplitude -= 2
+                taps[row, column] = centre
+            drop = next(d for d in range(1, 64) if not (amplitude - d) & 64)
+            taps[[row - 1, row + 1], column - 2:column + 3] = lowered(centre, drop)
     return taps

@@ -15,6 +15,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import make_cases  # noqa: E402
 import tof_model as tm  # noqa: E402
+from scenes import Lighting, Spot, render  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # CORDIC
@@ -188,6 +189,23 @@ def test_peaks_against_loops():
     rng = np.random.default_rng(5)
     amplitude = rng.integers(0, 6, size=(16, tm.WIDTH))
     assert tm.find_peaks(amplitude, 2) == naive_peaks(amplitude, 2)
+
+
+def test_ridge_spots_turn_on_bit_6():
+    # Fails with the ridge drop taken from 64 up, where bit 6 no longer decides
+    spots = [Spot(100 + 41 * k, 10, 500 + 90 * k, 1200 + 170 * k, ridge=True) for k in range(8)]
+    taps = render(spots, 24, 100000, Lighting(), seed=3).astype(np.int64)
+    amplitude = np.abs(taps[..., 0] - taps[..., 2]) + np.abs(taps[..., 1] - taps[..., 3])
+    peaks = tm.find_peaks(amplitude, 900)
+    assert [(x, y) for x, y, _ in peaks] == [(100 + 41 * k, 10) for k in range(8)]
+    for x, y, value in peaks:
+        ridge = amplitude[[y - 1, y + 1], x - 2:x + 3]
+        assert np.all((ridge < value) & (ridge > value - 64) & (ridge & 64 == 0))
+        for v in (y - 1, y + 1):
+            for u in range(x - 2, x + 3):
+                flipped = amplitude.copy()
+                flipped[v, u] ^= 64
+                assert (x, y) not in [(px, py) for px, py, _ in tm.find_peaks(flipped, 900)]
 
 # ----------------------------------------------------------------------------
 # Admission
