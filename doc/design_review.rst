@@ -49,8 +49,8 @@ The faults of the first review are listed below.
                   next one, and tear the status snapshot     own level. A commit while busy is refused.   register-side unit test with
                                                              The snapshot is held until acknowledged      each reset in mid-handshake
    R6   serious   A configuration switched at the next       The core holds the configuration of each     ``test=config`` (heights 32,
-                  frame's first beat scales the previous     frame parity, and trailing units use their   48, 32, 16 and three
-                  frame's last spots and band with the new   data's frame. Bands that the previous frame  frequencies, back to back)
+                  frame's first beat scales the previous     frame parity, and trailing units use their   48, 32, 16, 328, 328 and
+                  frame's last spots and band with the new   data's frame. Bands that the previous frame  three frequencies)
                   values, and reads valley tiles that were   did not write have a mean of zero
                   never written
    R7   moderate  A frame without spots has no beat to       Every frame ends with a trailer that         ``test=dark``
@@ -115,8 +115,8 @@ The faults found are listed below.
                   can be sent before it is written back, so  held, and while a band's lower row is still  ``sparse`` (a single row at 300,
                   bin rows 0 to 50 fill the ring at input    unknown the oldest row is dropped once the   then at 476)
                   row 207 and the input stops for good       ring is full
-   N2   moderate  Rows written back while the densifier      Open. The densifier holds two rows and asks  Listed as open in the README;
-                  fills a tall band have nowhere to go (rows the tracker to wait. With a measured row at  no bench run yet
+   N2   moderate  Rows written back while the densifier      Open. The densifier holds two rows and asks  ``test=config``, frame 5: rows
+                  fills a tall band have nowhere to go (rows the tracker to wait. With a measured row at  at 2, 300, 311, 322
                   at 10, then 300, 311, 322)                 10 and the next at 300, 311 and 322, the
                                                              input stops for about 20 rows although the
                                                              sinks are ready
