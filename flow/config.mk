@@ -52,3 +52,29 @@ export PDN_TCL            = $(FLOW_SCRIPTS)/power_grid.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL     = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY                     = 0.60
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_SCRIPTS)/dont_use.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder trades skew for slack unless it is bounded. 30 ps keeps
+# the port registers well inside the port skew window of 5% of the period.
+# The stock repair after the tree is skipped, and the hook that follows the
+# tree repairs once the port budgets are read again. The flow's SDC_FILE is
+# unset by then, so the hook gets the constraints under a name of its own.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_prepare.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_finish.tcl
+export TIMING_SDC             = $(SDC_FILE)
+
+# Hold is repaired at both corners, 10 ps past the limit, since sign-off
+# reads hold a few picoseconds worse than the flow's own estimate.
+export HOLD_SLACK_MARGIN = 10
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/fill.tcl

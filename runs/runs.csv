@@ -1,12 +1,22 @@
-run,stage,wns_ps,tns_ps,hold_ps,overflow,cells,cell_area_um2,utilization,result
-001_early_shift_load,early,,,,,,,,sdc fails: stream outputs loaded with 5 fF in shift
-001_early_shift_load,early,,,,,,,,partial: lock placement constrained exceptions sdc pass
-002_outline,synth,,,,,52587,8263.7,0.541,outline 238.68 x 119.34 um from 14583.9 um2 at 54%
-003_place_repair,global_place,-18.8,-61.8,-10.6,0.0989,,,,stock global placement
-003_place_repair,legalized,-273.0,-38196.3,-8.4,0.0989,55225,9748,0.600,legalization loses 254 ps
-003_place_repair,place_repair,50.6,0.0,2.0,0.0984,55340,9633.8,0.596,repair with barred cells allowed: 15219 of them
-003_place_repair,place_repair,25.4,0.0,0.7,0.0989,55108,9743.2,0.600,kept: repair with the platform's cells barred
-004_equivalence,eqcheck,,,,,,,,RTL against placed netlist: no answer in 20 min with unknowns free
-004_equivalence,eqcheck,,,,,,,,RTL against placed netlist: equal in 32 s with unknowns open
-005_lane_count,synth,,,,,60629,,,LANES 32: over the plan
-005_lane_count,synth,,,,,52587,,,LANES 24 (kept): lower bound; 55108 placed
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization,result
+001_early_shift_load,early,,,,,,,,,sdc fails: stream outputs loaded with 5 fF in shift
+001_early_shift_load,early,,,,,,,,,partial: lock placement constrained exceptions sdc pass
+002_outline,synth,,,,,,52587,8263.7,0.541,outline 238.68 x 119.34 um from 14583.9 um2 at 54%
+003_place_repair,global_place,-18.8,-61.8,-10.6,0.0989,,,,,stock global placement
+003_place_repair,legalized,-273.0,-38196.3,-8.4,0.0989,,55225,9748,0.600,legalization loses 254 ps
+003_place_repair,place_repair,50.6,0.0,2.0,0.0984,,55340,9633.8,0.596,repair with barred cells allowed: 15219 of them
+003_place_repair,place_repair,25.4,0.0,0.7,0.0989,,55108,9743.2,0.600,kept: repair with the platform's cells barred
+004_equivalence,eqcheck,,,,,,,,,RTL against placed netlist: no answer in 20 min with unknowns free
+004_equivalence,eqcheck,,,,,,,,,RTL against placed netlist: equal in 32 s with unknowns open
+005_lane_count,synth,,,,,,60629,,,LANES 32: over the plan
+005_lane_count,synth,,,,,,52587,,,LANES 24 (kept): lower bound; 55108 placed
+006_sram_clock,cts,28.7,0.0,10.0,,,63506,10463.4,0.627,SRAM gates (ICGx2) on any tree net: 7 on the trunk; lead 23 to 78 ps at SS
+006_sram_clock,cts,11.3,0.0,10.0,,,63360,10448.8,0.626,trunk left out with ICGx2: lead 11 to 27 ps at SS
+006_sram_clock,cts,16.3,0.0,10.0,,,63329,10444.3,0.626,kept: SRAM gates made ICGx5 on level-2 nets: lead 45 to 57 ps at SS and 22 to 35 at FF; 6756 hold buffers
+007_global_route,global_route,22.4,0.0,10.0,2,,64870,10582.0,0.631,platform reserve of 25%: 2 edges over at SRAM channel mouths
+007_global_route,global_route,,,,1,,,,,reserve 15% on M2 alone: 1 edge over on M4
+007_global_route,global_route,27.5,0.0,10.0,0,,64795,10584.1,0.631,kept: reserve 15% on M2 to M7
+007_global_route,detail_route,29.1,0.0,8.8,0,4,64795,10584.1,0.631,4 M4 spacing markers between back-to-back SRAMs
+008_routed_signoff,signoff,39.0,,8.5,,,,,,electrical fails: port reg_wdata[16] meets an AO221 after the repair rebuilt its logic; slack passes 36 items
+008_routed_signoff,detail_route,29.3,0.0,8.7,0,4,64840,10578.8,0.631,kept: port cells held through the repairs
+008_routed_signoff,signoff,32.8,,8.0,,,,,,sign-off slack electrical clocks pass (partial): setup 32.8 ps at SS; hold 8.0 ps at FF in both modes; port skew 8.8 ps
