@@ -100,3 +100,13 @@ $(addprefix poppy-,$(SIM_RUNS)): poppy-%: $(SIM_POPPY_LIST) $(SIM_CASES)
 	verdict=$$($(call SIM_VERDICT,$(SIM_DIR)/poppy_$*.log)); \
 	printf '%-14s %s\n' $* "$$verdict"; \
 	test "$$verdict" = "BENCH PASS"
+
+# ----------------------------------------------------------------------------
+# Poppy, four-state check runs
+# ----------------------------------------------------------------------------
+
+# FOUR_STATE_RUN takes: work folder, sources, run, threads. The run's log
+# and exit status are left in the work folder for the check to read.
+FOUR_STATE_RUN = mkdir -p $(1) && printf '%s\n' --timescale 1ns/1ps $(2) > $(1)/files.f && \
+    { poppy sim -f $(1)/files.f --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(4) --cache $(1)/cache \
+          +test=$(3) +period_ns=$(SIM_PERIOD_NS) > $(1)/$(3).log 2>&1; echo $$? > $(1)/$(3).status; }
