@@ -142,9 +142,6 @@ $(BUILD)/$(TOP)_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$@ \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
-# The README's picture, made from the placed layout's picture by this target
-doc/layout_placed.png: $(BUILD)/$(TOP)_placed.png
-	convert $< -resize 900x -colors 64 -strip $@
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and final database
@@ -208,6 +205,10 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
 
 picture-routed: $(BUILD)/$(TOP)_routed.png
 
+# The README's picture, made from the routed layout's picture by this target
+doc/layout.png: $(BUILD)/$(TOP)_routed.png
+	convert $< -resize 900x -colors 64 -strip $@
+
 $(BUILD)/$(TOP)_routed.png: $(FINAL_DIR)/$(TOP).def flow/picture_routed.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$@ \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_routed.tcl > $(BUILD)/picture_routed.log 2>&1
@@ -244,3 +245,145 @@ bench:
 
 ci:
 	@bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Whole sign-off, and the size check
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff check-size check-size-bad
+
+SIZE_DEF ?= $(FINAL_DIR)/$(TOP).def
+SIZE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOORPLAN_LEFS)
+
+check-size:
+	python3 scripts/check_size.py --def $(SIZE_DEF) --lef $(SIZE_LEFS)
+
+check-size-bad:
+	@if python3 scripts/check_size.py --def tests/cases/vt_bad/placed.def --lef $(SIZE_LEFS); then \
+	    echo "check-size-bad: the bad case passed the check"; exit 1; \
+	else \
+	    echo "check-size-bad: the check failed the bad case, as it must"; \
+	fi
+
+# Rebuilds the level to GDS and runs the sign-off command whole, then the
+# project's own checks on the routed design
+signoff: final
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 6
+
+# ----------------------------------------------------------------------------
+# Own checks: scan shift, four-state outputs, Vt mix and power
+# ----------------------------------------------------------------------------
+
+CHECKS        := build/checks
+CHECK_THREADS ?= 3
+
+# The placed design by default. The routed one is given on the command line,
+# for example CHECK_NETLIST=.../6_final.v CHECK_DEF=.../6_final.def
+# CHECK_SPEF=.../6_final.spef.
+CHECK_NETLIST ?= $(RESULTS)/3_place.v
+CHECK_DEF     ?= $(RESULTS)/3_place.def
+CHECK_SPEF    ?=
+
+CELL_LIBERTY := $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*))
+SRAM_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+SRAM_MODEL   := tb/models/fakeram_256x64.sv
+CHECK_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOORPLAN_LEFS)
+FUNC_SDC     := constraints/tof_depth_func.sdc constraints/clocks.sdc constraints/ports.sdc \
+                constraints/crossings.sdc
+
+# CELL_MODELS takes: netlist, models file
+CELL_MODELS = python3 scripts/cell_models.py --output $(2) --own fakeram_256x64 --liberty $(CELL_LIBERTY) -- $(1)
+
+# EXPECT_FAILURE takes: target with its settings, pattern that the report
+# must hold, report
+define EXPECT_FAILURE
+	@rm -f $(3)
+	@if $(MAKE) --no-print-directory $(1); then \
+	    echo "$@: the bad case passed the check"; exit 1; \
+	elif ! grep -q -E '$(2)' $(3); then \
+	    echo "$@: the check failed, but not on the fault of the bad case"; exit 1; \
+	else \
+	    echo "$@: the check failed the bad case, as it must"; \
+	fi
+endef
+
+.PHONY: checks check-scan check-scan-bad check-xprop check-xprop-bad check-vt check-vt-bad power power-bad
+
+checks: check-scan check-xprop check-vt power
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+SCAN_NETLIST ?= $(CHECK_NETLIST)
+SCAN_WORK    ?= $(CHECKS)/scan
+
+check-scan:
+	@mkdir -p $(SCAN_WORK)
+	@$(call CELL_MODELS,$(SCAN_NETLIST),$(SCAN_WORK)/cells.v) > $(SCAN_WORK)/cells.log || { cat $(SCAN_WORK)/cells.log; exit 1; }
+	@python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --cells $(SCAN_WORK)/cells.v --models $(SRAM_MODEL) \
+	    --bench tb/scan_flush_tb.sv --work $(SCAN_WORK) --report $(SCAN_WORK).rpt --threads $(CHECK_THREADS)
+
+# Chain 3 crosses into reg_clk, chain 9 sits behind a shut clock gate and
+# chain 12 does not reach its output.
+check-scan-bad:
+	$(call EXPECT_FAILURE,check-scan SCAN_NETLIST=tests/cases/scan_bad/tof_depth.v SCAN_WORK=$(CHECKS)/scan_bad,chain 3: crosses.*|chain 9: the output missed,$(CHECKS)/scan_bad.rpt)
+
+# ----------------------------------------------------------------------------
+# Four-state control outputs after reset
+# ----------------------------------------------------------------------------
+
+XPROP_RUNS    := single core_reset reg_reset
+XPROP_SOURCES ?= $(SIM_SOURCES)
+XPROP_WORK    ?= $(CHECKS)/xprop
+
+check-xprop:
+	@rm -f $(XPROP_WORK)/*.status $(XPROP_WORK)/*.log
+	@for run in $(XPROP_RUNS); do \
+	    $(call FOUR_STATE_RUN,$(XPROP_WORK),$(XPROP_SOURCES) tb/control_monitor.sv,$$run,$(CHECK_THREADS)); \
+	done
+	@python3 scripts/check_xprop.py $(XPROP_WORK) $(XPROP_RUNS) --report $(XPROP_WORK).rpt
+
+# The dense stream's tvalid register loses its reset
+XPROP_BAD := $(CHECKS)/xprop_bad/dense_output.sv
+
+check-xprop-bad:
+	@mkdir -p $(dir $(XPROP_BAD))
+	@patch -s -o - rtl/dense_output.sv tests/cases/xprop_bad/dense_valid_reset.patch > $(XPROP_BAD)
+	$(call EXPECT_FAILURE,check-xprop XPROP_SOURCES="$(subst rtl/dense_output.sv,$(XPROP_BAD),$(SIM_SOURCES))" XPROP_WORK=$(CHECKS)/xprop_bad,m_dense_tvalid is unknown,$(CHECKS)/xprop_bad.rpt)
+
+# ----------------------------------------------------------------------------
+# SLVT share and utilization
+# ----------------------------------------------------------------------------
+
+VT_DEF    ?= $(CHECK_DEF)
+VT_REPORT ?= $(CHECKS)/vt.rpt
+
+check-vt:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/check_vt.py --def $(VT_DEF) --lef $(CHECK_LEFS) --report $(VT_REPORT)
+
+check-vt-bad:
+	$(call EXPECT_FAILURE,check-vt VT_DEF=tests/cases/vt_bad/placed.def VT_REPORT=$(CHECKS)/vt_bad.rpt,SLVT cells are,$(CHECKS)/vt_bad.rpt)
+
+# ----------------------------------------------------------------------------
+# Power at TT from the bench's activity
+# ----------------------------------------------------------------------------
+
+POWER_WORK   ?= $(CHECKS)/power
+POWER_REPORT ?= $(CHECKS)/power.rpt
+POWER_LOADS  ?=
+
+power:
+	@mkdir -p $(CHECKS)/power_build
+	@$(call CELL_MODELS,$(CHECK_NETLIST),$(CHECKS)/power_build/cells.v) > $(CHECKS)/power_build/cells.log \
+	    || { cat $(CHECKS)/power_build/cells.log; exit 1; }
+	@python3 scripts/power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	    --cells $(CHECKS)/power_build/cells.v --models $(SRAM_MODEL) --bench tb/tof_depth_tb.sv \
+	    --harness tb/power_trace.cpp --lef $(CHECK_LEFS) --liberty $(CELL_LIBERTY) $(SRAM_LIBERTY) \
+	    --sdc $(FUNC_SDC) --rc $(PLATFORM_DIR)/setRC.tcl --build $(CHECKS)/power_build --work $(POWER_WORK) \
+	    $(if $(POWER_LOADS),--loads $(POWER_LOADS)) --report $(POWER_REPORT) --threads $(CHECK_THREADS)
+
+# The idle activity is taken from the workload run
+power-bad:
+	$(call EXPECT_FAILURE,power POWER_LOADS=tests/cases/power_bad/loads.txt POWER_WORK=$(CHECKS)/power_bad POWER_REPORT=$(CHECKS)/power_bad.rpt,idle standard-cell power is,$(CHECKS)/power_bad.rpt)
