@@ -9,55 +9,76 @@ to depth at a 0.25 mm LSB, and returns spot records and a dense depth map on a
 4x4-pixel grid on two 64-bit AXI4-Streams. It is one flat ASAP7 block at
 1066.67 MHz with nine 256x64 SRAMs and 24 footprint lanes.
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout.png)
 
-The layout above is the placed design (global placement, repair and
-legalization, run 003) of commit a573e4b; routing has not been run yet.
+The layout above is the routed design of record 008 (commit 0fbcd34 of the
+RTL): nine SRAMs in a row along the south edge, paired back to back, the
+streams' pins along the north edge and the register port on the west.
 
 ## Targets and results
 
-Each figure names its run. The bench and mutant figures are from the
-sign-off command at commit 9dc263c, the synthesis and placement figures from
-runs 002, 003 and 005 at commit a573e4b. Placement figures are
-from the flow's own timing at the SS corner (0.63 V, 100 C) with 5% OCV, ideal
-clocks and uncertainty in; they rest on the typical-only SRAM model and are
-estimates until sign-off.
+Each figure names its run. The bench, mutant and coverage figures are from
+the sign-off command on the RTL of commit 0fbcd34 and the cases of the commit
+after it; the synthesis and placement figures are from runs 002, 003 and 005
+(commit a573e4b), and the routed figures from records 006 to 008 (commit
+0fbcd34). Timing rests on the typical-only SRAM model with a 10% derate, and
+the SRAM figures are estimates.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Sustained input | 1990 pixels per 1000 cycles | 2000 | bench `test=workload` | met |
-| Bench against the model | bit-exact, 12 runs | 12 of 12 pass | `signoff --only design,bench` | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 90% (18 of 20) | `signoff --only mutants` | open (general draw) |
-| Placed worst setup slack, SS, func | at least -47 ps | +25.4 ps | runs/003 | met (placement only) |
-| Placed cells | about 52,000 | 55,108 at LANES = 24 | runs/003 | missed by 6% at the lower bound of LANES |
-| Utilization at the outline | 54% | 54.1% at synthesis, 60.0% placed | runs/002 | met |
-| SLVT share | at most 32% | 4.9% placed | runs/003 | met |
-| Core clock 1066.7 MHz, setup and hold at SS and FF | sign-off | not routed | | open |
+| Bench against the model | bit-exact, 12 runs | 12 of 12 pass | sign-off, design and bench | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 90% (18 of 20) | sign-off, mutants | met |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | sign-off, coverage | met |
+| Placed worst setup slack, SS | at least -47 ps | +47.0 ps | record 006 (placement) | met |
+| Setup at SS, core clock 1066.7 MHz | no negative slack | +32.8 ps | record 008, sign-off slack | met on the routed DEF |
+| Hold at SS and FF, both modes | no negative slack | +8.0 ps (FF), +21.4 ps (SS) | record 008, sign-off slack | met on the routed DEF |
+| Clock skew, port skew, clock slew | sign-off limits | 29.7 ps, 8.8 ps (46.9 allowed), 29.7 ps (60 allowed) | record 008, sign-off clocks | met |
+| Placed cells | about 52,000 | 55,459 placed, 64,840 routed | records 006, 008 | missed (+24.7% routed) |
+| Utilization at the outline | 54% | 54.1% at synthesis, 63.1% routed | runs 002, 008 | met at the outline |
+| SLVT share | at most 32% | 4.9% placed | run 003 | met |
+| Router markers | none | 4 (M4 spacing between back-to-back SRAMs) | record 008 | open |
 | Static IR drop | at most 3% per rail | not run | | open |
-| Idle and quarter-load power | at most 15% and 40% of full load | not run | | open |
-| DRC, LVS, GDS and hand-off views | sign-off | not run | | open |
+| Idle and quarter-load power | at most 15% and 40% of full load | not run on the routed design | | open |
+| DRC, LVS, hand-off views | sign-off | not run | | open |
 
 ## What is closed and what is open
+
+The design is not signed off: no whole run of the sign-off command has given
+SIGNOFF PASS.
 
 Closed: the specification (doc/specification.rst) with its interface
 (doc/interface.rst) and review table (doc/design_review.rst), the bit-exact
 reference model (model/), the full RTL (rtl/), the self-checking bench (tb/),
-the constraints by mode (constraints/), and the flow from synthesis through
-placement with scan chains (flow/).
+the constraints by mode (constraints/), and the flow from synthesis to a
+routed GDS (flow/) with scan chains, an early-clocked SRAM row and timing
+repair at both corners.
 
-Open, each listed in signoff/pending where the sign-off command judges it:
+The first whole sign-off run on the routed database (commit adb2a72) passed
+lock, design, bench, coverage, rtl, equiv, size, placement, macros, grid,
+routing, lvs, parasitics, corners, slack, electrical, clocks, sdc,
+constrained, exceptions and power. It failed structure (45 unread input bits,
+since listed with their reasons under [[allow]]) and crossings (the
+handshake levels and the held configuration and status data, since listed
+under [[crossing]]); both entries are untested by a run. The drc, ir,
+gatesim, mutants, goals, faults and record checks had not finished when the
+run was stopped.
 
-- Clock tree, routing, GDS and every sign-off check after placement have not
-  run. The design is not signed off.
-- Mutants: 24 of 30 of the general draw are caught, 26 are needed (pending row
-  `tof_depth:mutants:all`).
-- The locked limit `cells = 104000` reads as the planned size in the sign-off
-  command, twice the specification's 52,000 (pending row `tof_depth:size`).
-- The densifier holds only the two spot rows that bound its band, so a tall
-  band followed by closely spaced rows can stop the input with both sinks ready
-  (specification section 9.3, review fault N2).
-- The placed cell count exceeds the plan at the smallest lane count that the
-  specification allows.
+Open, each in signoff/pending under a key of the project's own checks:
+
+- `check_size`: 64,840 routed cells against the planned 52,000 at the lower
+  bound of LANES. The locked `cells = 104000` also misstates the plan: the
+  sign-off command reads it as the planned size, twice the specification's.
+- `check_xprop`: three stream flags are unknown after reset in four-state
+  simulation until their first transfer.
+- `power`: idle power is 20.5% of full load against 15% (placed netlist,
+  estimate).
+
+Also open: four M4 spacing markers between back-to-back SRAMs in the router's
+own check (record 008), the densifier's two-row limit (specification 9.3,
+review fault N2), 13 reads of the spot tracker's row arrays that can pass
+their end at 24 lanes (the equivalence proof leaves them open), IR drop, DRC,
+and the hand-off views (LEF, Liberty).
 
 ## Building and testing
 
@@ -73,7 +94,9 @@ netlist against the RTL, `signoff run --early` on the placed DEF, and the
 floorplan and scan check (scripts/check_floorplan.py) with its failing case.
 
 Other targets: `make sim` (the twelve bench runs), `make regression` (480-row
-scenes), `make place`, `make picture`.
+scenes), `make final` (routed database and GDS), `make signoff` (the sign-off
+command whole on the final database), `make checks` (scan flush, four-state
+outputs, Vt mix, power) and `make check-size`.
 
 Needed tools: the sign-off command `signoff`, which is the project's sign-off
 (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
