@@ -17,6 +17,9 @@ module control_monitor (
     input logic reg_ack
 );
 
+    timeunit 1ns;
+    timeprecision 1ps;
+
     // The domain's flops take their reset values at the third rising edge
     // with the pin low, so checks start from the falling edge after it.
     localparam int RESET_EDGES = 3;
@@ -56,7 +59,7 @@ module control_monitor (
             unknown[name]++;
             if (reports < REPORT_LIMIT) begin
                 reports++;
-                $display("xprop: %s is %b at %0t (cycle %0d after reset acted)", name, value, $realtime, cycle);
+                $display("xprop: %s is %b at %0.3f ns (cycle %0d after reset acted)", name, value, $realtime, cycle);
             end
         end
     endfunction
