@@ -38,8 +38,8 @@ the SRAM figures are estimates.
 | Utilization at the outline | 54% | 54.1% at synthesis, 63.1% routed | runs 002, 008 | met at the outline |
 | SLVT share | at most 32% | 4.9% placed | run 003 | met |
 | Router markers | none | 4 (M4 spacing between back-to-back SRAMs) | record 008 | open |
-| Static IR drop | at most 3% per rail | not run | | open |
-| Idle and quarter-load power | at most 15% and 40% of full load | not run on the routed design | | open |
+| Static IR drop | at most 3% per rail | within 3%, fed over all the block's supply pins | sign-off ir, first whole run | open: the chip's feed points are not stated yet |
+| Idle and quarter-load power | at most 15% and 40% of full load | 33.4% and 44.6% (routed, estimate) | scripts/power.py | missed |
 | DRC, LVS, hand-off views | sign-off | not run | | open |
 
 ## What is closed and what is open
@@ -57,12 +57,12 @@ repair at both corners.
 The first whole sign-off run on the routed database (commit adb2a72) passed
 lock, design, bench, coverage, rtl, equiv, size, placement, macros, grid,
 routing, lvs, parasitics, corners, slack, electrical, clocks, sdc,
-constrained, exceptions and power. It failed structure (45 unread input bits,
+constrained, exceptions, power and ir. It failed structure (45 unread input bits,
 since listed with their reasons under [[allow]]) and crossings (the
 handshake levels and the held configuration and status data, since listed
-under [[crossing]]); both entries are untested by a run. The drc, ir,
-gatesim, mutants, goals, faults and record checks had not finished when the
-run was stopped.
+under [[crossing]]); both entries are untested by a run. The drc, gatesim,
+mutants, goals, faults and record checks had not finished when this README
+was written.
 
 Open, each in signoff/pending under a key of the project's own checks:
 
@@ -71,14 +71,15 @@ Open, each in signoff/pending under a key of the project's own checks:
   sign-off command reads it as the planned size, twice the specification's.
 - `check_xprop`: three stream flags are unknown after reset in four-state
   simulation until their first transfer.
-- `power`: idle power is 20.5% of full load against 15% (placed netlist,
-  estimate).
+- `power`: idle power is 33.4% and quarter-load power 44.6% of full load
+  against 15% and 40% (routed netlist, estimates); the clock tree runs in idle
+  and leakage alone is about 13% of full load.
 
 Also open: four M4 spacing markers between back-to-back SRAMs in the router's
 own check (record 008), the densifier's two-row limit (specification 9.3,
 review fault N2), 13 reads of the spot tracker's row arrays that can pass
-their end at 24 lanes (the equivalence proof leaves them open), IR drop, DRC,
-and the hand-off views (LEF, Liberty).
+their end at 24 lanes (the equivalence proof leaves them open), DRC, and the
+hand-off views (LEF, Liberty).
 
 ## Building and testing
 
