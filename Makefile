@@ -25,7 +25,7 @@ FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_
 PLACE_STAGES     := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
                     3_6_place_repair_timing 3_place
 
-.PHONY: synth floorplan place eqcheck early check-floorplan check-floorplan-bad picture FORCE
+.PHONY: synth floorplan place equivalence early check-floorplan check-floorplan-bad picture FORCE
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -105,8 +105,8 @@ $(RESULTS)/3_place.def: $(STAMPS)/place
 # Equivalence of the placed netlist to the RTL
 # ----------------------------------------------------------------------------
 
-eqcheck: $(RESULTS)/3_place.def
-	$(call PROVE_EQUAL,$(TOP),$(RESULTS)/3_place.v,$(SYNTH_DIR)/stages,$(BUILD)/eqcheck,$(RTL))
+equivalence: $(RESULTS)/3_place.def
+	$(call PROVE_EQUAL,$(TOP),$(RESULTS)/3_place.v,$(SYNTH_DIR)/stages,$(BUILD)/equivalence,$(RTL))
 
 # ----------------------------------------------------------------------------
 # Checks of the placed design
