@@ -46,20 +46,24 @@ module dense_output (
     // Port registers
     // ------------------------------------------------------------------------
 
+    // The gate also opens in reset, so that the stream flags are known from
+    // reset on; the data bits are left unreset.
     clock_gate head_gate (
         .clk       (clk),
-        .enable    (head_load),
+        .enable    (head_load | rst),
         .scan_en   (scan_en),
         .gated_clk (head_clk)
     );
 
     always_ff @(posedge head_clk) begin
-        if (skid_valid) begin
-            m_dense_tdata <= skid_data;
+        m_dense_tdata <= skid_valid ? skid_data : beat_data;
+        if (rst) begin
+            m_dense_tlast <= 1'b0;
+            m_dense_tuser <= 1'b0;
+        end else if (skid_valid) begin
             m_dense_tlast <= skid_last;
             m_dense_tuser <= skid_first;
         end else begin
-            m_dense_tdata <= beat_data;
             m_dense_tlast <= beat_last;
             m_dense_tuser <= beat_first;
         end

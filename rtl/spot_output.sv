@@ -82,18 +82,21 @@ module spot_output #(
 
     logic port_clk;
 
+    // The gate also opens in reset, so that the last flag is known from
+    // reset on; the data bits are left unreset.
     clock_gate port_gate (
         .clk       (clk),
-        .enable    (pop | bypass),
+        .enable    (pop | bypass | rst),
         .scan_en   (scan_en),
         .gated_clk (port_clk)
     );
 
     always_ff @(posedge port_clk) begin
-        if (pop) begin
-            {m_spot_tlast, m_spot_tdata} <= buffer[head];
+        m_spot_tdata <= pop ? buffer[head][63:0] : record_data;
+        if (rst) begin
+            m_spot_tlast <= 1'b0;
         end else begin
-            {m_spot_tlast, m_spot_tdata} <= {record_last, record_data};
+            m_spot_tlast <= pop ? buffer[head][64] : record_last;
         end
     end
 
