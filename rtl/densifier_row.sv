@@ -62,7 +62,18 @@ module densifier_row #(
         end
     end
 
-    // One gate per entry and per guide value
+    // One gate per entry and per guide value, behind a gate of the row. The
+    // row gate keeps the clock tree above the entry gates quiet while the row
+    // is neither written nor given guide values.
+    logic row_clk;
+
+    clock_gate row_gate (
+        .clk       (clk),
+        .enable    (write_valid | guide_valid),
+        .scan_en   (scan_en),
+        .gated_clk (row_clk)
+    );
+
     for (genvar e = 0; e < LANES; e++) begin : slot
         logic        entry_clk;
         logic        bin_value_clk;
@@ -70,7 +81,7 @@ module densifier_row #(
         logic [3:0]  bin_value_data;
 
         clock_gate entry_gate (
-            .clk       (clk),
+            .clk       (row_clk),
             .enable    (write_valid & (write_index == 6'(e))),
             .scan_en   (scan_en),
             .gated_clk (entry_clk)
@@ -81,7 +92,7 @@ module densifier_row #(
         end
 
         clock_gate bin_value_gate (
-            .clk       (clk),
+            .clk       (row_clk),
             .enable    (guide_valid & (guide_index == 6'(e))),
             .scan_en   (scan_en),
             .gated_clk (bin_value_clk)

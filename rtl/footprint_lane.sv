@@ -57,9 +57,12 @@ module footprint_lane (
     logic [8:0] pending_py;
     logic [7:0] pending_tile;
     logic       pending_clk;
+    logic       control_clk;
 
+    // Every other gate of the lane hangs behind the control gate, whose
+    // enable covers theirs, so that an idle lane is one leaf of the tree.
     clock_gate pending_gate (
-        .clk       (clk),
+        .clk       (control_clk),
         .enable    (load_valid),
         .scan_en   (scan_en),
         .gated_clk (pending_clk)
@@ -121,7 +124,6 @@ module footprint_lane (
     logic restart;
     logic close_delayed;
     logic close_load;
-    logic control_clk;
 
     clock_gate control_gate (
         .clk       (clk),
@@ -150,7 +152,7 @@ module footprint_lane (
     logic current_clk;
 
     clock_gate current_gate (
-        .clk       (clk),
+        .clk       (control_clk),
         .enable    (start),
         .scan_en   (scan_en),
         .gated_clk (current_clk)
@@ -237,7 +239,7 @@ module footprint_lane (
     logic accumulate_clk;
 
     clock_gate accumulate_gate (
-        .clk       (clk),
+        .clk       (control_clk),
         .enable    (hit[0] | hit[1] | restart),
         .scan_en   (scan_en),
         .gated_clk (accumulate_clk)
@@ -260,7 +262,7 @@ module footprint_lane (
     logic result_tag_clk;
 
     clock_gate result_tag_gate (
-        .clk       (clk),
+        .clk       (control_clk),
         .enable    (closing),
         .scan_en   (scan_en),
         .gated_clk (result_tag_clk)
@@ -275,7 +277,7 @@ module footprint_lane (
     logic result_data_clk;
 
     clock_gate result_data_gate (
-        .clk       (clk),
+        .clk       (control_clk),
         .enable    (close_load),
         .scan_en   (scan_en),
         .gated_clk (result_data_clk)

@@ -104,7 +104,17 @@ module spot_tracker_row
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The control bits change only on these events
+    logic control_clk;
+
+    clock_gate control_gate (
+        .clk       (clk),
+        .enable    (rst | clear | alloc_valid | write_valid | result_valid | match_valid),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
         for (int k = 0; k < LANES; k++) begin
             // A row may open in the cycle that clears the previous one
             if (rst) begin
@@ -165,6 +175,25 @@ module spot_tracker_row
         assign key[g] = stored_key;
     end
 
+    // The element gates hang behind one gate for writes and one for
+    // measurements, so that the tree above them is quiet between events.
+    logic write_row_clk;
+    logic measure_row_clk;
+
+    clock_gate write_row_gate (
+        .clk       (clk),
+        .enable    (write_valid),
+        .scan_en   (scan_en),
+        .gated_clk (write_row_clk)
+    );
+
+    clock_gate measure_row_gate (
+        .clk       (clk),
+        .enable    (result_valid),
+        .scan_en   (scan_en),
+        .gated_clk (measure_row_clk)
+    );
+
     for (genvar k = 0; k < LANES; k++) begin : element
         logic        data_clk;
         logic        measure_clk;
@@ -178,7 +207,7 @@ module spot_tracker_row
         logic [15:0] stored_magnitude;
 
         clock_gate data_gate (
-            .clk       (clk),
+            .clk       (write_row_clk),
             .enable    (write_valid & (write_index == INDEX'(k))),
             .scan_en   (scan_en),
             .gated_clk (data_clk)
@@ -194,7 +223,7 @@ module spot_tracker_row
         end
 
         clock_gate measure_gate (
-            .clk       (clk),
+            .clk       (measure_row_clk),
             .enable    (result_valid & (result_lane == 6'(k))),
             .scan_en   (scan_en),
             .gated_clk (measure_clk)

@@ -98,13 +98,22 @@ module spot_tracker_sorter #(
     // ------------------------------------------------------------------------
 
     logic [INDEX-1:0] table_index [LANES];
+    logic             table_clk;
+
+    // The slot gates hang behind one gate of the table
+    clock_gate table_gate (
+        .clk       (clk),
+        .enable    (rank_stage_valid),
+        .scan_en   (scan_en),
+        .gated_clk (table_clk)
+    );
 
     for (genvar p = 0; p < LANES; p++) begin : slot
         logic             slot_clk;
         logic [INDEX-1:0] stored_index;
 
         clock_gate slot_gate (
-            .clk       (clk),
+            .clk       (table_clk),
             .enable    (rank_stage_valid & (rank_stage == INDEX'(p))),
             .scan_en   (scan_en),
             .gated_clk (slot_clk)
