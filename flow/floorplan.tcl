@@ -135,7 +135,10 @@ foreach {name orientation gap} $row {
     set instance [dict get $srams $name]
     place_macro -macro_name [$instance getName] -location [list $x $core_bottom] -orientation $orientation -exact
     $instance setPlacementStatus FIRM
-    set x [expr {$site_width * ceil(($x + [microns [[$instance getMaster] getWidth]]) / $site_width)}]
+    # One site more than the width rounded up: rounded alone, the two SRAMs
+    # of a pair stand 0.020 um apart, under the M4 spacing of 0.024 um
+    # between their obstructions.
+    set x [expr {$site_width * (ceil(($x + [microns [[$instance getMaster] getWidth]]) / $site_width) + 1)}]
 }
 lappend channels [list $x $core_right]
 
