@@ -441,20 +441,60 @@ module densifier
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Each stage's data loads only behind a valid stage before it
+    logic [4:1] fetch_stage_clk;
+
+    clock_gate fetch_1_gate (
+        .clk       (clk),
+        .enable    (fetch_issue),
+        .scan_en   (scan_en),
+        .gated_clk (fetch_stage_clk[1])
+    );
+
+    clock_gate fetch_2_gate (
+        .clk       (clk),
+        .enable    (fetch_1_valid),
+        .scan_en   (scan_en),
+        .gated_clk (fetch_stage_clk[2])
+    );
+
+    clock_gate fetch_3_gate (
+        .clk       (clk),
+        .enable    (fetch_2_valid),
+        .scan_en   (scan_en),
+        .gated_clk (fetch_stage_clk[3])
+    );
+
+    clock_gate fetch_4_gate (
+        .clk       (clk),
+        .enable    (fetch_3_valid),
+        .scan_en   (scan_en),
+        .gated_clk (fetch_stage_clk[4])
+    );
+
+    always_ff @(posedge fetch_stage_clk[1]) begin
         fetch_1_index    <= fetch_next;
         fetch_1_row      <= fetch_row;
         fetch_1_word     <= fetch_x[fetch_buffer][9:6];
         fetch_1_nibble   <= fetch_x[fetch_buffer][5:2];
+    end
+
+    always_ff @(posedge fetch_stage_clk[2]) begin
         fetch_2_index    <= fetch_1_index;
         fetch_2_slot     <= ring_slot(first_slot[fetch_parity], fetch_1_row);
         fetch_2_word     <= fetch_1_word;
         fetch_2_nibble   <= fetch_1_nibble;
         fetch_2_complete <= rows_complete[fetch_parity] > fetch_1_row;
+    end
+
+    always_ff @(posedge fetch_stage_clk[3]) begin
         fetch_3_index    <= fetch_2_index;
         fetch_3_address  <= slot_word(fetch_2_slot) + {5'd0, fetch_2_word};
         fetch_3_nibble   <= fetch_2_nibble;
         fetch_3_complete <= fetch_2_complete;
+    end
+
+    always_ff @(posedge fetch_stage_clk[4]) begin
         fetch_4_index    <= fetch_3_index;
         fetch_4_nibble   <= fetch_3_nibble;
     end
