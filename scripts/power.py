@@ -319,7 +319,8 @@ def main():
             "cells_mw": cells_mw, "sram_mw": sram_mw, "total_mw": cells_mw + sram_mw, "rates": rates,
             "groups": {group: 1000 * figures[group][3] for group in ("sequential", "combinational", "clock")
                        if group in figures},
-            "parts": [1000 * value for value in figures["total"][:3]],
+            "parts": [1000 * (total - macro) for total, macro
+                      in zip(figures["total"][:3], figures.get("macro", [0, 0, 0])[:3])],
         }
 
     idle_share = loads["idle"]["cells_mw"] / loads["full"]["cells_mw"]
