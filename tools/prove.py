@@ -18,6 +18,7 @@ import sys
 SCAN_OUTPUT = "scan_out"
 IGNORED_CELLS = ["TAPCELL_ASAP7_75t_L"]
 CLOCKS = ["core_clk", "reg_clk"]
+NEEDS = "# the job needs "
 
 
 def strip_port(text, top, port):
@@ -77,6 +78,7 @@ def main(arguments):
         f"clock: [{', '.join(CLOCKS)}]",
         "constants: {scan_en: 0}",
         "control_rule: off",
+        "clock_gates: as_enables",
         f"ignored_cells: [{', '.join(IGNORED_CELLS)}]",
         "hints: ['in/stages']",
         "report_json: report.json",
@@ -85,6 +87,14 @@ def main(arguments):
         f"threads: {threads}",
         "",
     ])
+
+    # The hints name the settings that the job must hold for them to apply
+    needed = [line[len(NEEDS):].strip() for line in open(os.path.join(stages, "hints.lec"))
+              if line.startswith(NEEDS)]
+    missing = [setting for setting in needed if setting not in job.splitlines()]
+    if missing:
+        print(f"prove: the hints need a setting that the job lacks: {missing[0]}")
+        return 1
     open(os.path.join(work, "job.yaml"), "w").write(job)
     return subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work).returncode
 

@@ -26,9 +26,12 @@ foreach vt {LVT SLVT} {
 read_liberty $lib_dir/fakeram_256x64.lib
 
 # Small cells as on the platform, scan flops until the swap after the
-# floorplan, and every flop or latch that has no scan twin.
+# floorplan, and every flop or latch that has no scan twin. Of the clock
+# gates only the one that the RTL instantiates may be used.
+set clock_gate ICGx2_ASAP7_75t_L
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+unset_dont_use $clock_gate
 
 # ----------------------------------------------------------------------------
 # Registers
@@ -54,6 +57,14 @@ set_timing_derate -late -cell_delay 1.10
 # The instantiated clock gates stay even where their enable is constant.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
+# ----------------------------------------------------------------------------
+# Clock gating
+# ----------------------------------------------------------------------------
+
+# Enables of registers that no instantiated gate covers become clock gates.
+# Their test enable is tied low here and moved to scan_en after the floorplan.
+set_clock_gating -cells $clock_gate -not_behind_gates -min_bits 4
+
 synthesize -stages $stages
 
 # ----------------------------------------------------------------------------
@@ -65,6 +76,7 @@ report_cell_usage -flat       > $reports/synth_cells.txt
 report_checks -path_count 20  > $reports/synth_paths.txt
 report_estimate               > $reports/synth_estimate.txt
 write_netlist $netlist
+write_hints $stages
 
 set cells [get_cells *]
 set slvt  [llength [lsearch -all [lmap cell $cells {get_property $cell ref_name}] *_SL]]
