@@ -29,8 +29,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # pdngen's own via arrays break the deck's cut spacing above M5: the stack
-# to M8 takes cuts at 78 nm and the M8 to M9 arrays at 114 nm.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# to M8 takes cuts at 78 nm and the M8 to M9 arrays at 114 nm. Across a full
+# M8 strap the stack's M6 pad stands 1.536 um tall, over the 0.640 um that
+# M6 allows across its direction, and its last V7 cut loses its enclosure,
+# so the stack takes seven rows of cuts at most.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
@@ -45,7 +48,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 1.200
 
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 
 # ----------------------------------------------------------------------------
 # Layer resistance for drop analysis
