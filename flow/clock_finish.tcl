@@ -152,6 +152,15 @@ read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Scan order by clock net
+# ----------------------------------------------------------------------------
+
+# A shift link between two leaves of the tree loses the pessimism credit of
+# their unshared clock path and mostly needs hold buffers. The chains are
+# reordered by clock net now that the nets are known.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# ----------------------------------------------------------------------------
 # Setup and hold repair at both corners
 # ----------------------------------------------------------------------------
 
