@@ -147,7 +147,7 @@ $(BUILD)/$(TOP)_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 # Clock tree, routing and final database
 # ----------------------------------------------------------------------------
 
-CTS_SCRIPTS   := flow/clock_prepare.tcl flow/clock_finish.tcl flow/stage_figures.tcl
+CTS_SCRIPTS   := flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_reorder.tcl flow/stage_figures.tcl
 ROUTE_SCRIPTS := flow/global_route.tcl flow/fill.tcl flow/stage_figures.tcl
 FINAL_DIR     := $(BUILD)/final
 ROUTE_DRC     := $(abspath $(REPORTS))/5_route_drc.rpt
@@ -235,9 +235,9 @@ regression: $(SIM_VERILATOR)
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
-# The sign-off command's function checks on the RTL and bench
+# The sign-off command's function checks on the RTL and bench, coverage included
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff-ci -j 8
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -268,7 +268,12 @@ check-size-bad:
 # Rebuilds the level to GDS and runs the sign-off command whole, then the
 # project's own checks on the routed design
 signoff: final
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 6
+	@status=0; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 6 || status=1; \
+	$(MAKE) --no-print-directory checks check-size CHECK_NETLIST=$(abspath $(RESULTS))/6_final.v \
+	    CHECK_DEF=$(abspath $(RESULTS))/6_final.def CHECK_SPEF=$(abspath $(RESULTS))/6_final.spef \
+	    CHECKS=build/checks/routed || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Own checks: scan shift, four-state outputs, Vt mix and power
