@@ -21,3 +21,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization,res
 008_routed_signoff,detail_route,29.3,0.0,8.7,0,4,64840,10578.8,0.631,kept: port cells held through the repairs
 008_routed_signoff,signoff,32.8,,8.0,,,,,,sign-off slack electrical clocks pass (partial): setup 32.8 ps at SS; hold 8.0 ps at FF in both modes; port skew 8.8 ps
 009_first_signoff,signoff,,,,,,64840,,0.631,whole run: 22 checks pass; structure (unread inputs) and crossings (unlisted) fail; drc gatesim mutants not finished
+010_whole_signoff,signoff,32.8,,8.0,,,64840,10578.8,0.631,whole run: SIGNOFF FAIL; 26 pass; drc fails M6.W.2 and V7.M7.EN.1 at the M5-M8 via stacks
