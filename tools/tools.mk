@@ -6,9 +6,10 @@
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-SYNTH_THREADS  ?= 4
-LAYOUT_THREADS ?= 6
-PROVE_THREADS  ?= 4
+SYNTH_THREADS   ?= 4
+LAYOUT_THREADS  ?= 6
+SESSION_THREADS ?= 4
+PROVE_THREADS   ?= 4
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -29,6 +30,11 @@ LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT_HOME)) \
     OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
+
+# LAYOUT_SESSION runs one script on a database and takes: script, log. The
+# script reads its settings from the environment.
+LAYOUT_SESSION = $(LAYOUT_EXE) -no_init -no_splash -threads $(SESSION_THREADS) -exit $(1) > $(2) 2>&1 \
+    || { tail -n 20 $(2); exit 1; }
 
 # ----------------------------------------------------------------------------
 # Simulation
