@@ -214,6 +214,87 @@ $(BUILD)/$(TOP)_routed.png: $(FINAL_DIR)/$(TOP).def flow/picture_routed.tcl
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_routed.tcl > $(BUILD)/picture_routed.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS       := build/views
+VIEWS_WORK  := $(VIEWS)/work
+VIEWS_FROM  ?= $(RESULTS)
+VIEWS_ODB   := $(VIEWS_FROM)/6_final.odb
+VIEWS_SPEF  := $(VIEWS_FROM)/6_final.spef
+VIEWS_MODES := func shift
+VIEWS_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .def .v .spef .lef _slow.lib _fast.lib) \
+               $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+
+# Liberty of one corner (SS or FF): both Vt flavors and the SRAM
+corner_liberty = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+    AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+CORNER_slow := SS
+CORNER_fast := FF
+
+# Constraint files of a mode, in the order that sign-off reads them
+mode_sdc = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open("signoff/$(TOP).toml", "rb"))["mode"]; \
+    print(" ".join(next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[1])))' $(1))
+
+.PHONY: views check-views check-views-bad
+
+views: $(VIEWS_FILES)
+
+# The final step writes these beside its database. VIEWS_FROM can name
+# another folder that holds a routed database under the same names.
+$(addprefix $(RESULTS)/6_final,.odb .spef .v .def .gds): $(FINAL_DIR)/$(TOP).def
+
+$(addprefix $(VIEWS)/$(TOP),.gds .def .v .spef): $(VIEWS)/$(TOP).%: $(VIEWS_FROM)/6_final.%
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).lef: $(VIEWS_ODB) flow/views_abstract.tcl
+	@mkdir -p $(VIEWS_WORK)
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$@ $(call LAYOUT_SESSION,flow/views_abstract.tcl,$(VIEWS_WORK)/abstract.log)
+
+# Each mode's constraints are written out on the routed block at the slow
+# corner, with the port budgets' reference register resolved.
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(CONSTRAINTS) signoff/$(TOP).toml flow/views_constraints.tcl
+	@mkdir -p $(VIEWS_WORK)
+	VIEWS_LIBERTY="$(call corner_liberty,SS)" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
+	    VIEWS_SDC="$(call mode_sdc,$*)" VIEWS_OUTPUT=$@ \
+	    $(call LAYOUT_SESSION,flow/views_constraints.tcl,$(VIEWS_WORK)/constraints_$*.log)
+
+# The timing models take the flow's constraints, with scan enable free so
+# that the scan ports keep their arcs, and without the input drivers, whose
+# delay would be counted into every arc.
+$(VIEWS_WORK)/model.sdc: $(CONSTRAINTS)
+	@mkdir -p $(VIEWS_WORK)
+	awk '/^source constraints\// { while ((getline line < $$2) > 0) print line; next } { print }' $(FLOW_SDC) \
+	    | grep -v '^set_driving_cell' > $@
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/model.sdc flow/views_liberty.tcl
+	VIEWS_LIBERTY="$(call corner_liberty,$(CORNER_$*))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
+	    VIEWS_SDC=$(VIEWS_WORK)/model.sdc VIEWS_LIBRARY=$(TOP)_$* VIEWS_OUTPUT=$@ \
+	    $(call LAYOUT_SESSION,flow/views_liberty.tcl,$(VIEWS_WORK)/liberty_$*.log)
+
+# ----------------------------------------------------------------------------
+# Checks of the views
+# ----------------------------------------------------------------------------
+
+VIEWS_SLOW   ?= $(VIEWS)/$(TOP)_slow.lib
+VIEWS_FAST   ?= $(VIEWS)/$(TOP)_fast.lib
+VIEWS_REPORT ?= $(VIEWS_WORK)/check
+
+check-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).def $(VIEWS_SLOW) $(VIEWS_FAST)
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_LEF=$(VIEWS)/$(TOP).lef VIEWS_DEF=$(VIEWS)/$(TOP).def \
+	    VIEWS_LIBERTY="$(VIEWS_SLOW) $(VIEWS_FAST)" VIEWS_REPORT=$(VIEWS_REPORT)_abstract.rpt \
+	    openroad -no_init -no_splash -threads 1 -exit flow/check_abstract.tcl
+	VIEWS_SLOW=$(VIEWS_SLOW) VIEWS_FAST=$(VIEWS_FAST) VIEWS_WORK=$(VIEWS_WORK) \
+	    VIEWS_REPORT=$(VIEWS_REPORT)_models.rpt sta -no_init -no_splash -exit flow/check_timing_models.tcl
+
+# The slow model stands in for the fast one, so no arc is faster
+check-views-bad:
+	$(call EXPECT_FAILURE,check-views VIEWS_FAST=$(VIEWS_SLOW) VIEWS_REPORT=$(VIEWS_WORK)/check_bad,is not below the slow,$(VIEWS_WORK)/check_bad_models.rpt)
+
+# ----------------------------------------------------------------------------
 # Bench, regression and model tests
 # ----------------------------------------------------------------------------
 
