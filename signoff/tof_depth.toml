@@ -99,3 +99,36 @@ to = ["u_register_file.frame_count", "u_register_file.spot_count",
       "u_register_file.untracked_count", "u_register_file.list_count",
       "u_register_file.errors"]
 reason = "the status snapshot is held until acknowledged and is captured when the synchronized request rises"
+
+# ----------------------------------------------------------------------------
+# Power and static drop
+# ----------------------------------------------------------------------------
+
+# Each rail is fed where the chip's core pillars land, not along every strap:
+# a 40 um array with VDD and VSS alternating, a VDD pillar at (20, 20). A
+# pillar reaches the nearest M9 strap of its net, and its 20 um pad is taken
+# as three points 8 um apart along that strap.
+[power]
+sources.VDD = [
+    ["M9",  21.36,  12.0], ["M9",  21.36,  20.0], ["M9",  21.36,  28.0],
+    ["M9",  98.16,  12.0], ["M9",  98.16,  20.0], ["M9",  98.16,  28.0],
+    ["M9", 174.96,  12.0], ["M9", 174.96,  20.0], ["M9", 174.96,  28.0],
+    ["M9",  59.76,  52.0], ["M9",  59.76,  60.0], ["M9",  59.76,  68.0],
+    ["M9", 136.56,  52.0], ["M9", 136.56,  60.0], ["M9", 136.56,  68.0],
+    ["M9", 226.16,  52.0], ["M9", 226.16,  60.0], ["M9", 226.16,  68.0],
+    ["M9",  21.36,  92.0], ["M9",  21.36, 100.0], ["M9",  21.36, 108.0],
+    ["M9",  98.16,  92.0], ["M9",  98.16, 100.0], ["M9",  98.16, 108.0],
+    ["M9", 174.96,  92.0], ["M9", 174.96, 100.0], ["M9", 174.96, 108.0],
+]
+
+sources.VSS = [
+    ["M9",  56.56,  12.0], ["M9",  56.56,  20.0], ["M9",  56.56,  28.0],
+    ["M9", 146.16,  12.0], ["M9", 146.16,  20.0], ["M9", 146.16,  28.0],
+    ["M9", 222.96,  12.0], ["M9", 222.96,  20.0], ["M9", 222.96,  28.0],
+    ["M9",  18.16,  52.0], ["M9",  18.16,  60.0], ["M9",  18.16,  68.0],
+    ["M9",  94.96,  52.0], ["M9",  94.96,  60.0], ["M9",  94.96,  68.0],
+    ["M9", 184.56,  52.0], ["M9", 184.56,  60.0], ["M9", 184.56,  68.0],
+    ["M9",  56.56,  92.0], ["M9",  56.56, 100.0], ["M9",  56.56, 108.0],
+    ["M9", 146.16,  92.0], ["M9", 146.16, 100.0], ["M9", 146.16, 108.0],
+    ["M9", 222.96,  92.0], ["M9", 222.96, 100.0], ["M9", 222.96, 108.0],
+]

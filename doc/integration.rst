@@ -1,0 +1,288 @@
+.. ============================================================================
+.. integration.rst
+.. Integration notes for the chip team
+.. ============================================================================
+
+======================================
+tof_depth Depth Processor: Integration
+======================================
+
+1. Block
+========
+
+tof_depth is a flat hard block in ASAP7 with an outline of 238.680 x
+119.340 um, long edge north. It contains about 65,800 standard cells in LVT
+and SLVT as routed (clock trees and hold buffers included, taps, fill and
+decaps not counted) and nine ``fakeram_256x64`` SRAMs in a row along the south
+edge. Signals
+route on M2 to M7, and M8 and M9 carry only the supply mesh, so the chip routes
+nothing over the block. The core clock runs at 1066.67 MHz and the register
+clock at 200 MHz. The block abuts the camera subsystem's stream DMA along its
+north edge. Ports and registers are specified in "tof_depth Depth Processor:
+Interface", sections 1 to 3.
+
+2. Pins
+=======
+
+Every signal pin lies on the north or the west edge, and the south and east
+edges carry none. The north pins are M5 shapes of 0.024 x 0.600 um at a
+uniform pitch of 0.816 um, in the DMA's pin order from west to east. Their
+centres are given below.
+
+.. table:: North edge, M5, west to east
+
+   ====================================== ==================
+   Pins                                   x (um)
+   ====================================== ==================
+   ``s_pixel_tdata[0]`` to ``[127]``      10.380 to 114.012
+   ``s_pixel_tuser``                      114.828
+   ``s_pixel_tlast``                      115.644
+   ``s_pixel_tvalid``                     116.460
+   ``s_pixel_tready``                     117.276
+   ``core_clk``                           118.092
+   ``m_spot_tdata[0]`` to ``[63]``        118.908 to 170.316
+   ``m_spot_tlast``                       171.132
+   ``m_spot_tvalid``                      171.948
+   ``m_spot_tready``                      172.764
+   ``m_dense_tdata[0]`` to ``[63]``       173.580 to 224.988
+   ``m_dense_tuser``                      225.804
+   ``m_dense_tlast``                      226.620
+   ``m_dense_tvalid``                     227.436
+   ``m_dense_tready``                     228.252
+   ====================================== ==================
+
+The west pins are M4 shapes of 0.600 x 0.024 um at a pitch of 0.576 um, above
+the SRAM row. Buses run from bit 0 in the north to the highest bit in the
+south, and the scan pins alternate by chain.
+
+.. table:: West edge, M4, north to south
+
+   ========================================================= ==================
+   Pins                                                      y (um)
+   ========================================================= ==================
+   ``reg_clk``                                               115.164
+   ``reg_rst_n``                                             114.588
+   ``reg_req``                                               114.012
+   ``reg_write``                                             113.436
+   ``reg_addr[0]`` to ``[7]``                                112.860 to 108.828
+   ``reg_wdata[0]`` to ``[31]``                              108.252 to 90.396
+   ``reg_ack``                                               89.820
+   ``reg_rdata[0]`` to ``[31]``                              89.244 to 71.388
+   ``core_rst_n``                                            70.812
+   ``scan_en``                                               70.236
+   ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[15]``,       69.660 to 51.804
+   ``scan_out[15]``
+   ========================================================= ==================
+
+3. Clocks and resets
+====================
+
+The block has two clock inputs, generates no clock and drives none out. Both
+trees are built inside the block, so the chip delivers each clock to its pin
+only. The insertion delays below are those of the timing models at an input
+transition of 20 ps, from the earliest to the latest clock pin inside the
+block, SRAMs included.
+
+.. table:: Clocks
+
+   ============ ====== ================================ ========= ============== ==============
+   Clock        Pin    Source                           Period    Insertion, SS  Insertion, FF
+   ============ ====== ================================ ========= ============== ==============
+   ``core_clk`` north  chip core clock, shared with the 0.9375 ns 165 to 258 ps  96 to 149 ps
+                       stream DMA
+   ``reg_clk``  west   configuration bus clock,         5.0 ns    145 to 158 ps  93 to 101 ps
+                       asynchronous to ``core_clk``
+   ============ ====== ================================ ========= ============== ==============
+
+Both resets are active low and may be asserted and released at any time. Each
+pin is sampled by a two-flop synchronizer in its own domain, and every flop of
+the block resets synchronously, so a reset takes effect only while its clock
+runs. A reset pin must be held low for at least two cycles of its domain's
+clock. Either domain can be reset alone, and the behaviour is stated in
+"tof_depth Depth Processor: Specification", section 10.
+
+4. Port timing
+==============
+
+The port budgets are external delays measured from the mean clock arrival at
+the block's registers. The stream ports of the north edge connect register to
+register with the abutting DMA, which must meet its share of the period. The
+block's own timing takes every input as driven by a ``BUFx2_ASAP7_75t_L`` and
+every output as loaded with 5 fF on the streams and 10 fF elsewhere.
+
+.. table:: Port budgets
+
+   =================================== ============ ====================
+   Ports                               Clock        External delay
+   =================================== ============ ====================
+   ``s_pixel_*``, ``m_spot_*``,        core_clk     330 ps
+   ``m_dense_*``
+   ``reg_*``                           reg_clk      2.5 ns
+   ``core_rst_n``, ``scan_en``,        core_clk     30% of the period
+   ``scan_in``, ``scan_out`` 0 to 14
+   ``scan_in[15]``, ``scan_out[15]``   reg_clk      30% of the period
+   =================================== ============ ====================
+
+In the ``shift`` mode every port has 30% of the 10 ns period.
+
+5. Modes and scan
+=================
+
+The block has two modes. In ``func``, ``scan_en`` is 0. In ``shift``,
+``scan_en`` is 1 and both clocks run at 10 ns. While ``scan_en`` is 1 every
+flop loads its scan input, every clock gate passes its clock (the test enable
+of each gate is ``scan_en``), and the SRAMs are not enabled. The sixteen chains
+are listed below, as the scan shift check (``make check-scan``) traced them.
+The kit's scan flop has an inverting output only, so the polarity of a chain
+follows from the number of its flops.
+
+.. table:: Scan chains
+
+   ======== ============ ============ ==================
+   Chain    Clock        Flops        ``scan_out``
+   ======== ============ ============ ==================
+   0 to 6   ``core_clk`` 1,017 each   inverted
+   7        ``core_clk`` 1,018        true
+   8 to 14  ``core_clk`` 1,017 each   inverted
+   15       ``reg_clk``  263          inverted
+   ======== ============ ============ ==================
+
+A full load takes 1,018 shift cycles, about 10.2 us at 100 MHz.
+
+6. Supply
+=========
+
+6.1 Pins and grid
+-----------------
+
+The supply pins are ``VDD`` and ``VSS``, each a set of vertical M9 straps of
+1.6 um width that run from y = 2.151 to 117.189 um. The straps of one net are
+12.8 um apart, and a strap of the other net lies 3.2 um to its west. Under them
+the mesh has horizontal M8 straps of the same width and pitch, vertical M5
+straps every 5.4 um, and M1 and M2 rails.
+
+.. table:: M9 supply straps
+
+   ======= ======== ======================== ==========
+   Net     Straps   Centres x (um)           Width (um)
+   ======= ======== ======================== ==========
+   ``VSS`` 19       5.36 + 12.8 k, k = 0..18 1.6
+   ``VDD`` 18       8.56 + 12.8 k, k = 0..17 1.6
+   ======= ======== ======================== ==========
+
+6.2 Feed from the chip
+----------------------
+
+The block is designed for a flip-chip die whose core supply comes down through
+copper pillars on a 40 um square array, a fine pitch of the kind that a phone
+processor uses over its core, with VDD and VSS on alternate sites. Each rail
+then has a pillar every 80 um along x and y and one more at the centre of each
+such square, so the nearest pillars of one rail are 57 um apart. The array is
+aligned to the block with a VDD pillar at (20, 20) um in block coordinates,
+which puts nine pillars of each rail over the block.
+
+A pillar lands on a 20 um pad that is joined to the M9 straps of its own net
+below it. The nearest strap of the net is never more than 6.4 um from the
+pillar's centre, half the strap pitch, so it always lies under the pad. Drop
+analysis feeds each pillar at three points 8 um apart along that strap, which
+stands for the length of strap under the pad. The table gives the pillar
+centres and the strap that each one feeds.
+
+.. table:: Feed points, block coordinates in um
+
+   ======= ================ ============ ===============
+   Net     Pillar (x, y)    Strap x      Points y
+   ======= ================ ============ ===============
+   ``VDD`` (20, 20)         21.36        12, 20, 28
+   ``VDD`` (100, 20)        98.16        12, 20, 28
+   ``VDD`` (180, 20)        174.96       12, 20, 28
+   ``VDD`` (60, 60)         59.76        52, 60, 68
+   ``VDD`` (140, 60)        136.56       52, 60, 68
+   ``VDD`` (220, 60)        226.16       52, 60, 68
+   ``VDD`` (20, 100)        21.36        92, 100, 108
+   ``VDD`` (100, 100)       98.16        92, 100, 108
+   ``VDD`` (180, 100)       174.96       92, 100, 108
+   ``VSS`` (60, 20)         56.56        12, 20, 28
+   ``VSS`` (140, 20)        146.16       12, 20, 28
+   ``VSS`` (220, 20)        222.96       12, 20, 28
+   ``VSS`` (20, 60)         18.16        52, 60, 68
+   ``VSS`` (100, 60)        94.96        52, 60, 68
+   ``VSS`` (180, 60)        184.56       52, 60, 68
+   ``VSS`` (60, 100)        56.56        92, 100, 108
+   ``VSS`` (140, 100)       146.16       92, 100, 108
+   ``VSS`` (220, 100)       222.96       92, 100, 108
+   ======= ================ ============ ===============
+
+A chip whose pillars land elsewhere on the block must state its own points in
+the sign-off configuration's ``[power]`` sources and repeat the drop analysis.
+
+6.3 Static drop
+---------------
+
+The static drop is at most 3% of the supply on each rail, and it is judged at
+the feed points above with the workload's power at TT (0.70 V, 25 C). The
+limit covers the block alone, from the feed points to the cells. The drop in
+the package, the pillars and any chip wiring above M9 comes on top and belongs
+to the chip's own budget.
+
+.. table:: Static drop at the feed points
+
+   ======= ============ =========== ========
+   Rail    Block power  Worst drop  Limit
+   ======= ============ =========== ========
+   ``VDD`` 17.0 mW      7.8 mV      3%
+                        (1.12%)
+   ``VSS`` 17.0 mW      9.8 mV      3%
+                        (1.40%)
+   ======= ============ =========== ========
+
+The power includes 8.2 mW for the nine SRAMs from their typical Liberty, and
+the figures are therefore estimates.
+
+7. Hand-off views
+=================
+
+``make views`` writes the views below into ``build/views/`` from the routed
+database, and ``make check-views`` reads them back. The abstract is read with
+the kit's technology LEF and compared with the outline of the routed DEF and
+with the ports of both timing models, and both models are timed in a small top
+in OpenSTA, where the fast one must give the smaller clock-to-output.
+
+.. table:: Views
+
+   ========================== ================================================= ===========================
+   File                       Content                                           Corner
+   ========================== ================================================= ===========================
+   ``tof_depth.gds``          layout with the cells merged, SRAMs empty
+   ``tof_depth.def``          routed layout
+   ``tof_depth.lef``          abstract, pins open and every layer in use
+                              closed
+   ``tof_depth.v``            routed netlist with scan chains
+   ``tof_depth.spef``         extracted parasitics                              one set for both corners
+   ``tof_depth_func.sdc``     functional constraints                            written at SS
+   ``tof_depth_shift.sdc``    scan shift constraints                            written at SS
+   ``tof_depth_slow.lib``     timing model, library ``tof_depth_slow``          SS, 0.63 V, 100 C
+   ``tof_depth_fast.lib``     timing model, library ``tof_depth_fast``          FF, 0.77 V, 0 C
+   ========================== ================================================= ===========================
+
+Each timing model is written in a session with its corner alone, from the
+layout flow's constraints with ``scan_en`` free, so that the scan ports keep
+their arcs. The input driving cells are left out, since their delay would be
+counted into every arc. The models carry the internal clock insertion delay
+and are meant for propagated clocks. They hold no timing exception, since the
+crossings between the two clocks lie inside the block and are bounded in its
+own sign-off. The two SDC files are the
+mode's constraints as sign-off reads them, written out on the routed block, so
+that the register from whose clock arrival the port budgets are measured is
+named and the files need no further script.
+
+8. SRAM models
+==============
+
+The ``fakeram_256x64`` SRAMs have an abstract and a typical Liberty view only.
+The kit holds no layout for them, so their cells in the GDS are empty and must
+be replaced by the memory's layout before the chip's DRC and LVS. Their delays
+carry a derate of 10% at every corner, twice that of the standard cells, and
+the same typical view serves both timing models. Every path through an SRAM in
+the slow and fast models, and every SRAM power figure in section 6.3, is
+therefore an estimate.
