@@ -22,3 +22,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization,res
 008_routed_signoff,signoff,32.8,,8.0,,,,,,sign-off slack electrical clocks pass (partial): setup 32.8 ps at SS; hold 8.0 ps at FF in both modes; port skew 8.8 ps
 009_first_signoff,signoff,,,,,,64840,,0.631,whole run: 22 checks pass; structure (unread inputs) and crossings (unlisted) fail; drc gatesim mutants not finished
 010_whole_signoff,signoff,32.8,,8.0,,,64840,10578.8,0.631,whole run: SIGNOFF FAIL; 26 pass; drc fails M6.W.2 and V7.M7.EN.1 at the M5-M8 via stacks
+011_idle_power,detail_route,28.3,0.0,8.4,0,0,65821,10703.8,0.636,gates behind gates: idle 25.5% quarter 39.7% of full load (estimates)
+011_idle_power,detail_route,38.1,0.0,9.4,0,0,59418,10205.2,0.617,synthesis gates and scan reorder: idle 19.5% quarter 36.6%; hold buffers 2747
