@@ -87,8 +87,9 @@ module config_sync
     // snapshot must not be loaded before then.
     logic [4:0] settle_count;
     logic       settled;
+    logic       control_clk;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             settle_count <= 5'd31;
         end else if (settle_count != 5'd0) begin
@@ -105,12 +106,14 @@ module config_sync
     logic enable_previous;
     logic enable_rise;
     logic refresh_wanted;
+    logic refresh_wanted_next;
     logic refresh_fetching;
+    logic refresh_fetching_next;
     logic fetch_start;
     logic fetch_capture;
     logic cfg_releasing;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             enable_previous <= 1'b0;
         end else begin
@@ -120,23 +123,31 @@ module config_sync
 
     assign enable_rise = enable_sync & ~enable_previous;
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            refresh_wanted <= 1'b1;
-        end else if (enable_rise) begin
-            refresh_wanted <= 1'b1;
+    always_comb begin
+        refresh_wanted_next = refresh_wanted;
+        if (enable_rise) begin
+            refresh_wanted_next = 1'b1;
         end else if (fetch_start) begin
-            refresh_wanted <= 1'b0;
+            refresh_wanted_next = 1'b0;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            refresh_fetching <= 1'b0;
-        end else if (fetch_start) begin
-            refresh_fetching <= refresh_wanted;
+    always_comb begin
+        refresh_fetching_next = refresh_fetching;
+        if (fetch_start) begin
+            refresh_fetching_next = refresh_wanted;
         end else if (fetch_capture) begin
+            refresh_fetching_next = 1'b0;
+        end
+    end
+
+    always_ff @(posedge control_clk) begin
+        if (rst) begin
+            refresh_wanted   <= 1'b1;
             refresh_fetching <= 1'b0;
+        end else begin
+            refresh_wanted   <= refresh_wanted_next;
+            refresh_fetching <= refresh_fetching_next;
         end
     end
 
@@ -149,17 +160,29 @@ module config_sync
 
     assign fetch_capture = cfg_request_level & cfg_ack_sync;
 
-    always_ff @(posedge clk) begin
+    logic cfg_request_level_next;
+    logic cfg_releasing_next;
+
+    always_comb begin
+        cfg_request_level_next = cfg_request_level;
+        cfg_releasing_next     = cfg_releasing;
+        if (fetch_start) begin
+            cfg_request_level_next = 1'b1;
+        end else if (fetch_capture) begin
+            cfg_request_level_next = 1'b0;
+            cfg_releasing_next     = 1'b1;
+        end else if (~cfg_ack_sync) begin
+            cfg_releasing_next     = 1'b0;
+        end
+    end
+
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             cfg_request_level <= 1'b0;
             cfg_releasing     <= 1'b0;
-        end else if (fetch_start) begin
-            cfg_request_level <= 1'b1;
-        end else if (fetch_capture) begin
-            cfg_request_level <= 1'b0;
-            cfg_releasing     <= 1'b1;
-        end else if (~cfg_ack_sync) begin
-            cfg_releasing     <= 1'b0;
+        end else begin
+            cfg_request_level <= cfg_request_level_next;
+            cfg_releasing     <= cfg_releasing_next;
         end
     end
 
@@ -177,11 +200,15 @@ module config_sync
     end
 
     // Input waits for a refresh after a reset and after each rise of ENABLE
-    always_ff @(posedge clk) begin
+    logic input_allowed_next;
+
+    assign input_allowed_next = enable_sync & ~enable_rise & ~refresh_wanted & ~refresh_fetching;
+
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             input_allowed <= 1'b0;
         end else begin
-            input_allowed <= enable_sync & ~enable_rise & ~refresh_wanted & ~refresh_fetching;
+            input_allowed <= input_allowed_next;
         end
     end
 
@@ -225,7 +252,10 @@ module config_sync
     logic [9:0]  latest_list_count;
     logic [3:0]  latest_errors;
     logic        status_waiting;
+    logic        status_waiting_next;
+    logic        status_request_level_next;
     logic        status_releasing;
+    logic        status_releasing_next;
     logic        status_start;
 
     clock_gate latest_gate (
@@ -245,30 +275,46 @@ module config_sync
 
     // A trailer that comes while a snapshot is in flight waits, and only the
     // newest one is sent
-    always_ff @(posedge clk) begin
+    always_comb begin
+        status_waiting_next = status_waiting;
+        if (status_valid) begin
+            status_waiting_next = 1'b1;
+        end else if (status_start) begin
+            status_waiting_next = 1'b0;
+        end
+    end
+
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             status_waiting <= 1'b0;
-        end else if (status_valid) begin
-            status_waiting <= 1'b1;
-        end else if (status_start) begin
-            status_waiting <= 1'b0;
+        end else begin
+            status_waiting <= status_waiting_next;
         end
     end
 
     assign status_start = settled & status_waiting & ~status_request_level & ~status_releasing
                         & ~status_ack_sync;
 
-    always_ff @(posedge clk) begin
+    always_comb begin
+        status_request_level_next = status_request_level;
+        status_releasing_next     = status_releasing;
+        if (status_start) begin
+            status_request_level_next = 1'b1;
+        end else if (status_request_level & status_ack_sync) begin
+            status_request_level_next = 1'b0;
+            status_releasing_next     = 1'b1;
+        end else if (~status_ack_sync) begin
+            status_releasing_next     = 1'b0;
+        end
+    end
+
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             status_request_level <= 1'b0;
             status_releasing     <= 1'b0;
-        end else if (status_start) begin
-            status_request_level <= 1'b1;
-        end else if (status_request_level & status_ack_sync) begin
-            status_request_level <= 1'b0;
-            status_releasing     <= 1'b1;
-        end else if (~status_ack_sync) begin
-            status_releasing     <= 1'b0;
+        end else begin
+            status_request_level <= status_request_level_next;
+            status_releasing     <= status_releasing_next;
         end
     end
 
@@ -290,5 +336,31 @@ module config_sync
         snapshot_list_count <= latest_list_count;
         snapshot_errors     <= latest_errors;
     end
+
+    // ------------------------------------------------------------------------
+    // Control gate
+    // ------------------------------------------------------------------------
+
+    // Open while the settle count runs and whenever a handshake flag will
+    // change, found by comparing each flag with its next value
+    logic control_enable;
+
+    assign control_enable = rst | ~settled
+                          | (enable_sync != enable_previous)
+                          | (refresh_wanted_next != refresh_wanted)
+                          | (refresh_fetching_next != refresh_fetching)
+                          | (cfg_request_level_next != cfg_request_level)
+                          | (cfg_releasing_next != cfg_releasing)
+                          | (input_allowed_next != input_allowed)
+                          | (status_waiting_next != status_waiting)
+                          | (status_request_level_next != status_request_level)
+                          | (status_releasing_next != status_releasing);
+
+    clock_gate control_gate (
+        .clk       (clk),
+        .enable    (control_enable),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
 
 endmodule

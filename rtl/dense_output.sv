@@ -35,6 +35,7 @@ module dense_output (
     logic        skid_load;
     logic        head_clk;
     logic        skid_clk;
+    logic        control_clk;
 
     assign beat_ready = ~skid_valid;
     assign push       = beat_valid & ~skid_valid;
@@ -69,11 +70,20 @@ module dense_output (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic valid_next;
+
+    always_comb begin
+        valid_next = m_dense_tvalid;
+        if (pop | ~m_dense_tvalid) begin
+            valid_next = skid_valid | push;
+        end
+    end
+
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             m_dense_tvalid <= 1'b0;
-        end else if (pop | ~m_dense_tvalid) begin
-            m_dense_tvalid <= skid_valid | push;
+        end else begin
+            m_dense_tvalid <= valid_next;
         end
     end
 
@@ -94,7 +104,7 @@ module dense_output (
         skid_first <= beat_first;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             skid_valid <= 1'b0;
         end else if (skid_load) begin
@@ -103,5 +113,19 @@ module dense_output (
             skid_valid <= 1'b0;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Control gate
+    // ------------------------------------------------------------------------
+
+    // The skid flag moves only on a skid load or a pop. The valid flag is
+    // compared with its next value, because its write condition holds in
+    // every cycle while the port is empty.
+    clock_gate control_gate (
+        .clk       (clk),
+        .enable    (skid_load | pop | (valid_next != m_dense_tvalid) | rst),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
 
 endmodule

@@ -56,14 +56,6 @@ module depth_scale
         product_magnitude <= in_magnitude;
     end
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            product_valid <= 1'b0;
-        end else begin
-            product_valid <= in_valid;
-        end
-    end
-
     // ------------------------------------------------------------------------
     // Stage 2: sum and round half up
     // ------------------------------------------------------------------------
@@ -93,11 +85,26 @@ module depth_scale
         result_magnitude <= product_magnitude;
     end
 
-    always_ff @(posedge clk) begin
+    // ------------------------------------------------------------------------
+    // Valid bits
+    // ------------------------------------------------------------------------
+
+    logic control_clk;
+
+    clock_gate control_gate (
+        .clk       (clk),
+        .enable    (in_valid | product_valid | result_valid | rst),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
         if (rst) begin
-            result_valid <= 1'b0;
+            product_valid <= 1'b0;
+            result_valid  <= 1'b0;
         end else begin
-            result_valid <= product_valid;
+            product_valid <= in_valid;
+            result_valid  <= product_valid;
         end
     end
 

@@ -43,6 +43,9 @@ module peak_detector
         logic [8:0]  column;
     } position_t;
 
+    // Flags and valid bits, on the control gate at the end
+    logic control_clk;
+
     // ------------------------------------------------------------------------
     // Line buffers
     // ------------------------------------------------------------------------
@@ -225,7 +228,7 @@ module peak_detector
         newest       <= '{parity: stage_2.parity, last: stage_2.last, y: stage_2.y, column: stage_2.column};
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             stage_1_valid <= 1'b0;
             stage_2_valid <= 1'b0;
@@ -279,7 +282,7 @@ module peak_detector
     logic [12:0] peak_amp [2];
     logic        peak_clk;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             peak_valid[0] <= 1'b0;
             peak_valid[1] <= 1'b0;
@@ -318,7 +321,7 @@ module peak_detector
 
     assign row_finished = window_valid & (newest.column == 9'(BEATS_PER_ROW - 1)) & (newest.y >= 9'd2);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             row_done_valid <= 1'b0;
             rows_after     <= '0;
@@ -332,10 +335,15 @@ module peak_detector
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (row_finished) begin
             row_done_parity <= newest.parity;
-            row_done_y      <= newest.y - 9'd2;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (row_finished) begin
+            row_done_y <= newest.y - 9'd2;
         end else if (rows_after != '0) begin
             row_done_y <= row_done_y + 9'd1;
         end
@@ -438,7 +446,7 @@ module peak_detector
     logic [6:0] guide_row;
     logic [3:0] guide_index;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             column_sum_valid <= 1'b0;
             bin_sum_valid    <= 1'b0;
@@ -465,5 +473,25 @@ module peak_detector
         index:  guide_index,
         word:   guide_bins
     };
+
+    // ------------------------------------------------------------------------
+    // Control gate
+    // ------------------------------------------------------------------------
+
+    // Open while a beat or any valid bit is in flight and while rows remain
+    // to be reported. The peak, row and bin flags are all set from
+    // window_valid or a later valid bit.
+    logic control_enable;
+
+    assign control_enable = rst | beat.valid | stage_1_valid | stage_2_valid | window_valid
+                          | peak_valid[0] | peak_valid[1] | row_done_valid | (rows_after != '0)
+                          | column_sum_valid | bin_sum_valid | guide_valid;
+
+    clock_gate control_gate (
+        .clk       (clk),
+        .enable    (control_enable),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
 
 endmodule

@@ -38,6 +38,7 @@ module spot_output #(
     logic             bypass;
     logic             push;
     logic             pop;
+    logic             control_clk;
 
     assign record_ready = (level != (PLACE+1)'(DEPTH));
     assign accept       = record_valid & record_ready;
@@ -64,7 +65,7 @@ module spot_output #(
         assign buffer[s] = stored;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             head  <= '0;
             tail  <= '0;
@@ -100,12 +101,35 @@ module spot_output #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            m_spot_tvalid <= 1'b0;
-        end else if (port_free) begin
-            m_spot_tvalid <= pop | bypass;
+    logic valid_next;
+
+    always_comb begin
+        valid_next = m_spot_tvalid;
+        if (port_free) begin
+            valid_next = pop | bypass;
         end
     end
+
+    always_ff @(posedge control_clk) begin
+        if (rst) begin
+            m_spot_tvalid <= 1'b0;
+        end else begin
+            m_spot_tvalid <= valid_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Control gate
+    // ------------------------------------------------------------------------
+
+    // The pointers and level move only on a push or a pop. The valid flag is
+    // compared with its next value, because its write condition holds in
+    // every cycle while the port is empty.
+    clock_gate control_gate (
+        .clk       (clk),
+        .enable    (push | pop | (valid_next != m_spot_tvalid) | rst),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
 
 endmodule

@@ -32,6 +32,9 @@ module tap_combiner
     output logic [15:0]  frame_number
 );
 
+    // Flags and valid bits, on the control gate at the end
+    logic control_clk;
+
     // ------------------------------------------------------------------------
     // Port registers
     // ------------------------------------------------------------------------
@@ -62,7 +65,7 @@ module tap_combiner
         sample_user <= s_pixel_tuser;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             sample_valid <= 1'b0;
             sample_ready <= 1'b0;
@@ -112,23 +115,29 @@ module tap_combiner
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            in_frame     <= 1'b0;
-            column       <= '0;
-            row          <= '0;
-            last_row     <= 1'b0;
-            next_ends    <= 1'b0;
-            sync_error   <= 1'b0;
-            length_error <= 1'b0;
+            in_frame <= 1'b0;
+            column   <= '0;
+            row      <= '0;
+            last_row <= 1'b0;
         end else begin
             if (taking) begin
                 in_frame <= ~ending;
                 column   <= row_end ? 9'd0 : column + 9'd1;
             end
-            next_ends <= next_ends_after;
             if (taking & row_end) begin
                 row      <= ending ? 9'd0 : row + 9'd1;
                 last_row <= ~ending & (row + 9'd2 == height);
             end
+        end
+    end
+
+    always_ff @(posedge control_clk) begin
+        if (rst) begin
+            next_ends    <= 1'b0;
+            sync_error   <= 1'b0;
+            length_error <= 1'b0;
+        end else begin
+            next_ends <= next_ends_after;
 
             // Errors of discarded beats carry into the next frame
             if (ending) begin
@@ -158,15 +167,17 @@ module tap_combiner
     // inside the frame, or when a new frame may start.
     logic frame_sure;
     logic start_open;
+    logic ready_next;
 
     assign frame_sure = in_frame_after & ~(next_ends_after & s_pixel_tready);
     assign start_open = input_allowed & ~trailing_busy[~frame_number[0]];
+    assign ready_next = ~hold_input & (frame_sure | start_open);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             s_pixel_tready <= 1'b0;
         end else begin
-            s_pixel_tready <= ~hold_input & (frame_sure | start_open);
+            s_pixel_tready <= ready_next;
         end
     end
 
@@ -183,7 +194,7 @@ module tap_combiner
     logic signed [12:0] early_q [2];
     logic               early_clk;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             early_valid <= 1'b0;
         end else begin
@@ -193,7 +204,7 @@ module tap_combiner
 
     // Errors are loaded with the last beat and held until the next frame
     // ends, so they are valid with the end pulse
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (ending) begin
             frame_errors <= {sync_error | sync_now, length_error | length_now};
         end
@@ -247,19 +258,23 @@ module tap_combiner
     assign early_start = early_valid & early_first;
     assign early_end   = early_valid & early_last;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
-            beat_valid   <= 1'b0;
-            frame_start  <= 1'b0;
-            frame_end    <= 1'b0;
-            frame_number <= '1;
+            beat_valid  <= 1'b0;
+            frame_start <= 1'b0;
+            frame_end   <= 1'b0;
         end else begin
             beat_valid  <= early_valid;
             frame_start <= early_start;
             frame_end   <= early_end;
-            if (early_start) begin
-                frame_number <= frame_number + 16'd1;
-            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            frame_number <= '1;
+        end else if (early_start) begin
+            frame_number <= frame_number + 16'd1;
         end
     end
 
@@ -299,5 +314,25 @@ module tap_combiner
         amp0:   beat_amplitude[0],
         amp1:   beat_amplitude[1]
     };
+
+    // ------------------------------------------------------------------------
+    // Control gate
+    // ------------------------------------------------------------------------
+
+    // Open on a beat or a ready change at the port, on an accepted beat and
+    // while either stage holds a valid bit. The ready terms compare the next
+    // value with the flop, because ready stays high through an idle input.
+    logic control_enable;
+
+    assign control_enable = rst | s_pixel_tvalid | sample_valid | (s_pixel_tready != sample_ready)
+                          | (ready_next != s_pixel_tready) | accepted | early_valid | beat_valid
+                          | frame_start | frame_end;
+
+    clock_gate control_gate (
+        .clk       (clk),
+        .enable    (control_enable),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
 
 endmodule
