@@ -69,6 +69,7 @@ module densifier
     logic        rows_done_in_parity;
     logic        guide_in_clk;
     logic        spot_in_clk;
+    logic        control_clk;
 
     clock_gate guide_in_gate (
         .clk       (clk),
@@ -98,7 +99,7 @@ module densifier
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             rows_done_in_valid <= 1'b0;
         end else begin
@@ -122,7 +123,7 @@ module densifier
     assign grid_rows  = current_parity ? cfg_odd.height[8:2] : cfg_even.height[8:2];
     assign fill_depth = current_parity ? cfg_odd.fill_depth : cfg_even.fill_depth;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             current_parity <= 1'b0;
             active         <= '0;
@@ -168,7 +169,7 @@ module densifier
     assign guide_address = (ring_new_row ? next_word : row_word) + {5'd0, guide_in.index};
     assign tail_rows     = tail_parity ? cfg_odd.height[8:2] : cfg_even.height[8:2];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             ring_count    <= '0;
             next_slot     <= '0;
@@ -259,7 +260,7 @@ module densifier
         load_buffer_next = load_buffer ^ row_close;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             held             <= '0;
             ended            <= '0;
@@ -410,7 +411,7 @@ module densifier
     assign guide_index = fetch_4_index;
     assign guide_value = ring_read_data[{fetch_4_nibble, 2'b00} +: 4];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             fetch_buffer  <= 1'b0;
             fetch_next    <= '0;
@@ -585,7 +586,7 @@ module densifier
     assign frame_finish = (band_done & (band_kind == KIND_LAST) & (band_state == BAND_RUN))
                         | (fill_issue & (fill_beat == BEATS_LAST) & (grid_row + 7'd1 == grid_rows));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             band_state <= BAND_WAIT;
             band_kind  <= KIND_TOP;
@@ -734,7 +735,7 @@ module densifier
                               | (guide_pop & guide_next_valid);
     assign guide_next_load    = guide_pending & guide_current_valid & ~(guide_pop & ~guide_next_valid);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             guide_current_valid <= 1'b0;
             guide_next_valid    <= 1'b0;
@@ -926,7 +927,7 @@ module densifier
     logic        beat_points_clk;
     logic        fill_valid;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             pipe_empty <= 1'b1;
         end else begin
@@ -937,7 +938,7 @@ module densifier
     assign fill_valid = (band_state == BAND_FILL) & pipe_empty;
     assign fill_issue = fill_valid & beat_ready;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             beat_position <= '0;
         end else if (beat_ready && quotient_valid) begin
@@ -988,7 +989,7 @@ module densifier
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         read_strip <= ring_address[8];
     end
 
@@ -1054,8 +1055,10 @@ module densifier
     logic       tail_free;
     logic       tail_droppable;
     logic [1:0] ready_age;
+    logic       hold_input_next;
+    logic [1:0] busy_next;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst || !dense_spot_ready) begin
             ready_age <= '0;
         end else if (ready_age != 2'd3) begin
@@ -1083,23 +1086,52 @@ module densifier
     assign tail_droppable = tail_free | (tail_current & ~lower_known & (ring_count != RING_ROWS));
 
     // At most one more bin row can start once the input stops
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            hold_input <= 1'b0;
-        end else begin
-            hold_input <= (ring_count >= RING_ROWS - 6'd1) & ~tail_droppable;
+    always_comb begin
+        hold_input_next = (ring_count >= RING_ROWS - 6'd1) & ~tail_droppable;
+        for (int p = 0; p < 2; p++) begin
+            busy_next[p] = active[p] | ((ring_count != 6'd0) & (tail_parity == 1'(p)));
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
-            busy <= '0;
+            hold_input <= 1'b0;
+            busy       <= '0;
         end else begin
-            for (int p = 0; p < 2; p++) begin
-                busy[p] <= active[p] | ((ring_count != 6'd0) & (tail_parity == 1'(p)));
-            end
+            hold_input <= hold_input_next;
+            busy       <= busy_next;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Control clock
+    // ------------------------------------------------------------------------
+
+    // Flags and counters clock on the events that write them, and a flag
+    // computed from other state where its next value differs. Point issue,
+    // point requests, frame finish and row release occur only outside
+    // BAND_WAIT, so dense_spot_ready, pipe_empty and read_strip are enabled
+    // from registers, which keeps beat_ready and the ring address off the
+    // enable.
+    logic control_enable;
+
+    assign control_enable = rst | frame_start | frame_rows_done_valid | rows_done_in_valid
+                          | (frame_rows_done_parity != rows_done_in_parity)
+                          | guide_in.valid | ring_free
+                          | spot_in.valid | (dense_spot_ready == held[load_buffer])
+                          | fetch_active | fetch_1_valid | fetch_2_valid | fetch_3_valid | fetch_4_valid
+                          | (band_state != BAND_WAIT) | lower_known | guide_pending
+                          | quotient_valid | ~pipe_empty | point_busy | divider_busy | (beat_position != 2'd0)
+                          | (fetch_3_address[8] != read_strip)
+                          | ~dense_spot_ready | (ready_age != 2'd3)
+                          | (hold_input_next != hold_input) | (busy_next != busy);
+
+    clock_gate control_gate (
+        .clk       (clk),
+        .enable    (control_enable),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
 
     // ------------------------------------------------------------------------
     // Checks

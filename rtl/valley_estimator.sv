@@ -291,6 +291,7 @@ module valley_estimator
     logic [25:0]        merge_other;
     logic               merge_clk;
     logic               merge_other_clk;
+    logic               control_clk;
 
     logic               memory_read;
     logic               memory_write;
@@ -305,7 +306,7 @@ module valley_estimator
     assign memory_write  = ~close_valid & merge_pending & (merge_phase == MERGE_WRITE);
     assign memory_enable = memory_read | memory_write;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             finished_valid <= 1'b0;
             divide_busy    <= 1'b0;
@@ -393,7 +394,7 @@ module valley_estimator
     // because the previous frame's lanes may still read it.
     logic [3:0] bands_written [2];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             bands_written[0] <= '0;
             bands_written[1] <= '0;
@@ -517,7 +518,7 @@ module valley_estimator
         corrected_q      <= product_sum_q - 21'(product_q);
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             free_valid      <= 1'b0;
             lookup_valid    <= 1'b0;
@@ -532,6 +533,20 @@ module valley_estimator
             corrected_valid <= product_valid;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Control clock
+    // ------------------------------------------------------------------------
+
+    // Valid bits, divider and merge flags and the band counts clock only
+    // while a beat, a close or a tile is in flight
+    clock_gate control_gate (
+        .clk       (clk),
+        .enable    (rst | covered.valid | free_valid | finished_valid | divide_busy | merge_pending
+                    | close_valid | lookup_valid | mean_valid | product_valid | corrected_valid),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
 
     // ------------------------------------------------------------------------
     // Checks
