@@ -65,8 +65,9 @@ module spot_tracker
     // ------------------------------------------------------------------------
 
     logic [1:0] frames_started;
+    logic       control_clk;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             frames_started <= '0;
         end else if (frame_start) begin
@@ -516,7 +517,17 @@ module spot_tracker
                           : look_request ? look_address : store_address;
     assign memory_enable  = {access & access_address[8], access & ~access_address[8]};
 
-    always_ff @(posedge clk) begin
+    // The memory select has no reset and follows the address every cycle,
+    // so it is clocked on a change of that bit.
+    clock_gate control_gate (
+        .clk       (clk),
+        .enable    (rst | frame_start | fill_grant | look_grant | store_grant
+                    | fill_reading | look_reading | store_reading | (access_address[8] != read_memory)),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             fill_reading  <= 1'b0;
             look_reading  <= 1'b0;

@@ -113,6 +113,7 @@ module spot_tracker_matcher
     logic [2:0] level;
     logic [2:0] pushes;
     logic       pop;
+    logic       control_clk;
 
     assign arrival[0]    = '{done: 1'b0, parity: peak0.parity, x: peak0.x, y: peak0.y};
     assign arrival[1]    = '{done: 1'b0, parity: peak1.parity, x: peak1.x, y: peak1.y};
@@ -154,7 +155,7 @@ module spot_tracker_matcher
         assign queue[s] = stored;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             head  <= '0;
             tail  <= '0;
@@ -233,7 +234,7 @@ module spot_tracker_matcher
         second_open   <= open_now;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             first_valid  <= 1'b0;
             second_valid <= 1'b0;
@@ -332,7 +333,18 @@ module spot_tracker_matcher
     assign transfer = slot_valid & slot_complete & slot_started & slot_due & bank_free & ~open_row;
 
     // Row state
-    always_ff @(posedge clk) begin
+    logic row_clk;
+
+    // Apart from the inputs named in the enable, every write below is a
+    // stage 2 event, which needs second_valid.
+    clock_gate row_gate (
+        .clk       (clk),
+        .enable    (rst | second_valid | transfer | bank_clear | fill_done | room_set | frame_start),
+        .scan_en   (scan_en),
+        .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
         if (rst) begin
             bank_busy    <= 1'b0;
             bank_filling <= 1'b0;
@@ -341,7 +353,6 @@ module spot_tracker_matcher
             bank_count   <= '0;
             last_valid   <= 1'b0;
             event_frame  <= '0;
-            done_y       <= -10'sd1;
         end else begin
             if (bank_clear) begin
                 bank_busy <= 1'b0;
@@ -373,13 +384,22 @@ module spot_tracker_matcher
                 bank_count <= bank_count + COUNT'(1);
             end
 
+            if (final_row) begin
+                event_frame <= event_frame + 2'd1;
+                last_valid  <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            done_y <= -10'sd1;
+        end else begin
             if (finished) begin
                 done_y <= signed'({1'b0, second.y});
             end
             if (final_row) begin
-                event_frame <= event_frame + 2'd1;
-                done_y      <= -10'sd1;
-                last_valid  <= 1'b0;
+                done_y <= -10'sd1;
             end
         end
     end
@@ -413,7 +433,7 @@ module spot_tracker_matcher
     // List room and untracked peaks, per frame parity
     logic [9:0] untracked [2];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge row_clk) begin
         if (rst) begin
             room[0]        <= 10'd512;
             room[1]        <= 10'd0;
@@ -519,7 +539,7 @@ module spot_tracker_matcher
         write_conf   <= third_match ? read_conf : 4'd1;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             third_valid <= 1'b0;
             write_valid <= 1'b0;
@@ -530,5 +550,16 @@ module spot_tracker_matcher
     end
 
     assign update_busy = third_valid | write_valid;
+
+    // ------------------------------------------------------------------------
+    // Queue and stage control clock
+    // ------------------------------------------------------------------------
+
+    clock_gate control_gate (
+        .clk       (clk),
+        .enable    (rst | pop | (|arrival_valid) | first_valid | second_valid | third_valid | write_valid),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
 
 endmodule

@@ -192,19 +192,29 @@ module spot_tracker_reader
 
     assign load = '{valid: load_valid, parity: load_parity, lane: load_lane, px: load_px, py: load_py};
 
-    always_ff @(posedge clk) begin
+    // Read, slot and list end flags. The enable lists the events themselves,
+    // because look_valid stays set while an entry waits for its frame.
+    logic control_clk;
+
+    clock_gate control_gate (
+        .clk       (clk),
+        .enable    (rst | look_grant | look_data_valid | member | skip | row_open | row_end | list_end
+                    | load_valid | transfer | end_set | beyond_clear),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
         if (rst) begin
-            load_valid   <= 1'b0;
-            read_pointer <= '0;
-            frame        <= '0;
-            look_busy    <= 1'b0;
-            look_valid   <= 1'b0;
+            load_valid <= 1'b0;
+            frame      <= '0;
+            look_busy  <= 1'b0;
+            look_valid <= 1'b0;
         end else begin
             load_valid <= member & has_lane;
 
             if (look_grant) begin
-                look_busy    <= 1'b1;
-                read_pointer <= read_pointer + 10'd1;
+                look_busy <= 1'b1;
             end
             if (look_data_valid) begin
                 look_busy  <= 1'b0;
@@ -215,8 +225,7 @@ module spot_tracker_reader
                 look_valid <= 1'b0;
             end
             if (skip) begin
-                look_valid   <= 1'b0;
-                read_pointer <= end_pointer[parity];
+                look_valid <= 1'b0;
             end
             if (skip | list_end) begin
                 frame <= frame + 2'd1;
@@ -224,15 +233,24 @@ module spot_tracker_reader
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            read_pointer <= '0;
+        end else if (skip) begin
+            read_pointer <= end_pointer[parity];
+        end else if (look_grant) begin
+            read_pointer <= read_pointer + 10'd1;
+        end
+    end
+
     // Row of the old list waiting for the matcher
     logic [9:0] slot_start;
     logic       slot_clk;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             slot_valid    <= 1'b0;
             slot_complete <= 1'b0;
-            slot_count    <= '0;
         end else begin
             if (transfer) begin
                 slot_valid <= 1'b0;
@@ -240,10 +258,19 @@ module spot_tracker_reader
             if (row_open) begin
                 slot_valid    <= 1'b1;
                 slot_complete <= 1'b0;
-                slot_count    <= '0;
             end
             if (row_end | (list_end & placing)) begin
                 slot_complete <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            slot_count <= '0;
+        end else begin
+            if (row_open) begin
+                slot_count <= '0;
             end
             if (member) begin
                 slot_count <= slot_count + COUNT'(1);
@@ -267,19 +294,25 @@ module spot_tracker_reader
     assign slot_started = (slot_frame != frames_started);
 
     // End of each frame's old list, known once the frame before has written it
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
-            end_valid      <= 2'b01;
-            end_pointer[0] <= '0;
-            end_pointer[1] <= '0;
+            end_valid <= 2'b01;
         end else begin
             if (end_set) begin
-                end_valid[end_parity]   <= 1'b1;
-                end_pointer[end_parity] <= end_value;
+                end_valid[end_parity] <= 1'b1;
             end
             if (skip | list_end) begin
                 end_valid[parity] <= 1'b0;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            end_pointer[0] <= '0;
+            end_pointer[1] <= '0;
+        end else if (end_set) begin
+            end_pointer[end_parity] <= end_value;
         end
     end
 
@@ -313,7 +346,7 @@ module spot_tracker_reader
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             beyond_valid <= '0;
         end else begin
@@ -407,7 +440,17 @@ module spot_tracker_reader
         fill_conf   <= entry_conf;
     end
 
-    always_ff @(posedge clk) begin
+    // Transfer, fill_grant and the valid bits are the only writes below
+    logic count_clk;
+
+    clock_gate count_gate (
+        .clk       (clk),
+        .enable    (rst | transfer | fill_grant | fill_data_valid | entry_valid | fill_valid | fill_done),
+        .scan_en   (scan_en),
+        .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
         if (rst) begin
             issue_left  <= '0;
             write_left  <= '0;

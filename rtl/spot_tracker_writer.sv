@@ -136,6 +136,7 @@ module spot_tracker_writer
     logic [1:0]       frame;
     logic [COUNT-1:0] counter;
     logic [COUNT-1:0] live_count;
+    logic             control_clk;
 
     // ------------------------------------------------------------------------
     // Output stage
@@ -224,7 +225,7 @@ module spot_tracker_writer
         y_magnitude <= read_magnitude;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             x_valid <= 1'b0;
             y_valid <= 1'b0;
@@ -394,7 +395,122 @@ module spot_tracker_writer
         endcase
     end
 
-    always_ff @(posedge clk) begin
+    // Next state, so that the sequence clock runs only on a change
+    phase_t           phase_next;
+    logic             sort_active_next;
+    logic [1:0]       frame_next;
+    logic [COUNT-1:0] counter_next;
+    logic [COUNT-1:0] live_count_next;
+    logic             trailer_loaded_next;
+    logic             tail_busy_next;
+    logic             tail_valid_next;
+    logic             sequence_change;
+    logic             sequence_clk;
+
+    always_comb begin
+        phase_next          = phase;
+        sort_active_next    = sort_active;
+        frame_next          = frame;
+        counter_next        = counter;
+        live_count_next     = live_count;
+        trailer_loaded_next = trailer_loaded;
+        tail_busy_next      = tail_busy;
+        tail_valid_next     = tail_valid;
+
+        if (rank_valid) begin
+            live_count_next = live_count + COUNT'(1);
+        end
+
+        case (phase)
+            IDLE: begin
+                counter_next    = '0;
+                live_count_next = '0;
+                if (row_ready) begin
+                    phase_next       = RANK;
+                    sort_active_next = 1'b1;
+                end else if (rows_done) begin
+                    phase_next = TAIL;
+                end
+            end
+            RANK: begin
+                counter_next = counter + COUNT'(1);
+                if (counter == bank_count - COUNT'(1)) begin
+                    phase_next = RANK_DRAIN;
+                end
+            end
+            RANK_DRAIN: begin
+                counter_next = '0;
+                if (~x_valid & ~y_valid & ~sorter_busy & dense_spot_ready) begin
+                    phase_next       = EMIT;
+                    sort_active_next = 1'b0;
+                end
+            end
+            EMIT: begin
+                if (advance) begin
+                    if (counter == live_count) begin
+                        counter_next = '0;
+                        phase_next   = DROP;
+                    end else begin
+                        counter_next = counter + COUNT'(1);
+                    end
+                end
+            end
+            DROP: begin
+                if (counter == bank_count) begin
+                    phase_next = CLEAR;
+                end else if (advance | ~dropped[counter[INDEX-1:0]]) begin
+                    counter_next = counter + COUNT'(1);
+                end
+            end
+            CLEAR: begin
+                if (~x_valid & ~y_valid) begin
+                    phase_next = IDLE;
+                end
+            end
+            TAIL: begin
+                if (store_grant) begin
+                    tail_busy_next = 1'b1;
+                end
+                if ((tail_left == 10'd0) & ~tail_busy & ~tail_valid) begin
+                    phase_next = TRAILER;
+                end
+            end
+            TRAILER: begin
+                if (~out_record & ~out_entry) begin
+                    trailer_loaded_next = 1'b1;
+                end
+                if (trailer_taken) begin
+                    trailer_loaded_next = 1'b0;
+                    frame_next          = frame + 2'd1;
+                    phase_next          = IDLE;
+                end
+            end
+            default: begin
+                phase_next = IDLE;
+            end
+        endcase
+
+        if (store_data_valid) begin
+            tail_busy_next  = 1'b0;
+            tail_valid_next = 1'b1;
+        end else if (tail_moving) begin
+            tail_valid_next = 1'b0;
+        end
+    end
+
+    assign sequence_change = {phase_next, sort_active_next, frame_next, counter_next, live_count_next,
+                              trailer_loaded_next, tail_busy_next, tail_valid_next}
+                          != {phase, sort_active, frame, counter, live_count,
+                              trailer_loaded, tail_busy, tail_valid};
+
+    clock_gate sequence_gate (
+        .clk       (clk),
+        .enable    (rst | sequence_change),
+        .scan_en   (scan_en),
+        .gated_clk (sequence_clk)
+    );
+
+    always_ff @(posedge sequence_clk) begin
         if (rst) begin
             phase          <= IDLE;
             sort_active    <= 1'b0;
@@ -404,91 +520,26 @@ module spot_tracker_writer
             trailer_loaded <= 1'b0;
             tail_busy      <= 1'b0;
             tail_valid     <= 1'b0;
-            tail_left      <= '0;
         end else begin
-            if (rank_valid) begin
-                live_count <= live_count + COUNT'(1);
-            end
+            phase          <= phase_next;
+            sort_active    <= sort_active_next;
+            frame          <= frame_next;
+            counter        <= counter_next;
+            live_count     <= live_count_next;
+            trailer_loaded <= trailer_loaded_next;
+            tail_busy      <= tail_busy_next;
+            tail_valid     <= tail_valid_next;
+        end
+    end
 
-            case (phase)
-                IDLE: begin
-                    counter    <= '0;
-                    live_count <= '0;
-                    if (row_ready) begin
-                        phase       <= RANK;
-                        sort_active <= 1'b1;
-                    end else if (rows_done) begin
-                        phase <= TAIL;
-                        if (beyond_valid[frame[0]]) begin
-                            tail_left <= frame[0] ? beyond_count_odd : beyond_count_even;
-                        end
-                    end
-                end
-                RANK: begin
-                    counter <= counter + COUNT'(1);
-                    if (counter == bank_count - COUNT'(1)) begin
-                        phase <= RANK_DRAIN;
-                    end
-                end
-                RANK_DRAIN: begin
-                    counter <= '0;
-                    if (~x_valid & ~y_valid & ~sorter_busy & dense_spot_ready) begin
-                        phase       <= EMIT;
-                        sort_active <= 1'b0;
-                    end
-                end
-                EMIT: begin
-                    if (advance) begin
-                        if (counter == live_count) begin
-                            counter <= '0;
-                            phase   <= DROP;
-                        end else begin
-                            counter <= counter + COUNT'(1);
-                        end
-                    end
-                end
-                DROP: begin
-                    if (counter == bank_count) begin
-                        phase <= CLEAR;
-                    end else if (advance | ~dropped[counter[INDEX-1:0]]) begin
-                        counter <= counter + COUNT'(1);
-                    end
-                end
-                CLEAR: begin
-                    if (~x_valid & ~y_valid) begin
-                        phase <= IDLE;
-                    end
-                end
-                TAIL: begin
-                    if (store_grant) begin
-                        tail_busy <= 1'b1;
-                        tail_left <= tail_left - 10'd1;
-                    end
-                    if ((tail_left == 10'd0) & ~tail_busy & ~tail_valid) begin
-                        phase <= TRAILER;
-                    end
-                end
-                TRAILER: begin
-                    if (~out_record & ~out_entry) begin
-                        trailer_loaded <= 1'b1;
-                    end
-                    if (trailer_taken) begin
-                        trailer_loaded <= 1'b0;
-                        frame          <= frame + 2'd1;
-                        phase          <= IDLE;
-                    end
-                end
-                default: begin
-                    phase <= IDLE;
-                end
-            endcase
-
-            if (store_data_valid) begin
-                tail_busy  <= 1'b0;
-                tail_valid <= 1'b1;
-            end else if (tail_moving) begin
-                tail_valid <= 1'b0;
-            end
+    // Old entries left in the tail
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            tail_left <= '0;
+        end else if (rows_done & beyond_valid[frame[0]]) begin
+            tail_left <= frame[0] ? beyond_count_odd : beyond_count_even;
+        end else if ((phase == TAIL) & store_grant) begin
+            tail_left <= tail_left - 10'd1;
         end
     end
 
@@ -550,7 +601,7 @@ module spot_tracker_writer
         out_base  <= bank_base;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             out_record  <= 1'b0;
             out_entry   <= 1'b0;
@@ -571,14 +622,16 @@ module spot_tracker_writer
     // against the thousands of beats before the next row needs the row
     // builder or the lanes.
     logic dense_blocked;
+    logic hold_next;
 
     assign dense_blocked = (phase == RANK_DRAIN) & ~x_valid & ~y_valid & ~sorter_busy & ~dense_spot_ready;
+    assign hold_next     = (out_record & ~record_ready) | dense_blocked;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             hold_input <= 1'b0;
         end else begin
-            hold_input <= (out_record & ~record_ready) | dense_blocked;
+            hold_input <= hold_next;
         end
     end
 
@@ -627,7 +680,7 @@ module spot_tracker_writer
                           spot: ~dense_row_end, base: dense_base, x: dense_x, y: dense_y,
                           depth: dense_depth};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             dense_valid            <= 1'b0;
             frame_rows_done_valid  <= 1'b0;
@@ -664,7 +717,7 @@ module spot_tracker_writer
         assign input_errors[p]  = stored_errors;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             busy <= '0;
         end else begin
@@ -684,5 +737,26 @@ module spot_tracker_writer
     assign status_untracked  = out_word[36:27];
     assign status_errors     = out_word[40:37];
     assign status_list_count = written;
+
+    // ------------------------------------------------------------------------
+    // Control clock
+    // ------------------------------------------------------------------------
+
+    logic control_enable;
+
+    assign control_enable = rst
+                          | issue | x_valid | y_valid
+                          | load_element | load_tail | load_trailer | out_record | out_entry | out_trailer
+                          | (hold_next != hold_input)
+                          | dense_load | dense_valid
+                          | rows_done | frame_rows_done_valid | (frame[0] != frame_rows_done_parity)
+                          | trailer_taken | frame_start;
+
+    clock_gate control_gate (
+        .clk       (clk),
+        .enable    (control_enable),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
 
 endmodule
