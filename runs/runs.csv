@@ -24,3 +24,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization,res
 010_whole_signoff,signoff,32.8,,8.0,,,64840,10578.8,0.631,whole run: SIGNOFF FAIL; 26 pass; drc fails M6.W.2 and V7.M7.EN.1 at the M5-M8 via stacks
 011_idle_power,detail_route,28.3,0.0,8.4,0,0,65821,10703.8,0.636,gates behind gates: idle 25.5% quarter 39.7% of full load (estimates)
 011_idle_power,detail_route,38.1,0.0,9.4,0,0,59418,10205.2,0.617,synthesis gates and scan reorder: idle 19.5% quarter 36.6%; hold buffers 2747
+012_gated_layout,detail_route,21.8,0.0,9.9,0,0,61304,10347.9,0.622,control gates: idle 14.3% quarter 34.4% of full load (estimates); hold buffers 3146
+012_gated_layout,signoff,31.7,,8.9,,,61304,10347.9,0.622,whole run: SIGNOFF PASS in both modes; IR 1.23% VDD 1.36% VSS at the pillar feed; size check still over (+17.9%)
