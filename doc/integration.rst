@@ -230,14 +230,15 @@ to the chip's own budget.
    ======= ============ =========== ========
    Rail    Block power  Worst drop  Limit
    ======= ============ =========== ========
-   ``VDD`` 17.0 mW      7.8 mV      3%
-                        (1.12%)
-   ``VSS`` 17.0 mW      9.8 mV      3%
-                        (1.40%)
+   ``VDD`` 16.3 mW      8.6 mV      3%
+                        (1.23%)
+   ``VSS`` 16.3 mW      9.5 mV      3%
+                        (1.36%)
    ======= ============ =========== ========
 
 The power includes 8.2 mW for the nine SRAMs from their typical Liberty, and
-the figures are therefore estimates.
+the figures are therefore estimates. They are from the whole sign-off run of
+record 012.
 
 7. Hand-off views
 =================

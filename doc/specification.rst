@@ -574,3 +574,23 @@ number, records, untracked peaks, list count and the frame's errors. The
 snapshot crosses to the register side through a four-phase handshake like the
 one above and is held until acknowledged. A snapshot that is ready while one is
 in flight waits and then sends the newest values.
+
+10.6 Clock gating
+-----------------
+
+The registers of the core domain clock behind gates (the wrapper
+``clock_gate``, an integrated clock gate whose test enable is ``scan_en``), so
+that a unit without work stops its clock. Pipeline data registers load behind
+the valid bit of the stage before them. The element registers of the lanes,
+spot rows, densifier rows and the sorter's table hang behind a gate of their
+unit, whose enable covers theirs. The control flags of each unit hang behind
+a control gate whose enable is the OR of the events that write them, or, for
+a flag that is written in every cycle, the compare of its next value with
+the current one. Synthesis adds a gate for each enable of four bits or more
+that no instantiated gate covers.
+
+With the clock running and no input, the core domain's registers that still
+clock are the two stages of its reset synchronizer and of its four level
+synchronizers, and four single valid bits of the lane array, the spot row
+and the sorter. The register file and its synchronizers clock on
+``reg_clk``.
