@@ -11,75 +11,78 @@ to depth at a 0.25 mm LSB, and returns spot records and a dense depth map on a
 
 ![Routed layout](doc/layout.png)
 
-The layout above is the routed design of record 008 (commit 0fbcd34 of the
-RTL): nine SRAMs in a row along the south edge, paired back to back, the
-streams' pins along the north edge and the register port on the west.
+The layout above is the routed design of record 012 (RTL of commit 26fc368):
+nine SRAMs in a row along the south edge, paired back to back, the streams'
+pins along the north edge and the register port on the west.
 
 ## Targets and results
 
-Each figure names its run. The bench, mutant and coverage figures are from
-the sign-off command on the RTL of commit 0fbcd34 and the cases of the commit
-after it; the synthesis and placement figures are from runs 002, 003 and 005
-(commit a573e4b), and the routed figures from records 006 to 008 (commit
-0fbcd34). Timing rests on the typical-only SRAM model with a 10% derate, and
-the SRAM figures are estimates.
+Each figure names its run. The routed figures are from record 012, the
+layout built from the RTL of commit 26fc368 with the flow of the commit
+after it, and from the whole sign-off run on that layout. Timing rests on
+the typical-only SRAM model with a 10% derate, and every SRAM figure is an
+estimate.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Sustained input | 1990 pixels per 1000 cycles | 2000 | bench `test=workload` | met |
 | Bench against the model | bit-exact, 12 runs | 12 of 12 pass | sign-off, design and bench | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 90% (18 of 20) | sign-off, mutants | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off, mutants | met |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | sign-off, coverage | met |
-| Placed worst setup slack, SS | at least -47 ps | +47.0 ps | record 006 (placement) | met |
-| Setup at SS, core clock 1066.7 MHz | no negative slack | +32.8 ps | record 008, sign-off slack | met on the routed DEF |
-| Hold at SS and FF, both modes | no negative slack | +8.0 ps (FF), +21.4 ps (SS) | record 008, sign-off slack | met on the routed DEF |
-| Clock skew, port skew, clock slew | sign-off limits | 29.7 ps, 8.8 ps (46.9 allowed), 29.7 ps (60 allowed) | record 008, sign-off clocks | met |
-| Placed cells | about 52,000 | 55,459 placed, 64,840 routed | records 006, 008 | missed (+24.7% routed) |
-| Utilization at the outline | 54% | 54.1% at synthesis, 63.1% routed | runs 002, 008 | met at the outline |
-| SLVT share | at most 32% | 4.9% placed | run 003 | met |
-| Router markers | none | 4 (M4 spacing between back-to-back SRAMs) | record 008 | open |
-| Static IR drop | at most 3% per rail | within 3%, fed over all the block's supply pins | sign-off ir, first whole run | open: the chip's feed points are not stated yet |
-| Idle and quarter-load power | at most 15% and 40% of full load | 33.4% and 44.6% (routed, estimate) | scripts/power.py | missed |
-| DRC, LVS, hand-off views | sign-off | not run | | open |
+| Placed worst setup slack, SS | at least -47 ps | +31.8 ps | record 012 (placement) | met |
+| Setup at SS, core clock 1066.7 MHz | no negative slack | +31.7 ps | record 012, sign-off slack | met |
+| Hold at SS and FF, both modes | no negative slack | +8.9 ps (FF), +24.7 ps (SS) | record 012, sign-off slack | met |
+| Clock skew, port skew, clock slew | sign-off limits | 31.7 ps, 19.5 ps (46.9 allowed), 23.4 ps (60 allowed) | record 012, sign-off clocks | met |
+| Placed cells | about 52,000 | 56,018 placed, 61,304 routed | record 012 | missed (+17.9% routed) |
+| Utilization at the outline | 54% | 54.1% at synthesis, 62.2% routed | runs 002, 012 | met at the outline |
+| SLVT share | at most 32% | 4.7% routed | record 012, check-vt | met |
+| DRC and LVS | sign-off | no marker in the judged rules on 58 of 288 windows; LVS by tracing, SRAMs as black boxes | record 012, sign-off drc and lvs | met |
+| Static IR drop | at most 3% per rail | 1.23% VDD, 1.36% VSS, fed at the chip's core pillars (doc/integration.rst) | record 012, sign-off ir | met |
+| Idle power | at most 15% of full load (cells) | 14.3% (1.21 of 8.44 mW) | record 012, scripts/power.py | met (estimate) |
+| Quarter-load power | at most 40% of full load | 34.4% (4.21 of 12.23 mW) | record 012, scripts/power.py | met (estimate) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and read back | `make views check-views` | met |
 
 ## What is closed and what is open
 
-The design is not signed off: no whole run of the sign-off command has given
-SIGNOFF PASS.
+The whole sign-off run on the routed database of record 012 ended with
+SIGNOFF PASS in both modes: 28 checks passed, and frozen, antenna, rebuilt,
+levels, faults and record had nothing to judge (runs/signoff.csv now holds
+its figures for the record check). The drc check ran the deck on the 58
+windows of the die that it draws, as it does for every block, and the
+fakeram_256x64 SRAMs are black boxes in drc and lvs, since the kit holds no
+layout for them. The one own check that fails is the size, below.
+
+RTL freeze is declared at commit 26fc368. The RTL after it changes only for
+a reason from a report, a review or a failing test, named in the commit.
 
 Closed: the specification (doc/specification.rst) with its interface
-(doc/interface.rst) and review table (doc/design_review.rst), the bit-exact
-reference model (model/), the full RTL (rtl/), the self-checking bench (tb/),
-the constraints by mode (constraints/), and the flow from synthesis to a
-routed GDS (flow/) with scan chains, an early-clocked SRAM row and timing
-repair at both corners.
+(doc/interface.rst), review table (doc/design_review.rst) and integration
+notes (doc/integration.rst), the bit-exact reference model (model/), the full
+RTL (rtl/), the self-checking bench (tb/), the constraints by mode
+(constraints/), and the flow from synthesis to a routed GDS and the hand-off
+views (flow/), with scan chains reordered by clock net after the tree, an
+early-clocked SRAM row, clock gates behind gates, and timing repair at both
+corners. The project's own checks pass on the routed netlist, except the
+size: scan flush (16 chains), four-state control outputs, Vt mix and power.
 
-The first whole sign-off run on the routed database (commit adb2a72) passed
-lock, design, bench, coverage, rtl, equiv, size, placement, macros, grid,
-routing, lvs, parasitics, corners, slack, electrical, clocks, sdc,
-constrained, exceptions, power and ir. It failed structure (45 unread input bits,
-since listed with their reasons under [[allow]]) and crossings (the
-handshake levels and the held configuration and status data, since listed
-under [[crossing]]); both entries are untested by a run. The drc, gatesim,
-mutants, goals, faults and record checks had not finished when this README
-was written.
+Open, in signoff/pending under the key of the project's own size check:
 
-Open, each in signoff/pending under a key of the project's own checks:
+- `check_size`: 61,304 routed cells against the planned 52,000 (+17.9%) at
+  the lower bound of LANES; 3,146 hold buffers and 2,278 clock-tree buffers
+  are in that count. The locked `cells = 104000` also misstates the plan:
+  the sign-off command reads it as the planned size, twice the
+  specification's. The lane count stands at its lower bound
+  (record 005), and the scan order by clock net took the routed count from
+  64,840 to 59,418 (record 011); the clock gates that brought idle power
+  under its target then added about 1,900 cells.
 
-- `check_size`: 64,840 routed cells against the planned 52,000 at the lower
-  bound of LANES. The locked `cells = 104000` also misstates the plan: the
-  sign-off command reads it as the planned size, twice the specification's.
-- `check_xprop`: three stream flags are unknown after reset in four-state
-  simulation until their first transfer.
-- `power`: idle power is 33.4% and quarter-load power 44.6% of full load
-  against 15% and 40% (routed netlist, estimates); the clock tree runs in idle
-  and leakage alone is about 13% of full load.
-
-Also open: four M4 spacing markers between back-to-back SRAMs in the router's
-own check (record 008), the densifier's two-row limit (specification 9.3,
-review fault N2), 13 reads of the spot tracker's row arrays that can pass
-their end at 24 lanes (the equivalence proof leaves them open), DRC, and the
-hand-off views (LEF, Liberty).
+Also open, and listed here as weaknesses: the densifier's two-row limit
+(specification 9.3, review fault N2); 13 reads of the spot tracker's row
+arrays that can pass their end at 24 lanes (the equivalence proof takes the
+RTL's unknown values as free there); five surviving mutants, among them one
+that removes the reset of the depth scaler's first valid bit, which cannot
+change an output because the bit copies a valid that is low in reset; and
+the power and drop figures, which rest on an SRAM power estimate.
 
 ## Building and testing
 
@@ -88,16 +91,20 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's tests, `signoff run signoff/tof_depth.toml --only
-lock,design,bench,mutants`, synthesis, floorplan and placement with the
-checks that fail on an unconstrained endpoint, an unmatched constraint, an
-illegal macro or an unconnected supply, the equivalence proof of the placed
-netlist against the RTL, `signoff run --early` on the placed DEF, and the
-floorplan and scan check (scripts/check_floorplan.py) with its failing case.
+lock,design,bench,coverage,mutants`, synthesis, floorplan and placement with
+the checks that fail on an unconstrained endpoint, an unmatched constraint,
+an illegal macro or an unconnected supply, the equivalence proof of the
+placed netlist against the RTL, `signoff run --early` on the placed DEF, and
+the floorplan and scan check (scripts/check_floorplan.py) with its failing
+case.
 
 Other targets: `make sim` (the twelve bench runs), `make regression` (480-row
-scenes), `make final` (routed database and GDS), `make signoff` (the sign-off
-command whole on the final database), `make checks` (scan flush, four-state
-outputs, Vt mix, power) and `make check-size`.
+scenes), `make final` (routed database and GDS), `make views` and `make
+check-views` (hand-off views), `make signoff` (the sign-off command whole on
+the final database, then the own checks on the routed netlist), `make checks`
+(scan flush, four-state outputs, Vt mix, power) and `make check-size`. The
+layout stages are redone when their inputs' content or the thread count
+(LAYOUT_THREADS, 6 by default) changes.
 
 Needed tools: the sign-off command `signoff`, which is the project's sign-off
 (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
@@ -109,13 +116,13 @@ tool-specific command of the project lives.
 
 | Folder | Content |
 |---|---|
-| doc/ | specification, interface, review table |
+| doc/ | specification, interface, review table, integration notes |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level bench, unit benches, cell models for simulation |
 | model/ | bit-exact reference model, scene and case generator |
 | tests/cases/ | generated bench cases and the floorplan check's failing case |
 | constraints/ | SDC by mode: func, shift, and the flow's |
-| flow/ | floorplan, power grid, scan and placement scripts and settings |
+| flow/ | floorplan, power grid, scan, clock, routing and view scripts and settings |
 | scripts/ | own checks |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | table of runs and records of the deciding ones |
