@@ -18,8 +18,8 @@ pins along the north edge and the register port on the west.
 ## Targets and results
 
 Each figure names its run. The routed figures are from record 012, the
-layout built from the RTL of commit 26fc368 with the flow of the commit
-after it, and from the whole sign-off run on that layout. Timing rests on
+layout built at commit 26fc368, and from the whole sign-off run on that
+layout. Timing rests on
 the typical-only SRAM model with a 10% derate, and every SRAM figure is an
 estimate.
 
