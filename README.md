@@ -47,9 +47,8 @@ estimate.
 The whole sign-off run on the routed database of record 012 ended with
 SIGNOFF PASS in both modes: 28 checks passed, and frozen, antenna, rebuilt,
 levels, faults and record had nothing to judge (runs/signoff.csv now holds
-its figures for the record check). The drc check ran the deck on the 58
-windows of the die that it draws, as it does for every block, and the
-fakeram_256x64 SRAMs are black boxes in drc and lvs, since the kit holds no
+its figures for the record check). The drc check ran the deck on 58 of the
+die's 288 windows, which it draws by seed, and the fakeram_256x64 SRAMs are black boxes in drc and lvs, since the kit holds no
 layout for them. The one own check that fails is the size, below.
 
 RTL freeze is declared at commit 26fc368. The RTL after it changes only for
@@ -62,8 +61,9 @@ RTL (rtl/), the self-checking bench (tb/), the constraints by mode
 (constraints/), and the flow from synthesis to a routed GDS and the hand-off
 views (flow/), with scan chains reordered by clock net after the tree, an
 early-clocked SRAM row, clock gates behind gates, and timing repair at both
-corners. The project's own checks pass on the routed netlist, except the
-size: scan flush (16 chains), four-state control outputs, Vt mix and power.
+corners. The project's own checks pass, except the size: the scan flush of
+the 16 chains, Vt mix and power on the routed design, and the four-state
+check of the control outputs on the RTL.
 
 Open, in signoff/pending under the key of the project's own size check:
 
