@@ -17,7 +17,7 @@ read_spef $env(VIEWS_SPEF)
 
 # The port budgets count from the mean clock arrival of the registers, which
 # the constraints measure only once the tree is marked as built. The written
-# file then names the register that they chose, and needs no helper.
+# file then names the register that they chose, and needs no other script.
 set ::clock_tree_built 1
 foreach sdc $env(VIEWS_SDC) { source $sdc }
 
