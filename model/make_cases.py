@@ -201,6 +201,22 @@ def dark_case(lanes):
     frames = [Frame(32, []) for _ in range(2)]
     return Case('dark', frames, {0: configuration(32, fill_depth=4000)}, (), seed=4)
 
+
+# A tall frame without spot rows keeps none of its bin rows, so the next frame
+# may fill the whole ring while the dense sink is held
+def dark_tall_purpose(case, run, lanes):
+    measured = [frame.measured_bases for frame in run.frames]
+    heights = [frame.config.height for frame in run.frames]
+    if measured != [[], []] or heights != [480, 144]:
+        return [f'measured rows {measured} in frames of {heights} rows']
+    return []
+
+
+def dark_tall_case(lanes):
+    frames = [Frame(480, []), Frame(144, [])]
+    schedule = {0: configuration(480, fill_depth=2500), 1: [(FRAME_HEIGHT, 144)]}
+    return Case('dark_tall', frames, schedule, (), seed=11, purpose=dark_tall_purpose)
+
 # ----------------------------------------------------------------------------
 # Configuration changes between frames
 # ----------------------------------------------------------------------------
@@ -488,6 +504,7 @@ BENCH_CASES = {
     'quarter': quarter_case,
     'events': events_case,
     'dark': dark_case,
+    'dark_tall': dark_tall_case,
     'config': config_case,
     'overflow': overflow_case,
     'malformed': malformed_case,

@@ -450,8 +450,8 @@ def test_effective_height():
 # ----------------------------------------------------------------------------
 
 
-@pytest.mark.parametrize('name', ['dark', 'malformed', 'config', 'workload', 'events',
-                                  'overflow', 'lane_wrap'])
+@pytest.mark.parametrize('name', ['dark', 'dark_tall', 'malformed', 'config', 'workload',
+                                  'events', 'overflow', 'lane_wrap'])
 def test_committed_case_matches_model(name):
     # Fails on any change of the model that the case files have not followed
     folder = make_cases.CASE_ROOT / name

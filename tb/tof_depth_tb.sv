@@ -490,6 +490,7 @@ module tof_depth_tb;
     // ========================================================================
 
     bit sinks_random = 0;
+    bit dense_hold   = 0;
     int spot_stall   = 0;
     int dense_stall  = 0;
 
@@ -517,7 +518,9 @@ module tof_depth_tb;
     end
 
     always @(posedge core_clk) begin : dense_sink
-        if (!sinks_random) begin
+        if (dense_hold) begin
+            m_dense_tready <= 1'b0;
+        end else if (!sinks_random) begin
             m_dense_tready <= 1'b1;
         end else begin
             dense_random = next_random(dense_random);
@@ -1120,6 +1123,55 @@ module tof_depth_tb;
         check_status(1);
     endtask
 
+    // Two dark frames, then a core reset into a tall dark frame and a short
+    // one. The dense sink is held from the last beat of the tall frame, so
+    // its fill stops at once. None of its bin rows can be kept, so the ring
+    // is free for all 36 bin rows of the short frame, which must be taken
+    // whole while the dense sink holds.
+    task automatic run_dark();
+        int          writes;
+        int          seen;
+        longint      since;
+        int          stalled;
+        run_plain("dark");
+
+        load_config("dark_tall");
+        write_frame_registers(0, writes);
+        commit_and_wait("dark_tall committed after the dark frames");
+        core_reset_into("dark_tall");
+        watchdog_cycles = core_cycle + 4 * beat_total + 100000;
+        wait_beats(frame_user[0] + 64, "frame 0 of dark_tall");
+        configure_frame(1);
+        wait_beats(frame_start[1], "frame 0 of dark_tall");
+        dense_hold     = 1;
+        stream_release = frame_start[2];
+
+        // Short frame with the dense sink held
+        seen    = stream_accepted;
+        since   = core_cycle;
+        stalled = 0;
+        while (stream_accepted < frame_start[2]) begin
+            @(posedge core_clk);
+            if (s_pixel_tvalid === 1'b1 && s_pixel_tready !== 1'b1) begin
+                stalled++;
+            end
+            if (stream_accepted != seen) begin
+                seen  = stream_accepted;
+                since = core_cycle;
+            end else if (core_cycle - since > 2000) begin
+                fail($sformatf("the input stopped after %0d of %0d beats of frame 1 while only the dense sink was held",
+                               stream_accepted - frame_start[1], frame_start[2] - frame_start[1]));
+                break;
+            end
+        end
+        note($sformatf("dark: s_pixel_tready low in %0d cycles of frame 1 of dark_tall with the dense sink held",
+                       stalled));
+        dense_hold = 0;
+        wait_beats(beat_total, case_name);
+        wait_outputs(200000, 0);
+        check_status(1);
+    endtask
+
     task automatic run_idle();
         longint idle_start_ns;
         load_case("single");
@@ -1370,9 +1422,11 @@ module tof_depth_tb;
             run_quarter();
         end else if (test_name == "idle") begin
             run_idle();
-        end else if (test_name == "events" || test_name == "dark" || test_name == "config"
-                     || test_name == "overflow" || test_name == "malformed") begin
+        end else if (test_name == "events" || test_name == "config" || test_name == "overflow"
+                     || test_name == "malformed") begin
             run_plain(test_name);
+        end else if (test_name == "dark") begin
+            run_dark();
         end else if (test_name == "case") begin
             string name;
             if (!$value$plusargs("case=%s", name)) begin
