@@ -27,7 +27,7 @@ estimate.
 |---|---|---|---|---|
 | Sustained input | 1990 pixels per 1000 cycles | 2000 | bench `test=workload` | met |
 | Bench against the model | bit-exact, 12 runs | 12 of 12 pass | sign-off, design and bench | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off, mutants | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 90% (18 of 20) | sign-off, mutants (the CI step at commit e93015a) | met |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | sign-off, coverage | met |
 | Placed worst setup slack, SS | at least -47 ps | +31.8 ps | record 012 (placement) | met |
 | Setup at SS, core clock 1066.7 MHz | no negative slack | +31.7 ps | record 012, sign-off slack | met |
@@ -79,9 +79,13 @@ Open, in signoff/pending under the key of the project's own size check:
 Also open, and listed here as weaknesses: the densifier's two-row limit
 (specification 9.3, review fault N2); 13 reads of the spot tracker's row
 arrays that can pass their end at 24 lanes (the equivalence proof takes the
-RTL's unknown values as free there); five surviving mutants, among them one
-that removes the reset of the depth scaler's first valid bit, which cannot
-change an output because the bit copies a valid that is low in reset; and
+RTL's unknown values as free there); four surviving mutants, each argued
+equivalent from the RTL, with probes in simulation that never saw the
+condition under which it would differ (the depth scaler's first valid bit
+without its reset, which copies a valid that is low through a reset of two
+cycles or more; a guide word popped with no next word ready; a redundant
+term of the tracker's trailer load; and an extra write into a densifier row
+slot that holds no spot yet); and
 the power and drop figures, which rest on an SRAM power estimate.
 
 ## Building and testing
