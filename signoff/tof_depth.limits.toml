@@ -3,11 +3,18 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on the synthesized size: twice the planned 52,000 placed cells
+# Size ceiling: twice the first size estimate of 52,000 placed cells. The
+# size check allows synthesis 1.5 times this figure. The planned size is the
+# specification's, measured as placed by the project's own check.
 cells = 104000
 
 [limits]
 ir_drop_pct = 3
+
+# SRAM power for the power and static-drop checks: 1.5 mW for each SRAM at
+# full rate
+[power]
+macro_mw.fakeram_256x64 = 1.5
 
 [routing]
 top_layer = "M7"
@@ -72,3 +79,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 1990
+
+# Outline fixed at RTL freeze: 238.68 x 119.34 um, the 2:1 die at 54%
+# starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28485
