@@ -594,3 +594,84 @@ clock are the two stages of its reset synchronizer and of its four level
 synchronizers, and four single valid bits of the lane array, the spot row
 and the sorter. The register file and its synchronizers clock on
 ``reg_clk``.
+
+11. Size
+========
+
+11.1 Planned size
+-----------------
+
+The block is planned at about 56,000 placed cells with ``LANES`` = 24, besides
+the nine SRAMs. Cells are counted in the placed layout, after placement and
+its repair and before the clock tree, without taps, end caps, fill, decap and
+SRAMs. The size check holds the placed count within 10% of this figure.
+
+The figure comes from the placed layout built at commit 4ef13a8, which holds
+56,018 cells. Its RTL and flow are those of record 012. The first estimate of
+about 52,000 placed cells was corrected to it because the design exceeded that
+estimate with ``LANES`` at its lower bound, and in that case the review of the
+plan (fault R8) has the plan corrected rather than the design padded or cut.
+
+The clock tree and the hold repair add cells after placement, which the
+planned size leaves out. The routed layout of the same build holds 61,304
+cells, among them 2,278 clock-tree buffers and 3,146 hold buffers. Of the hold
+buffers, 239 are inserted by the timing repair of placement and are also in
+the placed count.
+
+11.2 Size by unit
+-----------------
+
+Synthesis flattens the design and keeps hierarchical names only for
+registers, the clock gates of the RTL and SRAMs. Every other cell is counted
+in the unit that holds most of its loads, traced back from these cells
+through the unnamed ones. A tie goes to the unit of the cell's
+drivers, and so does a cell that drives output ports alone. The logic of the
+top level is therefore counted in the units that it feeds. In the measured
+layout 618 cells drive loads in more than one unit.
+
+The placed cells of each unit are listed below.
+
+================ ============================================== ====== ========= ======
+Unit             Content                                        Cells  Registers Share
+================ ============================================== ====== ========= ======
+lane array       24 footprint lanes, pixel broadcast, close     17,068     4,778  30.5%
+                 arbiter
+densifier        two spot-row buffers, point weights, divider,  11,954     3,032  21.3%
+                 guide ring control
+spot tracker     list reader, matcher, spot row, sorter, writer  9,135     2,724  16.3%
+CORDIC           16-iteration vectoring CORDIC                   5,505     1,209   9.8%
+valley estimator tile sums and means, subtraction at close       4,678     1,512   8.4%
+peak detector    5x5 maxima, line buffer control, guide bins     3,255       934   5.8%
+configuration    register file, range divider, configuration     1,497       569   2.7%
+                 copies, synchronizers
+outputs          spot record FIFO, dense stream port             1,121       334   2.0%
+tap combiner     pixel input, framing, I, Q and amplitude          955       325   1.7%
+depth scale      depth from phase and range                        850       102   1.5%
+total                                                           56,018    15,519   100%
+================ ============================================== ====== ========= ======
+
+11.3 Size by cell class
+-----------------------
+
+Every flip-flop is a scan flop whose scan multiplexer is inside the cell, so
+scan adds no multiplexers of its own, only the buffer tree of ``scan_en``. The
+kit's scan flop has an inverted output alone, and synthesis keeps the stored
+polarity of every register so that each register pairs with the RTL in the
+equivalence proof and at sign-off. A register whose true value is read
+therefore drives an inverter.
+
+The placed cells of each class are listed below.
+
+========================= ====== ===== ===================================================
+Class                     Cells  Share Content
+========================= ====== ===== ===================================================
+registers                 15,519 27.7% scan flops
+register output inverters  7,770 13.9% inverters driven by a register output
+clock gates                  497  0.9% 470 gates of the RTL, 27 added by synthesis
+scan enable buffers          820  1.5% buffer tree from ``scan_en`` to the flops and gates
+port and repair buffers    1,886  3.4% port buffers and the placement's repair of slew,
+                                       load and timing
+logic                     29,526 52.7% gates of synthesis, tie cells, and 205 gates that
+                                       the timing repair of placement rebuilt
+total                     56,018  100%
+========================= ====== ===== ===================================================
