@@ -333,18 +333,22 @@ ci:
 
 .PHONY: signoff check-size check-size-bad
 
-SIZE_DEF ?= $(FINAL_DIR)/$(TOP).def
-SIZE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOORPLAN_LEFS)
+# The plan counts the placed layout, before the clock tree. The routed
+# count is printed beside it.
+SIZE_DEF        ?= $(RESULTS)/3_place.def
+SIZE_ROUTED_DEF ?= $(FINAL_DIR)/$(TOP).def
+SIZE_REPORT     ?= $(CHECKS)/size.rpt
+SIZE_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOORPLAN_LEFS)
 
 check-size:
-	python3 scripts/check_size.py --def $(SIZE_DEF) --lef $(SIZE_LEFS)
+	@python3 scripts/check_size.py --placed $(SIZE_DEF) --routed $(SIZE_ROUTED_DEF) --lef $(SIZE_LEFS) \
+	    --report $(SIZE_REPORT)
+
+# Eight placed cells against the planned 56,000
+SIZE_BAD := SIZE_DEF=tests/cases/size_bad/placed.def SIZE_ROUTED_DEF=tests/cases/size_bad/routed.def
 
 check-size-bad:
-	@if python3 scripts/check_size.py --def tests/cases/vt_bad/placed.def --lef $(SIZE_LEFS); then \
-	    echo "check-size-bad: the bad case passed the check"; exit 1; \
-	else \
-	    echo "check-size-bad: the check failed the bad case, as it must"; \
-	fi
+	$(call EXPECT_FAILURE,check-size $(SIZE_BAD) SIZE_REPORT=$(CHECKS)/size_bad.rpt,placed cells are 8.* outside,$(CHECKS)/size_bad.rpt)
 
 # Rebuilds the level to GDS and runs the sign-off command whole, then the
 # project's own checks on the routed design
