@@ -6,9 +6,10 @@
 module spot_tracker_reader
     import tof_pkg::*;
 #(
-    parameter  int LANES = 32,
-    localparam int INDEX = $clog2(LANES),
-    localparam int COUNT = $clog2(LANES + 1)
+    parameter  int LANES   = 32,
+    localparam int INDEX   = $clog2(LANES),
+    localparam int ENTRIES = 2 ** INDEX,
+    localparam int COUNT   = $clog2(LANES + 1)
 ) (
     input  logic              clk,
     input  logic              rst,
@@ -142,6 +143,15 @@ module spot_tracker_reader
     // Row discovery and lane loads
     // ------------------------------------------------------------------------
 
+    // A count past the last lane reads the flag half a table below. The count
+    // reaches LANES only after a full row, whose next entry starts a new row
+    // and does not use the flag.
+    logic [ENTRIES-1:0] free_entry;
+
+    for (genvar k = 0; k < ENTRIES; k++) begin : free_read
+        assign free_entry[k] = lane_free[(k < LANES) ? k : k - ENTRIES / 2];
+    end
+
     logic placing;
     logic new_row;
     logic beyond;
@@ -165,7 +175,7 @@ module spot_tracker_reader
     assign row_open = look_valid & new_row & ~placing & ~slot_valid & base_known & ~beyond;
     assign skip     = look_valid & new_row & ~placing & base_known & beyond & end_valid[parity];
     assign member   = look_valid & ~new_row & lane_known
-                    & (~has_lane | lane_free[slot_count[INDEX-1:0]]);
+                    & (~has_lane | free_entry[slot_count[INDEX-1:0]]);
     assign list_end = ~look_valid & ~look_busy & at_end;
 
     // Lane load

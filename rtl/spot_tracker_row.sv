@@ -6,9 +6,10 @@
 module spot_tracker_row
     import tof_pkg::*;
 #(
-    parameter  int LANES  = 32,
-    localparam int INDEX  = $clog2(LANES),
-    localparam int GROUPS = (LANES + 7) / 8
+    parameter  int LANES   = 32,
+    localparam int INDEX   = $clog2(LANES),
+    localparam int ENTRIES = 2 ** INDEX,
+    localparam int GROUPS  = (LANES + 7) / 8
 ) (
     input  logic              clk,
     input  logic              rst,
@@ -280,16 +281,20 @@ module spot_tracker_row
     // Read port
     // ------------------------------------------------------------------------
 
-    assign read_old       = old[read_index];
-    assign read_matched   = matched[read_index];
-    assign read_lane      = lane[read_index];
-    assign read_x         = x[read_index];
-    assign read_delta     = delta[read_index];
-    assign read_drift     = drift[read_index];
-    assign read_offset    = offset[read_index];
-    assign read_conf      = conf[read_index];
-    assign read_depth     = depth[read_index];
-    assign read_magnitude = magnitude[read_index];
+    // An index past the last element reads the element half a table below,
+    // which keeps the multiplexer at the size of LANES inputs. No value read
+    // there is used.
+    logic [62:0] entry [ENTRIES];
+
+    for (genvar k = 0; k < ENTRIES; k++) begin : read_entry
+        localparam int SOURCE = (k < LANES) ? k : k - ENTRIES / 2;
+
+        assign entry[k] = {old[SOURCE], matched[SOURCE], lane[SOURCE], x[SOURCE], delta[SOURCE],
+                           drift[SOURCE], offset[SOURCE], conf[SOURCE], depth[SOURCE], magnitude[SOURCE]};
+    end
+
+    assign {read_old, read_matched, read_lane, read_x, read_delta, read_drift, read_offset, read_conf,
+            read_depth, read_magnitude} = entry[read_index];
 
     // Every measurement lands on an old entry of the row that still waits for it
     result_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0)

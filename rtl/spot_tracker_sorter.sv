@@ -4,8 +4,9 @@
 // ============================================================================
 
 module spot_tracker_sorter #(
-    parameter  int LANES = 32,
-    localparam int INDEX = $clog2(LANES)
+    parameter  int LANES   = 32,
+    localparam int INDEX   = $clog2(LANES),
+    localparam int ENTRIES = 2 ** INDEX
 ) (
     input  logic              clk,
     input  logic              rst,
@@ -126,6 +127,15 @@ module spot_tracker_sorter #(
         assign table_index[p] = stored_index;
     end
 
-    assign position_index = table_index[position];
+    // A position past the last slot reads the slot half a table below, which
+    // keeps the multiplexer at the size of LANES inputs. The row end alone
+    // reads there, and its element is not used.
+    logic [INDEX-1:0] position_table [ENTRIES];
+
+    for (genvar p = 0; p < ENTRIES; p++) begin : position_entry
+        assign position_table[p] = table_index[(p < LANES) ? p : p - ENTRIES / 2];
+    end
+
+    assign position_index = position_table[position];
 
 endmodule

@@ -6,9 +6,10 @@
 module spot_tracker_writer
     import tof_pkg::*;
 #(
-    parameter  int LANES = 32,
-    localparam int INDEX = $clog2(LANES),
-    localparam int COUNT = $clog2(LANES + 1)
+    parameter  int LANES   = 32,
+    localparam int INDEX   = $clog2(LANES),
+    localparam int ENTRIES = 2 ** INDEX,
+    localparam int COUNT   = $clog2(LANES + 1)
 ) (
     input  logic              clk,
     input  logic              rst,
@@ -373,6 +374,14 @@ module spot_tracker_writer
     // Sequence
     // ------------------------------------------------------------------------
 
+    // A counter past the last element reads the flag half a table below. The
+    // drop pass reads no flag once the counter reaches the row's count.
+    logic [ENTRIES-1:0] dropped_entry;
+
+    for (genvar k = 0; k < ENTRIES; k++) begin : dropped_read
+        assign dropped_entry[k] = dropped[(k < LANES) ? k : k - ENTRIES / 2];
+    end
+
     always_comb begin
         issue       = 1'b0;
         issue_item  = ITEM_RANK;
@@ -387,7 +396,7 @@ module spot_tracker_writer
                 issue_index = position_index;
             end
             DROP: begin
-                issue      = (counter != bank_count) & dropped[counter[INDEX-1:0]];
+                issue      = (counter != bank_count) & dropped_entry[counter[INDEX-1:0]];
                 issue_item = ITEM_DROP;
             end
             default: begin
@@ -458,7 +467,7 @@ module spot_tracker_writer
             DROP: begin
                 if (counter == bank_count) begin
                     phase_next = CLEAR;
-                end else if (advance | ~dropped[counter[INDEX-1:0]]) begin
+                end else if (advance | ~dropped_entry[counter[INDEX-1:0]]) begin
                     counter_next = counter + COUNT'(1);
                 end
             end
