@@ -20,6 +20,17 @@ IGNORED_CELLS = ["TAPCELL_ASAP7_75t_L"]
 CLOCKS = ["core_clk", "reg_clk"]
 NEEDS = "# the job needs "
 
+# Findings that leave a value of the RTL open, and a read past an end
+OPEN_KINDS = ("x", "undriven", "full_case", "parallel_case")
+PAST_END = re.compile(r"^warning (\S+): this read of (\S+) can pass the end")
+
+# Two x values of the reference remain, and the proof holds the netlist to
+# every value of each: the default of an if chain whose register is not
+# enabled when no arm holds (Const), and the shift that reads the peak
+# detector's past rows, whose place operand is wider than the index behind
+# it (Index).
+REVIEWED = ["x Const in tof_depth", "x Index in tof_depth"]
+
 
 def strip_port(text, top, port):
     """The netlist with one output port of the top turned into a wire."""
@@ -52,13 +63,19 @@ def main(arguments):
         command += ["--lib", library]
     subprocess.run(command + sources, check=True)
 
-    # The RTL leaves some values open (an index past an end, a case without a
-    # default), so an x of the reference may take any value in the netlist.
-    # The findings name each such place for review.
-    open_values = [line.rstrip() for line in open(findings)
-                   if line.split()[:1] and line.split()[0] in ("x", "undriven", "full_case", "parallel_case")]
+    # A read past an end, or an open value other than the reviewed ones,
+    # stops the run here and is named.
+    lines = [line.rstrip() for line in open(findings)]
+    past_end = [match for match in map(PAST_END.match, lines) if match]
+    open_values = [line for line in lines
+                   if line.split()[:1] and line.split()[0] in OPEN_KINDS and line not in REVIEWED]
+    for match in past_end:
+        print(f"prove: read past the end of {match.group(2)} at {match.group(1)}")
     for line in open_values:
         print(f"prove: open value in the RTL: {line}")
+    if past_end or open_values:
+        print(f"prove: {len(past_end)} reads past an end and {len(open_values)} open values, no proof run")
+        return 1
 
     text = open(netlist).read()
     open(os.path.join(inputs, "net.v"), "w").write(strip_port(text, top, SCAN_OUTPUT))
@@ -73,7 +90,7 @@ def main(arguments):
         f"verilog_design2_top: '{top}'",
         f"liberty_files: [{quoted}]",
         "mode: replace",
-        "golden_x: dont_care",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: [{', '.join(CLOCKS)}]",
         "constants: {scan_en: 0}",
