@@ -25,7 +25,7 @@ FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_
 PLACE_STAGES     := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
                     3_6_place_repair_timing 3_place
 
-.PHONY: synth floorplan place equivalence early check-floorplan check-floorplan-bad picture FORCE
+.PHONY: synth floorplan place equivalence equivalence-bad early check-floorplan check-floorplan-bad picture FORCE
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -107,6 +107,25 @@ $(RESULTS)/3_place.def: $(STAMPS)/place
 
 equivalence: $(RESULTS)/3_place.def
 	$(call PROVE_EQUAL,$(TOP),$(RESULTS)/3_place.v,$(SYNTH_DIR)/stages,$(BUILD)/equivalence,$(RTL))
+
+# The sorter reads its position table past the end again. The proof must
+# stop on that read before it compares anything, so no netlist is needed.
+PROVE_BAD         := $(BUILD)/equivalence_bad
+PROVE_BAD_SORTER  := $(PROVE_BAD)/spot_tracker_sorter.sv
+PROVE_BAD_SOURCES := $(subst rtl/spot_tracker_sorter.sv,$(PROVE_BAD_SORTER),$(RTL))
+
+equivalence-bad:
+	@mkdir -p $(PROVE_BAD)
+	@patch -s -o - rtl/spot_tracker_sorter.sv tests/cases/equivalence_bad/sorter_table.patch > $(PROVE_BAD_SORTER)
+	@if $(call PROVE_EQUAL,$(TOP),$(RESULTS)/3_place.v,$(SYNTH_DIR)/stages,$(PROVE_BAD)/work,$(PROVE_BAD_SOURCES)) \
+	        > $(PROVE_BAD)/prove.log 2>&1; then \
+	    echo "equivalence-bad: the bad case passed the check"; exit 1; \
+	elif ! grep -q 'read past the end of table_index' $(PROVE_BAD)/prove.log; then \
+	    tail -n 20 $(PROVE_BAD)/prove.log; \
+	    echo "equivalence-bad: the check failed, but not on the fault of the bad case"; exit 1; \
+	else \
+	    echo "equivalence-bad: the check failed the bad case, as it must"; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Checks of the placed design
