@@ -53,6 +53,10 @@ layout for them. The one own check that fails is the size, below.
 
 RTL freeze is declared at commit 26fc368. The RTL after it changes only for
 a reason from a report, a review or a failing test, named in the commit.
+Commit 25d5b30 is the one such change: it keeps every read of the spot
+tracker's row arrays inside its array, because a review found reads past
+their end at 24 lanes whose value the equivalence proof had to take as
+free. The layout of record 012 was built before it.
 
 Closed: the specification (doc/specification.rst) with its interface
 (doc/interface.rst), review table (doc/design_review.rst) and integration
@@ -77,9 +81,7 @@ Open, in signoff/pending under the key of the project's own size check:
   under its target then added about 1,900 cells.
 
 Also open, and listed here as weaknesses: the densifier's two-row limit
-(specification 9.3, review fault N2); 13 reads of the spot tracker's row
-arrays that can pass their end at 24 lanes (the equivalence proof takes the
-RTL's unknown values as free there); four surviving mutants, each argued
+(specification 9.3, review fault N2); four surviving mutants, each argued
 equivalent from the RTL, with probes in simulation that never saw the
 condition under which it would differ (the depth scaler's first valid bit
 without its reset, which copies a valid that is low through a reset of two
@@ -98,9 +100,10 @@ It runs the model's tests, `signoff run signoff/tof_depth.toml --only
 lock,design,bench,coverage,mutants`, synthesis, floorplan and placement with
 the checks that fail on an unconstrained endpoint, an unmatched constraint,
 an illegal macro or an unconnected supply, the equivalence proof of the
-placed netlist against the RTL, `signoff run --early` on the placed DEF, and
-the floorplan and scan check (scripts/check_floorplan.py) with its failing
-case.
+placed netlist against the RTL with its failing case (a read past the end
+of an array, which stops the proof), `signoff run --early` on the placed
+DEF, and the floorplan and scan check (scripts/check_floorplan.py) with its
+failing case.
 
 Other targets: `make sim` (the twelve bench runs), `make regression` (480-row
 scenes), `make final` (routed database and GDS), `make views` and `make
