@@ -149,6 +149,7 @@ $(BUILD)/$(TOP)_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 
 CTS_SCRIPTS   := flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_reorder.tcl flow/stage_figures.tcl
 ROUTE_SCRIPTS := flow/global_route.tcl flow/fill.tcl flow/stage_figures.tcl
+ECO_SCRIPTS   := flow/eco.tcl flow/global_route.tcl flow/fill.tcl
 FINAL_DIR     := $(BUILD)/final
 ROUTE_DRC     := $(abspath $(REPORTS))/5_route_drc.rpt
 CONGESTION    := $(abspath $(REPORTS))/congestion_post_recover_power.rpt
@@ -161,7 +162,7 @@ define stage_figures
 	@cat $(REPORTS)/$(1)_figures.txt
 endef
 
-.PHONY: cts route final picture-routed
+.PHONY: cts route eco final picture-routed
 
 cts: $(RESULTS)/4_cts.def
 
@@ -187,10 +188,25 @@ $(RESULTS)/5_route.def: $(STAMPS)/route
 	$(call write_defs,5_1_grt 5_route)
 	$(call stage_figures,5_1_grt,5_1_grt.odb,5_1_grt.sdc,global)
 
+eco: $(RESULTS)/5_4_eco.odb
+
+$(STAMPS)/eco: $(RESULTS)/5_route.def FORCE
+	$(call stamp,$(STAMPS)/route $(ECO_SCRIPTS),)
+
+# The final step reads 5_route.odb, so the repaired database takes that name.
+# The router's own result stays as 5_3_fillcell.odb, which the repair reads.
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
+	@rm -f $(RESULTS)/5_4_* $(RESULTS)/6_* $(REPORTS)/5_4_*
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=$(abspath $(RESULTS))/5_4_eco.odb ECO_ROUTE_DRC=$(ROUTE_DRC) > /dev/null
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(call write_defs,5_route)
+	@cat $(REPORTS)/5_4_eco_figures.txt
+
 final: $(FINAL_DIR)/$(TOP).def
 
-$(STAMPS)/final: $(RESULTS)/5_route.def FORCE
-	$(call stamp,$(STAMPS)/route,)
+$(STAMPS)/final: $(RESULTS)/5_4_eco.odb FORCE
+	$(call stamp,$(STAMPS)/eco,)
 
 # The final DEF and GDS are the ones that sign-off reads.
 $(FINAL_DIR)/$(TOP).def: $(STAMPS)/final
