@@ -103,12 +103,13 @@ the floorplan and scan check (scripts/check_floorplan.py) with its failing
 case.
 
 Other targets: `make sim` (the twelve bench runs), `make regression` (480-row
-scenes), `make final` (routed database and GDS), `make views` and `make
-check-views` (hand-off views), `make signoff` (the sign-off command whole on
-the final database, then the own checks on the routed netlist), `make checks`
-(scan flush, four-state outputs, Vt mix, power) and `make check-size`. The
-layout stages are redone when their inputs' content or the thread count
-(LAYOUT_THREADS, 6 by default) changes.
+scenes), `make eco` (repair of the routed database on extracted parasitics,
+where a check fails), `make final` (routed database and GDS), `make views`
+and `make check-views` (hand-off views), `make signoff` (the sign-off command
+whole on the final database, then the own checks on the routed netlist),
+`make checks` (scan flush, four-state outputs, Vt mix, power) and `make
+check-size`. The layout stages are redone when their inputs' content or the
+thread count (LAYOUT_THREADS, 6 by default) changes.
 
 Needed tools: the sign-off command `signoff`, which is the project's sign-off
 (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
