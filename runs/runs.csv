@@ -26,3 +26,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization,res
 011_idle_power,detail_route,38.1,0.0,9.4,0,0,59418,10205.2,0.617,synthesis gates and scan reorder: idle 19.5% quarter 36.6%; hold buffers 2747
 012_gated_layout,detail_route,21.8,0.0,9.9,0,0,61304,10347.9,0.622,control gates: idle 14.3% quarter 34.4% of full load (estimates); hold buffers 3146
 012_gated_layout,signoff,31.7,,8.9,,,61304,10347.9,0.622,whole run: SIGNOFF PASS in both modes; IR 1.23% VDD 1.36% VSS at the pillar feed; size check still over (+17.9%)
+013_eco_stage,eco,22.0,0.0,11.2,,0,63024,,,trial: hold repair below the 10 ps margin; 2 ends short by under 0.1 ps took 1720 buffers; 7275 nets rerouted clean in 30 s
+013_eco_stage,eco,21.8,0.0,9.9,,0,61304,10347.9,0.622,kept: repair on a failing check only; nothing to repair; database passed on unchanged
+013_eco_stage,signoff,31.7,,8.9,,,61304,10347.9,0.622,sign-off timing after the stage (partial): 8 pass; setup 31.7 ps at SS and hold 8.9 ps at FF as record 012
