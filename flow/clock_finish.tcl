@@ -144,6 +144,134 @@ foreach name $::sram_clock_gates {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Stream input registers ahead of the mean arrival
+# ----------------------------------------------------------------------------
+
+# Stream inputs are timed from the mean clock arrival at the flops, with a
+# minimum input delay of 0. A register behind a late branch of the tree then
+# needs a chain of hold buffers on each input. Each clock gate of which at
+# least nine registers in ten capture a stream input is hung where those
+# registers come 20 ps before the mean at the SS corner.
+set input_lead 20.0
+set stream_inputs {s_pixel_tdata* s_pixel_tvalid s_pixel_tlast s_pixel_tuser m_spot_tready m_dense_tready}
+
+# Registers that capture a stream input directly or through buffers
+set capturing {}
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT"} continue
+    set wanted 0
+    foreach pattern $stream_inputs {
+        if {[string match $pattern [$port getName]]} { set wanted 1 }
+    }
+    if {!$wanted} continue
+    set front [list [$port getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set instance [$pin getInst]
+                if {[regexp {^(BUF|HB|INV)} [[$instance getMaster] getName]]} {
+                    lappend next [[$instance findITerm Y] getNet]
+                } elseif {[$instance findITerm CLK] ne "NULL"} {
+                    dict set capturing [$instance getName] 1
+                }
+            }
+        }
+        set front $next
+    }
+}
+
+# Registers below a gate, through the tree's buffers and inverters
+proc gate_registers {gate} {
+    set registers {}
+    set front [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set instance [$pin getInst]
+                if {[regexp {^(BUF|INV)} [[$instance getMaster] getName]]} {
+                    lappend next [[$instance findITerm Y] getNet]
+                } else {
+                    lappend registers $instance
+                }
+            }
+        }
+        set front $next
+    }
+    return $registers
+}
+
+proc mean_arrival {registers scene} {
+    set total 0.0
+    foreach register $registers {
+        set total [expr {$total + [clock_arrival [get_pins "[$register getName]/CLK"] $scene]}]
+    }
+    return [expr {$total / [llength $registers]}]
+}
+
+# The gate above a register, through the tree's buffers and inverters
+proc register_gate {register} {
+    set net [[$register findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver {}
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return $driver }
+        if {![regexp {^(BUF|INV)} $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
+}
+
+set input_gates {}
+foreach name [lsort [dict keys $capturing]] {
+    set gate [register_gate [$block findInst $name]]
+    if {$gate ne "" && $gate ni $input_gates} { lappend input_gates $gate }
+}
+
+set input_target [expr {$flops_slow - $input_lead}]
+foreach gate $input_gates {
+    set registers [gate_registers $gate]
+    set others 0
+    foreach register $registers {
+        if {![dict exists $capturing [$register getName]]} { incr others }
+    }
+    if {$others * 10 > [llength $registers]} continue
+    set clock [$gate findITerm CLK]
+    lassign [$clock getAvgXY] found x y
+    set x [microns $x]
+    set y [microns $y]
+    set start [mean_arrival $registers slow]
+    set delay [expr {$start - [clock_arrival [get_pins "[$gate getName]/CLK"] slow]}]
+    set best  [list [expr {abs($start - $input_target)}] [$clock getNet] $start]
+    foreach round {1 2} {
+        set net [cheapest_net $drivers $x $y [expr {$input_target - $delay}] $wire_price]
+        if {$net eq [lindex $best 1]} break
+        $clock disconnect
+        $clock connect $net
+        estimate_parasitics -placement
+        set at_registers [mean_arrival $registers slow]
+        set delay [expr {$at_registers - [dict get $driver_time $net]}]
+        set miss  [expr {abs($at_registers - $input_target)}]
+        if {$miss < [lindex $best 0]} { set best [list $miss $net $at_registers] }
+    }
+    lassign $best miss net at_registers
+    if {[$clock getNet] ne $net} {
+        $clock disconnect
+        $clock connect $net
+    }
+    puts [format "clock_finish: %s with %d stream input registers on %s, at %.1f ps (%.1f ps before)" \
+        [$gate getName] [llength $registers] [$net getName] $at_registers $start]
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Port budgets from the built tree
 # ----------------------------------------------------------------------------
 
@@ -152,12 +280,12 @@ read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Scan order by clock net
+# Scan order along the tree
 # ----------------------------------------------------------------------------
 
 # A shift link between two leaves of the tree loses the pessimism credit of
 # their unshared clock path and mostly needs hold buffers. The chains are
-# reordered by clock net now that the nets are known.
+# reordered along the tree now that it is built.
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # ----------------------------------------------------------------------------

@@ -68,9 +68,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_finish.tcl
 export TIMING_SDC             = $(SDC_FILE)
 
-# Hold is repaired at both corners, 10 ps past the limit, since sign-off
-# reads hold a few picoseconds worse than the flow's own estimate.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired at both corners, 5 ps past the limit. Sign-off read hold
+# at FF 1.0 ps worse than the flow's own estimate on the routed layout of
+# record 012.
+export HOLD_SLACK_MARGIN = 5
 
 # ----------------------------------------------------------------------------
 # Routing and fill

@@ -70,7 +70,7 @@ set hold_worst  [expr {min([worst_slack -min -scene slow], [worst_slack -min -sc
 
 # The stage acts on a failing check alone, and then repairs to the flow's
 # margins. Ends that meet by less than the margin are left as they are: hold
-# repair for two ends under 0.1 ps short of the 10 ps margin added 1,720
+# repair for two ends under 0.1 ps short of a 10 ps margin added 1,720
 # buffers.
 set misses {}
 if {$setup_worst < 0} { lappend misses setup }

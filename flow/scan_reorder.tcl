@@ -1,6 +1,6 @@
 # ============================================================================
 # scan_reorder.tcl
-# Scan chains reordered by clock net after the tree
+# Scan chains reordered along the clock tree
 # ============================================================================
 
 set block  [ord::get_db_block]
@@ -70,13 +70,17 @@ if {$traced != [llength $scan_flops]} {
 # Clock arrival at the fast corner
 # ----------------------------------------------------------------------------
 
-# Early and late rising-edge clock arrival at a pin
+# Early and late arrival at a pin for the clock's rising edge. Between the
+# two cells of an inverter pair in the tree that edge falls.
 proc clock_window {pin} {
     with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]
-    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "scan_reorder: no clock arrival at [get_full_name $pin]"
+    set number {-?[0-9]+\.[0-9]+}
+    foreach edge {r f} {
+        if {[regexp "\\(\\S+ \\^\\) (?:r \\S+ )?$edge ($number):($number)" $text -> early late]} {
+            return [list $early $late]
+        }
     }
-    return [list $early $late]
+    error "scan_reorder: no clock arrival at [get_full_name $pin]"
 }
 
 proc pin_of {pin} {
@@ -140,18 +144,20 @@ proc parting {a b tree_path spread} {
 }
 
 # ----------------------------------------------------------------------------
-# Order of each chain
+# Order of the chains along the clock tree
 # ----------------------------------------------------------------------------
 
 # A link between two clock nets meets hold without a buffer when the launch
 # clock, taken early, comes at most 7 ps before the capture clock, taken
-# late, with the shared part of the tree credited back. A link within one
-# clock net sits near 0 ps. A link short of that floor is charged like
-# 50 um of extra wire, and each level of the tree between the two nets like
-# 10 um, since near kin share the most of their clock path.
+# late, with the shared part of the tree credited back. Links between
+# leaves of one parent nearly always do, and links that part higher up
+# mostly don't, since the derate on the unshared clock path outweighs the
+# tree's skew. The flops of each clock domain are therefore walked along the
+# tree, depth first, so that a chain leaves a branch only once it has taken
+# all of it, and then cut into the domain's chains. Branches are taken from
+# the earliest clocked to the latest, so that the link out of a branch comes
+# from its latest leaf.
 set hold_floor -7.0
-set short_cost 50.0
-set level_cost 10.0
 
 proc centre {instance} {
     set box [$instance getBBox]
@@ -220,79 +226,134 @@ proc chain_ends {index} {
     return [list $in_net $start $out]
 }
 
-set orders  {}
-set totals  {0 0 0 0 0}
-for {set index 0} {$index < [llength $chains]} {incr index} {
-    set chain [lindex $chains $index]
-    lassign [chain_ends $index] in_net start out
+foreach flop $scan_flops {
+    if {[string match SDFL* [[$flop getMaster] getName]]} {
+        error "scan_reorder: [$flop getName] is a falling-edge scan flop, which the order does not place"
+    }
+}
 
-    # Falling-edge flops lead, as at stitching
-    set falling {}
-    set groups  {}
-    foreach flop $chain {
-        if {[string match SDFL* [[$flop getMaster] getName]]} {
-            lappend falling $flop
+# Clock nets below each tree net, and the flops on each clock net
+set below {}
+set groups {}
+foreach flop $scan_flops { dict lappend groups [dict get $flop_clock $flop] $flop }
+dict for {clock path} $tree_path {
+    for {set k 0} {$k < [llength $path] - 1} {incr k} {
+        set parent [lindex $path [expr {$k + 1}]]
+        if {![dict exists $below $parent] || [lindex $path $k] ni [dict get $below $parent]} {
+            dict lappend below $parent [lindex $path $k]
+        }
+    }
+}
+
+# The flow sources this file inside a procedure, so the procedures below
+# read the tree from the global namespace
+set ::scan_below  $below
+set ::scan_groups $groups
+set ::scan_late   $group_late
+set ::scan_times  {}
+
+# Earliest late arrival of the groups in a branch
+proc branch_time {net} {
+    if {[dict exists $::scan_times $net]} { return [dict get $::scan_times $net] }
+    set time inf
+    if {[dict exists $::scan_groups $net]} { set time [dict get $::scan_late $net] }
+    if {[dict exists $::scan_below $net]} {
+        foreach child [dict get $::scan_below $net] { set time [expr {min($time, [branch_time $child])}] }
+    }
+    dict set ::scan_times $net $time
+    return $time
+}
+
+# Clock nets of a branch, depth first, the earliest branch first. A net that
+# clocks flops and drives further tree cells counts its own flops as a
+# branch of its own.
+proc branch_order {net} {
+    set entries {}
+    if {[dict exists $::scan_groups $net]} { lappend entries [list [branch_time $net] self] }
+    if {[dict exists $::scan_below $net]} {
+        foreach child [dict get $::scan_below $net] { lappend entries [list [branch_time $child] $child] }
+    }
+    set order {}
+    foreach entry [lsort -real -index 0 $entries] {
+        lassign $entry time child
+        if {$child eq "self"} {
+            lappend order $net
         } else {
-            dict lappend groups [dict get $flop_clock $flop] $flop
+            set order [concat $order [branch_order $child]]
         }
     }
-    set order [flop_walk $falling $start $place]
-    set here  [expr {[llength $order] ? [dict get $place [lindex $order end]] : $start}]
-    set last  [lindex $order end]
+    return $order
+}
 
-    # Clock groups by a walk that prefers links meeting hold
-    set shorts 0
-    while {[dict size $groups]} {
-        lassign $here x y
-        set best        {}
-        set best_cost   inf
-        set best_margin 0.0
-        dict for {clock flops} $groups {
-            set near inf
-            foreach flop $flops {
-                lassign [dict get $place $flop] fx fy
-                set near [expr {min($near, abs($fx - $x) + abs($fy - $y))}]
-            }
-            set cost   [expr {$near / $micron}]
-            set margin 0.0
-            if {$last ne ""} {
-                lassign [parting [dict get $flop_clock $last] $clock $tree_path $spread] level credit
-                set margin [expr {[dict get $flop_early $last] - [dict get $group_late $clock] + $credit}]
-                set cost [expr {$cost + $level_cost * $level + ($margin < $hold_floor ? $short_cost : 0.0)}]
-            }
-            if {$cost < $best_cost} {
-                set best        $clock
-                set best_cost   $cost
-                set best_margin $margin
-            }
-        }
-        if {$best_margin < $hold_floor} { incr shorts }
-        set walk  [flop_walk [dict get $groups $best] $here $place]
-        set order [concat $order $walk]
-        set last  [lindex $walk end]
-        set here  [dict get $place $last]
-        dict unset groups $best
+# Chains of each domain, by the root of their first flop's clock path
+set domain_chains {}
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set root [lindex [dict get $tree_path [dict get $flop_clock [lindex $chains $index 0]]] end]
+    dict lappend domain_chains $root $index
+}
+
+set orders {}
+for {set index 0} {$index < [llength $chains]} {incr index} { lappend orders {} }
+set totals {0 0 0 0 0}
+dict for {root indices} $domain_chains {
+    set ends {}
+    foreach index $indices { dict set ends $index [chain_ends $index] }
+
+    # Chain ports from south to north, and the domain's walk from the first
+    set indices [lsort -command {apply {{a b} {
+        upvar ends ends
+        expr {[lindex [dict get $ends $a] 1 1] - [lindex [dict get $ends $b] 1 1]}
+    }}} $indices]
+    set here [lindex [dict get $ends [lindex $indices 0]] 1]
+    set walk {}
+    foreach clock [branch_order $root] {
+        set part [flop_walk [dict get $groups $clock] $here $place]
+        set walk [concat $walk $part]
+        set here [dict get $place [lindex $part end]]
     }
 
-    # A chain never ends on the first stage of a synchronizer
-    set tail [expr {[llength $order] - 1}]
-    while {$tail > 0 && [string match *.stage_1* [[lindex $order $tail] getName]]} { incr tail -1 }
-    if {$tail == 0} { error "scan_reorder: chain $index holds only synchronizer first stages" }
-    set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+    # Slices of even length, given to the ports by the height of their middle
+    set count [llength $indices]
+    set slices {}
+    for {set k 0} {$k < $count} {incr k} {
+        set first [expr {($k * [llength $walk]) / $count}]
+        set last  [expr {(($k + 1) * [llength $walk]) / $count - 1}]
+        set slice [lrange $walk $first $last]
+        set middle [lindex [dict get $place [lindex $slice [expr {[llength $slice] / 2}]]] 1]
+        lappend slices [list $middle $slice]
+    }
+    set slices [lsort -real -index 0 $slices]
 
-    set crossings 0
-    for {set k 1} {$k < [llength $order]} {incr k} {
-        if {[dict get $flop_clock [lindex $order $k]] ne [dict get $flop_clock [lindex $order [expr {$k - 1}]]]} {
+    foreach index $indices entry $slices {
+        set order [lindex $entry 1]
+        lassign [dict get $ends $index] in_net start out
+
+        # A chain never ends on the first stage of a synchronizer
+        set tail [expr {[llength $order] - 1}]
+        while {$tail > 0 && [string match *.stage_1* [[lindex $order $tail] getName]]} { incr tail -1 }
+        if {$tail == 0} { error "scan_reorder: chain $index holds only synchronizer first stages" }
+        set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+
+        set crossings 0
+        set shorts 0
+        for {set k 1} {$k < [llength $order]} {incr k} {
+            set last  [lindex $order [expr {$k - 1}]]
+            set clock [dict get $flop_clock [lindex $order $k]]
+            if {$clock eq [dict get $flop_clock $last]} continue
             incr crossings
+            lassign [parting [dict get $flop_clock $last] $clock $tree_path $spread] level credit
+            set margin [expr {[dict get $flop_early $last] - [dict get $group_late $clock] + $credit}]
+            if {$margin < $hold_floor} { incr shorts }
         }
+        set clocks [llength [lsort -unique [lmap flop $order { dict get $flop_clock $flop }]]]
+        set chain  [lindex $chains $index]
+        set before [expr {[link_length $chain $start $place] / $micron}]
+        set after  [expr {[link_length $order $start $place] / $micron}]
+        puts [format "scan_reorder: chain %2d holds %4d flops in %3d clock groups, %3d links between groups, %3d short of the hold floor, links %.0f um (%.0f um before)" \
+            $index [llength $order] $clocks $crossings $shorts $after $before]
+        set totals [lmap sum $totals value [list [llength $order] $crossings $shorts $after $before] { expr {$sum + $value} }]
+        lset orders $index [list $order $in_net $out]
     }
-    set clocks [llength [lsort -unique [lmap flop $chain { dict get $flop_clock $flop }]]]
-    set before [expr {[link_length $chain $start $place] / $micron}]
-    set after  [expr {[link_length $order $start $place] / $micron}]
-    puts [format "scan_reorder: chain %2d holds %4d flops in %3d clock groups, %3d links between groups, %3d short of the hold floor, links %.0f um (%.0f um before)" \
-        $index [llength $order] $clocks $crossings $shorts $after $before]
-    set totals [lmap sum $totals value [list [llength $order] $crossings $shorts $after $before] { expr {$sum + $value} }]
-    lappend orders [list $order $in_net $out]
 }
 puts [format "scan_reorder: %d flops, %d links between groups, %d short of the hold floor, links %.0f um (%.0f um before)" {*}$totals]
 
