@@ -223,8 +223,8 @@ VIEWS_FROM  ?= $(RESULTS)
 VIEWS_ODB   := $(VIEWS_FROM)/6_final.odb
 VIEWS_SPEF  := $(VIEWS_FROM)/6_final.spef
 VIEWS_MODES := func shift
-VIEWS_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .def .v .spef .lef _slow.lib _fast.lib) \
-               $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+VIEWS_KEPT  := $(addprefix $(TOP),.lef _slow.lib _fast.lib) $(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc)
+VIEWS_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .def .v .spef) $(addprefix $(VIEWS)/,$(VIEWS_KEPT))
 
 # Liberty of one corner (SS or FF): both Vt flavors and the SRAM
 corner_liberty = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
@@ -238,9 +238,16 @@ CORNER_fast := FF
 mode_sdc = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open("signoff/$(TOP).toml", "rb"))["mode"]; \
     print(" ".join(next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[1])))' $(1))
 
-.PHONY: views check-views check-views-bad
+.PHONY: views views-commit check-views check-views-bad
 
 views: $(VIEWS_FILES)
+
+# The abstract, the models and the constraints are also kept in views/, where
+# the sign-off run compares them with the ones just built. This target renews
+# them from the current layout, for a commit with that layout's record.
+views-commit: $(addprefix $(VIEWS)/,$(VIEWS_KEPT))
+	@mkdir -p views
+	cp $^ views/
 
 # The final step writes these beside its database. VIEWS_FROM can name
 # another folder that holds a routed database under the same names.
@@ -250,13 +257,14 @@ $(addprefix $(VIEWS)/$(TOP),.gds .def .v .spef): $(VIEWS)/$(TOP).%: $(VIEWS_FROM
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).lef: $(VIEWS_ODB) flow/views_abstract.tcl
+$(VIEWS)/$(TOP).lef: $(VIEWS_ODB) flow/views_abstract.tcl flow/views_header.tcl
 	@mkdir -p $(VIEWS_WORK)
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$@ $(call LAYOUT_SESSION,flow/views_abstract.tcl,$(VIEWS_WORK)/abstract.log)
 
 # Each mode's constraints are written out on the routed block at the slow
 # corner, with the port budgets' reference register resolved.
-$(VIEWS)/$(TOP)_%.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(CONSTRAINTS) signoff/$(TOP).toml flow/views_constraints.tcl
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(CONSTRAINTS) signoff/$(TOP).toml flow/views_constraints.tcl \
+                       flow/views_header.tcl
 	@mkdir -p $(VIEWS_WORK)
 	VIEWS_LIBERTY="$(call corner_liberty,SS)" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
 	    VIEWS_SDC="$(call mode_sdc,$*)" VIEWS_OUTPUT=$@ \
@@ -270,7 +278,7 @@ $(VIEWS_WORK)/model.sdc: $(CONSTRAINTS)
 	awk '/^source constraints\// { while ((getline line < $$2) > 0) print line; next } { print }' $(FLOW_SDC) \
 	    | grep -v '^set_driving_cell' > $@
 
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/model.sdc flow/views_liberty.tcl
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/model.sdc flow/views_liberty.tcl flow/views_header.tcl
 	VIEWS_LIBERTY="$(call corner_liberty,$(CORNER_$*))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
 	    VIEWS_SDC=$(VIEWS_WORK)/model.sdc VIEWS_LIBRARY=$(TOP)_$* VIEWS_OUTPUT=$@ \
 	    $(call LAYOUT_SESSION,flow/views_liberty.tcl,$(VIEWS_WORK)/liberty_$*.log)

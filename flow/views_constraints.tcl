@@ -3,6 +3,8 @@
 # One mode's constraints, resolved on the routed block
 # ============================================================================
 
+source [file join [file dirname [info script]] views_header.tcl]
+
 # ----------------------------------------------------------------------------
 # Routed block at the slow corner
 # ----------------------------------------------------------------------------
@@ -22,3 +24,4 @@ set ::clock_tree_built 1
 foreach sdc $env(VIEWS_SDC) { source $sdc }
 
 write_sdc -no_timestamp $env(VIEWS_OUTPUT)
+mark_view $env(VIEWS_OUTPUT) "#" ""

@@ -3,6 +3,8 @@
 # Timing model of the routed block at one corner
 # ============================================================================
 
+source [file join [file dirname [info script]] views_header.tcl]
+
 # ----------------------------------------------------------------------------
 # Routed block at one corner
 # ----------------------------------------------------------------------------
@@ -21,3 +23,4 @@ set ::clock_tree_built 1
 source $env(VIEWS_SDC)
 
 write_timing_model -library_name $env(VIEWS_LIBRARY) $env(VIEWS_OUTPUT)
+mark_view $env(VIEWS_OUTPUT) "/*" "*/"

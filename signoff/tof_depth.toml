@@ -132,3 +132,27 @@ sources.VSS = [
     ["M9", 146.16,  92.0], ["M9", 146.16, 100.0], ["M9", 146.16, 108.0],
     ["M9", 222.96,  92.0], ["M9", 222.96, 100.0], ["M9", 222.96, 108.0],
 ]
+
+# ----------------------------------------------------------------------------
+# Hand-off views kept in the repository
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+built = "build/views/tof_depth.lef"
+committed = "views/tof_depth.lef"
+
+[[rebuilt]]
+built = "build/views/tof_depth_slow.lib"
+committed = "views/tof_depth_slow.lib"
+
+[[rebuilt]]
+built = "build/views/tof_depth_fast.lib"
+committed = "views/tof_depth_fast.lib"
+
+[[rebuilt]]
+built = "build/views/tof_depth_func.sdc"
+committed = "views/tof_depth_func.sdc"
+
+[[rebuilt]]
+built = "build/views/tof_depth_shift.sdc"
+committed = "views/tof_depth_shift.sdc"
