@@ -290,17 +290,41 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/model.sdc flow/v
 VIEWS_SLOW   ?= $(VIEWS)/$(TOP)_slow.lib
 VIEWS_FAST   ?= $(VIEWS)/$(TOP)_fast.lib
 VIEWS_REPORT ?= $(VIEWS_WORK)/check
+VIEWS_ARCS   := $(VIEWS_WORK)/arcs_slow.txt $(VIEWS_WORK)/arcs_fast.txt
 
-check-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).def $(VIEWS_SLOW) $(VIEWS_FAST)
+# Port arcs of the routed block at one corner, loaded as for its model, and
+# the constraints under which a small top times the model
+$(VIEWS_WORK)/arcs_%.txt: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/model.sdc flow/views_port_timing.tcl flow/port_arcs.tcl
+	VIEWS_LIBERTY="$(call corner_liberty,$(CORNER_$*))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
+	    VIEWS_SDC=$(VIEWS_WORK)/model.sdc VIEWS_TOP_SDC=$(VIEWS_WORK)/arcs_$*.sdc VIEWS_TIMING=$@.new \
+	    $(call LAYOUT_SESSION,flow/views_port_timing.tcl,$(VIEWS_WORK)/arcs_$*.log)
+	@mv $@.new $@
+
+# check_model_ports takes: corner, model
+check_model_ports = VIEWS_MODEL=$(2) VIEWS_TIMING=$(VIEWS_WORK)/arcs_$(1).txt VIEWS_TOP_SDC=$(VIEWS_WORK)/arcs_$(1).sdc \
+    VIEWS_TOP=$(VIEWS_REPORT)_top_$(1).v VIEWS_REPORT=$(VIEWS_REPORT)_ports_$(1).rpt \
+    sta -no_init -no_splash -exit flow/check_model_ports.tcl
+
+# Each model's port arcs must lie within 5 ps of the routed block's at the
+# model's own corner.
+check-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).def $(VIEWS_SLOW) $(VIEWS_FAST) $(VIEWS_ARCS)
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_LEF=$(VIEWS)/$(TOP).lef VIEWS_DEF=$(VIEWS)/$(TOP).def \
 	    VIEWS_LIBERTY="$(VIEWS_SLOW) $(VIEWS_FAST)" VIEWS_REPORT=$(VIEWS_REPORT)_abstract.rpt \
 	    openroad -no_init -no_splash -threads 1 -exit flow/check_abstract.tcl
 	VIEWS_SLOW=$(VIEWS_SLOW) VIEWS_FAST=$(VIEWS_FAST) VIEWS_WORK=$(VIEWS_WORK) \
 	    VIEWS_REPORT=$(VIEWS_REPORT)_models.rpt sta -no_init -no_splash -exit flow/check_timing_models.tcl
+	$(call check_model_ports,slow,$(VIEWS_SLOW))
+	$(call check_model_ports,fast,$(VIEWS_FAST))
 
-# The slow model stands in for the fast one, so no arc is faster
-check-views-bad:
+# The slow model stands in for the fast one, so no arc is faster. Then the
+# slow model's setup arc at s_pixel_tvalid is moved 10 ps later, which the
+# routed block does not show.
+VIEWS_SHIFTED := $(VIEWS_WORK)/$(TOP)_slow_shifted.lib
+
+check-views-bad: $(VIEWS_SLOW)
 	$(call EXPECT_FAILURE,check-views VIEWS_FAST=$(VIEWS_SLOW) VIEWS_REPORT=$(VIEWS_WORK)/check_bad,is not below the slow,$(VIEWS_WORK)/check_bad_models.rpt)
+	python3 tests/cases/model_bad/shift_arc.py --pin s_pixel_tvalid --type setup_rising --ps 10 $(VIEWS_SLOW) $(VIEWS_SHIFTED)
+	$(call EXPECT_FAILURE,check-views VIEWS_SLOW=$(VIEWS_SHIFTED) VIEWS_REPORT=$(VIEWS_WORK)/check_shifted,FAIL: s_pixel_tvalid core_clk setup,$(VIEWS_WORK)/check_shifted_ports_slow.rpt)
 
 # ----------------------------------------------------------------------------
 # Bench, regression and model tests
