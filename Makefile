@@ -238,9 +238,9 @@ CORNER_fast := FF
 mode_sdc = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open("signoff/$(TOP).toml", "rb"))["mode"]; \
     print(" ".join(next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[1])))' $(1))
 
-.PHONY: views views-commit check-views check-views-bad
+.PHONY: views views-commit power-handoff check-views check-views-bad
 
-views: $(VIEWS_FILES)
+views: $(VIEWS_FILES) power-handoff
 
 # The abstract, the models and the constraints are also kept in views/, where
 # the sign-off run compares them with the ones just built. This target renews
@@ -501,6 +501,21 @@ power:
 	    --harness tb/power_trace.cpp --lef $(CHECK_LEFS) --liberty $(CELL_LIBERTY) $(SRAM_LIBERTY) \
 	    --sdc $(FUNC_SDC) --rc $(PLATFORM_DIR)/setRC.tcl --build $(CHECKS)/power_build --work $(POWER_WORK) \
 	    $(if $(POWER_LOADS),--loads $(POWER_LOADS)) --report $(POWER_REPORT) --threads $(CHECK_THREADS)
+
+# The hand-off's power: the three figures on the routed netlist, with the
+# activity of each load and the bench logs beside the report. A missed
+# target leaves the report as power.rpt.new and fails the views.
+POWER_HANDOFF := $(VIEWS)/power
+POWER_INPUTS  := tb/tof_depth_tb.sv tb/power_trace.cpp $(SRAM_MODEL) $(FUNC_SDC) scripts/power.py scripts/power.tcl \
+                 scripts/netlist.py scripts/cell_models.py $(wildcard tests/cases/workload/* tests/cases/quarter/* tests/cases/single/*)
+
+power-handoff: $(POWER_HANDOFF)/power.rpt
+
+$(POWER_HANDOFF)/power.rpt: $(addprefix $(VIEWS_FROM)/6_final,.v .def .spef) $(POWER_INPUTS)
+	@rm -rf $(POWER_HANDOFF)
+	$(MAKE) --no-print-directory power CHECK_NETLIST=$(VIEWS_FROM)/6_final.v CHECK_DEF=$(VIEWS_FROM)/6_final.def \
+	    CHECK_SPEF=$(VIEWS_FROM)/6_final.spef POWER_WORK=$(POWER_HANDOFF) POWER_REPORT=$@.new
+	@mv $@.new $@
 
 # The idle activity is taken from the workload run
 power-bad:

@@ -23,6 +23,7 @@ LOADS = {
     "quarter": ("quarter", "traffic_start_ns", "traffic_end_ns"),
 }
 PERIOD_NS = 0.9375
+SEED = 1
 SCOPE = "tof_depth_tb/dut"
 SRAM_MASTER = "fakeram_256x64"
 SRAM_FULL_RATE_MW = 1.5
@@ -121,14 +122,20 @@ def read_loads(path):
 # Bench runs
 # ----------------------------------------------------------------------------
 
+def plusargs(arguments, name, run, window=None):
+    """Plusargs of a bench run, traced over the window if one is given."""
+    words = [f"+test={run}", f"+seed={SEED}", f"+period_ns={PERIOD_NS}"]
+    if window:
+        words += [f"+trace_file={os.path.join(arguments.work, name + '.saif')}",
+                  f"+trace_from_ns={window[0]}", f"+trace_to_ns={window[1]}"]
+    return words
+
+
 def run_bench(binary, arguments, name, run, window=None):
     """Runs the bench once, traced over the window if one is given, and
     returns the figures it printed."""
     log = os.path.join(arguments.work, f"{name}{'_traced' if window else ''}.log")
-    command = [binary, f"+test={run}", f"+period_ns={PERIOD_NS}"]
-    if window:
-        command += [f"+trace_file={os.path.join(arguments.work, name + '.saif')}",
-                    f"+trace_from_ns={window[0]}", f"+trace_to_ns={window[1]}"]
+    command = [binary] + plusargs(arguments, name, run, window)
     with open(log, "w") as file:
         try:
             status = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT, cwd=arguments.root,
@@ -230,6 +237,14 @@ def read_saif(path):
     return duration, pins
 
 
+def bench_start(arguments, name):
+    """Seed and case that the traced run of a load names in its log."""
+    text = open(os.path.join(arguments.work, f"{name}_traced.log")).read()
+    seed = re.search(r"^test \S+, seed (\d+),", text, re.M)
+    case = re.search(r"^case (\S+):", text, re.M)
+    return (int(seed.group(1)) if seed else None), (case.group(1) if case else None)
+
+
 def driver_pins(netlist, directions):
     """Output pins of the cells and ports of the design."""
     pins = {("", port) for port in netlist.ports}
@@ -312,10 +327,14 @@ def main():
         if unread or not rates:
             faults.append(f"the {name} trace has no chip enable for {', '.join(unread) or 'any SRAM'}")
         start, end, _ = windows[name]
+        seed, case = bench_start(arguments, name)
+        if seed != SEED or case is None:
+            faults.append(f"the traced {name} run names no case or another seed than {SEED}")
         cells_mw = 1000 * (figures["total"][3] - figures.get("macro", [0, 0, 0, 0])[3])
         sram_mw = sum(SRAM_FULL_RATE_MW * (rate or 0.0) for rate in rates.values())
         loads[name] = {
             "window": (start, end), "cycles": round((end - start) / PERIOD_NS), "coverage": coverage,
+            "seed": seed, "case": case, "plusargs": plusargs(arguments, name, LOADS[name][0], (start, end)),
             "cells_mw": cells_mw, "sram_mw": sram_mw, "total_mw": cells_mw + sram_mw, "rates": rates,
             "groups": {group: 1000 * figures[group][3] for group in ("sequential", "combinational", "clock")
                        if group in figures},
@@ -332,33 +351,53 @@ def main():
 
     stage = "routed, extracted wires" if arguments.spef else "placed, wires estimated from placement, no clock tree"
     mark = "" if arguments.spef else " (estimate)"
+    here = os.path.dirname(os.path.abspath(arguments.report))
+    activity = {name: os.path.relpath(os.path.join(arguments.work, f"{name}.saif"), here) for name in LOADS}
     lines = [
         "Power at TT, 0.70 V, 25 C",
         "=========================",
         "",
         f"Layout     {arguments.layout} ({stage})",
         f"Netlist    {arguments.netlist}",
-        f"Activity   Verilator SAIF of the bench on the netlist, scope {SCOPE}",
+        f"Activity   Verilator SAIF of the bench on the netlist, scope {SCOPE}, one file a load",
         "",
-        "Load     Bench run  Window (ns)      Cycles  Annotated",
-        "-------  ---------  ---------------  ------  ---------",
+        "Load     Bench run  Case      Seed  Window (ns)      Cycles  Annotated  Activity",
+        "-------  ---------  --------  ----  ---------------  ------  ---------  " + "-" * max(8, *map(len, activity.values())),
     ]
     for name, (run, _, _) in LOADS.items():
         load = loads[name]
-        lines.append(f"{name:<7}  {run:<9}  {load['window'][0]:>6} to {load['window'][1]:<6}  {load['cycles']:>6}  "
-                     f"{100 * load['coverage']:8.1f}%")
+        lines.append(f"{name:<7}  {run:<9}  {load['case'] or '?':<8}  {load['seed'] or '?':>4}  "
+                     f"{load['window'][0]:>6} to {load['window'][1]:<6}  {load['cycles']:>6}  "
+                     f"{100 * load['coverage']:8.1f}%  {activity[name]}")
+    lines += ["", "Plusargs of the traced runs, with the activity file named from this report's folder", ""]
+    for name, load in loads.items():
+        words = [f"+trace_file={activity[name]}" if word.startswith("+trace_file=") else word
+                 for word in load["plusargs"]]
+        lines.append(f"{name:<7}  {' '.join(words)}")
     lines += [
+        "",
+        f"Power by kind, in mW (SRAMs estimated as below){mark}",
+        "",
+        "Load     Clock tree  Registers    Logic    SRAMs    Total",
+        "-------  ----------  ---------  -------  -------  -------",
+    ]
+    for name, load in loads.items():
+        groups = load["groups"]
+        lines.append(f"{name:<7}  {groups.get('clock', 0):10.3f}  {groups.get('sequential', 0):9.3f}  "
+                     f"{groups.get('combinational', 0):7.3f}  {load['sram_mw']:7.3f}  {load['total_mw']:7.3f}")
+    lines += [
+        "",
+        "The clock tree holds the buffers and clock gates on clock nets with the wires they drive,",
+        "the registers hold the flops with their clock pins, and the logic every other standard cell.",
         "",
         f"Standard cells, in mW{mark}",
         "",
-        "Load     Internal  Switching  Leakage  Sequential  Combinational  Clock    Total",
-        "-------  --------  ---------  -------  ----------  -------------  -------  -------",
+        "Load     Internal  Switching  Leakage    Total",
+        "-------  --------  ---------  -------  -------",
     ]
     for name, load in loads.items():
         internal, switching, leakage = load["parts"]
-        groups = load["groups"]
-        lines.append(f"{name:<7}  {internal:8.3f}  {switching:9.3f}  {leakage:7.3f}  {groups.get('sequential', 0):10.3f}  "
-                     f"{groups.get('combinational', 0):13.3f}  {groups.get('clock', 0):7.3f}  {load['cells_mw']:7.3f}")
+        lines.append(f"{name:<7}  {internal:8.3f}  {switching:9.3f}  {leakage:7.3f}  {load['cells_mw']:7.3f}")
     width = max(len(instance) for instance in srams)
     lines += [
         "",
