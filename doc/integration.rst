@@ -243,28 +243,43 @@ record 012.
 7. Hand-off views
 =================
 
+7.1 Files
+---------
+
 ``make views`` writes the views below into ``build/views/`` from the routed
-database, and ``make check-views`` reads them back. The abstract is read with
-the kit's technology LEF and compared with the outline of the routed DEF and
-with the ports of both timing models, and both models are timed in a small top
-in OpenSTA, where the fast one must give the smaller clock-to-output.
+database. The abstract, both timing models and both constraint files are also
+kept in ``views/`` in the repository. Each of them opens with a line saying
+that make writes it, and the sign-off run compares it with the one just built.
+Text files must be equal, and Liberty figures may differ by 1% or 0.5 ps.
+``make views-commit`` copies the five files from ``build/views/`` into
+``views/`` and is run with every layout of record. The GDS, DEF, netlist, SPEF
+and power files are never committed.
 
 .. table:: Views
 
-   ========================== ================================================= ===========================
-   File                       Content                                           Corner
-   ========================== ================================================= ===========================
-   ``tof_depth.gds``          layout with the cells merged, SRAMs empty
-   ``tof_depth.def``          routed layout
-   ``tof_depth.lef``          abstract, pins open and every layer in use
+   ========================== ================================================= =========================== =========
+   File                       Content                                           Corner                      views/
+   ========================== ================================================= =========================== =========
+   ``tof_depth.gds``          layout with the cells merged, SRAMs empty                                     no
+   ``tof_depth.def``          routed layout                                                                 no
+   ``tof_depth.lef``          abstract, pins open and every layer in use                                    yes
                               closed
-   ``tof_depth.v``            routed netlist with scan chains
-   ``tof_depth.spef``         extracted parasitics                              one set for both corners
-   ``tof_depth_func.sdc``     functional constraints                            written at SS
-   ``tof_depth_shift.sdc``    scan shift constraints                            written at SS
-   ``tof_depth_slow.lib``     timing model, library ``tof_depth_slow``          SS, 0.63 V, 100 C
-   ``tof_depth_fast.lib``     timing model, library ``tof_depth_fast``          FF, 0.77 V, 0 C
-   ========================== ================================================= ===========================
+   ``tof_depth.v``            routed netlist with scan chains                                               no
+   ``tof_depth.spef``         extracted parasitics                              one set for both corners    no
+   ``tof_depth_func.sdc``     functional constraints                            written at SS               yes
+   ``tof_depth_shift.sdc``    scan shift constraints                            written at SS               yes
+   ``tof_depth_slow.lib``     timing model, library ``tof_depth_slow``          SS, 0.63 V, 100 C           yes
+   ``tof_depth_fast.lib``     timing model, library ``tof_depth_fast``          FF, 0.77 V, 0 C             yes
+   ``power/``                 power report, activity and bench logs of the      TT, 0.70 V, 25 C            no
+                              three loads (section 7.4)
+   ========================== ================================================= =========================== =========
+
+The two SDC files are the mode's constraints as sign-off reads them, written
+out on the routed block, so that the register from whose clock arrival the
+port budgets are measured is named and the files need no further script.
+
+7.2 Timing models
+-----------------
 
 Each timing model is written in a session with its corner alone, from the
 layout flow's constraints with ``scan_en`` free, so that the scan ports keep
@@ -272,10 +287,77 @@ their arcs. The input driving cells are left out, since their delay would be
 counted into every arc. The models carry the internal clock insertion delay
 and are meant for propagated clocks. They hold no timing exception, since the
 crossings between the two clocks lie inside the block and are bounded in its
-own sign-off. The two SDC files are the
-mode's constraints as sign-off reads them, written out on the routed block, so
-that the register from whose clock arrival the port budgets are measured is
-named and the files need no further script.
+own sign-off.
+
+The models are meant for a top that applies the block's derates of 5% to
+cell and net delays. Their clock-to-output arcs are written without that
+derate and take it at the top, as any cell does. Their setup and hold arcs
+already include it, because a derate of delays does not act on timing checks.
+
+7.3 Checks
+----------
+
+``make check-views`` reads the views back. The abstract is read with the
+kit's technology LEF and compared with the outline of the routed DEF and with
+the ports of both timing models. Both models are timed in a small top, where
+the fast one must give the smaller clock-to-output. Each model is then timed
+port by port against the routed block with its extracted wires and that
+corner's Liberty alone. Every port is given a zero external delay against each
+clock in turn, with no uncertainty and the block's loads and derates, and
+every setup, hold and clock-to-output arc must lie within 5 ps of the block's.
+The table gives the largest difference of each kind on the routed layout of
+record 012.
+
+.. table:: Port arcs of the models against the routed block
+
+   ========================== ======= ============= =============
+   Arc                        Arcs    Slow model    Fast model
+   ========================== ======= ============= =============
+   input setup                150     0.0 ps        0.0 ps
+   input hold                 150     0.0 ps        0.0 ps
+   clock-to-output, latest    183     0.7 ps        0.5 ps
+   clock-to-output, earliest  183     0.3 ps        0.2 ps
+   ========================== ======= ============= =============
+
+``make check-views-bad`` shows the checks failing: once with the slow model
+in place of the fast one, and once with the slow model's setup arc at
+``s_pixel_tvalid`` moved 10 ps later.
+
+7.4 Power
+---------
+
+``make power-handoff``, which ``make views`` includes, measures the three
+power figures at TT, 0.70 V, 25 C on the routed netlist with its extracted
+wires. The activity of each load is a SAIF file traced from the testbench on
+that netlist over a window of the run, and the power report
+(``power/power.rpt``) names the run, its case, seed, plusargs and window. The
+activity files and the logs of the traced runs lie beside it.
+
+.. table:: Activity of the three loads
+
+   ======== =========== ======== ===== =============== ==================
+   Load     Bench run   Case     Seed  Window          Activity file
+   ======== =========== ======== ===== =============== ==================
+   full     workload    workload 1     40,959 cycles   ``full.saif``
+   idle     idle        single   1     5,999 cycles    ``idle.saif``
+   quarter  quarter     quarter  1     122,876 cycles  ``quarter.saif``
+   ======== =========== ======== ===== =============== ==================
+
+The split below is from the routed layout of record 012. The clock tree holds
+the buffers and clock gates on clock nets with the wires they drive, and the
+registers hold the flops with their clock pins. The SRAM share is an estimate
+of 1.5 mW per SRAM at one access a cycle, scaled by the share of cycles with
+its chip enable high, so every total is an estimate too.
+
+.. table:: Power by kind, in mW
+
+   ========= =========== ========== ======= ================ =======
+   Load      Clock tree  Registers  Logic   SRAMs (estimate) Total
+   ========= =========== ========== ======= ================ =======
+   full      3.118       3.782      1.536   3.796            12.232
+   idle      1.037       0.079      0.094   0.000            1.210
+   quarter   1.604       1.176      0.482   0.945            4.207
+   ========= =========== ========== ======= ================ =======
 
 8. SRAM models
 ==============

@@ -104,7 +104,9 @@ case.
 
 Other targets: `make sim` (the twelve bench runs), `make regression` (480-row
 scenes), `make final` (routed database and GDS), `make views` and `make
-check-views` (hand-off views), `make signoff` (the sign-off command whole on
+check-views` (hand-off views with the power figures and their activity),
+`make views-commit` (renews the abstract, models and constraints kept in
+views/), `make signoff` (the sign-off command whole on
 the final database, then the own checks on the routed netlist), `make checks`
 (scan flush, four-state outputs, Vt mix, power) and `make check-size`. The
 layout stages are redone when their inputs' content or the thread count
@@ -127,6 +129,7 @@ tool-specific command of the project lives.
 | tests/cases/ | generated bench cases and the floorplan check's failing case |
 | constraints/ | SDC by mode: func, shift, and the flow's |
 | flow/ | floorplan, power grid, scan, clock, routing and view scripts and settings |
+| views/ | abstract, timing models and constraints of the routed block, written by `make views` |
 | scripts/ | own checks |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | table of runs and records of the deciding ones |
