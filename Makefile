@@ -378,9 +378,9 @@ check-size-bad:
 	    echo "check-size-bad: the check failed the bad case, as it must"; \
 	fi
 
-# Rebuilds the level to GDS and runs the sign-off command whole, then the
-# project's own checks on the routed design
-signoff: final
+# Rebuilds the level to GDS and the views that the repository keeps, runs the
+# sign-off command whole, then the project's own checks on the routed design
+signoff: final $(addprefix $(VIEWS)/,$(VIEWS_KEPT))
 	@status=0; \
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 6 || status=1; \
 	$(MAKE) --no-print-directory checks check-size CHECK_NETLIST=$(abspath $(RESULTS))/6_final.v \
