@@ -258,8 +258,8 @@ VIEWS_FROM  ?= $(RESULTS)
 VIEWS_ODB   := $(VIEWS_FROM)/6_final.odb
 VIEWS_SPEF  := $(VIEWS_FROM)/6_final.spef
 VIEWS_MODES := func shift
-VIEWS_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .def .v .spef .lef _slow.lib _fast.lib) \
-               $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+VIEWS_KEPT  := $(addprefix $(TOP),.lef _slow.lib _fast.lib) $(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc)
+VIEWS_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .def .v .spef) $(addprefix $(VIEWS)/,$(VIEWS_KEPT))
 
 # Liberty of one corner (SS or FF): both Vt flavors and the SRAM
 corner_liberty = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
@@ -273,9 +273,16 @@ CORNER_fast := FF
 mode_sdc = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open("signoff/$(TOP).toml", "rb"))["mode"]; \
     print(" ".join(next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[1])))' $(1))
 
-.PHONY: views check-views check-views-bad
+.PHONY: views views-commit power-handoff check-views check-views-bad
 
-views: $(VIEWS_FILES)
+views: $(VIEWS_FILES) power-handoff
+
+# The abstract, the models and the constraints are also kept in views/, where
+# the sign-off run compares them with the ones just built. This target renews
+# them from the current layout, for a commit with that layout's record.
+views-commit: $(addprefix $(VIEWS)/,$(VIEWS_KEPT))
+	@mkdir -p views
+	cp $^ views/
 
 # The final step writes these beside its database. VIEWS_FROM can name
 # another folder that holds a routed database under the same names.
@@ -285,13 +292,14 @@ $(addprefix $(VIEWS)/$(TOP),.gds .def .v .spef): $(VIEWS)/$(TOP).%: $(VIEWS_FROM
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).lef: $(VIEWS_ODB) flow/views_abstract.tcl
+$(VIEWS)/$(TOP).lef: $(VIEWS_ODB) flow/views_abstract.tcl flow/views_header.tcl
 	@mkdir -p $(VIEWS_WORK)
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$@ $(call LAYOUT_SESSION,flow/views_abstract.tcl,$(VIEWS_WORK)/abstract.log)
 
 # Each mode's constraints are written out on the routed block at the slow
 # corner, with the port budgets' reference register resolved.
-$(VIEWS)/$(TOP)_%.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(CONSTRAINTS) signoff/$(TOP).toml flow/views_constraints.tcl
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(CONSTRAINTS) signoff/$(TOP).toml flow/views_constraints.tcl \
+                       flow/views_header.tcl
 	@mkdir -p $(VIEWS_WORK)
 	VIEWS_LIBERTY="$(call corner_liberty,SS)" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
 	    VIEWS_SDC="$(call mode_sdc,$*)" VIEWS_OUTPUT=$@ \
@@ -305,7 +313,7 @@ $(VIEWS_WORK)/model.sdc: $(CONSTRAINTS)
 	awk '/^source constraints\// { while ((getline line < $$2) > 0) print line; next } { print }' $(FLOW_SDC) \
 	    | grep -v '^set_driving_cell' > $@
 
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/model.sdc flow/views_liberty.tcl
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/model.sdc flow/views_liberty.tcl flow/views_header.tcl
 	VIEWS_LIBERTY="$(call corner_liberty,$(CORNER_$*))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
 	    VIEWS_SDC=$(VIEWS_WORK)/model.sdc VIEWS_LIBRARY=$(TOP)_$* VIEWS_OUTPUT=$@ \
 	    $(call LAYOUT_SESSION,flow/views_liberty.tcl,$(VIEWS_WORK)/liberty_$*.log)
@@ -317,17 +325,41 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/model.sdc flow/v
 VIEWS_SLOW   ?= $(VIEWS)/$(TOP)_slow.lib
 VIEWS_FAST   ?= $(VIEWS)/$(TOP)_fast.lib
 VIEWS_REPORT ?= $(VIEWS_WORK)/check
+VIEWS_ARCS   := $(VIEWS_WORK)/arcs_slow.txt $(VIEWS_WORK)/arcs_fast.txt
 
-check-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).def $(VIEWS_SLOW) $(VIEWS_FAST)
+# Port arcs of the routed block at one corner, loaded as for its model, and
+# the constraints under which a small top times the model
+$(VIEWS_WORK)/arcs_%.txt: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/model.sdc flow/views_port_timing.tcl flow/port_arcs.tcl
+	VIEWS_LIBERTY="$(call corner_liberty,$(CORNER_$*))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
+	    VIEWS_SDC=$(VIEWS_WORK)/model.sdc VIEWS_TOP_SDC=$(VIEWS_WORK)/arcs_$*.sdc VIEWS_TIMING=$@.new \
+	    $(call LAYOUT_SESSION,flow/views_port_timing.tcl,$(VIEWS_WORK)/arcs_$*.log)
+	@mv $@.new $@
+
+# check_model_ports takes: corner, model
+check_model_ports = VIEWS_MODEL=$(2) VIEWS_TIMING=$(VIEWS_WORK)/arcs_$(1).txt VIEWS_TOP_SDC=$(VIEWS_WORK)/arcs_$(1).sdc \
+    VIEWS_TOP=$(VIEWS_REPORT)_top_$(1).v VIEWS_REPORT=$(VIEWS_REPORT)_ports_$(1).rpt \
+    sta -no_init -no_splash -exit flow/check_model_ports.tcl
+
+# Each model's port arcs must lie within 5 ps of the routed block's at the
+# model's own corner.
+check-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).def $(VIEWS_SLOW) $(VIEWS_FAST) $(VIEWS_ARCS)
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_LEF=$(VIEWS)/$(TOP).lef VIEWS_DEF=$(VIEWS)/$(TOP).def \
 	    VIEWS_LIBERTY="$(VIEWS_SLOW) $(VIEWS_FAST)" VIEWS_REPORT=$(VIEWS_REPORT)_abstract.rpt \
 	    openroad -no_init -no_splash -threads 1 -exit flow/check_abstract.tcl
 	VIEWS_SLOW=$(VIEWS_SLOW) VIEWS_FAST=$(VIEWS_FAST) VIEWS_WORK=$(VIEWS_WORK) \
 	    VIEWS_REPORT=$(VIEWS_REPORT)_models.rpt sta -no_init -no_splash -exit flow/check_timing_models.tcl
+	$(call check_model_ports,slow,$(VIEWS_SLOW))
+	$(call check_model_ports,fast,$(VIEWS_FAST))
 
-# The slow model stands in for the fast one, so no arc is faster
-check-views-bad:
+# The slow model stands in for the fast one, so no arc is faster. Then the
+# slow model's setup arc at s_pixel_tvalid is moved 10 ps later, which the
+# routed block does not show.
+VIEWS_SHIFTED := $(VIEWS_WORK)/$(TOP)_slow_shifted.lib
+
+check-views-bad: $(VIEWS_SLOW)
 	$(call EXPECT_FAILURE,check-views VIEWS_FAST=$(VIEWS_SLOW) VIEWS_REPORT=$(VIEWS_WORK)/check_bad,is not below the slow,$(VIEWS_WORK)/check_bad_models.rpt)
+	python3 tests/cases/model_bad/shift_arc.py --pin s_pixel_tvalid --type setup_rising --ps 10 $(VIEWS_SLOW) $(VIEWS_SHIFTED)
+	$(call EXPECT_FAILURE,check-views VIEWS_SLOW=$(VIEWS_SHIFTED) VIEWS_REPORT=$(VIEWS_WORK)/check_shifted,FAIL: s_pixel_tvalid core_clk setup,$(VIEWS_WORK)/check_shifted_ports_slow.rpt)
 
 # ----------------------------------------------------------------------------
 # Bench, regression and model tests
@@ -385,9 +417,9 @@ SIZE_BAD := SIZE_DEF=tests/cases/size_bad/placed.def SIZE_ROUTED_DEF=tests/cases
 check-size-bad:
 	$(call EXPECT_FAILURE,check-size $(SIZE_BAD) SIZE_REPORT=$(CHECKS)/size_bad.rpt,placed cells are 8.* outside,$(CHECKS)/size_bad.rpt)
 
-# Rebuilds the level to GDS and runs the sign-off command whole, then the
-# project's own checks on the routed design
-signoff: final
+# Rebuilds the level to GDS and the views that the repository keeps, runs the
+# sign-off command whole, then the project's own checks on the routed design
+signoff: final $(addprefix $(VIEWS)/,$(VIEWS_KEPT))
 	@status=0; \
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 6 || status=1; \
 	$(MAKE) --no-print-directory checks check-size CHECK_NETLIST=$(abspath $(RESULTS))/6_final.v \
@@ -508,6 +540,21 @@ power:
 	    --harness tb/power_trace.cpp --lef $(CHECK_LEFS) --liberty $(CELL_LIBERTY) $(SRAM_LIBERTY) \
 	    --sdc $(FUNC_SDC) --rc $(PLATFORM_DIR)/setRC.tcl --build $(CHECKS)/power_build --work $(POWER_WORK) \
 	    $(if $(POWER_LOADS),--loads $(POWER_LOADS)) --report $(POWER_REPORT) --threads $(CHECK_THREADS)
+
+# The hand-off's power: the three figures on the routed netlist, with the
+# activity of each load and the bench logs beside the report. A missed
+# target leaves the report as power.rpt.new and fails the views.
+POWER_HANDOFF := $(VIEWS)/power
+POWER_INPUTS  := tb/tof_depth_tb.sv tb/power_trace.cpp $(SRAM_MODEL) $(FUNC_SDC) scripts/power.py scripts/power.tcl \
+                 scripts/netlist.py scripts/cell_models.py $(wildcard tests/cases/workload/* tests/cases/quarter/* tests/cases/single/*)
+
+power-handoff: $(POWER_HANDOFF)/power.rpt
+
+$(POWER_HANDOFF)/power.rpt: $(addprefix $(VIEWS_FROM)/6_final,.v .def .spef) $(POWER_INPUTS)
+	@rm -rf $(POWER_HANDOFF)
+	$(MAKE) --no-print-directory power CHECK_NETLIST=$(VIEWS_FROM)/6_final.v CHECK_DEF=$(VIEWS_FROM)/6_final.def \
+	    CHECK_SPEF=$(VIEWS_FROM)/6_final.spef POWER_WORK=$(POWER_HANDOFF) POWER_REPORT=$@.new
+	@mv $@.new $@
 
 # The idle activity is taken from the workload run
 power-bad:
