@@ -419,9 +419,12 @@ check-size-bad:
 
 # Rebuilds the level to GDS and the views that the repository keeps, runs the
 # sign-off command whole, then the project's own checks on the routed design
+# SIGNOFF_ARGS can add --record or --release to the sign-off command
+SIGNOFF_ARGS ?=
+
 signoff: final $(addprefix $(VIEWS)/,$(VIEWS_KEPT))
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 6 || status=1; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 6 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-size CHECK_NETLIST=$(abspath $(RESULTS))/6_final.v \
 	    CHECK_DEF=$(abspath $(RESULTS))/6_final.def CHECK_SPEF=$(abspath $(RESULTS))/6_final.spef \
 	    CHECKS=build/checks/routed || status=1; \
