@@ -56,8 +56,10 @@ The faults of the first review are listed below.
    R7   moderate  A frame without spots has no beat to       Every frame ends with a trailer that         ``test=dark``
                   carry ``m_spot_tlast``                     carries ``m_spot_tlast``
    R8   moderate  The size estimate leaves no room for       The 52,000 cells are counted as placed.      Cell counts at synthesis and
-                  scan, tree and hold buffers, and the SRAM  The SRAM clocks are early, so their input    placement in the runs table
-                  input hold costs thousands of buffers      hold closes without buffers
+                  scan, tree and hold buffers, and the SRAM  With LANES at 24 the plan was corrected to   placement in the runs table,
+                  input hold costs thousands of buffers      about 56,000 (specification, section 11).    ``make check-size``
+                                                             The SRAM clocks are early, so their input
+                                                             hold needs few buffers
    R9   moderate  OpenSTA passes no edge through an ICG      The flow's SDC leaves ``scan_en`` free.      Shift-mode hold in the first
                   whose test enable is held at 1, so a flow  The case-analysis modes are for sign-off     routed sign-off run
                   run in the shift mode leaves its flops

@@ -3,9 +3,9 @@
 .. tof_depth ports and registers
 .. ============================================================================
 
-=================================
+====================================
 tof_depth Depth Processor: Interface
-=================================
+====================================
 
 1. Ports
 ========

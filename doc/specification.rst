@@ -595,6 +595,21 @@ synchronizers, and four single valid bits of the lane array, the spot row
 and the sorter. The register file and its synchronizers clock on
 ``reg_clk``.
 
+10.7 Clock tree
+---------------
+
+The core clock enters at the north edge and drives one balanced tree, with
+the clock gates as its sinks and a tree of their own below each gate. Two
+kinds of gate are hung on an earlier level once the tree is built. The nine
+SRAM gates are hung where their SRAM is clocked about 50 ps before the flops
+at SS, so that the SRAM inputs need few hold buffers and the read path gains
+the same. The gate of the tap combiner's sample registers, which capture
+the pixel stream, is hung where they clock about 20 ps before the mean
+arrival at SS, since the stream inputs are timed from that mean with a
+minimum input delay of 0. The scan chains of each clock are cut from one
+walk along the tree, so that a shift link mostly joins two leaves of one
+parent and needs no hold buffer.
+
 11. Size
 ========
 
@@ -611,11 +626,14 @@ The figure comes from the placed layout built at commit 4ef13a8, which holds
 about 52,000 placed cells was corrected to it because the design exceeded that
 estimate with ``LANES`` at its lower bound, and in that case the review of the
 plan (fault R8) has the plan corrected rather than the design padded or cut.
+The layout of record 015 (RTL of commit 25d5b30, whose spot tracker reads
+every row array within its end) holds 55,326 placed cells, 1.2% below the
+plan. The tables below are measured on it.
 
 The clock tree and the hold repair add cells after placement, which the
-planned size leaves out. The routed layout of the same build holds 61,304
-cells, among them 2,278 clock-tree buffers and 3,146 hold buffers. Of the hold
-buffers, 239 are inserted by the timing repair of placement and are also in
+planned size leaves out. The routed layout of record 015 holds 58,747 cells,
+among them 1,616 clock-tree buffers and 2,055 hold buffers. Of the hold
+buffers, 242 are inserted by the timing repair of placement and are also in
 the placed count.
 
 11.2 Size by unit
@@ -627,27 +645,27 @@ in the unit that holds most of its loads, traced back from these cells
 through the unnamed ones. A tie goes to the unit of the cell's
 drivers, and so does a cell that drives output ports alone. The logic of the
 top level is therefore counted in the units that it feeds. In the measured
-layout 618 cells drive loads in more than one unit.
+layout 599 cells drive loads in more than one unit.
 
 The placed cells of each unit are listed below.
 
 ================ ============================================== ====== ========= ======
 Unit             Content                                        Cells  Registers Share
 ================ ============================================== ====== ========= ======
-lane array       24 footprint lanes, pixel broadcast, close     17,068     4,778  30.5%
+lane array       24 footprint lanes, pixel broadcast, close     16,986     4,778  30.7%
                  arbiter
-densifier        two spot-row buffers, point weights, divider,  11,954     3,032  21.3%
+densifier        two spot-row buffers, point weights, divider,  11,674     3,032  21.1%
                  guide ring control
-spot tracker     list reader, matcher, spot row, sorter, writer  9,135     2,724  16.3%
-CORDIC           16-iteration vectoring CORDIC                   5,505     1,209   9.8%
-valley estimator tile sums and means, subtraction at close       4,678     1,512   8.4%
-peak detector    5x5 maxima, line buffer control, guide bins     3,255       934   5.8%
-configuration    register file, range divider, configuration     1,497       569   2.7%
+spot tracker     list reader, matcher, spot row, sorter, writer  9,065     2,724  16.4%
+CORDIC           16-iteration vectoring CORDIC                   5,334     1,209   9.6%
+valley estimator tile sums and means, subtraction at close       4,646     1,512   8.4%
+peak detector    5x5 maxima, line buffer control, guide bins     3,254       934   5.9%
+configuration    register file, range divider, configuration     1,480       569   2.7%
                  copies, synchronizers
-outputs          spot record FIFO, dense stream port             1,121       334   2.0%
-tap combiner     pixel input, framing, I, Q and amplitude          955       325   1.7%
-depth scale      depth from phase and range                        850       102   1.5%
-total                                                           56,018    15,519   100%
+outputs          spot record FIFO, dense stream port             1,127       334   2.0%
+tap combiner     pixel input, framing, I, Q and amplitude          947       325   1.7%
+depth scale      depth from phase and range                        813       102   1.5%
+total                                                           55,326    15,519   100%
 ================ ============================================== ====== ========= ======
 
 11.3 Size by cell class
@@ -665,13 +683,13 @@ The placed cells of each class are listed below.
 ========================= ====== ===== ===================================================
 Class                     Cells  Share Content
 ========================= ====== ===== ===================================================
-registers                 15,519 27.7% scan flops
-register output inverters  7,770 13.9% inverters driven by a register output
+registers                 15,519 28.1% scan flops
+register output inverters  7,702 13.9% inverters driven by a register output
 clock gates                  497  0.9% 470 gates of the RTL, 27 added by synthesis
-scan enable buffers          820  1.5% buffer tree from ``scan_en`` to the flops and gates
-port and repair buffers    1,886  3.4% port buffers and the placement's repair of slew,
+scan enable buffers          709  1.3% buffer tree from ``scan_en`` to the flops and gates
+port and repair buffers    1,976  3.6% port buffers and the placement's repair of slew,
                                        load and timing
-logic                     29,526 52.7% gates of synthesis, tie cells, and 205 gates that
-                                       the timing repair of placement rebuilt
-total                     56,018  100%
+logic                     28,923 52.3% gates of synthesis, tie cells, and gates that the
+                                       timing repair of placement rebuilt
+total                     55,326  100%
 ========================= ====== ===== ===================================================
