@@ -4,16 +4,16 @@ tof_depth,bench_idle_start_ns,382
 tof_depth,bench_pixels_per_kcycle,2000
 tof_depth,bench_traffic_end_ns,38782
 tof_depth,bench_traffic_start_ns,383
-tof_depth,cell_area_um2,10347.9
+tof_depth,cell_area_um2,10142.3
 tof_depth,core_area_um2,26956.1
 tof_depth,die_area_um2,28484.1
 tof_depth,excepted_endpoints,464
 tof_depth,exceptions,6
-tof_depth,hold_slack_ns,0.008949
+tof_depth,hold_slack_ns,0.008419
 tof_depth,max_delays_ns,10.9375
 tof_depth,period_ns,0.9375
-tof_depth,power_mw,16.2697
-tof_depth,setup_slack_ns,0.031716
-tof_depth,synth_cells,53370
+tof_depth,power_mw,29.4927
+tof_depth,setup_slack_ns,0.029669
+tof_depth,synth_cells,52645
 tof_depth,timed_endpoints,64509
-tof_depth,wire_length_um,377712
+tof_depth,wire_length_um,383084
