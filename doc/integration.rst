@@ -11,15 +11,14 @@ tof_depth Depth Processor: Integration
 ========
 
 tof_depth is a flat hard block in ASAP7 with an outline of 238.680 x
-119.340 um, long edge north. It contains about 65,800 standard cells in LVT
-and SLVT as routed (clock trees and hold buffers included, taps, fill and
-decaps not counted) and nine ``fakeram_256x64`` SRAMs in a row along the south
-edge. Signals
-route on M2 to M7, and M8 and M9 carry only the supply mesh, so the chip routes
-nothing over the block. The core clock runs at 1066.67 MHz and the register
-clock at 200 MHz. The block abuts the camera subsystem's stream DMA along its
-north edge. Ports and registers are specified in "tof_depth Depth Processor:
-Interface", sections 1 to 3.
+119.340 um, long edge north. As routed in record 015 it contains 58,747
+standard cells in LVT and SLVT (clock trees and hold buffers included, taps,
+fill and decaps not counted) and nine ``fakeram_256x64`` SRAMs in a row along
+the south edge. Signals route on M2 to M7, and M8 and M9 carry only the
+supply mesh, so the chip routes nothing over the block. The core clock runs
+at 1066.67 MHz and the register clock at 200 MHz. The block abuts the camera
+subsystem's stream DMA along its north edge. Ports and registers are
+specified in "tof_depth Depth Processor: Interface", sections 1 to 3.
 
 2. Pins
 =======
@@ -81,16 +80,16 @@ The block has two clock inputs, generates no clock and drives none out. Both
 trees are built inside the block, so the chip delivers each clock to its pin
 only. The insertion delays below are those of the timing models at an input
 transition of 20 ps, from the earliest to the latest clock pin inside the
-block, SRAMs included.
+block, SRAMs included, in the models of the layout of record 015.
 
 .. table:: Clocks
 
    ============ ====== ================================ ========= ============== ==============
    Clock        Pin    Source                           Period    Insertion, SS  Insertion, FF
    ============ ====== ================================ ========= ============== ==============
-   ``core_clk`` north  chip core clock, shared with the 0.9375 ns 165 to 258 ps  96 to 149 ps
+   ``core_clk`` north  chip core clock, shared with the 0.9375 ns 149 to 245 ps  94 to 149 ps
                        stream DMA
-   ``reg_clk``  west   configuration bus clock,         5.0 ns    145 to 158 ps  93 to 101 ps
+   ``reg_clk``  west   configuration bus clock,         5.0 ns    162 to 175 ps  101 to 110 ps
                        asynchronous to ``core_clk``
    ============ ====== ================================ ========= ============== ==============
 
@@ -230,15 +229,18 @@ to the chip's own budget.
    ======= ============ =========== ========
    Rail    Block power  Worst drop  Limit
    ======= ============ =========== ========
-   ``VDD`` 16.3 mW      8.6 mV      3%
-                        (1.23%)
-   ``VSS`` 16.3 mW      9.5 mV      3%
-                        (1.36%)
+   ``VDD`` 29.5 mW      14.8 mV     3%
+                        (2.12%)
+   ``VSS`` 29.5 mW      15.3 mV     3%
+                        (2.18%)
    ======= ============ =========== ========
 
-The power includes 8.2 mW for the nine SRAMs from their typical Liberty, and
-the figures are therefore estimates. They are from the whole sign-off run of
-record 012.
+The drop check takes each SRAM at its typical Liberty's power under the
+workload plus the specification's 1.5 mW, 21.7 mW for the nine, which is
+more than 1.5 mW for each SRAM at full rate would give. The figures are
+therefore estimates, and pessimistic in this respect. They are from the
+whole sign-off run of record 015, and the worst drop lies at the SRAMs of
+the peak detector's line buffers.
 
 7. Hand-off views
 =================
@@ -306,7 +308,7 @@ corner's Liberty alone. Every port is given a zero external delay against each
 clock in turn, with no uncertainty and the block's loads and derates, and
 every setup, hold and clock-to-output arc must lie within 5 ps of the block's.
 The table gives the largest difference of each kind on the routed layout of
-record 012.
+record 015.
 
 .. table:: Port arcs of the models against the routed block
 
@@ -315,8 +317,8 @@ record 012.
    ========================== ======= ============= =============
    input setup                150     0.0 ps        0.0 ps
    input hold                 150     0.0 ps        0.0 ps
-   clock-to-output, latest    183     0.7 ps        0.5 ps
-   clock-to-output, earliest  183     0.3 ps        0.2 ps
+   clock-to-output, latest    183     0.6 ps        0.4 ps
+   clock-to-output, earliest  183     0.4 ps        0.2 ps
    ========================== ======= ============= =============
 
 ``make check-views-bad`` shows the checks failing: once with the slow model
@@ -343,7 +345,7 @@ activity files and the logs of the traced runs lie beside it.
    quarter  quarter     quarter  1     122,876 cycles  ``quarter.saif``
    ======== =========== ======== ===== =============== ==================
 
-The split below is from the routed layout of record 012. The clock tree holds
+The split below is from the routed layout of record 015. The clock tree holds
 the buffers and clock gates on clock nets with the wires they drive, and the
 registers hold the flops with their clock pins. The SRAM share is an estimate
 of 1.5 mW per SRAM at one access a cycle, scaled by the share of cycles with
@@ -354,9 +356,9 @@ its chip enable high, so every total is an estimate too.
    ========= =========== ========== ======= ================ =======
    Load      Clock tree  Registers  Logic   SRAMs (estimate) Total
    ========= =========== ========== ======= ================ =======
-   full      3.118       3.782      1.536   3.796            12.232
-   idle      1.037       0.079      0.094   0.000            1.210
-   quarter   1.604       1.176      0.482   0.945            4.207
+   full      2.849       3.803      1.493   3.796            11.941
+   idle      0.919       0.080      0.091   0.000            1.091
+   quarter   1.442       1.183      0.464   0.945            4.034
    ========= =========== ========== ======= ================ =======
 
 8. SRAM models
@@ -369,3 +371,19 @@ carry a derate of 10% at every corner, twice that of the standard cells, and
 the same typical view serves both timing models. Every path through an SRAM in
 the slow and fast models, and every SRAM power figure in section 6.3, is
 therefore an estimate.
+
+9. Known limitations
+====================
+
+The limitations below are also listed in the README.
+
+- The densifier fills a band only between two spot rows that follow each
+  other, so a band whose upper spot row has no spots is filled from position
+  weights alone ("tof_depth Depth Processor: Specification", section 9.3,
+  review fault N2).
+- Four mutants of the RTL survive the bench. Each is argued equivalent from
+  the RTL, and simulation probes never saw the condition under which it
+  would differ.
+- The SRAMs have a typical view only, so every path through an SRAM, the
+  SRAM share of the power figures and the static drop are estimates
+  (section 8).

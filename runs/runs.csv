@@ -29,3 +29,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization,res
 013_eco_stage,eco,22.0,0.0,11.2,,0,63024,,,trial: hold repair below the 10 ps margin; 2 ends short by under 0.1 ps took 1720 buffers; 7275 nets rerouted clean in 30 s
 013_eco_stage,eco,21.8,0.0,9.9,,0,61304,10347.9,0.622,kept: repair on a failing check only; nothing to repair; database passed on unchanged
 013_eco_stage,signoff,31.7,,8.9,,,61304,10347.9,0.622,sign-off timing after the stage (partial): 8 pass; setup 31.7 ps at SS and hold 8.9 ps at FF as record 012
+014_hold_causes,final,17.6,0.0,8.3,0,0,59043,10181.6,0.616,attempt on RTL 26fc368: scan chains along the tree; hold margin 5 ps; leaf slew aim 45 ps; 1932 hold and 1183 tree buffers
+014_hold_causes,final,27.9,0.0,8.3,0,0,58959,10163.6,0.615,attempt plus the stream input gate hung early; 1851 hold buffers; idle 16.3% of full over its target; slew aim dropped
+014_hold_causes,signoff,34.4,,8.4,,,58959,10163.6,0.615,partial sign-off of that attempt (slack and clocks pass); port skew 34.4 ps; clock slew 33.6 ps at TT
+014_hold_causes,final,21.0,0.0,8.6,1,0,58747,10142.3,0.615,kept on RTL 25d5b30: scan chains along the tree; stream input gate early; hold margin 5 ps; 2055 hold and 1616 tree buffers; idle 13.4%
+015_release,signoff,29.7,,8.4,,,58747,10142.3,0.615,whole run from a clean checkout of 76c6e87 with --record: SIGNOFF PASS; 29 checks; IR 2.12% VDD 2.18% VSS with the SRAMs at 21.7 mW
