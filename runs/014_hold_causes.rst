@@ -109,6 +109,12 @@ Hold at FF, sign-off         +8.9 ps       +8.4 ps
 Setup at SS, flow            +21.8 ps      +21.0 ps
 ===========================  ============  ============
 
+The SRAM clock lead after repair is 37.7 to 62.2 ps at SS and 18.0 to
+33.5 ps at FF, against 22.6 to 64.8 ps and 6.8 to 37.3 ps in record 012.
+The port skew of the core clock is 25.2 ps at SS in record 015, against
+19.5 ps in record 012 and 46.9 ps allowed, since the stream input registers
+now clock ahead of the mean.
+
 The classes of the kept run are below.
 
 ==============  =====  =======
