@@ -34,3 +34,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization,res
 014_hold_causes,signoff,34.4,,8.4,,,58959,10163.6,0.615,partial sign-off of that attempt (slack and clocks pass); port skew 34.4 ps; clock slew 33.6 ps at TT
 014_hold_causes,final,21.0,0.0,8.6,1,0,58747,10142.3,0.615,kept on RTL 25d5b30: scan chains along the tree; stream input gate early; hold margin 5 ps; 2055 hold and 1616 tree buffers; idle 13.4%
 015_release,signoff,29.7,,8.4,,,58747,10142.3,0.615,whole run from a clean checkout of 76c6e87 with --record: SIGNOFF PASS; 29 checks; IR 2.12% VDD 2.18% VSS with the SRAMs at 21.7 mW
+015_release,release,29.7,,8.4,,,58747,10142.3,0.615,whole run with --release on the same build: SIGNOFF PASS; 30 checks; figures equal the record; nothing pending

@@ -11,75 +11,89 @@ to depth at a 0.25 mm LSB, and returns spot records and a dense depth map on a
 
 ![Routed layout](doc/layout.png)
 
-The layout above is the routed design of record 012 (RTL of commit 26fc368):
-nine SRAMs in a row along the south edge, paired back to back, the streams'
-pins along the north edge and the register port on the west.
+The layout above is the routed design of record 015, built from a clean
+checkout of commit 76c6e87 (RTL of commit 25d5b30): nine SRAMs in a row
+along the south edge, paired back to back, the streams' pins along the north
+edge and the register port on the west.
 
 ## Targets and results
 
-Each figure names its run. The routed figures are from record 012, the
-layout built at commit 26fc368, and from the whole sign-off run on that
-layout. Timing rests on
-the typical-only SRAM model with a 10% derate, and every SRAM figure is an
-estimate.
+Each figure names its run. The routed figures are from record 015, the
+whole sign-off run on the layout of commit 76c6e87, and from the project's
+own checks on the same build. Timing rests on the typical-only SRAM model
+with a 10% derate, and every SRAM figure is an estimate.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained input | 1990 pixels per 1000 cycles | 2000 | bench `test=workload` | met |
-| Bench against the model | bit-exact, 12 runs | 12 of 12 pass | sign-off, design and bench | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 90% (18 of 20) | sign-off, mutants (the CI step at commit e93015a) | met |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | sign-off, coverage | met |
-| Placed worst setup slack, SS | at least -47 ps | +31.8 ps | record 012 (placement) | met |
-| Setup at SS, core clock 1066.7 MHz | no negative slack | +31.7 ps | record 012, sign-off slack | met |
-| Hold at SS and FF, both modes | no negative slack | +8.9 ps (FF), +24.7 ps (SS) | record 012, sign-off slack | met |
-| Clock skew, port skew, clock slew | sign-off limits | 31.7 ps, 19.5 ps (46.9 allowed), 23.4 ps (60 allowed) | record 012, sign-off clocks | met |
-| Placed cells | about 56,000, within 10% | 56,018 | layout of commit 4ef13a8, `make check-size` | met |
-| Utilization at the outline | 54% | 54.1% at synthesis, 62.2% routed | runs 002, 012 | met at the outline |
-| SLVT share | at most 32% | 4.7% routed | record 012, check-vt | met |
-| DRC and LVS | sign-off | no marker in the judged rules on 58 of 288 windows; LVS by tracing, SRAMs as black boxes | record 012, sign-off drc and lvs | met |
-| Static IR drop | at most 3% per rail | 1.23% VDD, 1.36% VSS, fed at the chip's core pillars (doc/integration.rst) | record 012, sign-off ir | met |
-| Idle power | at most 15% of full load (cells) | 14.3% (1.21 of 8.44 mW) | record 012, scripts/power.py | met (estimate) |
-| Quarter-load power | at most 40% of full load | 34.4% (4.21 of 12.23 mW) | record 012, scripts/power.py | met (estimate) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and read back | `make views check-views` | met |
+| Sustained input | 1990 pixels per 1000 cycles | 2000 | record 015, sign-off goals | met |
+| Bench against the model | bit-exact, 12 runs | 12 of 12 pass | record 015, sign-off design and bench | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 90% (18 of 20) | record 015, sign-off mutants | met |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | record 015, sign-off coverage | met |
+| Setup at SS, core clock 1066.7 MHz | no negative slack | +29.7 ps | record 015, sign-off slack | met |
+| Hold at SS and FF, both modes | no negative slack | +8.4 ps (FF), +25.1 ps (SS) | record 015, sign-off slack | met |
+| Clock skew, port skew, clock slew | sign-off limits | 43.4 ps, 25.2 ps (46.9 allowed), 24.0 ps (60 allowed) | record 015, sign-off clocks | met |
+| Outline | at most 28,485 um2, fixed at RTL freeze | 28,484 um2 (238.68 x 119.34 um) | record 015, sign-off goals | met |
+| Placed cells | about 56,000, within 10% | 55,326 (-1.2%) | record 015, `make check-size` | met |
+| Utilization at the outline | 54% | 54.1% at synthesis, 61.5% routed | runs 002, 015 | met at the outline |
+| SLVT share | at most 32% | 5.1% routed | record 015, check-vt | met |
+| DRC and LVS | sign-off | no marker in the judged rules on 58 of 288 windows; LVS by tracing, SRAMs as black boxes | record 015, sign-off drc and lvs | met |
+| Static IR drop | at most 3% per rail | 2.12% VDD, 2.18% VSS, fed at the chip's core pillars (doc/integration.rst) | record 015, sign-off ir | met (estimate) |
+| Idle power | at most 15% of full load (cells) | 13.4% (1.09 of 8.15 mW) | record 015, scripts/power.py | met (estimate) |
+| Quarter-load power | at most 40% of full load | 33.8% (4.03 of 11.94 mW) | record 015, scripts/power.py | met (estimate) |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, power with activity | built, kept views equal to the committed ones, port arcs within 0.6 ps of the block | record 015, sign-off rebuilt, `make check-views` | met |
+
+The drop is judged with each SRAM at its typical Liberty's power plus the
+specification's 1.5 mW, 21.7 mW for the nine, as the sign-off command takes
+them (record 015).
 
 The planned size is counted after placement and before the clock tree. It
 was corrected once, from the first estimate to the size of the design with
 the lane count at its lower bound of 24, as review fault R8 requires. The
-figures are listed below, and the specification (section 11) breaks the plan
-down by unit and by cell class.
+figures are listed below, and the specification (section 11) breaks the
+measured size down by unit and by cell class.
 
 | Size | Cells | Run |
 |---|---|---|
 | First estimate | about 52,000 placed | the plan, before the first synthesis |
-| Corrected plan | about 56,000 placed, within 10% | specification, section 11, from the layout of commit 4ef13a8 |
-| Measured | 56,018 placed; 61,304 routed, with 2,278 clock-tree and 3,146 hold buffers | layout of commit 4ef13a8 (RTL and flow of record 012), `make check-size` |
+| Corrected plan | about 56,000 placed, within 10% | specification, section 11, from the layout of commit 4ef13a8 (56,018 placed) |
+| Measured | 55,326 placed; 58,747 routed, with 1,616 clock-tree and 2,055 hold buffers | record 015, `make check-size` |
+
+## Release 1.0
+
+Release 1.0 is the layout of commit 76c6e87 with the documents that
+follow it. From a clean checkout, the whole sign-off run gave SIGNOFF PASS
+in both modes, the run with the release bars passed, every own check
+passed, and `make views check-views` passed (record 015). signoff/pending
+and tb/pending hold no row. The hand-off is described in
+doc/integration.rst: pins, clocks with their insertion delays, port
+budgets, resets, modes and scan chains, the SRAM views to be replaced, the
+power figures with their activity files and the drop with its feed
+assumption.
 
 ## What is closed and what is open
-
-The whole sign-off run on the routed database of record 012 ended with
-SIGNOFF PASS in both modes: 28 checks passed, and frozen, antenna, rebuilt,
-levels, faults and record had nothing to judge (runs/signoff.csv now holds
-its figures for the record check). The drc check ran the deck on 58 of the
-die's 288 windows, which it draws by seed, and the fakeram_256x64 SRAMs are black boxes in drc and lvs, since the kit holds no
-layout for them. signoff/pending holds no row.
-
-RTL freeze is declared at commit 26fc368. The RTL after it changes only for
-a reason from a report, a review or a failing test, named in the commit.
-Commit 25d5b30 is the one such change: it keeps every read of the spot
-tracker's row arrays inside its array, because a review found reads past
-their end at 24 lanes whose value the equivalence proof had to take as
-free. The layout of record 012 was built before it.
 
 Closed: the specification (doc/specification.rst) with its interface
 (doc/interface.rst), review table (doc/design_review.rst) and integration
 notes (doc/integration.rst), the bit-exact reference model (model/), the full
 RTL (rtl/), the self-checking bench (tb/), the constraints by mode
 (constraints/), and the flow from synthesis to a routed GDS and the hand-off
-views (flow/), with scan chains reordered by clock net after the tree, an
-early-clocked SRAM row, clock gates behind gates, and timing repair at both
-corners. The project's own checks pass: the scan flush of the 16 chains,
-Vt mix and power on the routed design, the size on the placed design, and
-the four-state check of the control outputs on the RTL.
+views (flow/), with scan chains cut from a walk along the clock tree, an
+early-clocked SRAM row and stream input gate, clock gates behind gates,
+timing repair at both corners and an ECO stage on the extracted layout. The
+whole sign-off run gave SIGNOFF PASS: 29 checks passed, and frozen,
+antenna, levels, faults and record had nothing to judge. The drc check ran
+the deck on 58 of the die's 288 windows, which it draws by seed, and the
+fakeram_256x64 SRAMs are black boxes in drc and lvs, since the kit holds
+no layout for them. The project's own checks pass: the scan flush of the 16
+chains, Vt mix, size and power on the routed design, and the four-state
+check of the control outputs on the RTL. signoff/pending holds no row.
+
+RTL freeze is declared at commit 26fc368. The RTL after it changes only for
+a reason from a report, a review or a failing test, named in the commit.
+Commit 25d5b30 is the one such change: it keeps every read of the spot
+tracker's row arrays inside its array, because a review found reads past
+their end at 24 lanes whose value the equivalence proof had to take as
+free. The proof now stops on any such read.
 
 Open, and listed here as weaknesses: the densifier's two-row limit
 (specification 9.3, review fault N2); four surviving mutants, each argued
@@ -88,8 +102,11 @@ condition under which it would differ (the depth scaler's first valid bit
 without its reset, which copies a valid that is low through a reset of two
 cycles or more; a guide word popped with no next word ready; a redundant
 term of the tracker's trailer load; and an extra write into a densifier row
-slot that holds no spot yet); and
-the power and drop figures, which rest on an SRAM power estimate.
+slot that holds no spot yet); hold buffers that the extracted layout would
+not need, since the repair works on the estimates before routing (890 of
+the 1,081 flop-to-flop ends that hold buffers would meet the 5 ps margin
+without them, record 014); and the power, drop and SRAM timing figures,
+which rest on the typical-only SRAM model.
 
 ## Building and testing
 
@@ -112,7 +129,8 @@ where a check fails), `make final` (routed database and GDS), `make views`
 and `make check-views` (hand-off views with the power figures and their
 activity), `make views-commit` (renews the abstract, models and constraints
 kept in views/), `make signoff` (the sign-off command whole on the final
-database, then the own checks on the routed netlist), `make checks` (scan
+database, then the own checks on the routed netlist; `SIGNOFF_ARGS=--record`
+or `SIGNOFF_ARGS=--release` passes a flag to the sign-off command), `make checks` (scan
 flush, four-state outputs, Vt mix, power) and `make check-size`. The layout
 stages are redone when their inputs' content or the thread count
 (LAYOUT_THREADS, 6 by default) changes.
