@@ -4,6 +4,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include tools/variant.mk
 
 TOP         := tof_depth
 BUILD       := build/flow
@@ -137,6 +138,7 @@ early: $(RESULTS)/3_place.def
 FLOORPLAN_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_LEFS      := $(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 check-floorplan: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk $(FLOORPLAN_LEFS)
@@ -249,6 +251,72 @@ $(BUILD)/$(TOP)_routed.png: $(FINAL_DIR)/$(TOP).def flow/picture_routed.tcl
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_routed.tcl > $(BUILD)/picture_routed.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Release 1.1: power and area recovery on the released layout
+# ----------------------------------------------------------------------------
+
+# The recovery works on release 1.0's routed database in a work folder of its
+# own, so that the released layout stays as it is. Its stage writes the
+# database that the stock final step reads, which then writes the final
+# netlist, DEF, parasitics and GDS.
+RECOVERY          := build/recovery
+RECOVERY_HOME     := $(RECOVERY)/orfs
+RECOVERY_RESULTS  := $(RECOVERY_HOME)/results/asap7/$(TOP)/base
+RECOVERY_REPORTS  := $(RECOVERY_HOME)/reports/asap7/$(TOP)/base
+RECOVERY_FINAL    := $(RECOVERY)/final
+RECOVERY_CONFIG   := flow/recovery.mk
+RECOVERY_SCRIPTS  := flow/recover.tcl flow/global_route.tcl flow/fill.tcl flow/stage_figures.tcl \
+                     $(RECOVERY_CONFIG) flow/config.mk tools/variant.mk
+RECOVERY_FLOW      = $(call LAYOUT_FLOW_WITH,$(RECOVERY_CONFIG),$(RECOVERY_HOME))
+
+# Margins of the recovery, in ps: the setup slack that a cell moved to a
+# higher threshold voltage must leave, the setup slack below which an end is
+# repaired, the hold slack that every end keeps, and what a removed hold
+# buffer must leave on top of that for the wire of the rejoined net. The
+# router's timing read setup 8.7 ps worse than sign-off on release 1.0, so
+# the repair margin of 15 ps stands for about 24 ps in sign-off.
+RECOVERY_SETUP_MARGIN := 18
+RECOVERY_SETUP_REPAIR := 15
+RECOVERY_HOLD_MARGIN  := 5
+RECOVERY_HOLD_GUARD   := 1
+RECOVERY_SETTINGS     := $(RECOVERY_SETUP_MARGIN) $(RECOVERY_SETUP_REPAIR) $(RECOVERY_HOLD_MARGIN) \
+                         $(RECOVERY_HOLD_GUARD) $(LAYOUT_THREADS)
+
+.PHONY: recovery
+
+recovery: $(RECOVERY_FINAL)/$(TOP).def
+
+$(STAMPS)/recovery: $(FINAL_DIR)/$(TOP).def FORCE
+	$(call stamp,$(STAMPS)/final $(RECOVERY_SCRIPTS) $(CONSTRAINTS) signoff/$(TOP).design.toml,$(RECOVERY_SETTINGS))
+
+$(RECOVERY_RESULTS)/6_1_fill.odb: $(STAMPS)/recovery
+	@rm -rf $(RECOVERY_HOME) $(RECOVERY_FINAL)
+	@mkdir -p $(RECOVERY_RESULTS) $(RECOVERY_REPORTS)
+	cp $(RESULTS)/6_final.sdc $(RECOVERY_RESULTS)/6_1_fill.sdc
+	RECOVER_START=$(abspath $(RESULTS))/6_final.odb RECOVER_SPEF=$(abspath $(RESULTS))/6_final.spef \
+	RECOVER_MODES="$(VIEWS_MODES)" RECOVER_SDC_func="$(call mode_sdc,func)" RECOVER_SDC_shift="$(call mode_sdc,shift)" \
+	RECOVER_SETUP_MARGIN=$(RECOVERY_SETUP_MARGIN) RECOVER_SETUP_REPAIR=$(RECOVERY_SETUP_REPAIR) \
+	RECOVER_HOLD_MARGIN=$(RECOVERY_HOLD_MARGIN) RECOVER_HOLD_GUARD=$(RECOVERY_HOLD_GUARD) \
+	RECOVER_STAGE=6_0_recover RECOVER_OUTPUT=$(abspath $(RECOVERY_RESULTS))/6_0_recover.odb \
+	    $(RECOVERY_FLOW) run RUN_SCRIPT=$(abspath flow/recover.tcl) RUN_LOG_NAME_STEM=6_0_recover > /dev/null
+	cp $(RECOVERY_RESULTS)/6_0_recover.odb $@
+	@cat $(RECOVERY_REPORTS)/6_0_recover_figures.txt
+
+# The stock final step on the recovered database, and the layout's figures
+$(RECOVERY_FINAL)/$(TOP).def: $(RECOVERY_RESULTS)/6_1_fill.odb
+	@rm -f $(RECOVERY_RESULTS)/6_final.* $(RECOVERY_FINAL)/$(TOP).*
+	@mkdir -p $(RECOVERY_FINAL)
+	$(RECOVERY_FLOW) do-6_report do-gds
+	cp $(RECOVERY_RESULTS)/6_1_fill.sdc $(RECOVERY_RESULTS)/6_final.sdc
+	@$(RECOVERY_FLOW) run RUN_SCRIPT=$(abspath flow/stage_figures.tcl) RUN_LOG_NAME_STEM=figures_6_final \
+	    FIGURES_STAGE=6_final FIGURES_ODB=6_final.odb FIGURES_SDC=6_final.sdc FIGURES_WIRES=extracted \
+	    FIGURES_DRC=$(abspath $(RECOVERY_REPORTS))/6_0_recover_drc.rpt FIGURES_CONGESTION= > /dev/null
+	@cat $(RECOVERY_REPORTS)/6_final_figures.txt
+	cp $(RECOVERY_RESULTS)/6_final.gds $(RECOVERY_FINAL)/$(TOP).gds
+	cp $(RECOVERY_RESULTS)/6_final.def $@
+
+$(RECOVERY_FINAL)/$(TOP).gds: $(RECOVERY_FINAL)/$(TOP).def
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
@@ -261,8 +329,8 @@ VIEWS_MODES := func shift
 VIEWS_KEPT  := $(addprefix $(TOP),.lef _slow.lib _fast.lib) $(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc)
 VIEWS_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .def .v .spef) $(addprefix $(VIEWS)/,$(VIEWS_KEPT))
 
-# Liberty of one corner (SS or FF): both Vt flavors and the SRAM
-corner_liberty = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+# Liberty of one corner (SS or FF): the three Vt flavors and the SRAM
+corner_liberty = $(foreach vt,LVT SLVT RVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
     AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
     SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -270,7 +338,7 @@ CORNER_slow := SS
 CORNER_fast := FF
 
 # Constraint files of a mode, in the order that sign-off reads them
-mode_sdc = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open("signoff/$(TOP).toml", "rb"))["mode"]; \
+mode_sdc = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open("signoff/$(TOP).design.toml", "rb"))["mode"]; \
     print(" ".join(next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[1])))' $(1))
 
 .PHONY: views views-commit power-handoff check-views check-views-bad
@@ -298,7 +366,7 @@ $(VIEWS)/$(TOP).lef: $(VIEWS_ODB) flow/views_abstract.tcl flow/views_header.tcl
 
 # Each mode's constraints are written out on the routed block at the slow
 # corner, with the port budgets' reference register resolved.
-$(VIEWS)/$(TOP)_%.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(CONSTRAINTS) signoff/$(TOP).toml flow/views_constraints.tcl \
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(CONSTRAINTS) signoff/$(TOP).design.toml flow/views_constraints.tcl \
                        flow/views_header.tcl
 	@mkdir -p $(VIEWS_WORK)
 	VIEWS_LIBERTY="$(call corner_liberty,SS)" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
@@ -317,6 +385,26 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/model.sdc flow/v
 	VIEWS_LIBERTY="$(call corner_liberty,$(CORNER_$*))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
 	    VIEWS_SDC=$(VIEWS_WORK)/model.sdc VIEWS_LIBRARY=$(TOP)_$* VIEWS_OUTPUT=$@ \
 	    $(call LAYOUT_SESSION,flow/views_liberty.tcl,$(VIEWS_WORK)/liberty_$*.log)
+
+# Views of release 1.1, from the recovered layout, kept in views/1.1/
+VIEWS_1V1 := build/views-1.1
+
+$(addprefix $(RECOVERY_RESULTS)/6_final,.odb .spef .v .def .gds): $(RECOVERY_FINAL)/$(TOP).def
+
+.PHONY: views-1.1 views-1.1-kept views-1.1-commit check-views-1.1
+
+views-1.1: recovery
+	$(MAKE) --no-print-directory views VIEWS=$(VIEWS_1V1) VIEWS_FROM=$(RECOVERY_RESULTS)
+
+views-1.1-kept: recovery
+	$(MAKE) --no-print-directory $(addprefix $(VIEWS_1V1)/,$(VIEWS_KEPT)) VIEWS=$(VIEWS_1V1) VIEWS_FROM=$(RECOVERY_RESULTS)
+
+views-1.1-commit: views-1.1-kept
+	@mkdir -p views/1.1
+	cp $(addprefix $(VIEWS_1V1)/,$(VIEWS_KEPT)) views/1.1/
+
+check-views-1.1: recovery
+	$(MAKE) --no-print-directory check-views VIEWS=$(VIEWS_1V1) VIEWS_FROM=$(RECOVERY_RESULTS)
 
 # ----------------------------------------------------------------------------
 # Checks of the views
@@ -405,7 +493,7 @@ ci:
 SIZE_DEF        ?= $(RESULTS)/3_place.def
 SIZE_ROUTED_DEF ?= $(FINAL_DIR)/$(TOP).def
 SIZE_REPORT     ?= $(CHECKS)/size.rpt
-SIZE_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOORPLAN_LEFS)
+SIZE_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
 
 check-size:
 	@python3 scripts/check_size.py --placed $(SIZE_DEF) --routed $(SIZE_ROUTED_DEF) --lef $(SIZE_LEFS) \
@@ -417,17 +505,27 @@ SIZE_BAD := SIZE_DEF=tests/cases/size_bad/placed.def SIZE_ROUTED_DEF=tests/cases
 check-size-bad:
 	$(call EXPECT_FAILURE,check-size $(SIZE_BAD) SIZE_REPORT=$(CHECKS)/size_bad.rpt,placed cells are 8.* outside,$(CHECKS)/size_bad.rpt)
 
-# Rebuilds the level to GDS and the views that the repository keeps, runs the
-# sign-off command whole, then the project's own checks on the routed design
-# SIGNOFF_ARGS can add --record or --release to the sign-off command
-SIGNOFF_ARGS ?=
+# Rebuilds both releases to GDS and the views that the repository keeps, runs
+# the sign-off command whole on each, then the project's own checks on each
+# routed design. SIGNOFF_CONFIGS picks the releases (tof_depth for 1.0,
+# tof_depth-recovery for 1.1) and SIGNOFF_ARGS can add --record or --release.
+SIGNOFF_CONFIGS ?= $(TOP) $(TOP)-recovery
+SIGNOFF_ARGS    ?=
 
-signoff: final $(addprefix $(VIEWS)/,$(VIEWS_KEPT))
+SIGNOFF_NEEDS_$(TOP)          := final $(addprefix $(VIEWS)/,$(VIEWS_KEPT))
+SIGNOFF_NEEDS_$(TOP)-recovery := recovery views-1.1-kept
+SIGNOFF_FROM_$(TOP)           := $(abspath $(RESULTS))
+SIGNOFF_FROM_$(TOP)-recovery  := $(abspath $(RECOVERY_RESULTS))
+SIGNOFF_CHECKS_$(TOP)          := build/checks/routed
+SIGNOFF_CHECKS_$(TOP)-recovery := build/checks/recovery
+
+signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_NEEDS_$(config)))
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 6 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks check-size CHECK_NETLIST=$(abspath $(RESULTS))/6_final.v \
-	    CHECK_DEF=$(abspath $(RESULTS))/6_final.def CHECK_SPEF=$(abspath $(RESULTS))/6_final.spef \
-	    CHECKS=build/checks/routed || status=1; \
+	$(foreach config,$(SIGNOFF_CONFIGS),\
+	signoff run signoff/$(config).toml --out build/signoff/$(config) -j 6 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks check-size CHECK_NETLIST=$(SIGNOFF_FROM_$(config))/6_final.v \
+	    CHECK_DEF=$(SIGNOFF_FROM_$(config))/6_final.def CHECK_SPEF=$(SIGNOFF_FROM_$(config))/6_final.spef \
+	    SIZE_ROUTED_DEF=$(SIGNOFF_FROM_$(config))/6_final.def CHECKS=$(SIGNOFF_CHECKS_$(config)) || status=1;) \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -444,10 +542,10 @@ CHECK_NETLIST ?= $(RESULTS)/3_place.v
 CHECK_DEF     ?= $(RESULTS)/3_place.def
 CHECK_SPEF    ?=
 
-CELL_LIBERTY := $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*))
+CELL_LIBERTY := $(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*))
 SRAM_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 SRAM_MODEL   := tb/models/fakeram_256x64.sv
-CHECK_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOORPLAN_LEFS)
+CHECK_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
 FUNC_SDC     := constraints/tof_depth_func.sdc constraints/clocks.sdc constraints/ports.sdc \
                 constraints/crossings.sdc
 
@@ -562,3 +660,62 @@ $(POWER_HANDOFF)/power.rpt: $(addprefix $(VIEWS_FROM)/6_final,.v .def .spef) $(P
 # The idle activity is taken from the workload run
 power-bad:
 	$(call EXPECT_FAILURE,power POWER_LOADS=tests/cases/power_bad/loads.txt POWER_WORK=$(CHECKS)/power_bad POWER_REPORT=$(CHECKS)/power_bad.rpt,idle standard-cell power is,$(CHECKS)/power_bad.rpt)
+
+# ----------------------------------------------------------------------------
+# DRC coverage over several seeds
+# ----------------------------------------------------------------------------
+
+.PHONY: drc-coverage drc-coverage-report drc-coverage-bad
+
+# One sign-off run judges a fifth of the die's windows, drawn by its seed.
+# The draw seldom falls on the four window rows over the SRAMs, so these ten
+# seeds, the best ten of 21 tried on the 1.0 layout, judge 213 of its 288
+# windows (74.0%) and the check fails until more seeds are added.
+DRC_CONFIG    ?= signoff/$(TOP)-recovery.toml
+DRC_SEEDS     ?= 1 2 3 6 9 10 15 16 24 25
+DRC_JOBS      ?= 3
+DRC_WINDOW    ?= 10
+DRC_THRESHOLD ?= 90
+DRC_OUT       ?= build/signoff-drc
+DRC_REPORT    ?= $(DRC_OUT)/coverage.rpt
+DRC_RUNS      ?= $(addprefix $(DRC_OUT)/seed_,$(DRC_SEEDS))
+
+# Layout file that the configuration names
+config_file = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"][sys.argv[2]])' \
+    $(DRC_CONFIG) $(1))
+DRC_DEF ?= $(call config_file,def)
+DRC_GDS ?= $(call config_file,gds)
+
+# A seed's run is reused while its stamp holds, which covers the seed, the
+# configurations and the layout. The script also holds each report's layout
+# hashes to the current files.
+.PRECIOUS: $(DRC_OUT)/seed_%.stamp
+
+$(DRC_OUT)/seed_%.stamp: FORCE
+	$(call stamp,$(DRC_CONFIG) $(wildcard signoff/*.toml) $(DRC_DEF) $(DRC_GDS),$(DRC_CONFIG) seed $*)
+
+$(DRC_OUT)/seed_%/report.json: $(DRC_OUT)/seed_%.stamp
+	@rm -rf $(DRC_OUT)/seed_$*
+	@echo "drc: seed $*"
+	@signoff run $(DRC_CONFIG) --only drc --seed $* --out $(DRC_OUT)/seed_$* -j 1 > $(DRC_OUT)/seed_$*.log 2>&1 \
+	    || echo "drc: seed $* exited with $$?, see $(DRC_OUT)/seed_$*.log"
+
+drc-coverage:
+	@mkdir -p $(DRC_OUT)
+	@$(MAKE) --no-print-directory -j $(DRC_JOBS) $(addsuffix /report.json,$(DRC_RUNS))
+	@$(MAKE) --no-print-directory drc-coverage-report
+
+drc-coverage-report:
+	@python3 scripts/drc_coverage.py $(DRC_RUNS) --def $(DRC_DEF) $(if $(DRC_GDS),--gds $(DRC_GDS)) \
+	    --window $(DRC_WINDOW) --threshold $(DRC_THRESHOLD) --report $(DRC_REPORT)
+
+# Two made-up runs on a die of 2 x 2 windows: the first alone covers a
+# quarter of it, and the second breaks a rule outside the stock classes.
+DRC_BAD     := $(CHECKS)/drc_coverage_bad
+DRC_BAD_SET := DRC_DEF=tests/cases/drc_coverage_bad/die.def DRC_GDS=
+
+drc-coverage-bad:
+	@rm -rf $(DRC_BAD)
+	@python3 tests/cases/drc_coverage_bad/make_runs.py $(DRC_BAD)
+	$(call EXPECT_FAILURE,drc-coverage-report $(DRC_BAD_SET) DRC_RUNS=$(DRC_BAD)/seed_1 DRC_REPORT=$(DRC_BAD)/low.rpt,coverage 25.0% is under 90%,$(DRC_BAD)/low.rpt)
+	$(call EXPECT_FAILURE,drc-coverage-report $(DRC_BAD_SET) DRC_RUNS="$(DRC_BAD)/seed_1 $(DRC_BAD)/seed_2" DRC_THRESHOLD=0 DRC_REPORT=$(DRC_BAD)/marker.rpt,seed 2 V1.S.1 .* column 1 row 1,$(DRC_BAD)/marker.rpt)
