@@ -657,6 +657,25 @@ $(POWER_HANDOFF)/power.rpt: $(addprefix $(VIEWS_FROM)/6_final,.v .def .spef) $(P
 	    CHECK_SPEF=$(VIEWS_FROM)/6_final.spef POWER_WORK=$(POWER_HANDOFF) POWER_REPORT=$@.new
 	@mv $@.new $@
 
+# Leakage of both releases' routed layouts at SS and TT, from Liberty alone
+LEAKAGE_RELEASES := 1.0 1.1
+LEAKAGE_FROM_1.0 := $(RESULTS)
+LEAKAGE_FROM_1.1 := $(RECOVERY_RESULTS)
+CORNER_SS_LIBERTY = $(call corner_liberty,SS)
+CORNER_TT_LIBERTY = $(CELL_LIBERTY) $(SRAM_LIBERTY)
+
+.PHONY: leakage
+
+leakage:
+	@mkdir -p $(CHECKS)/leakage
+	@$(foreach release,$(LEAKAGE_RELEASES),$(foreach corner,SS TT,\
+	LEAKAGE_ODB=$(LEAKAGE_FROM_$(release))/6_final.odb LEAKAGE_CORNER=$(corner) \
+	    LEAKAGE_LEFS=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	    LEAKAGE_LIBERTY="$(CORNER_$(corner)_LIBERTY)" LEAKAGE_SDC="$(FUNC_SDC)" \
+	    LEAKAGE_REPORT=$(CHECKS)/leakage/$(release)_$(corner).rpt \
+	    $(call LAYOUT_SESSION,flow/leakage.tcl,$(CHECKS)/leakage/$(release)_$(corner).log) && \
+	cat $(CHECKS)/leakage/$(release)_$(corner).rpt &&))true
+
 # The idle activity is taken from the workload run
 power-bad:
 	$(call EXPECT_FAILURE,power POWER_LOADS=tests/cases/power_bad/loads.txt POWER_WORK=$(CHECKS)/power_bad POWER_REPORT=$(CHECKS)/power_bad.rpt,idle standard-cell power is,$(CHECKS)/power_bad.rpt)
