@@ -271,12 +271,13 @@ RECOVERY_FLOW      = $(call LAYOUT_FLOW_WITH,$(RECOVERY_CONFIG),$(RECOVERY_HOME)
 # Margins of the recovery, in ps: the setup slack that a cell moved to a
 # higher threshold voltage must leave, the setup slack below which an end is
 # repaired, the hold slack that every end keeps, and what a removed hold
-# buffer must leave on top of that for the wire of the rejoined net. The
-# router's timing read setup 8.7 ps worse than sign-off on release 1.0, so
-# the repair margin of 15 ps stands for about 24 ps in sign-off.
-RECOVERY_SETUP_MARGIN := 18
-RECOVERY_SETUP_REPAIR := 15
-RECOVERY_HOLD_MARGIN  := 5
+# buffer must leave on top of that for the wire of the rejoined net. On the
+# first recovered layout sign-off read setup 4.4 ps better and hold 1.6 ps
+# worse than the router's timing (record 016), so the repair aims at 20 ps
+# of setup and 7 ps of hold for sign-off's 20 and 5.
+RECOVERY_SETUP_MARGIN := 24
+RECOVERY_SETUP_REPAIR := 20
+RECOVERY_HOLD_MARGIN  := 7
 RECOVERY_HOLD_GUARD   := 1
 RECOVERY_SETTINGS     := $(RECOVERY_SETUP_MARGIN) $(RECOVERY_SETUP_REPAIR) $(RECOVERY_HOLD_MARGIN) \
                          $(RECOVERY_HOLD_GUARD) $(LAYOUT_THREADS)
