@@ -20,6 +20,12 @@ at 1066.67 MHz and the register clock at 200 MHz. The block abuts the camera
 subsystem's stream DMA along its north edge. Ports and registers are
 specified in "tof_depth Depth Processor: Interface", sections 1 to 3.
 
+Release 1.1 is the same block after a power and area recovery on its routed
+layout (record 016). Outline, pins, clock trees and supply straps are
+unchanged. It contains 57,239 standard cells, 81.8% of them RVT, 16.8% LVT
+and 1.5% SLVT, with 547 hold buffers in place of 2,055. The figures of this
+document are those of release 1.0 unless a table gives both.
+
 2. Pins
 =======
 
@@ -226,21 +232,25 @@ to the chip's own budget.
 
 .. table:: Static drop at the feed points
 
-   ======= ============ =========== ========
-   Rail    Block power  Worst drop  Limit
-   ======= ============ =========== ========
-   ``VDD`` 29.5 mW      14.8 mV     3%
-                        (2.12%)
-   ``VSS`` 29.5 mW      15.3 mV     3%
-                        (2.18%)
-   ======= ============ =========== ========
+   ======= ======= ============ =========== ========
+   Rail    Release Block power  Worst drop  Limit
+   ======= ======= ============ =========== ========
+   ``VDD`` 1.0     29.5 mW      14.8 mV     3%
+                                (2.12%)
+   ``VSS`` 1.0     29.5 mW      15.3 mV     3%
+                                (2.18%)
+   ``VDD`` 1.1     29.1 mW      14.8 mV     3%
+                                (2.11%)
+   ``VSS`` 1.1     29.1 mW      15.2 mV     3%
+                                (2.17%)
+   ======= ======= ============ =========== ========
 
 The drop check takes each SRAM at its typical Liberty's power under the
 workload plus the specification's 1.5 mW, 21.7 mW for the nine, which is
 more than 1.5 mW for each SRAM at full rate would give. The figures are
 therefore estimates, and pessimistic in this respect. They are from the
-whole sign-off run of record 015, and the worst drop lies at the SRAMs of
-the peak detector's line buffers.
+whole sign-off runs of records 015 and 016, and the worst drop lies at the
+SRAMs of the peak detector's line buffers.
 
 7. Hand-off views
 =================
@@ -255,7 +265,10 @@ that make writes it, and the sign-off run compares it with the one just built.
 Text files must be equal, and Liberty figures may differ by 1% or 0.5 ps.
 ``make views-commit`` copies the five files from ``build/views/`` into
 ``views/`` and is run with every layout of record. The GDS, DEF, netlist, SPEF
-and power files are never committed.
+and power files are never committed. Release 1.1's views are written the same
+way by ``make views-1.1`` into ``build/views-1.1/`` and kept in
+``views/1.1/`` by ``make views-1.1-commit``. Their clock insertion delays lie
+within 0.2 ps of release 1.0's.
 
 .. table:: Views
 
@@ -307,19 +320,19 @@ port by port against the routed block with its extracted wires and that
 corner's Liberty alone. Every port is given a zero external delay against each
 clock in turn, with no uncertainty and the block's loads and derates, and
 every setup, hold and clock-to-output arc must lie within 5 ps of the block's.
-The table gives the largest difference of each kind on the routed layout of
-record 015.
+The table gives the largest difference of each kind on the routed layouts of
+records 015 (release 1.0) and 016 (release 1.1, ``make check-views-1.1``).
 
 .. table:: Port arcs of the models against the routed block
 
-   ========================== ======= ============= =============
-   Arc                        Arcs    Slow model    Fast model
-   ========================== ======= ============= =============
-   input setup                150     0.0 ps        0.0 ps
-   input hold                 150     0.0 ps        0.0 ps
-   clock-to-output, latest    183     0.6 ps        0.4 ps
-   clock-to-output, earliest  183     0.4 ps        0.2 ps
-   ========================== ======= ============= =============
+   ========================== ======= ============= ============= ============= =============
+   Arc                        Arcs    Slow, 1.0     Fast, 1.0     Slow, 1.1     Fast, 1.1
+   ========================== ======= ============= ============= ============= =============
+   input setup                150     0.0 ps        0.0 ps        0.0 ps        0.0 ps
+   input hold                 150     0.0 ps        0.0 ps        0.0 ps        0.0 ps
+   clock-to-output, latest    183     0.6 ps        0.4 ps        0.7 ps        0.4 ps
+   clock-to-output, earliest  183     0.4 ps        0.2 ps        0.5 ps        0.2 ps
+   ========================== ======= ============= ============= ============= =============
 
 ``make check-views-bad`` shows the checks failing: once with the slow model
 in place of the fast one, and once with the slow model's setup arc at
@@ -345,7 +358,7 @@ activity files and the logs of the traced runs lie beside it.
    quarter  quarter     quarter  1     122,876 cycles  ``quarter.saif``
    ======== =========== ======== ===== =============== ==================
 
-The split below is from the routed layout of record 015. The clock tree holds
+The split below is from the routed layouts of records 015 and 016. The clock tree holds
 the buffers and clock gates on clock nets with the wires they drive, and the
 registers hold the flops with their clock pins. The SRAM share is an estimate
 of 1.5 mW per SRAM at one access a cycle, scaled by the share of cycles with
@@ -353,13 +366,20 @@ its chip enable high, so every total is an estimate too.
 
 .. table:: Power by kind, in mW
 
-   ========= =========== ========== ======= ================ =======
-   Load      Clock tree  Registers  Logic   SRAMs (estimate) Total
-   ========= =========== ========== ======= ================ =======
-   full      2.849       3.803      1.493   3.796            11.941
-   idle      0.919       0.080      0.091   0.000            1.091
-   quarter   1.442       1.183      0.464   0.945            4.034
-   ========= =========== ========== ======= ================ =======
+   ========= ======= =========== ========== ======= ================ =======
+   Load      Release Clock tree  Registers  Logic   SRAMs (estimate) Total
+   ========= ======= =========== ========== ======= ================ =======
+   full      1.0     2.849       3.803      1.493   3.796            11.941
+   idle      1.0     0.919       0.080      0.091   0.000            1.091
+   quarter   1.0     1.442       1.183      0.464   0.945            4.034
+   full      1.1     2.834       3.677      1.223   3.796            11.530
+   idle      1.1     0.919       0.041      0.030   0.000            0.991
+   quarter   1.1     1.438       1.117      0.359   0.945            3.859
+   ========= ======= =========== ========== ======= ================ =======
+
+The 1.1 rows are from release 1.1's hand-off (``make views-1.1``, record
+016). Standard-cell leakage at full load falls from 0.115 to 0.031 mW, and
+the idle share from 13.4% to 12.8% of the cells' full-load power.
 
 8. SRAM models
 ==============
@@ -387,3 +407,8 @@ The limitations below are also listed in the README.
 - The SRAMs have a typical view only, so every path through an SRAM, the
   SRAM share of the power figures and the static drop are estimates
   (section 8).
+- The sign-off command's DRC judges a sample of the die's 10 um windows in
+  each run. Release 1.1 was judged on 182 (63.2%) of the 288 windows over
+  six seeds, under the 90% asked for, and the windows over the SRAM row
+  are drawn least (record 016). No marker outside the stock classes was
+  found.

@@ -9,12 +9,20 @@ to depth at a 0.25 mm LSB, and returns spot records and a dense depth map on a
 4x4-pixel grid on two 64-bit AXI4-Streams. It is one flat ASAP7 block at
 1066.67 MHz with nine 256x64 SRAMs and 24 footprint lanes.
 
+Two releases build from this repository. Release 1.0 is the routed layout
+of record 015. Release 1.1 is the same layout after a power and area
+recovery on its routed database (record 016): hold buffers that the
+extracted timing does not need are gone, and cells with setup slack to spare
+have moved to a higher threshold voltage. Logic, pins, outline, clock tree
+and supply straps are those of release 1.0.
+
 ![Routed layout](doc/layout.png)
 
 The layout above is the routed design of record 015, built from a clean
 checkout of commit 76c6e87 (RTL of commit 25d5b30): nine SRAMs in a row
 along the south edge, paired back to back, the streams' pins along the north
-edge and the register port on the west.
+edge and the register port on the west. Release 1.1 keeps its placement but
+for the removed hold buffers.
 
 ## Targets and results
 
@@ -70,6 +78,47 @@ budgets, resets, modes and scan chains, the SRAM views to be replaced, the
 power figures with their activity files and the drop with its feed
 assumption.
 
+## Release 1.1
+
+Release 1.1 is built by `make recovery` from release 1.0's routed database
+(flow/recover.tcl, record 016). The stage times both modes at SS and FF on
+the extracted layout, removes the hold buffers that keep 8 ps of hold
+without them, reroutes their nets, moves cells with setup slack to spare
+from SLVT to LVT and from LVT to RVT one at a time, and repairs the ends
+that then fall short. Its sign-off configuration,
+signoff/tof_depth-recovery.toml, holds the released layout frozen (logic,
+pins, pin order, outline, clock tree, and the M8 and M9 straps) and the
+targets below as goals. The equivalence check proves the recovered netlist
+against release 1.0's synthesis netlist. Its views are kept in views/1.1/.
+
+The table sets each target of release 1.1 beside release 1.0. The 1.0
+figures are those of record 015 (commit 76c6e87), and the 1.1 figures those
+of record 016 (the layout of commit 87af141), from the whole sign-off run of each
+configuration, `make leakage` and the project's own checks.
+
+| Target of 1.1 | Required | 1.0 | 1.1 | State |
+|---|---|---|---|---|
+| Hold buffers | at most 1,100 | 2,055 | 547 | met |
+| Routed standard cells | at most 57,800 | 58,747 | 57,239 | met |
+| Standard-cell power at full load, TT, sign-off | at least 2% below 1.0 | 7.759 mW | 7.317 mW (-5.7%) | met |
+| Standard-cell power at full load, TT, scripts/power.py | at least 2% below 1.0 | 8.145 mW | 7.733 mW (-5.1%) | met (estimate) |
+| Standard-cell leakage at TT, sign-off | at least 20% below 1.0 | 0.1163 mW | 0.0315 mW (-73%) | met |
+| Standard-cell leakage at SS, `make leakage` | recorded | 0.879 mW | 0.256 mW (-71%) | recorded |
+| Setup at SS, func and shift | at least +20 ps | +29.7 ps, +6.22 ns | +23.3 ps, +6.02 ns | met |
+| Hold at FF, func and shift | at least +5 ps | +8.4 ps, +8.4 ps | +6.5 ps, +6.5 ps | met |
+| Idle power over full load, cells | at most 15% | 13.4% (1.091 of 8.145 mW) | 12.8% (0.991 of 7.733 mW) | met (estimate) |
+| Quarter load over full load | at most 40% | 33.8% (4.034 of 11.941 mW) | 33.5% (3.859 of 11.530 mW) | met (estimate) |
+| SLVT share | at most 32% | 5.1% | 1.5% (RVT 81.8%, LVT 16.8%) | met |
+| Port skew, clock slew | sign-off limits | 25.2 ps, 24.0 ps | 25.2 ps, 23.7 ps | met |
+| Static IR drop | at most 3% per rail | 2.12% VDD, 2.18% VSS | 2.11% VDD, 2.17% VSS | met (estimate) |
+| Outline, placed size | 28,485 um2, about 56,000 placed | 28,484 um2, 55,326 | unchanged | met |
+| DRC over the die | at least 90% of the 288 windows judged | 58 windows (20%) | 182 windows (63.2%) over six seeds, no marker outside the stock classes | missed |
+
+To rebuild either release from a clean checkout: `make final` builds 1.0
+(build/flow/final/), `make recovery` builds 1.1 from it (build/recovery/final/),
+and `make signoff` runs the sign-off command whole on both, then the own
+checks on each routed netlist.
+
 ## What is closed and what is open
 
 Closed: the specification (doc/specification.rst) with its interface
@@ -88,6 +137,15 @@ no layout for them. The project's own checks pass: the scan flush of the 16
 chains, Vt mix, size and power on the routed design, and the four-state
 check of the control outputs on the RTL. signoff/pending holds no row.
 
+Release 1.1 is closed as far as its targets go: the whole sign-off run of
+its configuration gave SIGNOFF PASS with 30 checks, the frozen check found
+no change to logic, pins, pin order, outline, clock tree or the M8 and M9
+straps, and all ten goals were met (record 016). The own checks pass on its
+routed netlist, its views are kept in views/1.1/ and pass
+`make check-views-1.1`, and release 1.0's configuration still gives
+SIGNOFF PASS on its unchanged layout. The drc check's coverage over seeds
+stays short of the 90% asked for, as listed below.
+
 RTL freeze is declared at commit 26fc368. The RTL after it changes only for
 a reason from a report, a review or a failing test, named in the commit.
 Commit 25d5b30 is the one such change: it keeps every read of the spot
@@ -102,11 +160,12 @@ condition under which it would differ (the depth scaler's first valid bit
 without its reset, which copies a valid that is low through a reset of two
 cycles or more; a guide word popped with no next word ready; a redundant
 term of the tracker's trailer load; and an extra write into a densifier row
-slot that holds no spot yet); hold buffers that the extracted layout would
-not need, since the repair works on the estimates before routing (890 of
-the 1,081 flop-to-flop ends that hold buffers would meet the 5 ps margin
-without them, record 014); and the power, drop and SRAM timing figures,
-which rest on the typical-only SRAM model.
+slot that holds no spot yet); in release 1.0, hold buffers that the
+extracted layout would not need, since the repair works on the estimates
+before routing (record 014), which release 1.1 removes; the drc check's
+coverage of the die, which stays under the 90% of windows that release 1.1
+asks for (182 of 288 windows, 63.2%, over six seeds, record 016); and the power, drop and SRAM timing figures, which
+rest on the typical-only SRAM model.
 
 ## Building and testing
 
@@ -120,18 +179,26 @@ the checks that fail on an unconstrained endpoint, an unmatched constraint,
 an illegal macro or an unconnected supply, the equivalence proof of the
 placed netlist against the RTL with its failing case (a read past the end
 of an array, which stops the proof), `signoff run --early` on the placed
-DEF, and the floorplan and scan check (scripts/check_floorplan.py) with its
-failing case.
+DEF, the floorplan and scan check (scripts/check_floorplan.py) with its
+failing case, and the drc coverage report (scripts/drc_coverage.py) with its
+failing case of two made-up runs.
 
 Other targets: `make sim` (the twelve bench runs), `make regression` (480-row
 scenes), `make eco` (repair of the routed database on extracted parasitics,
-where a check fails), `make final` (routed database and GDS), `make views`
+where a check fails), `make final` (routed database and GDS), `make recovery` (release 1.1 from
+the routed database of 1.0), `make views`
 and `make check-views` (hand-off views with the power figures and their
 activity), `make views-commit` (renews the abstract, models and constraints
-kept in views/), `make signoff` (the sign-off command whole on the final
-database, then the own checks on the routed netlist; `SIGNOFF_ARGS=--record`
-or `SIGNOFF_ARGS=--release` passes a flag to the sign-off command), `make checks` (scan
-flush, four-state outputs, Vt mix, power) and `make check-size`. The layout
+kept in views/), `make views-1.1`, `make check-views-1.1` and
+`make views-1.1-commit` (the same for release 1.1, kept in views/1.1/),
+`make signoff` (the sign-off command whole on both releases, then the own
+checks on each routed netlist; `SIGNOFF_CONFIGS=tof_depth` or
+`SIGNOFF_CONFIGS=tof_depth-recovery` picks one, and `SIGNOFF_ARGS=--record`
+or `SIGNOFF_ARGS=--release` passes a flag to the sign-off command), `make
+checks` (scan flush, four-state outputs, Vt mix, power), `make check-size`,
+`make leakage` (leakage of both releases at SS and TT) and `make
+drc-coverage` (the drc check alone over several seeds, with the windows that
+they judge together). The layout
 stages are redone when their inputs' content or the thread count
 (LAYOUT_THREADS, 6 by default) changes.
 
@@ -152,8 +219,8 @@ tool-specific command of the project lives.
 | tests/cases/ | generated bench cases and the floorplan check's failing case |
 | constraints/ | SDC by mode: func, shift, and the flow's |
 | flow/ | floorplan, power grid, scan, clock, routing and view scripts and settings |
-| views/ | abstract, timing models and constraints of the routed block, written by `make views` |
+| views/ | abstract, timing models and constraints of the routed block, written by `make views`; release 1.1's in views/1.1/ |
 | scripts/ | own checks |
-| signoff/ | sign-off configuration, locked limits, open items |
+| signoff/ | sign-off configurations of both releases, locked limits, open items |
 | runs/ | table of runs and records of the deciding ones |
 | tools/ | tool-specific commands, versions and steps |
