@@ -233,7 +233,26 @@ reaches those windows at all. The report lists every window never judged
 with its extent. The whole sign-off run of section 4 judged 58 windows of
 its own draw, which are not counted here.
 
-7. Not run
+7. Release run and rebuild
+==========================
+
+After the record was committed (commit ca455d0), the sign-off command ran
+whole on the same build with ``--release``. The release bars apply, and
+signoff/pending and tb/pending hold no row.
+
+::
+
+    PASS  goals        10 of 10 items passed
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS tof_depth-recovery: 31 passed; not applicable: antenna, levels, faults
+
+A clean checkout of commit 3fa0804 with an empty build folder then ran
+``make recovery``, which rebuilt release 1.0 from synthesis and release 1.1
+from it. Both DEF files are byte for byte those of the sign-off runs, and
+the GDS files differ only in KLayout's time stamps. The sign-off runs
+themselves were made on the working build, not on that checkout.
+
+8. Not run
 ==========
 
 No cell was sized down: the stage moves threshold voltage only, since

@@ -138,7 +138,8 @@ chains, Vt mix, size and power on the routed design, and the four-state
 check of the control outputs on the RTL. signoff/pending holds no row.
 
 Release 1.1 is closed as far as its targets go: the whole sign-off run of
-its configuration gave SIGNOFF PASS with 30 checks, the frozen check found
+its configuration gave SIGNOFF PASS with 30 checks, and with 31 under
+`--release` against the committed record, the frozen check found
 no change to logic, pins, pin order, outline, clock tree or the M8 and M9
 straps, and all ten goals were met (record 016). The own checks pass on its
 routed netlist, its views are kept in views/1.1/ and pass
