@@ -21,12 +21,25 @@ module densifier
     // Guide bins, from the peak detector
     input  guide_word_t guide,
 
-    // Measured spot rows, from the tracker's write-back. A row may start only
-    // while dense_spot_ready is high, and then runs to its row_end beat.
-    input  dense_spot_t dense_spot,
-    output logic        dense_spot_ready,
-    input  logic        frame_rows_done_valid,
-    input  logic        frame_rows_done_parity,
+    // Spot rows and frame ends from the tracker's write-back. A row is sent
+    // only while queue_ready is high.
+    input  row_entry_t    row_entry,
+    output logic          queue_ready,
+
+    // Guide lookups of the write-back
+    input  guide_lookup_t lookup,
+    output logic          lookup_done,
+    output logic [3:0]    lookup_value,
+
+    // Row reads from the list
+    output logic          row_read_start,
+    output logic [8:0]    row_read_first,
+    output logic [5:0]    row_read_count,
+    input  list_load_t    row_read,
+
+    // List stores, for the retention check alone
+    input  logic          list_store,
+    input  logic [8:0]    list_store_address,
 
     // Dense beats, toward dense_output
     output logic        beat_valid,
@@ -64,11 +77,9 @@ module densifier
     // ------------------------------------------------------------------------
 
     guide_word_t guide_in;
-    dense_spot_t spot_in;
-    logic        rows_done_in_valid;
-    logic        rows_done_in_parity;
+    row_entry_t  entry_in;
     logic        guide_in_clk;
-    logic        spot_in_clk;
+    logic        entry_in_clk;
     logic        control_clk;
 
     clock_gate guide_in_gate (
@@ -85,27 +96,95 @@ module densifier
         end
     end
 
-    clock_gate spot_in_gate (
+    clock_gate entry_in_gate (
         .clk       (clk),
-        .enable    (dense_spot.valid | spot_in.valid | rst),
+        .enable    (row_entry.valid | entry_in.valid | rst),
         .scan_en   (scan_en),
-        .gated_clk (spot_in_clk)
+        .gated_clk (entry_in_clk)
     );
 
-    always_ff @(posedge spot_in_clk) begin
-        spot_in <= dense_spot;
+    always_ff @(posedge entry_in_clk) begin
+        entry_in <= row_entry;
         if (rst) begin
-            spot_in.valid <= 1'b0;
+            entry_in.valid <= 1'b0;
         end
     end
 
-    always_ff @(posedge control_clk) begin
+    // ------------------------------------------------------------------------
+    // Row queue
+    // ------------------------------------------------------------------------
+
+    // Written-back rows wait here in order, each frame's rows followed by
+    // its end marker. A row leaves as its load starts, a marker at once.
+    localparam int QUEUE_BITS = $clog2(ROW_QUEUE);
+
+    logic [QUEUE_BITS-1:0] queue_head;
+    logic [QUEUE_BITS-1:0] queue_tail;
+    logic [QUEUE_BITS:0]   queue_count;
+    logic                  queue_push;
+    logic                  queue_pop;
+    logic                  head_valid;
+    row_entry_t            head;
+    row_entry_t            queue_entry [ROW_QUEUE];
+    logic                  marker_pop;
+    logic                  load_start;
+    logic                  queue_clk;
+
+    assign queue_push = entry_in.valid;
+    assign head_valid = queue_count != '0;
+    assign head       = queue_entry[queue_head];
+    assign marker_pop = head_valid & head.marker;
+    assign queue_pop  = marker_pop | load_start;
+
+    clock_gate queue_gate (
+        .clk       (clk),
+        .enable    (rst | queue_push | queue_pop | row_entry.valid | (queue_ready != queue_ready_next)),
+        .scan_en   (scan_en),
+        .gated_clk (queue_clk)
+    );
+
+    // Room is counted with the rows on their way, and a row is sent only a
+    // few cycles after the writer saw room, so no push finds the queue full.
+    logic                  queue_ready_next;
+    logic [QUEUE_BITS+1:0] queue_taken;
+
+    assign queue_taken      = {1'b0, queue_count} + (QUEUE_BITS+2)'(entry_in.valid) + (QUEUE_BITS+2)'(row_entry.valid);
+    assign queue_ready_next = queue_taken < (QUEUE_BITS+2)'(ROW_QUEUE);
+
+    always_ff @(posedge queue_clk) begin
         if (rst) begin
-            rows_done_in_valid <= 1'b0;
+            queue_head  <= '0;
+            queue_tail  <= '0;
+            queue_count <= '0;
+            queue_ready <= 1'b0;
         end else begin
-            rows_done_in_valid <= frame_rows_done_valid;
+            queue_count <= queue_count + (QUEUE_BITS+1)'(queue_push) - (QUEUE_BITS+1)'(queue_pop);
+            queue_ready <= queue_ready_next;
+            if (queue_push) begin
+                queue_tail <= (queue_tail == QUEUE_BITS'(ROW_QUEUE - 1)) ? '0 : queue_tail + 1'b1;
+            end
+            if (queue_pop) begin
+                queue_head <= (queue_head == QUEUE_BITS'(ROW_QUEUE - 1)) ? '0 : queue_head + 1'b1;
+            end
         end
-        rows_done_in_parity <= frame_rows_done_parity;
+    end
+
+    for (genvar q = 0; q < ROW_QUEUE; q++) begin : slot
+        logic       slot_clk;
+        row_entry_t slot_entry;
+
+        clock_gate slot_gate (
+            .clk       (clk),
+            .enable    (queue_push & (queue_tail == QUEUE_BITS'(q))),
+            .scan_en   (scan_en),
+            .gated_clk (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            slot_entry <= entry_in;
+        end
+
+        assign queue_entry[q] = slot_entry;
     end
 
     // ------------------------------------------------------------------------
@@ -135,7 +214,7 @@ module densifier
                 end else if (frame_finish && current_parity == 1'(p)) begin
                     active[p] <= 1'b0;
                 end
-                if (rows_done_in_valid && rows_done_in_parity == 1'(p)) begin
+                if (marker_pop && head.parity == 1'(p)) begin
                     rows_done[p] <= 1'b1;
                 end else if (frame_finish && current_parity == 1'(p)) begin
                     rows_done[p] <= 1'b0;
@@ -219,79 +298,74 @@ module densifier
     end
 
     // ------------------------------------------------------------------------
-    // Spot rows
+    // Row loads
     // ------------------------------------------------------------------------
 
-    // Two row buffers take the measured rows in turn. A buffer is held from
-    // its first spot until the band below its row has been issued.
+    // Two row buffers take the queued rows in turn. A buffer is held from its
+    // load until the band below its row has been issued, and a load reads
+    // the row's entries from the list and keeps the measured ones.
     logic [1:0]  held;
-    logic [1:0]  ended;
-    logic [1:0]  fetched;
-    logic [1:0]  held_next;
+    logic [1:0]  loaded;
+    logic        load_active;
     logic        load_buffer;
-    logic        load_buffer_next;
+    logic        load_first;
+    logic        load_end;
     logic [1:0]  row_parity;
     logic [8:0]  row_base       [2];
     logic [5:0]  row_count      [2];
     logic [1:0]  row_write;
-    logic        row_close;
     logic [1:0]  row_release;
-    logic        fetch_buffer;
-    logic        fetch_complete;
+
+    assign load_start = head_valid & ~head.marker & ~load_active & ~held[load_buffer];
+    assign load_end   = row_read.valid & row_read.last;
 
     always_comb begin
         for (int b = 0; b < 2; b++) begin
-            row_write[b] = spot_in.valid & spot_in.spot & (load_buffer == 1'(b));
+            row_write[b] = row_read.valid & row_read.measured & (load_buffer == 1'(b));
         end
-    end
-
-    assign row_close = spot_in.valid & spot_in.row_end & held[load_buffer] & ~ended[load_buffer];
-
-    always_comb begin
-        for (int b = 0; b < 2; b++) begin
-            if (row_release[b]) begin
-                held_next[b] = 1'b0;
-            end else if (row_write[b]) begin
-                held_next[b] = 1'b1;
-            end else begin
-                held_next[b] = held[b];
-            end
-        end
-        load_buffer_next = load_buffer ^ row_close;
     end
 
     always_ff @(posedge control_clk) begin
         if (rst) begin
-            held             <= '0;
-            ended            <= '0;
-            fetched          <= '0;
-            load_buffer      <= 1'b0;
-            dense_spot_ready <= 1'b0;
+            held           <= '0;
+            loaded         <= '0;
+            load_active    <= 1'b0;
+            load_buffer    <= 1'b0;
+            load_first     <= 1'b0;
+            row_read_start <= 1'b0;
         end else begin
-            held             <= held_next;
-            load_buffer      <= load_buffer_next;
-            dense_spot_ready <= ~held_next[load_buffer_next];
+            row_read_start <= load_start;
+            if (load_start) begin
+                load_active <= 1'b1;
+                load_first  <= 1'b1;
+            end else if (row_write[load_buffer]) begin
+                load_first <= 1'b0;
+            end
+            if (load_end) begin
+                load_active <= 1'b0;
+                load_buffer <= ~load_buffer;
+            end
             for (int b = 0; b < 2; b++) begin
-                if (row_write[b] && !held[b]) begin
-                    ended[b]   <= 1'b0;
-                    fetched[b] <= 1'b0;
+                if (row_release[b]) begin
+                    held[b] <= 1'b0;
+                end else if (load_start && load_buffer == 1'(b)) begin
+                    held[b] <= 1'b1;
                 end
-                if (row_close && load_buffer == 1'(b)) begin
-                    ended[b] <= 1'b1;
-                end
-                if (fetch_complete && fetch_buffer == 1'(b)) begin
-                    fetched[b] <= 1'b1;
+                if (load_start && load_buffer == 1'(b)) begin
+                    loaded[b] <= 1'b0;
+                end else if (load_end && load_buffer == 1'(b)) begin
+                    loaded[b] <= 1'b1;
                 end
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        for (int b = 0; b < 2; b++) begin
-            if (row_write[b] && !held[b]) begin
-                row_parity[b] <= spot_in.parity;
-                row_base[b]   <= spot_in.base;
-            end
+        if (load_start) begin
+            row_parity[load_buffer] <= head.parity;
+            row_base[load_buffer]   <= head.base;
+            row_read_first          <= head.first;
+            row_read_count          <= head.count;
         end
     end
 
@@ -299,13 +373,6 @@ module densifier
     // Row buffers
     // ------------------------------------------------------------------------
 
-    logic [1:0]  fetch_mode;
-    logic [5:0]  fetch_next;
-    logic [9:0]  fetch_x        [2];
-    logic [1:0]  fetch_dy       [2];
-    logic [1:0]  guide_write;
-    logic [5:0]  guide_index;
-    logic [3:0]  guide_value;
     logic [1:0]  sweep_start;
     logic [1:0]  sweep_step;
     logic [1:0]  left_valid;
@@ -327,18 +394,12 @@ module densifier
             .rst         (rst),
             .scan_en     (scan_en),
             .write_valid (row_write[b]),
-            .write_first (~held[b]),
-            .write_x     (spot_in.x),
-            .write_dy    (spot_in.y[1:0] - spot_in.base[1:0]),
-            .write_depth (spot_in.depth),
+            .write_first (load_first),
+            .write_x     (row_read.x),
+            .write_dy    (row_read.y_low - row_base[b][1:0]),
+            .write_depth (row_read.depth),
+            .write_guide (row_read.guide),
             .count       (row_count[b]),
-            .guide_valid (guide_write[b]),
-            .guide_index (guide_index),
-            .guide_value (guide_value),
-            .fetch_mode  (fetch_mode[b]),
-            .fetch_index (fetch_next),
-            .fetch_x     (fetch_x[b]),
-            .fetch_dy    (fetch_dy[b]),
             .sweep_start (sweep_start[b]),
             .sweep_step  (sweep_step[b]),
             .left_valid  (left_valid[b]),
@@ -355,149 +416,68 @@ module densifier
     end
 
     // ------------------------------------------------------------------------
-    // Guide fetch of the spots
+    // Guide lookups of the write-back
     // ------------------------------------------------------------------------
 
-    // Each spot reads its own bin from the ring while its row loads. A read
-    // that finds the ring port taken, or its bin row not yet complete, is
-    // replayed from that spot on.
-    logic        fetch_active;
-    logic [5:0]  fetch_count;
-    logic [5:0]  fetch_done;
-    logic        fetch_issue;
-    logic        fetch_replay;
-    logic        fetch_request;
-    logic        fetch_grant;
-    logic        fetch_parity;
-    logic [6:0]  fetch_row;
+    // One lookup at a time: slot, address, then a read at the lowest priority
+    // of the ring port once the bin row is complete.
+    logic [2:0]  lookup_stage;
+    logic        lookup_parity;
+    logic [6:0]  lookup_row;
+    logic [7:0]  lookup_column;
+    logic [5:0]  lookup_slot;
+    logic [8:0]  lookup_address;
+    logic        lookup_complete;
+    logic        lookup_request;
+    logic        lookup_grant;
+    logic        lookup_clk;
     logic [63:0] ring_read_data;
 
-    logic        fetch_1_valid;
-    logic [5:0]  fetch_1_index;
-    logic [6:0]  fetch_1_row;
-    logic [3:0]  fetch_1_word;
-    logic [3:0]  fetch_1_nibble;
-    logic        fetch_2_valid;
-    logic [5:0]  fetch_2_index;
-    logic [5:0]  fetch_2_slot;
-    logic [3:0]  fetch_2_word;
-    logic [3:0]  fetch_2_nibble;
-    logic        fetch_2_complete;
-    logic        fetch_3_valid;
-    logic [5:0]  fetch_3_index;
-    logic [8:0]  fetch_3_address;
-    logic [3:0]  fetch_3_nibble;
-    logic        fetch_3_complete;
-    logic        fetch_4_valid;
-    logic [5:0]  fetch_4_index;
-    logic [3:0]  fetch_4_nibble;
-
-    assign fetch_active   = held[fetch_buffer] & ~fetched[fetch_buffer];
-    assign fetch_count    = row_count[fetch_buffer];
-    assign fetch_parity   = row_parity[fetch_buffer];
-    assign fetch_complete = fetch_active & ended[fetch_buffer] & (fetch_done == fetch_count);
-    assign fetch_request  = fetch_3_valid & fetch_3_complete;
-    assign fetch_replay   = fetch_3_valid & ~fetch_grant;
-    assign fetch_issue    = fetch_active & (fetch_next < fetch_count) & ~fetch_replay;
-    assign fetch_row      = 7'((row_base[fetch_buffer] + {7'd0, fetch_dy[fetch_buffer]}) >> 2);
-
-    always_comb begin
-        for (int b = 0; b < 2; b++) begin
-            fetch_mode[b]  = fetch_active & (fetch_buffer == 1'(b));
-            guide_write[b] = fetch_4_valid & (fetch_buffer == 1'(b));
-        end
-    end
-
-    assign guide_index = fetch_4_index;
-    assign guide_value = ring_read_data[{fetch_4_nibble, 2'b00} +: 4];
+    assign lookup_request = (lookup_stage == 3'd3) & lookup_complete;
 
     always_ff @(posedge control_clk) begin
         if (rst) begin
-            fetch_buffer  <= 1'b0;
-            fetch_next    <= '0;
-            fetch_done    <= '0;
-            fetch_1_valid <= 1'b0;
-            fetch_2_valid <= 1'b0;
-            fetch_3_valid <= 1'b0;
-            fetch_4_valid <= 1'b0;
+            lookup_stage <= '0;
+            lookup_done  <= 1'b0;
         end else begin
-            if (fetch_complete) begin
-                fetch_buffer <= ~fetch_buffer;
-                fetch_next   <= '0;
-                fetch_done   <= '0;
-            end else begin
-                if (fetch_replay) begin
-                    fetch_next <= fetch_3_index;
-                end else if (fetch_issue) begin
-                    fetch_next <= fetch_next + 6'd1;
-                end
-                if (fetch_4_valid) begin
-                    fetch_done <= fetch_done + 6'd1;
-                end
-            end
-            fetch_1_valid <= fetch_issue;
-            fetch_2_valid <= fetch_1_valid & ~fetch_replay;
-            fetch_3_valid <= fetch_2_valid & ~fetch_replay;
-            fetch_4_valid <= fetch_grant;
+            lookup_done <= lookup_stage == 3'd4;
+            case (lookup_stage)
+                3'd0:    lookup_stage <= lookup.valid ? 3'd1 : 3'd0;
+                3'd3:    lookup_stage <= lookup_grant ? 3'd4 : 3'd3;
+                3'd4:    lookup_stage <= 3'd5;
+                3'd5:    lookup_stage <= 3'd0;
+                default: lookup_stage <= lookup_stage + 3'd1;
+            endcase
         end
     end
 
-    // Each stage's data loads only behind a valid stage before it
-    logic [4:1] fetch_stage_clk;
-
-    clock_gate fetch_1_gate (
+    clock_gate lookup_gate (
         .clk       (clk),
-        .enable    (fetch_issue),
+        .enable    ((lookup_stage == 3'd0) ? lookup.valid : (lookup_stage != 3'd5)),
         .scan_en   (scan_en),
-        .gated_clk (fetch_stage_clk[1])
+        .gated_clk (lookup_clk)
     );
 
-    clock_gate fetch_2_gate (
-        .clk       (clk),
-        .enable    (fetch_1_valid),
-        .scan_en   (scan_en),
-        .gated_clk (fetch_stage_clk[2])
-    );
-
-    clock_gate fetch_3_gate (
-        .clk       (clk),
-        .enable    (fetch_2_valid),
-        .scan_en   (scan_en),
-        .gated_clk (fetch_stage_clk[3])
-    );
-
-    clock_gate fetch_4_gate (
-        .clk       (clk),
-        .enable    (fetch_3_valid),
-        .scan_en   (scan_en),
-        .gated_clk (fetch_stage_clk[4])
-    );
-
-    always_ff @(posedge fetch_stage_clk[1]) begin
-        fetch_1_index    <= fetch_next;
-        fetch_1_row      <= fetch_row;
-        fetch_1_word     <= fetch_x[fetch_buffer][9:6];
-        fetch_1_nibble   <= fetch_x[fetch_buffer][5:2];
-    end
-
-    always_ff @(posedge fetch_stage_clk[2]) begin
-        fetch_2_index    <= fetch_1_index;
-        fetch_2_slot     <= ring_slot(first_slot[fetch_parity], fetch_1_row);
-        fetch_2_word     <= fetch_1_word;
-        fetch_2_nibble   <= fetch_1_nibble;
-        fetch_2_complete <= rows_complete[fetch_parity] > fetch_1_row;
-    end
-
-    always_ff @(posedge fetch_stage_clk[3]) begin
-        fetch_3_index    <= fetch_2_index;
-        fetch_3_address  <= slot_word(fetch_2_slot) + {5'd0, fetch_2_word};
-        fetch_3_nibble   <= fetch_2_nibble;
-        fetch_3_complete <= fetch_2_complete;
-    end
-
-    always_ff @(posedge fetch_stage_clk[4]) begin
-        fetch_4_index    <= fetch_3_index;
-        fetch_4_nibble   <= fetch_3_nibble;
+    always_ff @(posedge lookup_clk) begin
+        case (lookup_stage)
+            3'd0: begin
+                lookup_parity <= lookup.parity;
+                lookup_row    <= lookup.row;
+                lookup_column <= lookup.column;
+            end
+            3'd1: begin
+                lookup_slot <= ring_slot(first_slot[lookup_parity], lookup_row);
+            end
+            3'd2: begin
+                lookup_address <= slot_word(lookup_slot) + {5'd0, lookup_column[7:4]};
+            end
+            3'd4: begin
+                lookup_value <= ring_read_data[{lookup_column[3:0], 2'b00} +: 4];
+            end
+            default: begin
+            end
+        endcase
+        lookup_complete <= rows_complete[lookup_parity] > lookup_row;
     end
 
     // ------------------------------------------------------------------------
@@ -570,7 +550,7 @@ module densifier
     always_comb begin
         band_done = 1'b0;
         if (band_state == BAND_WAIT) begin
-            band_done = lower_row & fetched[lower_buffer] & ~past_top & (grid_row >= lower_end);
+            band_done = lower_row & loaded[lower_buffer] & ~past_top & (grid_row >= lower_end);
         end else if (band_state == BAND_RUN) begin
             band_done = point_issue & (grid_column == COLUMNS_LAST) & (grid_row + 7'd1 == band_end);
         end
@@ -601,7 +581,7 @@ module densifier
                 BAND_WAIT: begin
                     if (band_done) begin
                         past_top <= 1'b1;
-                    end else if (lower_row && fetched[lower_buffer]) begin
+                    end else if (lower_row && loaded[lower_buffer]) begin
                         band_kind  <= past_top ? KIND_MID : KIND_TOP;
                         band_use   <= past_top ? 2'b11 : (oldest ? 2'b10 : 2'b01);
                         band_end   <= lower_end;
@@ -967,7 +947,7 @@ module densifier
     // ------------------------------------------------------------------------
 
     // One access a cycle over both memories: bin writes first, since the
-    // peak detector cannot wait, then the grid row's words, then the fetch.
+    // peak detector cannot wait, then the grid row's words, then the lookup.
     logic        ring_write;
     logic        ring_access;
     logic [8:0]  ring_address;
@@ -976,8 +956,8 @@ module densifier
 
     assign ring_write  = guide_in.valid;
     assign point_grant = point_request & ~ring_write;
-    assign fetch_grant = fetch_request & ~ring_write & ~point_request;
-    assign ring_access = ring_write | point_grant | fetch_grant;
+    assign lookup_grant = lookup_request & ~ring_write & ~point_request;
+    assign ring_access  = ring_write | point_grant | lookup_grant;
 
     always_comb begin
         if (ring_write) begin
@@ -985,7 +965,7 @@ module densifier
         end else if (point_request) begin
             ring_address = point_address;
         end else begin
-            ring_address = fetch_3_address;
+            ring_address = lookup_address;
         end
     end
 
@@ -1047,24 +1027,30 @@ module densifier
     // A tail row of the frame being filled is free once its grid row has
     // been issued, or once the band it lies in is known and it lies more than
     // 24 bin rows above the band's lower row. While that row is unknown, the
-    // tail is dropped only with the ring full: a spot row is written back
-    // long before 26 more bin rows arrive, so the tail cannot be kept. The
-    // drop also waits until dense_spot_ready has been high for three cycles,
-    // so that a row the tracker held back for this unit has had time to start.
+    // tail is dropped only with the ring full and no row queued or loading:
+    // a spot row is written back long before 26 more bin rows arrive, so the
+    // tail cannot be kept. The drop also waits three cycles after the queue
+    // empties, so that a row on its way from the writer has arrived.
     logic       tail_current;
     logic       tail_free;
     logic       tail_droppable;
-    logic [1:0] ready_age;
+    logic       queue_quiet;
+    logic       drop_safe;
+    logic [1:0] quiet_age;
     logic       hold_input_next;
     logic [1:0] busy_next;
 
+    assign queue_quiet = ~head_valid & ~entry_in.valid & ~row_entry.valid & ~load_active;
+
     always_ff @(posedge control_clk) begin
-        if (rst || !dense_spot_ready) begin
-            ready_age <= '0;
-        end else if (ready_age != 2'd3) begin
-            ready_age <= ready_age + 2'd1;
+        if (rst || !queue_quiet) begin
+            quiet_age <= '0;
+        end else if (quiet_age != 2'd3) begin
+            quiet_age <= quiet_age + 2'd1;
         end
     end
+
+    assign drop_safe = ~lower_known & (quiet_age == 2'd3);
 
     assign tail_current = active[tail_parity] & (tail_parity == current_parity);
 
@@ -1078,12 +1064,12 @@ module densifier
         end else if (lower_known) begin
             tail_free = $signed({1'b0, tail_row}) < keep_low;
         end else begin
-            tail_free = (ring_count == RING_ROWS) & (ready_age == 2'd3);
+            tail_free = (ring_count == RING_ROWS) & drop_safe;
         end
     end
 
     assign ring_free      = (ring_count != 6'd0) & tail_free;
-    assign tail_droppable = tail_free | (tail_current & ~lower_known & (ring_count != RING_ROWS));
+    assign tail_droppable = tail_free | (tail_current & drop_safe & (ring_count != RING_ROWS));
 
     // At most one more bin row can start once the input stops
     always_comb begin
@@ -1110,20 +1096,18 @@ module densifier
     // Flags and counters clock on the events that write them, and a flag
     // computed from other state where its next value differs. Point issue,
     // point requests, frame finish and row release occur only outside
-    // BAND_WAIT, so dense_spot_ready, pipe_empty and read_strip are enabled
-    // from registers, which keeps beat_ready and the ring address off the
-    // enable.
+    // BAND_WAIT, so pipe_empty and read_strip are enabled from registers,
+    // which keeps beat_ready and the ring address off the enable.
     logic control_enable;
 
-    assign control_enable = rst | frame_start | frame_rows_done_valid | rows_done_in_valid
-                          | (frame_rows_done_parity != rows_done_in_parity)
+    assign control_enable = rst | frame_start | marker_pop
                           | guide_in.valid | ring_free
-                          | spot_in.valid | (dense_spot_ready == held[load_buffer])
-                          | fetch_active | fetch_1_valid | fetch_2_valid | fetch_3_valid | fetch_4_valid
+                          | load_start | load_active | row_read_start | row_read.valid
+                          | lookup.valid | (lookup_stage != 3'd0) | lookup_done
                           | (band_state != BAND_WAIT) | lower_known | guide_pending
                           | quotient_valid | ~pipe_empty | point_busy | divider_busy | (beat_position != 2'd0)
-                          | (fetch_3_address[8] != read_strip)
-                          | ~dense_spot_ready | (ready_age != 2'd3)
+                          | (lookup_address[8] != read_strip)
+                          | ~queue_quiet | (quiet_age != 2'd3)
                           | (hold_input_next != hold_input) | (busy_next != busy);
 
     clock_gate control_gate (
@@ -1141,10 +1125,50 @@ module densifier
         if (!rst) begin
             assert (!(ring_new_row && ring_count == RING_ROWS && !ring_free))
                 else $error("guide ring overflow");
-            assert (!(spot_in.valid && spot_in.spot && held[load_buffer] && ended[load_buffer]))
-                else $error("spot row started while dense_spot_ready was low");
-            assert (!(row_write[load_buffer] && held[load_buffer] && row_count[load_buffer] == 6'(LANES)))
+            assert (!(row_write[load_buffer] && !load_first && row_count[load_buffer] == 6'(LANES)))
                 else $error("spot row longer than LANES");
+            assert (!(queue_push && queue_count == (QUEUE_BITS+1)'(ROW_QUEUE) && !queue_pop))
+                else $error("row queue overflow");
+            assert (!(load_start && head.count == '0))
+                else $error("row load without entries");
+        end
+    end
+
+    // A queued row, and the row being loaded, must keep their entries until
+    // the load has read them.
+    function automatic logic in_row(input logic [8:0] address, input logic [8:0] first, input logic [5:0] count);
+        logic [8:0] distance;
+
+        distance = address - first;
+        return 10'(distance) < 10'(count);
+    endfunction
+
+    logic [8:0] loading_next;
+    logic [5:0] loading_left;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            loading_left <= '0;
+        end else if (load_start) begin
+            loading_next <= head.first;
+            loading_left <= head.count;
+        end else if (row_read.valid && loading_left != '0) begin
+            loading_next <= loading_next + 9'd1;
+            loading_left <= loading_left - 6'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst && list_store) begin
+            for (int q = 0; q < ROW_QUEUE; q++) begin
+                if ((QUEUE_BITS+1)'((q + ROW_QUEUE - int'(queue_head)) % ROW_QUEUE) < queue_count
+                        && !queue_entry[q].marker) begin
+                    assert (!in_row(list_store_address, queue_entry[q].first, queue_entry[q].count))
+                        else $error("list entry %0d of a queued row overwritten", list_store_address);
+                end
+            end
+            assert (!(loading_left != '0 && in_row(list_store_address, loading_next, loading_left)))
+                else $error("list entry %0d of a row being loaded overwritten", list_store_address);
         end
     end
 

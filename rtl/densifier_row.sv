@@ -16,18 +16,8 @@ module densifier_row #(
     input  logic [9:0]  write_x,
     input  logic [1:0]  write_dy,
     input  logic [15:0] write_depth,
+    input  logic [3:0]  write_guide,
     output logic [5:0]  count,
-
-    // Guide values, written back by the fetch
-    input  logic        guide_valid,
-    input  logic [5:0]  guide_index,
-    input  logic [3:0]  guide_value,
-
-    // Read port of the fetch
-    input  logic        fetch_mode,
-    input  logic [5:0]  fetch_index,
-    output logic [9:0]  fetch_x,
-    output logic [1:0]  fetch_dy,
 
     // Sweep along a grid row
     input  logic        sweep_start,
@@ -49,8 +39,7 @@ module densifier_row #(
     // ------------------------------------------------------------------------
 
     logic [5:0]  write_index;
-    logic [27:0] entry     [LANES];
-    logic [3:0]  bin_value [LANES];
+    logic [31:0] entry [LANES];
 
     assign write_index = write_first ? 6'd0 : count;
 
@@ -62,23 +51,20 @@ module densifier_row #(
         end
     end
 
-    // One gate per entry and per guide value, behind a gate of the row. The
-    // row gate keeps the clock tree above the entry gates quiet while the row
-    // is neither written nor given guide values.
+    // One gate per entry, behind a gate of the row. The row gate keeps the
+    // clock tree above the entry gates quiet while the row is not written.
     logic row_clk;
 
     clock_gate row_gate (
         .clk       (clk),
-        .enable    (write_valid | guide_valid),
+        .enable    (write_valid),
         .scan_en   (scan_en),
         .gated_clk (row_clk)
     );
 
     for (genvar e = 0; e < LANES; e++) begin : slot
         logic        entry_clk;
-        logic        bin_value_clk;
-        logic [27:0] entry_data;
-        logic [3:0]  bin_value_data;
+        logic [31:0] entry_data;
 
         clock_gate entry_gate (
             .clk       (row_clk),
@@ -88,22 +74,10 @@ module densifier_row #(
         );
 
         always_ff @(posedge entry_clk) begin
-            entry_data <= {write_depth, write_dy, write_x};
+            entry_data <= {write_guide, write_depth, write_dy, write_x};
         end
 
-        clock_gate bin_value_gate (
-            .clk       (row_clk),
-            .enable    (guide_valid & (guide_index == 6'(e))),
-            .scan_en   (scan_en),
-            .gated_clk (bin_value_clk)
-        );
-
-        always_ff @(posedge bin_value_clk) begin
-            bin_value_data <= guide_value;
-        end
-
-        assign entry[e]     = entry_data;
-        assign bin_value[e] = bin_value_data;
+        assign entry[e] = entry_data;
     end
 
     // ------------------------------------------------------------------------
@@ -112,32 +86,18 @@ module densifier_row #(
 
     logic [5:0]  pointer;
     logic [5:0]  read_index;
-    logic [27:0] read_entry;
-    logic [3:0]  read_bin_value;
+    logic [31:0] read_entry;
 
-    always_comb begin
-        if (fetch_mode) begin
-            read_index = fetch_index;
-        end else if (sweep_start) begin
-            read_index = '0;
-        end else begin
-            read_index = pointer;
-        end
-    end
+    assign read_index = sweep_start ? 6'd0 : pointer;
 
     always_comb begin
         read_entry = '0;
-        read_bin_value = '0;
         for (int e = 0; e < LANES; e++) begin
             if (read_index == 6'(e)) begin
                 read_entry = entry[e];
-                read_bin_value = bin_value[e];
             end
         end
     end
-
-    assign fetch_x  = read_entry[9:0];
-    assign fetch_dy = read_entry[11:10];
 
     // ------------------------------------------------------------------------
     // Sweep
@@ -178,7 +138,7 @@ module densifier_row #(
         right_x     <= read_entry[9:0];
         right_dy    <= read_entry[11:10];
         right_depth <= read_entry[27:12];
-        right_guide <= read_bin_value;
+        right_guide <= read_entry[31:28];
     end
 
 endmodule

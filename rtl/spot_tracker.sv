@@ -41,12 +41,18 @@ module spot_tracker
     output logic              record_last,
     input  logic              record_ready,
 
-    // Measured spots
-    output dense_spot_t       dense_spot,
-    input  logic              dense_spot_ready,
-    output logic              dense_spot_waiting,
-    output logic              frame_rows_done_valid,
-    output logic              frame_rows_done_parity,
+    // Spot rows toward the densifier, their guide lookups and reads
+    output row_entry_t        row_entry,
+    input  logic              queue_ready,
+    output guide_lookup_t     lookup,
+    input  logic              lookup_done,
+    input  logic [3:0]        lookup_value,
+    input  logic              row_read_start,
+    input  logic [8:0]        row_read_first,
+    input  logic [5:0]        row_read_count,
+    output list_load_t        row_read,
+    output logic              list_store,
+    output logic [8:0]        list_store_address,
 
     // Frame status
     output logic              status_valid,
@@ -476,11 +482,11 @@ module spot_tracker
         .record_data            (record_data),
         .record_last            (record_last),
         .record_ready           (record_ready),
-        .dense_spot             (dense_spot),
-        .dense_spot_ready       (dense_spot_ready),
-        .dense_spot_waiting     (dense_spot_waiting),
-        .frame_rows_done_valid  (frame_rows_done_valid),
-        .frame_rows_done_parity (frame_rows_done_parity),
+        .row_entry              (row_entry),
+        .queue_ready            (queue_ready),
+        .lookup                 (lookup),
+        .lookup_done            (lookup_done),
+        .lookup_value           (lookup_value),
         .status_valid           (status_valid),
         .status_frame           (status_frame),
         .status_records         (status_records),
@@ -497,7 +503,7 @@ module spot_tracker
 
     // One access a cycle over both memories: the fill first, since a row
     // must be complete before its peaks arrive, then the look-ahead, then the
-    // writer, which has the most slack.
+    // writer, and last the densifier's row reads, which have the most slack.
     logic       access;
     logic       access_write;
     logic [8:0] access_address;
@@ -506,23 +512,62 @@ module spot_tracker
     logic       look_reading;
     logic       store_reading;
     logic       read_memory;
+    logic       row_read_request;
+    logic       row_read_grant;
+    logic [8:0] row_read_address;
+    logic [5:0] row_read_left;
+    logic       row_reading;
+    logic       row_reading_last;
 
-    assign fill_grant  = fill_request;
-    assign look_grant  = look_request & ~fill_request;
-    assign store_grant = store_request & ~fill_request & ~look_request;
+    assign fill_grant     = fill_request;
+    assign look_grant     = look_request & ~fill_request;
+    assign store_grant    = store_request & ~fill_request & ~look_request;
+    assign row_read_grant = row_read_request & ~fill_request & ~look_request & ~store_request;
 
-    assign access         = fill_request | look_request | store_request;
+    assign access         = fill_request | look_request | store_request | row_read_request;
     assign access_write   = store_grant & store_write;
     assign access_address = fill_request ? fill_address
-                          : look_request ? look_address : store_address;
+                          : look_request ? look_address
+                          : store_request ? store_address : row_read_address;
     assign memory_enable  = {access & access_address[8], access & ~access_address[8]};
+
+    assign list_store         = access_write;
+    assign list_store_address = access_address;
+
+    // Row reads for the densifier, one entry a grant
+    logic row_read_clk;
+
+    assign row_read_request = row_read_left != '0;
+
+    clock_gate row_read_gate (
+        .clk       (clk),
+        .enable    (rst | row_read_start | row_read_grant),
+        .scan_en   (scan_en),
+        .gated_clk (row_read_clk)
+    );
+
+    always_ff @(posedge row_read_clk) begin
+        if (rst) begin
+            row_read_left <= '0;
+        end else if (row_read_start) begin
+            row_read_left <= row_read_count;
+        end else begin
+            row_read_left <= row_read_left - 6'd1;
+        end
+        if (row_read_start) begin
+            row_read_address <= row_read_first;
+        end else begin
+            row_read_address <= row_read_address + 9'd1;
+        end
+    end
 
     // The memory select has no reset and follows the address every cycle,
     // so it is clocked on a change of that bit.
     clock_gate control_gate (
         .clk       (clk),
-        .enable    (rst | frame_start | fill_grant | look_grant | store_grant
-                    | fill_reading | look_reading | store_reading | (access_address[8] != read_memory)),
+        .enable    (rst | frame_start | fill_grant | look_grant | store_grant | row_read_grant
+                    | fill_reading | look_reading | store_reading | row_reading | row_read.valid
+                    | (access_address[8] != read_memory)),
         .scan_en   (scan_en),
         .gated_clk (control_clk)
     );
@@ -532,12 +577,15 @@ module spot_tracker
             fill_reading  <= 1'b0;
             look_reading  <= 1'b0;
             store_reading <= 1'b0;
+            row_reading   <= 1'b0;
         end else begin
             fill_reading  <= fill_grant;
             look_reading  <= look_grant;
             store_reading <= store_grant & ~store_write;
+            row_reading   <= row_read_grant;
         end
-        read_memory <= access_address[8];
+        row_reading_last <= row_read_grant & (row_read_left == 6'd1);
+        read_memory      <= access_address[8];
     end
 
     assign fill_data_valid  = fill_reading;
@@ -578,5 +626,43 @@ module spot_tracker
     );
 
     assign read_data = read_memory ? list_data[1] : list_data[0];
+
+    // The densifier lies far from the list memories, so its entries are
+    // registered here before they travel.
+    logic        row_read_valid;
+    logic        row_read_data_clk;
+    logic        row_read_last;
+    logic        row_read_measured;
+    logic [3:0]  row_read_guide;
+    logic [9:0]  row_read_x;
+    logic [1:0]  row_read_y_low;
+    logic [15:0] row_read_depth;
+
+    always_ff @(posedge control_clk) begin
+        if (rst) begin
+            row_read_valid <= 1'b0;
+        end else begin
+            row_read_valid <= row_reading;
+        end
+    end
+
+    clock_gate row_read_data_gate (
+        .clk       (clk),
+        .enable    (row_reading),
+        .scan_en   (scan_en),
+        .gated_clk (row_read_data_clk)
+    );
+
+    always_ff @(posedge row_read_data_clk) begin
+        row_read_last     <= row_reading_last;
+        row_read_measured <= read_data[54];
+        row_read_guide    <= read_data[58:55];
+        row_read_x        <= read_data[9:0];
+        row_read_y_low    <= read_data[11:10];
+        row_read_depth    <= read_data[40:25];
+    end
+
+    assign row_read = '{valid: row_read_valid, last: row_read_last, measured: row_read_measured,
+                        guide: row_read_guide, x: row_read_x, y_low: row_read_y_low, depth: row_read_depth};
 
 endmodule

@@ -99,12 +99,14 @@ module spot_tracker_writer
     output logic              record_last,
     input  logic              record_ready,
 
-    // Measured spots and frame status
-    output dense_spot_t       dense_spot,
-    input  logic              dense_spot_ready,
-    output logic              dense_spot_waiting,
-    output logic              frame_rows_done_valid,
-    output logic              frame_rows_done_parity,
+    // Spot rows toward the densifier's queue, and guide lookups
+    output row_entry_t        row_entry,
+    input  logic              queue_ready,
+    output guide_lookup_t     lookup,
+    input  logic              lookup_done,
+    input  logic [3:0]        lookup_value,
+
+    // Frame status
     output logic              status_valid,
     output logic [15:0]       status_frame,
     output logic [10:0]       status_records,
@@ -151,19 +153,22 @@ module spot_tracker_writer
     logic [63:0] out_word;
     logic [5:0]  out_drift;
     logic [8:0]  out_base;
+    logic        out_measured;
+    logic [3:0]  out_guide;
     logic        record_free;
     logic        advance;
     logic        record_taken;
+    logic        lookup_wait;
 
     assign record_taken = out_record & record_ready;
     assign record_free  = ~out_record | record_ready;
-    assign advance      = record_free & (~out_entry | store_grant);
+    assign advance      = record_free & (~out_entry | store_grant) & ~lookup_wait;
 
     assign record_valid = out_record;
     assign record_data  = out_word;
     assign record_last  = out_trailer;
 
-    assign store_data = {10'd0, out_base, out_word[54:51], out_word[34:19], out_drift,
+    assign store_data = {5'd0, out_guide, out_measured, out_base, out_word[54:51], out_word[34:19], out_drift,
                          out_word[18:10], out_word[9:0]};
 
     // ------------------------------------------------------------------------
@@ -192,6 +197,9 @@ module spot_tracker_writer
     logic [15:0]      y_depth;
     logic [15:0]      y_magnitude;
     logic             y_clk;
+    logic             y_guide_valid;
+    logic [3:0]       y_guide;
+    logic             y_guide_clk;
 
     clock_gate x_gate (
         .clk       (clk),
@@ -282,6 +290,33 @@ module spot_tracker_writer
                            y_row,
                            y_x};
 
+    // Guide value of a measured entry, looked up before the entry leaves.
+    // The element waits in the y stage until the value returns.
+    assign lookup_wait = y_valid & (y_item == ITEM_EMIT) & y_matched & ~y_guide_valid;
+
+    assign lookup = '{valid: lookup_wait, parity: bank_frame[0], row: y_row[8:2], column: y_x[9:2]};
+
+    always_ff @(posedge control_clk) begin
+        if (rst) begin
+            y_guide_valid <= 1'b0;
+        end else if (advance) begin
+            y_guide_valid <= 1'b0;
+        end else if (lookup_done) begin
+            y_guide_valid <= 1'b1;
+        end
+    end
+
+    clock_gate y_guide_gate (
+        .clk       (clk),
+        .enable    (lookup_done),
+        .scan_en   (scan_en),
+        .gated_clk (y_guide_clk)
+    );
+
+    always_ff @(posedge y_guide_clk) begin
+        y_guide <= lookup_value;
+    end
+
     // ------------------------------------------------------------------------
     // Tail: old rows past the last lane row, all dropped
     // ------------------------------------------------------------------------
@@ -336,7 +371,7 @@ module spot_tracker_writer
     assign frame_finished = (event_frame != frame) & (reader_frame != frame)
                           & ~(slot_valid & (slot_frame == frame))
                           & ~(bank_busy & (bank_frame == frame)) & ~out_entry;
-    assign rows_done      = (phase == IDLE) & ~row_ready & frame_finished;
+    assign rows_done      = (phase == IDLE) & ~row_ready & frame_finished & queue_ready;
     assign trailer_taken  = out_trailer & record_ready;
 
     assign list_set      = rows_done;
@@ -449,7 +484,7 @@ module spot_tracker_writer
             end
             RANK_DRAIN: begin
                 counter_next = '0;
-                if (~x_valid & ~y_valid & ~sorter_busy & dense_spot_ready) begin
+                if (~x_valid & ~y_valid & ~sorter_busy & queue_ready) begin
                     phase_next       = EMIT;
                     sort_active_next = 1'b0;
                 end
@@ -606,8 +641,10 @@ module spot_tracker_writer
         end else begin
             out_word <= trailer_word;
         end
-        out_drift <= y_drift;
-        out_base  <= bank_base;
+        out_drift    <= y_drift;
+        out_base     <= bank_base;
+        out_measured <= (y_item == ITEM_EMIT) & y_matched;
+        out_guide    <= ((y_item == ITEM_EMIT) & y_matched) ? y_guide : 4'd0;
     end
 
     always_ff @(posedge control_clk) begin
@@ -626,15 +663,16 @@ module spot_tracker_writer
     end
 
     // The input is held in every cycle that a record waits, or that a row
-    // waits for the densifier. The input then gains at most one beat per step
-    // of the write-back, while a row's write-back takes a few dozen steps
-    // against the thousands of beats before the next row needs the row
-    // builder or the lanes.
-    logic dense_blocked;
+    // or the frame end waits for room in the densifier's queue. The input then
+    // gains at most one beat per step of the write-back, while a row's
+    // write-back takes a few hundred steps at most against the thousands of
+    // beats before the next row needs the row builder or the lanes.
+    logic queue_blocked;
     logic hold_next;
 
-    assign dense_blocked = (phase == RANK_DRAIN) & ~x_valid & ~y_valid & ~sorter_busy & ~dense_spot_ready;
-    assign hold_next     = (out_record & ~record_ready) | dense_blocked;
+    assign queue_blocked = ((phase == RANK_DRAIN) & ~x_valid & ~y_valid & ~sorter_busy & ~queue_ready)
+                         | ((phase == IDLE) & ~row_ready & frame_finished & ~queue_ready);
+    assign hold_next     = (out_record & ~record_ready) | queue_blocked;
 
     always_ff @(posedge control_clk) begin
         if (rst) begin
@@ -645,61 +683,70 @@ module spot_tracker_writer
     end
 
     // ------------------------------------------------------------------------
-    // Measured spots toward the densifier
+    // Spot rows toward the densifier
     // ------------------------------------------------------------------------
 
-    // A row's spots start only while the densifier is ready, and then run to
-    // the row end. A closed row is waiting from the moment it is ready until
-    // its row end has left.
-    assign dense_spot_waiting = ((phase == IDLE) & row_ready) | (phase == RANK) | (phase == RANK_DRAIN)
-                              | (phase == EMIT)
-                              | (x_valid & (x_item == ITEM_ROW_END)) | (y_valid & (y_item == ITEM_ROW_END));
+    // A row with a measured entry is queued once its last entry is stored:
+    // the row end leaves the y stage only with that entry's store granted.
+    // The frame end follows the frame's last row.
+    logic       row_measured;
+    logic [8:0] row_first;
+    logic       row_push;
+    logic       entry_clk;
+    logic       row_clk;
 
-    logic dense_load;
-    logic dense_clk;
+    assign row_push = advance & y_valid & (y_item == ITEM_ROW_END) & row_measured;
 
-    assign dense_load = advance & y_valid
-                      & (((y_item == ITEM_EMIT) & y_matched) | (y_item == ITEM_ROW_END));
-
-    clock_gate dense_gate (
+    clock_gate row_gate (
         .clk       (clk),
-        .enable    (dense_load),
+        .enable    (rst | (phase == RANK_DRAIN) | load_element),
         .scan_en   (scan_en),
-        .gated_clk (dense_clk)
+        .gated_clk (row_clk)
     );
 
-    logic        dense_valid;
-    logic        dense_parity;
-    logic        dense_row_end;
-    logic [8:0]  dense_base;
-    logic [9:0]  dense_x;
-    logic [8:0]  dense_y;
-    logic [15:0] dense_depth;
-
-    always_ff @(posedge dense_clk) begin
-        dense_parity  <= bank_frame[0];
-        dense_row_end <= (y_item == ITEM_ROW_END);
-        dense_base    <= bank_base;
-        dense_x       <= (y_item == ITEM_EMIT) ? y_x : 10'd0;
-        dense_y       <= (y_item == ITEM_EMIT) ? y_row : 9'd0;
-        dense_depth   <= (y_item == ITEM_EMIT) ? y_depth : 16'd0;
+    always_ff @(posedge row_clk) begin
+        if (rst || phase == RANK_DRAIN) begin
+            row_measured <= 1'b0;
+        end else if ((y_item == ITEM_EMIT) && y_matched) begin
+            row_measured <= 1'b1;
+        end
+        if (phase == RANK_DRAIN) begin
+            row_first <= write_pointer[8:0];
+        end
     end
 
-    assign dense_spot = '{valid: dense_valid, parity: dense_parity, row_end: dense_row_end,
-                          spot: ~dense_row_end, base: dense_base, x: dense_x, y: dense_y,
-                          depth: dense_depth};
+    clock_gate entry_gate (
+        .clk       (clk),
+        .enable    (row_push | rows_done),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+    );
+
+    logic       entry_valid;
+    logic       entry_marker;
+    logic       entry_parity;
+    logic [8:0] entry_base;
+    logic [8:0] entry_first;
+    logic [5:0] entry_count;
+
+    always_ff @(posedge entry_clk) begin
+        entry_marker <= rows_done;
+        entry_parity <= rows_done ? frame[0] : bank_frame[0];
+        entry_base   <= bank_base;
+        entry_first  <= row_first;
+        entry_count  <= 6'(live_count);
+    end
 
     always_ff @(posedge control_clk) begin
         if (rst) begin
-            dense_valid            <= 1'b0;
-            frame_rows_done_valid  <= 1'b0;
-            frame_rows_done_parity <= 1'b0;
+            entry_valid <= 1'b0;
         end else begin
-            dense_valid            <= dense_load;
-            frame_rows_done_valid  <= rows_done;
-            frame_rows_done_parity <= frame[0];
+            entry_valid <= row_push | rows_done;
         end
     end
+
+    assign row_entry = '{valid: entry_valid, marker: entry_marker, parity: entry_parity, base: entry_base,
+                         first: entry_first, count: entry_count};
 
     // ------------------------------------------------------------------------
     // Frame facts and status
@@ -757,8 +804,8 @@ module spot_tracker_writer
                           | issue | x_valid | y_valid
                           | load_element | load_tail | load_trailer | out_record | out_entry | out_trailer
                           | (hold_next != hold_input)
-                          | dense_load | dense_valid
-                          | rows_done | frame_rows_done_valid | (frame[0] != frame_rows_done_parity)
+                          | lookup_done | y_guide_valid
+                          | row_push | rows_done | entry_valid
                           | trailer_taken | frame_start;
 
     clock_gate control_gate (

@@ -325,11 +325,17 @@ module tof_depth #(
     logic [63:0] record_data;
     logic        record_last;
     logic        record_ready;
-    dense_spot_t dense_spot;
-    logic        dense_spot_ready;
-    logic        dense_spot_waiting;
-    logic        frame_rows_done_valid;
-    logic        frame_rows_done_parity;
+    row_entry_t    row_entry;
+    logic          queue_ready;
+    guide_lookup_t lookup;
+    logic          lookup_done;
+    logic [3:0]    lookup_value;
+    logic          row_read_start;
+    logic [8:0]    row_read_first;
+    logic [5:0]    row_read_count;
+    list_load_t    row_read;
+    logic          list_store;
+    logic [8:0]    list_store_address;
     logic        tracker_hold;
     logic [1:0]  tracker_busy;
 
@@ -358,11 +364,17 @@ module tof_depth #(
         .record_data            (record_data),
         .record_last            (record_last),
         .record_ready           (record_ready),
-        .dense_spot             (dense_spot),
-        .dense_spot_ready       (dense_spot_ready),
-        .dense_spot_waiting     (dense_spot_waiting),
-        .frame_rows_done_valid  (frame_rows_done_valid),
-        .frame_rows_done_parity (frame_rows_done_parity),
+        .row_entry              (row_entry),
+        .queue_ready            (queue_ready),
+        .lookup                 (lookup),
+        .lookup_done            (lookup_done),
+        .lookup_value           (lookup_value),
+        .row_read_start         (row_read_start),
+        .row_read_first         (row_read_first),
+        .row_read_count         (row_read_count),
+        .row_read               (row_read),
+        .list_store             (list_store),
+        .list_store_address     (list_store_address),
         .status_valid           (status_valid),
         .status_frame           (status_frame),
         .status_records         (status_records),
@@ -410,10 +422,17 @@ module tof_depth #(
         .frame_start            (frame_start),
         .frame_parity           (frame_parity),
         .guide                  (guide),
-        .dense_spot             (dense_spot),
-        .dense_spot_ready       (dense_spot_ready),
-        .frame_rows_done_valid  (frame_rows_done_valid),
-        .frame_rows_done_parity (frame_rows_done_parity),
+        .row_entry              (row_entry),
+        .queue_ready            (queue_ready),
+        .lookup                 (lookup),
+        .lookup_done            (lookup_done),
+        .lookup_value           (lookup_value),
+        .row_read_start         (row_read_start),
+        .row_read_first         (row_read_first),
+        .row_read_count         (row_read_count),
+        .row_read               (row_read),
+        .list_store             (list_store),
+        .list_store_address     (list_store_address),
         .beat_valid             (dense_valid),
         .beat_data              (dense_data),
         .beat_last              (dense_last),

@@ -13,6 +13,7 @@ package tof_pkg;
     localparam int ROW_SPACING    = 11;
     localparam int GUIDE_RING     = 51;
     localparam int GUIDE_KEEP     = 24;
+    localparam int ROW_QUEUE      = 10;
 
     // Configuration of one frame, effective values
     typedef struct packed {
@@ -76,16 +77,33 @@ package tof_pkg;
         logic [63:0] word;
     } guide_word_t;
 
-    // One measured spot of a written-back spot row
+    // One spot row handed to the densifier, or the end of a frame's rows
+    typedef struct packed {
+        logic       valid;
+        logic       marker;
+        logic       parity;
+        logic [8:0] base;
+        logic [8:0] first;
+        logic [5:0] count;
+    } row_entry_t;
+
+    // Guide bin lookup of a written-back entry
+    typedef struct packed {
+        logic       valid;
+        logic       parity;
+        logic [6:0] row;
+        logic [7:0] column;
+    } guide_lookup_t;
+
+    // One list entry read for the densifier
     typedef struct packed {
         logic        valid;
-        logic        parity;
-        logic        row_end;
-        logic        spot;
-        logic [8:0]  base;
+        logic        last;
+        logic        measured;
+        logic [3:0]  guide;
         logic [9:0]  x;
-        logic [8:0]  y;
+        logic [1:0]  y_low;
         logic [15:0] depth;
-    } dense_spot_t;
+    } list_load_t;
 
 endpackage
