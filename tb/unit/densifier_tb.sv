@@ -12,6 +12,7 @@ module densifier_tb;
     localparam int FRAMES_MAX = 64;
     localparam int ROW_BEATS  = 320;
     localparam int QUIET      = 400000;
+    localparam int LIST_WORDS = 512;
 
     localparam int FRAME_START = 1;
     localparam int GUIDE_WORD  = 2;
@@ -23,28 +24,35 @@ module densifier_tb;
     // Design
     // ------------------------------------------------------------------------
 
-    logic        clk = 1'b0;
-    logic        rst;
-    frame_cfg_t  cfg [2];
-    logic        frame_start;
-    logic        frame_parity;
-    guide_word_t guide;
-    dense_spot_t dense_spot;
-    logic        dense_spot_ready;
-    logic        rows_done_valid;
-    logic        rows_done_parity;
-    logic        beat_valid;
-    logic [63:0] beat_data;
-    logic        beat_last;
-    logic        beat_first;
-    logic        beat_ready;
-    logic        hold_input;
-    logic [1:0]  busy;
-    logic [63:0] m_dense_tdata;
-    logic        m_dense_tvalid;
-    logic        m_dense_tready;
-    logic        m_dense_tlast;
-    logic        m_dense_tuser;
+    logic          clk = 1'b0;
+    logic          rst;
+    frame_cfg_t    cfg [2];
+    logic          frame_start;
+    logic          frame_parity;
+    guide_word_t   guide;
+    row_entry_t    row_entry;
+    logic          queue_ready;
+    guide_lookup_t lookup;
+    logic          lookup_done;
+    logic [3:0]    lookup_value;
+    logic          row_read_start;
+    logic [8:0]    row_read_first;
+    logic [5:0]    row_read_count;
+    list_load_t    row_read;
+    logic          list_store;
+    logic [8:0]    list_store_address;
+    logic          beat_valid;
+    logic [63:0]   beat_data;
+    logic          beat_last;
+    logic          beat_first;
+    logic          beat_ready;
+    logic          hold_input;
+    logic [1:0]    busy;
+    logic [63:0]   m_dense_tdata;
+    logic          m_dense_tvalid;
+    logic          m_dense_tready;
+    logic          m_dense_tlast;
+    logic          m_dense_tuser;
 
     always #0.5 clk = ~clk;
 
@@ -59,10 +67,17 @@ module densifier_tb;
         .frame_start            (frame_start),
         .frame_parity           (frame_parity),
         .guide                  (guide),
-        .dense_spot             (dense_spot),
-        .dense_spot_ready       (dense_spot_ready),
-        .frame_rows_done_valid  (rows_done_valid),
-        .frame_rows_done_parity (rows_done_parity),
+        .row_entry              (row_entry),
+        .queue_ready            (queue_ready),
+        .lookup                 (lookup),
+        .lookup_done            (lookup_done),
+        .lookup_value           (lookup_value),
+        .row_read_start         (row_read_start),
+        .row_read_first         (row_read_first),
+        .row_read_count         (row_read_count),
+        .row_read               (row_read),
+        .list_store             (list_store),
+        .list_store_address     (list_store_address),
         .beat_valid             (beat_valid),
         .beat_data              (beat_data),
         .beat_last              (beat_last),
@@ -98,10 +113,13 @@ module densifier_tb;
     logic [71:0]  dense   [EVENTS_MAX];
     logic [31:0]  counts  [3];
     string        folder;
+    string        bad;
     int           sink_mode;
     int           gaps;
     int           no_hold;
     int           reset_at;
+    int           read_stall;
+    int           errors;
 
     function automatic int event_time(input logic [199:0] entry);
         return int'(entry[199:168]);
@@ -122,14 +140,39 @@ module densifier_tb;
     int tracker_next;
     int hold_cycles;
     int frame_wait_cycles;
-    int ready_wait_cycles;
+    int queue_wait_cycles;
     int frames;
     int frames_ended;
     int frame_rows  [FRAMES_MAX];
     int frame_end   [FRAMES_MAX];
     int frame_ended [FRAMES_MAX];
     int cycle;
-    int in_row;
+
+    // Tracker side: the writer's rows, the list memory and its read port
+    logic [199:0] row_events [64];
+    int           row_length;
+    int           row_position;
+    bit           row_active;
+    bit           row_measured;
+    logic [8:0]   row_first;
+    logic [8:0]   row_base;
+    logic         row_parity;
+    bit           value_held;
+    logic [3:0]   value;
+    int           write_pointer;
+    logic [39:0]  list_memory [LIST_WORDS];
+    int           lookups;
+    int           rows_queued;
+    int           read_left;
+    int           read_address;
+    list_load_t   read_pipe [2];
+
+    // Bad inputs: a push into a full queue, or a store into a queued row
+    bit           flooding;
+    bit           flooded;
+    row_entry_t   flood_entry;
+    int           stray_at;
+    logic [8:0]   stray_address;
 
     initial begin
         if (!$value$plusargs("vectors=%s", folder)) begin
@@ -147,6 +190,12 @@ module densifier_tb;
         if (!$value$plusargs("reset_at=%d", reset_at)) begin
             reset_at = 0;
         end
+        if (!$value$plusargs("read_stall=%d", read_stall)) begin
+            read_stall = 25;
+        end
+        if (!$value$plusargs("bad=%s", bad)) begin
+            bad = "";
+        end
         $readmemh({folder, "/counts.hex"}, counts);
         $readmemh({folder, "/inputs.hex"}, inputs, 0, int'(counts[0]) - 1);
         $readmemh({folder, "/tracker.hex"}, tracker, 0, int'(counts[1]) - 1);
@@ -160,20 +209,31 @@ module densifier_tb;
         frame_start      = 1'b0;
         frame_parity     = 1'b0;
         guide            = '0;
-        dense_spot       = '0;
-        rows_done_valid  = 1'b0;
-        rows_done_parity = 1'b0;
+        row_entry        = '0;
+        lookup           = '0;
+        row_read         = '0;
+        list_store       = 1'b0;
+        list_store_address = '0;
         m_dense_tready   = 1'b0;
         input_time       = 0;
         input_next       = 0;
         tracker_next     = 0;
         hold_cycles      = 0;
         frame_wait_cycles = 0;
-        ready_wait_cycles = 0;
+        queue_wait_cycles = 0;
         frames           = 0;
         frames_ended     = 0;
         cycle            = 0;
-        in_row           = 0;
+        row_active       = 1'b0;
+        value_held       = 1'b0;
+        write_pointer    = 0;
+        lookups          = 0;
+        rows_queued      = 0;
+        read_left        = 0;
+        read_pipe        = '{'0, '0};
+        flooding         = 1'b0;
+        flooded          = 1'b0;
+        stray_at         = -1;
         repeat (5) @(negedge clk);
         rst = 1'b0;
     end
@@ -189,12 +249,18 @@ module densifier_tb;
         if (reset_at != 0 && cycle == reset_at) begin
             rst          = 1'b1;
             reset_left   = 3;
-            input_time   = 0;
-            input_next   = 0;
-            tracker_next = 0;
-            in_row       = 0;
-            frames       = 0;
-            frames_ended = 0;
+            input_time    = 0;
+            input_next    = 0;
+            tracker_next  = 0;
+            frames        = 0;
+            frames_ended  = 0;
+            row_active    = 1'b0;
+            value_held    = 1'b0;
+            write_pointer = 0;
+            lookups       = 0;
+            rows_queued   = 0;
+            read_left     = 0;
+            read_pipe     = '{'0, '0};
         end else if (reset_left != 0) begin
             reset_left = reset_left - 1;
             rst        = reset_left != 0;
@@ -205,8 +271,9 @@ module densifier_tb;
         cycle <= cycle + 1;
         frame_start     = 1'b0;
         guide.valid     = 1'b0;
-        dense_spot      = '0;
-        rows_done_valid = 1'b0;
+        row_entry       = '0;
+        lookup          = '0;
+        list_store      = 1'b0;
         case (sink_mode)
             0:       m_dense_tready = 1'b1;
             1:       m_dense_tready = ($urandom % 4) != 0;
@@ -245,29 +312,120 @@ module densifier_tb;
                 end
             end
 
-            // Tracker side: spot rows in order, each started only when ready
-            if (tracker_next < int'(counts[1])) begin
-                entry = tracker[tracker_next];
-                if (event_time(entry) <= input_time) begin
-                    if (event_kind(entry) == ROWS_DONE) begin
-                        rows_done_valid  = 1'b1;
-                        rows_done_parity = entry[152];
+            // Tracker side: a row starts once the queue has room, as the
+            // writer checks before it emits. Its entries are then stored one
+            // a cycle, each measured one after its guide lookup, and the row
+            // is queued behind its last entry if it holds a measured one.
+            if (flooding) begin
+                row_entry = flood_entry;
+                if (!queue_ready) begin
+                    flooding = 1'b0;
+                end
+            end else if (!row_active) begin
+                if (tracker_next < int'(counts[1]) && event_time(tracker[tracker_next]) <= input_time) begin
+                    entry = tracker[tracker_next];
+                    if (!queue_ready) begin
+                        queue_wait_cycles = queue_wait_cycles + 1;
+                    end else if (event_kind(entry) == ROWS_DONE) begin
+                        row_entry.valid  = 1'b1;
+                        row_entry.marker = 1'b1;
+                        row_entry.parity = entry[152];
                         tracker_next     = tracker_next + 1;
-                    end else if (in_row == 0 && event_kind(entry) == SPOT && entry[144] && !dense_spot_ready) begin
-                        ready_wait_cycles = ready_wait_cycles + 1;
-                    end else if (in_row == 0 || gaps == 0 || ($urandom % 3) != 0) begin
-                        dense_spot.valid   = 1'b1;
-                        dense_spot.parity  = entry[152];
-                        dense_spot.row_end = event_kind(entry) == ROW_END;
-                        dense_spot.spot    = event_kind(entry) == SPOT;
-                        dense_spot.base    = entry[136:128];
-                        dense_spot.x       = entry[105:96];
-                        dense_spot.y       = entry[88:80];
-                        dense_spot.depth   = entry[79:64];
-                        in_row             = (event_kind(entry) == SPOT) ? 1 : 0;
-                        tracker_next       = tracker_next + 1;
+                    end else begin
+                        row_length   = 0;
+                        row_measured = 1'b0;
+                        while (event_kind(tracker[tracker_next]) != ROW_END) begin
+                            row_events[row_length] = tracker[tracker_next];
+                            row_measured = row_measured | (event_kind(tracker[tracker_next]) == SPOT);
+                            row_length   = row_length + 1;
+                            tracker_next = tracker_next + 1;
+                        end
+                        row_base     = tracker[tracker_next][136:128];
+                        row_parity   = tracker[tracker_next][152];
+                        tracker_next = tracker_next + 1;
+                        row_first    = 9'(write_pointer);
+                        row_position = 0;
+                        row_active   = 1'b1;
+                        value_held   = 1'b0;
                     end
                 end
+            end else if (row_position < row_length) begin
+                entry = row_events[row_position];
+                if (event_kind(entry) == SPOT && !value_held) begin
+                    lookup.valid  = 1'b1;
+                    lookup.parity = entry[152];
+                    lookup.row    = entry[88:82];
+                    lookup.column = entry[105:98];
+                    if (lookup_done) begin
+                        if (lookup_value !== entry[3:0]) begin
+                            $error("lookup of bin (%0d, %0d) parity %0d: got %0d, expected %0d",
+                                   entry[105:98], entry[88:82], entry[152], lookup_value, entry[3:0]);
+                            errors = errors + 1;
+                        end
+                        lookup.valid = 1'b0;
+                        value        = lookup_value;
+                        value_held   = 1'b1;
+                        lookups      = lookups + 1;
+                    end
+                end else if (cycle != stray_at && (gaps == 0 || ($urandom % 3) != 0)) begin
+                    list_store         = 1'b1;
+                    list_store_address = 9'(write_pointer);
+                    list_memory[write_pointer] = {event_kind(entry) == SPOT,
+                                                  (event_kind(entry) == SPOT) ? value : 4'd0,
+                                                  entry[105:96], entry[88:80], entry[79:64]};
+                    write_pointer = (write_pointer + 1) % LIST_WORDS;
+                    row_position  = row_position + 1;
+                    value_held    = 1'b0;
+                end
+            end else begin
+                if (row_measured) begin
+                    row_entry.valid  = 1'b1;
+                    row_entry.parity = row_parity;
+                    row_entry.base   = row_base;
+                    row_entry.first  = row_first;
+                    row_entry.count  = 6'(row_length);
+                    rows_queued      = rows_queued + 1;
+                    if (bad == "overflow" && !flooded) begin
+                        flooding    = 1'b1;
+                        flooded     = 1'b1;
+                        flood_entry = row_entry;
+                    end
+                    // The row waits in the queue while both buffers are held,
+                    // and the first row is loaded at once
+                    if (stray_at < 0 && ((bad == "retention" && dut.held == 2'b11) || bad == "loading")) begin
+                        stray_at      = cycle + 3;
+                        stray_address = row_first + 9'(row_length - 1);
+                    end
+                end
+                row_active = 1'b0;
+            end
+            if (cycle == stray_at) begin
+                list_store         = 1'b1;
+                list_store_address = stray_address;
+            end
+
+            // List port: reads at the lowest priority, so a store takes the
+            // cycle. Data leaves two cycles after its read, and the fields of
+            // an empty cycle hold noise.
+            row_read     = read_pipe[1];
+            read_pipe[1] = read_pipe[0];
+            read_pipe[0] = $bits(list_load_t)'({$urandom, $urandom});
+            read_pipe[0].valid = 1'b0;
+            if (read_left != 0 && !list_store && ($urandom % 100) >= read_stall) begin
+                logic [39:0] word;
+                word = list_memory[read_address];
+                read_pipe[0] = '{valid: 1'b1, last: read_left == 1, measured: word[39], guide: word[38:35],
+                                 x: word[34:25], y_low: word[17:16], depth: word[15:0]};
+                read_address = (read_address + 1) % LIST_WORDS;
+                read_left    = read_left - 1;
+            end
+            if (row_read_start) begin
+                if (read_left != 0) begin
+                    $error("row read started with %0d entries of the last one unread", read_left);
+                    errors = errors + 1;
+                end
+                read_left     = int'(row_read_count);
+                read_address  = int'(row_read_first);
             end
 
             if (hold_input) begin
@@ -294,7 +452,6 @@ module densifier_tb;
     int frame_beats_left;
     int latency_worst;
     int ring_most;
-    int errors;
 
     initial begin
         received         = 0;
@@ -361,7 +518,7 @@ module densifier_tb;
         forever begin
             @(posedge clk);
             if (received >= int'(counts[2]) && input_next >= int'(counts[0])
-                && tracker_next >= int'(counts[1]) && cycle - last_progress > 2000) begin
+                && tracker_next >= int'(counts[1]) && !row_active && cycle - last_progress > 2000) begin
                 break;
             end
             if (cycle - last_progress > QUIET) begin
@@ -378,8 +535,14 @@ module densifier_tb;
             $error("input held for %0d cycles with the sink ready", hold_cycles);
             errors = errors + 1;
         end
-        $display("cycles %0d, beats %0d of %0d, hold %0d, frame wait %0d, row wait %0d, worst last-beat latency %0d, ring rows held for a known band at most %0d",
-                 cycle, received, counts[2], hold_cycles, frame_wait_cycles, ready_wait_cycles, latency_worst, ring_most);
+        if ((bad == "overflow" && !flooded) || ((bad == "retention" || bad == "loading") && stray_at < 0)
+            || (bad != "" && bad != "overflow" && bad != "retention" && bad != "loading")) begin
+            $error("bad input %s never applied", bad);
+            errors = errors + 1;
+        end
+        $display("cycles %0d, beats %0d of %0d, hold %0d, frame wait %0d, queue wait %0d, rows %0d, lookups %0d, worst last-beat latency %0d, ring rows held for a known band at most %0d",
+                 cycle, received, counts[2], hold_cycles, frame_wait_cycles, queue_wait_cycles, rows_queued, lookups,
+                 latency_worst, ring_most);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin

@@ -8,6 +8,11 @@
 Times are counted in input beats, 320 to a pixel row. The bench advances
 that count once a cycle while hold_input is low, so every event keeps its
 place relative to the pixel stream that would have produced it.
+
+Each spot row lists its list entries in x order: the measured spots, with
+the guide value of their bin, and entries not measured in the frame, which
+the densifier must skip. The latter come from a random stream of their own,
+so that the scenes and their dense beats do not depend on them.
 """
 
 import argparse
@@ -25,6 +30,7 @@ GUIDE_WORD = 2
 SPOT = 3
 ROW_END = 4
 ROWS_DONE = 5
+UNMEASURED = 6
 
 # ----------------------------------------------------------------------------
 # Densifier rules of the specification, section 7
@@ -171,7 +177,17 @@ def record(time, kind, parity=0, start=0, row=0, index=0, x=0, y=0, depth=0, bin
             f'{x:04x}{y:04x}{depth:04x}{bins:016x}')
 
 
-def events(rng, frames):
+def unmeasured_entries(rng, base, height, room):
+    """List entries of a row that were not measured in this frame."""
+    entries = []
+    for _ in range(min(rng.randrange(4), room)):
+        y = min(base + rng.randrange(4), height - 3)
+        entries.append((rng.randrange(640), y, rng.randrange(65536), False))
+    return entries
+
+
+def events(rng, frames, seed):
+    lost = random.Random(f'unmeasured {seed}')
     inputs = []
     tracker = []
     beats = []
@@ -195,7 +211,8 @@ def events(rng, frames):
                                             bins=bins)))
 
         # Spot rows leave after their last lane closes, some before the bin
-        # row of their lowest spot is complete
+        # row of their lowest spot is complete. Rows without a measured spot
+        # hold lost entries alone.
         written = [(base, spots, False) for base, spots in frame.rows]
         written += [(base, [], True) for base in frame.empty_rows]
         for base, spots, empty in sorted(written):
@@ -204,8 +221,13 @@ def events(rng, frames):
                 time = frame_time + ROW_BEATS * (lowest + 3) + rng.randrange(4, 40)
             else:
                 time = frame_time + ROW_BEATS * (lowest + 5) + rng.randrange(300)
-            for k, (x, y, depth) in enumerate(spots):
-                tracker.append(record(time, SPOT, parity, int(k == 0), base, k, x, y, depth))
+            entries = [(x, y, depth, True) for x, y, depth in spots]
+            entries += unmeasured_entries(lost, base, height, LANES - len(spots))
+            entries.sort(key=lambda entry: entry[0])
+            for k, (x, y, depth, measured) in enumerate(entries):
+                kind = SPOT if measured else UNMEASURED
+                value = guide[y >> 2][x >> 2] if measured else 0
+                tracker.append(record(time, kind, parity, int(k == 0), base, k, x, y, depth, value))
             tracker.append(record(time, ROW_END, parity, int(empty), base))
         done_time = frame_time + ROW_BEATS * (height + 2)
         tracker.append(record(done_time, ROWS_DONE, parity))
@@ -233,7 +255,7 @@ def main():
     arguments = parser.parse_args()
 
     rng, frames = scene(arguments.case, arguments.seed)
-    inputs, tracker, beats = events(rng, frames)
+    inputs, tracker, beats = events(rng, frames, arguments.seed)
     folder = arguments.folder
     folder.mkdir(parents=True, exist_ok=True)
     (folder / 'inputs.hex').write_text('\n'.join(inputs) + '\n')

@@ -25,9 +25,11 @@ module spot_tracker_tb #(
     always #0.46875 clk = ~clk;
 
     string vectors;
+    string bad;
     int    input_gaps;
     int    sink_stalls;
     int    dense_hold;
+    int    queue_hold;
     int    seed;
     int    errors;
     longint cycle;
@@ -55,11 +57,17 @@ module spot_tracker_tb #(
     logic [63:0]      record_data;
     logic             record_last;
     logic             record_ready;
-    dense_spot_t      dense_spot;
-    logic             dense_spot_ready;
-    logic             dense_spot_waiting;
-    logic             frame_rows_done_valid;
-    logic             frame_rows_done_parity;
+    row_entry_t       row_entry;
+    logic             queue_ready;
+    guide_lookup_t    lookup;
+    logic             lookup_done;
+    logic [3:0]       lookup_value;
+    logic             row_read_start;
+    logic [8:0]       row_read_first;
+    logic [5:0]       row_read_count;
+    list_load_t       row_read;
+    logic             list_store;
+    logic [8:0]       list_store_address;
     logic             status_valid;
     logic [15:0]      status_frame;
     logic [10:0]      status_records;
@@ -98,11 +106,17 @@ module spot_tracker_tb #(
         .record_data            (record_data),
         .record_last            (record_last),
         .record_ready           (record_ready),
-        .dense_spot             (dense_spot),
-        .dense_spot_ready       (dense_spot_ready),
-        .dense_spot_waiting     (dense_spot_waiting),
-        .frame_rows_done_valid  (frame_rows_done_valid),
-        .frame_rows_done_parity (frame_rows_done_parity),
+        .row_entry              (row_entry),
+        .queue_ready            (queue_ready),
+        .lookup                 (lookup),
+        .lookup_done            (lookup_done),
+        .lookup_value           (lookup_value),
+        .row_read_start         (row_read_start),
+        .row_read_first         (row_read_first),
+        .row_read_count         (row_read_count),
+        .row_read               (row_read),
+        .list_store             (list_store),
+        .list_store_address     (list_store_address),
         .status_valid           (status_valid),
         .status_frame           (status_frame),
         .status_records         (status_records),
@@ -133,14 +147,17 @@ module spot_tracker_tb #(
 
     logic [47:0] script_words [WORDS];
     logic [63:0] spot_words   [WORDS];
-    logic [47:0] dense_words  [WORDS];
+    logic [25:0] row_words    [WORDS];
+    logic [39:0] entry_words  [WORDS];
     logic [27:0] load_words   [WORDS];
     logic [51:0] status_words [64];
-    logic [31:0] lengths      [5];
+    logic [31:0] lengths      [6];
     int frame_count;
     int spot_count;
-    int dense_count;
+    int row_count;
     int load_count;
+    int entry_count;
+    int measured_count;
 
     // ------------------------------------------------------------------------
     // Input stream, peak detector and lane models
@@ -196,26 +213,55 @@ module spot_tracker_tb #(
     bit  stream_parity;
     bit  ready;
     int  spot_index;
-    int  dense_index;
     int  load_index;
     int  status_index;
-    int  rows_done_count;
     int  start_waits;
+    int  frame_height [2];
+    int  bins_complete [2];
 
-    // Densifier row buffers: a row's spots go to the loading buffer, which
-    // stays held for a while after its row end
-    dense_spot_t dense_in;
+    // Densifier queue and row buffers. A queued row is loaded into a free
+    // buffer, which stays held for a while after its last entry arrives.
+    typedef struct {
+        row_entry_t entry;
+        int         entries;
+    } queued_t;
+
+    queued_t     queue [$];
+    queued_t     entry_stage;
+    queued_t     loading;
+    int          row_index;
+    int          entry_next;
+    int          marker_count;
+    bit          load_active;
+    int          load_received;
     bit          buffer_held [2];
-    bit          buffer_ended [2];
     longint      buffer_release [2];
     bit          load_buffer;
-    int          dense_ready_low;
+    longint      first_push;
+    longint      queue_full_cycles;
+    longint      held_full_cycles;
+    int          rows_loaded;
+
+    // Guide lookups: one at a time, answered once the bin row is complete
+    int          lookup_stage;
+    longint      lookup_due;
+    bit          lookup_parity;
+    int          lookup_row;
+    int          lookup_column;
+    int          lookup_count;
+
+    // List stores in ring order
+    int          store_pointer;
 
     function automatic void fail(string message);
         errors++;
         if (errors <= 20) begin
             $display("ERROR cycle %0d: %s", cycle, message);
         end
+    endfunction
+
+    function automatic logic [3:0] guide_bin(input int bin_row, input int column, input bit parity);
+        return 4'((bin_row * 7 + column * 3 + int'(parity) * 11 + (column >> 4)) & 15);
     endfunction
 
     function automatic void measure(input int px, input int py, input bit parity,
@@ -237,6 +283,7 @@ module spot_tracker_tb #(
         logic        done_set;
         logic [15:0] depth;
         logic [15:0] magnitude;
+        int          queue_taken;
 
         cycle++;
         frame_start    <= 1'b0;
@@ -249,8 +296,8 @@ module spot_tracker_tb #(
         if (!rst) begin
 
             // No control output is unknown once reset has acted
-            if ($isunknown({load.valid, record_valid, record_ready, dense_spot.valid, frame_rows_done_valid,
-                            status_valid, hold_input, busy, m_spot_tvalid})) begin
+            if ($isunknown({load.valid, record_valid, record_ready, row_entry.valid, lookup.valid, row_read.valid,
+                            list_store, status_valid, hold_input, busy, m_spot_tvalid})) begin
                 fail("unknown control output");
             end
 
@@ -261,7 +308,7 @@ module spot_tracker_tb #(
                 accept = streaming | ~busy[frame_index % 2];
             end
             ready = ~hold_input;
-            if (hold_input && (sink_stalls == 0) && (dense_hold == 0)) begin
+            if (hold_input && (sink_stalls == 0) && (dense_hold == 0) && (queue_hold == 0)) begin
                 fail("input held with the sinks always ready");
             end
             if (!streaming && ready && (frame_index < frame_count) && busy[frame_index % 2]) begin
@@ -293,6 +340,13 @@ module spot_tracker_tb #(
                     end
                     frame_errors <= header[17:16];
                     frame_number <= header[15:0];
+                    frame_height[stream_parity]  = height;
+                    bins_complete[stream_parity] = 0;
+                end
+
+                // A bin row is complete with the last beat of its fourth row
+                if ((beat == 319) && (row % 4 == 3)) begin
+                    bins_complete[stream_parity] = (row + 1) / 4;
                 end
 
                 beat_queue.push_back('{cycle + LANE_DELAY, stream_parity,
@@ -444,49 +498,134 @@ module spot_tracker_tb #(
             end
             m_spot_tready <= (($urandom % 100) >= sink_stalls);
 
-            // Densifier buffers, with its registered ready
-            if (dense_in.valid && dense_in.spot) begin
-                if (buffer_held[load_buffer] && buffer_ended[load_buffer]) begin
-                    fail("spot row started into a held densifier buffer");
+            // Guide lookups: the request is taken while idle and answered
+            // after at least four cycles, and the port looks again only the
+            // cycle after its answer
+            lookup_done <= 1'b0;
+            case (lookup_stage)
+                0: begin
+                    if (lookup.valid) begin
+                        lookup_parity = lookup.parity;
+                        lookup_row    = int'(lookup.row);
+                        lookup_column = int'(lookup.column);
+                        lookup_due    = cycle + 4 + ((($urandom % 4) == 0) ? longint'($urandom % 8) : 0);
+                        lookup_stage  = 1;
+                        if ((lookup_row >= frame_height[lookup_parity] / 4) || (lookup_column >= 160)) begin
+                            fail($sformatf("lookup of bin (%0d, %0d) outside the frame", lookup_column, lookup_row));
+                        end
+                    end
                 end
-                if (!buffer_held[load_buffer]) begin
-                    buffer_ended[load_buffer] = 1'b0;
+                1: begin
+                    if ((lookup_due <= cycle) && (bins_complete[lookup_parity] > lookup_row)) begin
+                        lookup_done  <= 1'b1;
+                        lookup_value <= guide_bin(lookup_row, lookup_column, lookup_parity);
+                        lookup_stage  = 2;
+                        lookup_count++;
+                    end
                 end
-                buffer_held[load_buffer] = 1'b1;
-            end
-            if (dense_in.valid && dense_in.row_end && buffer_held[load_buffer] && !buffer_ended[load_buffer]) begin
-                buffer_ended[load_buffer]   = 1'b1;
-                buffer_release[load_buffer] = cycle + ((dense_hold > 0) ? longint'($urandom % dense_hold) : 0);
-                load_buffer                 = ~load_buffer;
-            end
-            for (int b = 0; b < 2; b++) begin
-                if (buffer_held[b] && buffer_ended[b] && (buffer_release[b] <= cycle)) begin
-                    buffer_held[b] = 1'b0;
+                default: begin
+                    lookup_stage = 0;
                 end
-            end
-            dense_in         <= dense_spot;
-            dense_spot_ready <= ~buffer_held[load_buffer];
-            if (!dense_spot_ready) begin
-                dense_ready_low++;
+            endcase
+
+            // List stores follow one another around the ring
+            if (list_store) begin
+                if (int'(list_store_address) != store_pointer) begin
+                    fail($sformatf("list store at %0d, expected %0d", list_store_address, store_pointer));
+                end
+                store_pointer = (store_pointer + 1) % 512;
             end
 
-            // Measured spots
-            if (dense_spot.valid) begin
-                logic [47:0] got;
-                got = {2'b00, dense_spot.depth, dense_spot.y, dense_spot.x, dense_spot.base,
-                       dense_spot.row_end, dense_spot.parity};
-                if ((dense_spot.spot == dense_spot.row_end) || (dense_index >= dense_count)
-                    || (got != dense_words[dense_index])) begin
-                    fail($sformatf("dense spot %0d: got %h, expected %h", dense_index, got,
-                                   dense_words[dense_index]));
+            // Row queue, in the densifier's order: a marker leaves at the head
+            // at once, a row when a buffer and the list port are free. Room
+            // counts the rows on their way, as in the densifier.
+            queue_taken = queue.size() + int'(entry_stage.entry.valid) + int'(row_entry.valid);
+            queue_ready <= (bad == "queue_ready") ? 1'b1 : (queue_taken < ROW_QUEUE);
+            row_read_start <= 1'b0;
+            if (queue.size() > 0) begin
+                if (queue[0].entry.marker) begin
+                    void'(queue.pop_front());
+                    marker_count++;
+                end else if (!load_active && !buffer_held[load_buffer]
+                             && ((queue_hold == 0) || (first_push < 0) || (cycle >= first_push + queue_hold))) begin
+                    loading = queue.pop_front();
+                    row_read_start <= 1'b1;
+                    row_read_first <= loading.entry.first;
+                    row_read_count <= loading.entry.count;
+                    load_active               = 1'b1;
+                    load_received             = 0;
+                    buffer_held[load_buffer]  = 1'b1;
+                    buffer_release[load_buffer] = -1;
                 end
-                dense_index++;
             end
-            if (frame_rows_done_valid) begin
-                if (frame_rows_done_parity != rows_done_count[0]) begin
-                    fail("rows done of the wrong frame");
+            if (entry_stage.entry.valid) begin
+                if (queue.size() >= ROW_QUEUE) begin
+                    fail($sformatf("row entry of row %0d pushed into a full queue", entry_stage.entry.base));
                 end
-                rows_done_count++;
+                queue.push_back(entry_stage);
+            end
+
+            // Each queued row against the expected rows, in order
+            if (row_entry.valid) begin
+                logic [25:0] expected;
+                logic [25:0] got;
+                expected = (row_index < row_count) ? row_words[row_index] : 26'h3ffffff;
+                got      = {row_entry.marker, row_entry.parity, row_entry.base, row_entry.first, row_entry.count};
+                if (row_entry.marker) begin
+                    got[23:0] = '0;
+                end
+                if ((row_index >= row_count) || (got != expected)) begin
+                    fail($sformatf("queued row %0d: got marker %0d parity %0d base %0d first %0d count %0d, expected %h",
+                                   row_index, row_entry.marker, row_entry.parity, row_entry.base,
+                                   row_entry.first, row_entry.count, expected));
+                end
+                if (first_push < 0) begin
+                    first_push = cycle;
+                end
+                row_index++;
+            end
+            entry_stage = '{row_entry, entry_next};
+            if (row_entry.valid && !row_entry.marker) begin
+                entry_next += int'(row_entry.count);
+            end
+            if (queue_taken >= ROW_QUEUE) begin
+                queue_full_cycles++;
+                if (hold_input) begin
+                    held_full_cycles++;
+                end
+            end
+
+            // Loaded entries against the expected list contents
+            if (row_read.valid) begin
+                if (!load_active) begin
+                    fail("row read entry without a load");
+                end else begin
+                    logic [39:0] expected;
+                    expected = entry_words[loading.entries + load_received];
+                    if ((row_read.measured != expected[39]) || (row_read.guide != expected[38:35])
+                        || (row_read.x != expected[34:25]) || (row_read.y_low != expected[17:16])
+                        || (row_read.depth != expected[15:0])) begin
+                        fail($sformatf("entry %0d of row %0d: got measured %0d guide %0d x %0d y %0d depth %0d, expected %h",
+                                       load_received, loading.entry.base, row_read.measured, row_read.guide,
+                                       row_read.x, row_read.y_low, row_read.depth, expected));
+                    end
+                    load_received++;
+                    if (row_read.last != (load_received == int'(loading.entry.count))) begin
+                        fail($sformatf("row %0d: last flag on entry %0d of %0d", loading.entry.base,
+                                       load_received, loading.entry.count));
+                    end
+                    if (row_read.last || (load_received == int'(loading.entry.count))) begin
+                        load_active = 1'b0;
+                        rows_loaded++;
+                        buffer_release[load_buffer] = cycle + ((dense_hold > 0) ? longint'($urandom % dense_hold) : 0);
+                        load_buffer = ~load_buffer;
+                    end
+                end
+            end
+            for (int b = 0; b < 2; b++) begin
+                if (buffer_held[b] && (buffer_release[b] >= 0) && (buffer_release[b] <= cycle)) begin
+                    buffer_held[b] = 1'b0;
+                end
             end
 
             // Status with each trailer
@@ -519,6 +658,12 @@ module spot_tracker_tb #(
         if (!$value$plusargs("dense_hold=%d", dense_hold)) begin
             dense_hold = 0;
         end
+        if (!$value$plusargs("queue_hold=%d", queue_hold)) begin
+            queue_hold = 0;
+        end
+        if (!$value$plusargs("bad=%s", bad)) begin
+            bad = "";
+        end
         if ($value$plusargs("seed=%d", seed)) begin
             void'($urandom(seed));
         end
@@ -526,13 +671,19 @@ module spot_tracker_tb #(
         $readmemh({vectors, "/lengths.hex"}, lengths);
         $readmemh({vectors, "/script.hex"}, script_words);
         $readmemh({vectors, "/spots.hex"}, spot_words);
-        $readmemh({vectors, "/dense.hex"}, dense_words);
+        $readmemh({vectors, "/rows.hex"}, row_words);
+        $readmemh({vectors, "/entries.hex"}, entry_words);
         $readmemh({vectors, "/loads.hex"}, load_words);
         $readmemh({vectors, "/status.hex"}, status_words);
         frame_count = int'(lengths[0]);
         spot_count  = int'(lengths[2]);
-        dense_count = int'(lengths[3]);
+        row_count   = int'(lengths[3]);
         load_count  = int'(lengths[4]);
+        entry_count = int'(lengths[5]);
+        measured_count = 0;
+        for (int k = 0; k < entry_count; k++) begin
+            measured_count += int'(entry_words[k][39]);
+        end
 
         cfg_even       = '0;
         cfg_odd        = '0;
@@ -546,32 +697,50 @@ module spot_tracker_tb #(
         frame_errors   = '0;
         frame_number   = '0;
         m_spot_tready  = 1'b1;
-        dense_in       = '0;
-        dense_spot_ready = 1'b0;
+        queue_ready    = 1'b0;
+        lookup_done    = 1'b0;
+        lookup_value   = '0;
+        row_read_start = 1'b0;
+        row_read_first = '0;
+        row_read_count = '0;
+        entry_stage    = '{'0, 0};
+        first_push     = -1;
+        buffer_release = '{-1, -1};
         load_stage     = '0;
         for (int k = 0; k < LANES; k++) begin
             current[k] = '{1'b0, 1'b0, 0, 0};
             pending[k] = '{1'b0, 1'b0, 0, 0};
         end
 
+        // Released between edges, since flops behind clock gates that rst
+        // enables would otherwise race the release
         repeat (4) @(posedge clk);
-        rst <= 1'b0;
+        @(negedge clk);
+        rst = 1'b0;
 
         // Every expected word, then a quiet stretch in which nothing more comes
-        while (((spot_index < spot_count) || (frame_index < frame_count)) && (cycle < 4_000_000)) begin
+        while (((spot_index < spot_count) || (frame_index < frame_count) || (marker_count < frame_count))
+               && (cycle < 4_000_000)) begin
             @(posedge clk);
         end
         repeat (2000) @(posedge clk);
 
         if (spot_index != spot_count) fail($sformatf("%0d of %0d spot words", spot_index, spot_count));
-        if (dense_index != dense_count) fail($sformatf("%0d of %0d dense spots", dense_index, dense_count));
+        if (row_index != row_count) fail($sformatf("%0d of %0d queued rows", row_index, row_count));
+        if (entry_next != entry_count) fail($sformatf("%0d of %0d row entries queued", entry_next, entry_count));
+        if (rows_loaded != row_count - frame_count) fail($sformatf("%0d of %0d rows loaded", rows_loaded, row_count - frame_count));
+        if (queue.size() != 0 || load_active) fail("rows left in the queue");
+        if (lookup_count != measured_count) fail($sformatf("%0d of %0d guide lookups", lookup_count, measured_count));
         if (load_index != load_count) fail($sformatf("%0d of %0d loads", load_index, load_count));
         if (status_index != frame_count) fail($sformatf("%0d of %0d status snapshots", status_index, frame_count));
-        if (rows_done_count != frame_count) fail($sformatf("%0d of %0d frame ends", rows_done_count, frame_count));
+        if (marker_count != frame_count) fail($sformatf("%0d of %0d frame ends", marker_count, frame_count));
         if (busy != 2'b00) fail("still busy");
+        if ((queue_hold > 0) && (held_full_cycles == 0)) fail("the queue never held the input");
+        if ((bad != "") && (bad != "queue_ready")) fail($sformatf("unknown bad input %s", bad));
 
-        $display("%0d frames, %0d spot words, %0d dense spots, %0d loads, %0d cycles, %0d cycles of frame start held, %0d cycles of densifier not ready",
-                 frame_count, spot_index, dense_index, load_index, cycle, start_waits, dense_ready_low);
+        $display("%0d frames, %0d spot words, %0d queued rows, %0d entries, %0d lookups, %0d loads, %0d cycles, %0d cycles of frame start held, %0d cycles of queue full, %0d of them with the input held",
+                 frame_count, spot_index, row_index - marker_count, entry_next, lookup_count, load_index, cycle,
+                 start_waits, queue_full_cycles, held_full_cycles);
         if (errors == 0) begin
             $display("1 passed, 0 failed");
         end else begin

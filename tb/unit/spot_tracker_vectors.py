@@ -5,8 +5,8 @@
 # ============================================================================
 """Scenes of the spot tracker unit bench and their expected outputs.
 
-Lane measurements are a fixed function of the window and the frame parity,
-which the bench's lane model applies as well.
+Lane measurements and the guide bins are fixed functions of the window, the
+bin and the frame parity, which the bench's lane and guide models apply as well.
 """
 
 import argparse
@@ -16,6 +16,7 @@ import random
 LANES = 32
 WIDTH = 640
 CAPACITY = 512
+LIST_WORDS = 512
 BAND = 4
 SPACING = 11
 
@@ -29,6 +30,11 @@ def measure(px, py, parity):
     depth = (px * 37 + py * 101 + parity * 7919 + 12345) & 0xFFFF
     magnitude = (px * 13 + py * 7 + parity * 501 + 999) & 0xFFFF
     return depth, magnitude
+
+
+def guide_bin(row, column, parity):
+    """Guide value g that the bench's guide model returns for a bin."""
+    return (row * 7 + column * 3 + parity * 11 + (column >> 4)) & 0xF
 
 
 def record_word(x, y, depth=0, magnitude=0, conf=0, new=False, lost=False, dropped=False):
@@ -120,7 +126,7 @@ def track(old, peaks, height, window, parity):
 
     new_list = []
     records = []
-    dense = []
+    written = []
     for base in sorted(set(old_bases) | set(opened)):
         members = list(kept.get(base, []))
         for entry in new_entries.get(base, []):
@@ -129,13 +135,11 @@ def track(old, peaks, height, window, parity):
         new_list.extend(member[0] for member in members)
         records.extend(member[1] for member in members)
         records.extend(dropped.get(base, []))
-        # Every row with lanes, or opened, is written back with a row end
-        if base <= height - 3:
-            for entry, _, measured in members:
-                if measured:
-                    dense.append((parity, 0, base, entry['cx'], entry['cy'], entry['depth']))
-            dense.append((parity, 1, base, 0, 0, 0))
-    return new_list, records, dense, loads, capacity, spacing
+        # Rows past the last lane row keep no entry
+        assert base <= height - 3 or not members
+        if members:
+            written.append((base, [(entry, measured) for entry, _, measured in members]))
+    return new_list, records, written, loads, capacity, spacing
 
 
 # ----------------------------------------------------------------------------
@@ -282,13 +286,15 @@ def build(name, frames, out):
     old = []
     script = []
     spots = []
-    dense = []
+    queued = []
+    entries = []
     loads = []
     status = []
+    pointer = 0
     for number, frame in enumerate(frames):
         parity = number & 1
         errors_in = rng.randrange(4)
-        new_list, records, rows, frame_loads, capacity, spacing = track(
+        new_list, records, written, frame_loads, capacity, spacing = track(
             old, frame['peaks'], frame['height'], frame['window'], parity)
         untracked = capacity + spacing
         errors = errors_in | (capacity > 0) << 2 | (spacing > 0) << 3
@@ -297,8 +303,19 @@ def build(name, frames, out):
         script.extend(x | y << 10 for x, y in frame['peaks'])
         spots.extend(records)
         spots.append(trailer_word(number, len(records), untracked, errors))
-        dense.extend(p | row_end << 1 | base << 2 | x << 11 | y << 21 | depth << 30
-                     for p, row_end, base, x, y, depth in rows)
+
+        # Rows go to the densifier's queue once stored, those with a measured
+        # entry alone, and a frame-end marker follows the frame's last row
+        for base, members in written:
+            if any(measured for _, measured in members):
+                queued.append(parity << 24 | base << 15 | (pointer % LIST_WORDS) << 6 | len(members))
+                for entry, measured in members:
+                    assert entry['base'] == base and base <= entry['cy'] <= base + BAND - 1
+                    value = guide_bin(entry['cy'] >> 2, entry['cx'] >> 2, parity) if measured else 0
+                    entries.append(entry['depth'] | entry['cy'] << 16 | entry['cx'] << 25
+                                   | value << 35 | int(measured) << 39)
+            pointer += len(members)
+        queued.append(1 << 25 | parity << 24)
         loads.extend(p | lane << 1 | px << 7 | py << 17 for p, lane, px, py in frame_loads)
         status.append(number | len(records) << 16 | min(untracked, 1023) << 27
                       | len(new_list) << 37 | errors << 47)
@@ -308,11 +325,12 @@ def build(name, frames, out):
         old = new_list
     write_hex(os.path.join(folder, 'script.hex'), script, 12)
     write_hex(os.path.join(folder, 'spots.hex'), spots, 16)
-    write_hex(os.path.join(folder, 'dense.hex'), dense, 12)
+    write_hex(os.path.join(folder, 'rows.hex'), queued, 7)
+    write_hex(os.path.join(folder, 'entries.hex'), entries, 10)
     write_hex(os.path.join(folder, 'loads.hex'), loads, 7)
     write_hex(os.path.join(folder, 'status.hex'), status, 13)
     write_hex(os.path.join(folder, 'lengths.hex'),
-              [len(frames), len(script), len(spots), len(dense), len(loads)], 8)
+              [len(frames), len(script), len(spots), len(queued), len(loads), len(entries)], 8)
 
 
 def main():
