@@ -1027,30 +1027,17 @@ module densifier
     // A tail row of the frame being filled is free once its grid row has
     // been issued, or once the band it lies in is known and it lies more than
     // 24 bin rows above the band's lower row. While that row is unknown, the
-    // tail is dropped only with the ring full and no row queued or loading:
-    // a spot row is written back long before 26 more bin rows arrive, so the
-    // tail cannot be kept. The drop also waits three cycles after the queue
-    // empties, so that a row on its way from the writer has arrived.
+    // tail is dropped only with the ring full. The next lower row is then
+    // still in the writer, or queued a few cycles before its load, and the
+    // newest bin row lies less than 26 bin rows below it: a row queued while
+    // the band before it ran finds at most 27 rows held, since that band
+    // keeps the ring within 26 bin rows of its own lower row. The dropped
+    // tail, 50 rows above the newest, can therefore never be kept.
     logic       tail_current;
     logic       tail_free;
     logic       tail_droppable;
-    logic       queue_quiet;
-    logic       drop_safe;
-    logic [1:0] quiet_age;
     logic       hold_input_next;
     logic [1:0] busy_next;
-
-    assign queue_quiet = ~head_valid & ~entry_in.valid & ~row_entry.valid & ~load_active;
-
-    always_ff @(posedge control_clk) begin
-        if (rst || !queue_quiet) begin
-            quiet_age <= '0;
-        end else if (quiet_age != 2'd3) begin
-            quiet_age <= quiet_age + 2'd1;
-        end
-    end
-
-    assign drop_safe = ~lower_known & (quiet_age == 2'd3);
 
     assign tail_current = active[tail_parity] & (tail_parity == current_parity);
 
@@ -1064,12 +1051,12 @@ module densifier
         end else if (lower_known) begin
             tail_free = $signed({1'b0, tail_row}) < keep_low;
         end else begin
-            tail_free = (ring_count == RING_ROWS) & drop_safe;
+            tail_free = ring_count == RING_ROWS;
         end
     end
 
     assign ring_free      = (ring_count != 6'd0) & tail_free;
-    assign tail_droppable = tail_free | (tail_current & drop_safe & (ring_count != RING_ROWS));
+    assign tail_droppable = tail_free | (tail_current & ~lower_known & (ring_count != RING_ROWS));
 
     // At most one more bin row can start once the input stops
     always_comb begin
@@ -1107,7 +1094,6 @@ module densifier
                           | (band_state != BAND_WAIT) | lower_known | guide_pending
                           | quotient_valid | ~pipe_empty | point_busy | divider_busy | (beat_position != 2'd0)
                           | (lookup_address[8] != read_strip)
-                          | ~queue_quiet | (quiet_age != 2'd3)
                           | (hold_input_next != hold_input) | (busy_next != busy);
 
     clock_gate control_gate (
