@@ -129,6 +129,7 @@ module densifier
     logic                  marker_pop;
     logic                  load_start;
     logic                  queue_clk;
+    logic                  queue_ready_next;
 
     assign queue_push = entry_in.valid;
     assign head_valid = queue_count != '0;
@@ -145,7 +146,6 @@ module densifier
 
     // Room is counted with the rows on their way, and a row is sent only a
     // few cycles after the writer saw room, so no push finds the queue full.
-    logic                  queue_ready_next;
     logic [QUEUE_BITS+1:0] queue_taken;
 
     assign queue_taken      = {1'b0, queue_count} + (QUEUE_BITS+2)'(entry_in.valid) + (QUEUE_BITS+2)'(row_entry.valid);
