@@ -626,6 +626,55 @@ check-vt-bad:
 	$(call EXPECT_FAILURE,check-vt VT_DEF=tests/cases/vt_bad/placed.def VT_REPORT=$(CHECKS)/vt_bad.rpt,SLVT cells are,$(CHECKS)/vt_bad.rpt)
 
 # ----------------------------------------------------------------------------
+# Start of the frozen floorplan
+# ----------------------------------------------------------------------------
+
+.PHONY: frozen-start check-frozen-start check-frozen-start-bad
+
+# The sign-off configuration freezes release 1.1's outline, pins and M8 and
+# M9 straps against a cut of its routed DEF. A checkout of commit 87af141
+# builds that DEF with make recovery, and FROZEN_FROM names it. The cut keeps
+# the SRAMs too, since the check reads the start as a netlist, which must
+# hold a cell.
+FROZEN_START     := signoff/tof_depth_1.1_frozen.def
+FROZEN_LAYERS    := M8 M9
+FROZEN_MACROS    := fakeram_256x64
+FROZEN_ORIGIN    := the routed DEF of release 1.1, the layout of commit 87af141
+FROZEN_FROM      ?=
+FROZEN_COMMITTED ?= $(FROZEN_START)
+FROZEN_WORK      ?= $(CHECKS)/frozen_start
+FROZEN_REPORT    ?= $(FROZEN_WORK).rpt
+
+# cut_frozen_start takes: routed DEF, cut DEF
+cut_frozen_start = python3 scripts/cut_frozen_start.py --layers $(FROZEN_LAYERS) --macros $(FROZEN_MACROS) --origin "$(FROZEN_ORIGIN)" \
+    --command "make frozen-start FROZEN_FROM=DEF" $(1) $(2)
+
+frozen-start:
+	@test -f "$(FROZEN_FROM)" || { echo "frozen-start: FROZEN_FROM must name release 1.1's routed DEF"; exit 1; }
+	$(call cut_frozen_start,$(FROZEN_FROM),$(FROZEN_START))
+
+check-frozen-start:
+	@mkdir -p $(FROZEN_WORK)
+	@if [ ! -f "$(FROZEN_FROM)" ]; then \
+	    echo "FAIL: release 1.1's routed DEF is not at '$(FROZEN_FROM)'; FROZEN_FROM must name it" | tee $(FROZEN_REPORT); exit 1; \
+	fi
+	@$(call cut_frozen_start,$(FROZEN_FROM),$(FROZEN_WORK)/cut.def)
+	@if cmp -s $(FROZEN_WORK)/cut.def $(FROZEN_COMMITTED); then \
+	    echo "PASS: $(FROZEN_COMMITTED) equals the cut of $(FROZEN_FROM)" | tee $(FROZEN_REPORT); \
+	else \
+	    { diff $(FROZEN_COMMITTED) $(FROZEN_WORK)/cut.def | head -n 20; \
+	      echo "FAIL: $(FROZEN_COMMITTED) differs from the cut of $(FROZEN_FROM)"; } | tee $(FROZEN_REPORT); exit 1; \
+	fi
+
+# The committed start with the pin s_pixel_tvalid moved 1 um along its edge
+FROZEN_BAD := $(CHECKS)/frozen_start_bad
+
+check-frozen-start-bad:
+	@mkdir -p $(FROZEN_BAD)
+	@python3 tests/cases/frozen_bad/move_pin.py --pin s_pixel_tvalid --um 1.0 $(FROZEN_START) $(FROZEN_BAD)/moved.def
+	$(call EXPECT_FAILURE,check-frozen-start FROZEN_COMMITTED=$(FROZEN_BAD)/moved.def FROZEN_WORK=$(FROZEN_BAD)/work FROZEN_REPORT=$(FROZEN_BAD).rpt,FAIL: .* differs,$(FROZEN_BAD).rpt)
+
+# ----------------------------------------------------------------------------
 # Power at TT from the bench's activity
 # ----------------------------------------------------------------------------
 
