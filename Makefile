@@ -626,6 +626,30 @@ check-vt-bad:
 	$(call EXPECT_FAILURE,check-vt VT_DEF=tests/cases/vt_bad/placed.def VT_REPORT=$(CHECKS)/vt_bad.rpt,SLVT cells are,$(CHECKS)/vt_bad.rpt)
 
 # ----------------------------------------------------------------------------
+# Hold buffers of the routed layout
+# ----------------------------------------------------------------------------
+
+.PHONY: check-hold-buffers check-hold-buffers-bad
+
+# No figure of the sign-off run counts hold buffers, so this check holds the
+# routed DEF to the release's bar.
+HOLD_BUFFERS_MAX := 1100
+HOLD_DEF         ?= $(RECOVERY_FINAL)/$(TOP).def
+HOLD_REPORT      ?= $(CHECKS)/hold_buffers.rpt
+
+check-hold-buffers:
+	@mkdir -p $(dir $(HOLD_REPORT))
+	@python3 scripts/check_hold_buffers.py --def $(HOLD_DEF) --max $(HOLD_BUFFERS_MAX) --report $(HOLD_REPORT)
+
+# 1,101 hold buffers among cells whose names only resemble theirs
+HOLD_BAD := $(CHECKS)/hold_buffers_bad
+
+check-hold-buffers-bad:
+	@mkdir -p $(HOLD_BAD)
+	@python3 tests/cases/hold_buffers_bad/make_def.py $(HOLD_BAD)/routed.def
+	$(call EXPECT_FAILURE,check-hold-buffers HOLD_DEF=$(HOLD_BAD)/routed.def HOLD_REPORT=$(HOLD_BAD).rpt,FAIL: 1101 hold buffers,$(HOLD_BAD).rpt)
+
+# ----------------------------------------------------------------------------
 # Start of the frozen floorplan
 # ----------------------------------------------------------------------------
 
