@@ -1,14 +1,75 @@
 # ============================================================================
 # tof_depth.toml
-# Sign-off configuration of the tof_depth block, release 1.0
+# Sign-off configuration of the tof_depth block, release 1.2
 # ============================================================================
 
 include = ["signoff/tof_depth.limits.toml", "signoff/tof_depth.design.toml"]
+name    = "tof_depth"
 
+# The recovery stage changes no logic, so the synthesis netlist of this RTL
+# is the reference of the equivalence proof for the recovered layout.
 [files]
 synth = "build/flow/synth/tof_depth.v"
-def   = "build/flow/final/tof_depth.def"
-gds   = "build/flow/final/tof_depth.gds"
+def   = "build/recovery/final/tof_depth.def"
+gds   = "build/recovery/final/tof_depth.gds"
+
+# ----------------------------------------------------------------------------
+# Released floorplan
+# ----------------------------------------------------------------------------
+
+# The start is cut from release 1.1's routed DEF (make frozen-start). It
+# holds the outline, the pins, the M8 and M9 straps and the SRAMs, which the
+# check needs in order to read the start as a netlist. Logic, placement and
+# the clock tree change with the RTL and are not compared.
+[frozen]
+start  = "signoff/tof_depth_1.1_frozen.def"
+keep   = ["pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+reason = "release 1.2 is new RTL laid out again from synthesis on the released floorplan: the chip keeps the pins, their order along each edge, the outline and the M8 and M9 supply straps of release 1.1, while cells, signal wiring and the clock tree are new"
+
+# ----------------------------------------------------------------------------
+# Targets of release 1.2
+# ----------------------------------------------------------------------------
+
+# Hold buffers stay at most 1,100, as in release 1.1. No figure of the
+# sign-off run counts them, so scripts/check_hold_buffers.py counts them in
+# the routed DEF (make check-hold-buffers) and signoff/pending says so.
+
+# Standard-cell power at full load, TT, at most release 1.1's bar of
+# 7.603 mW (2% below release 1.0's 7.759 mW), so the new logic may not
+# spend what the recovery saved
+[[goal]]
+figure = "cell_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 7.603
+
+# Standard-cell leakage at TT at most release 1.1's bar of 0.093 mW (20%
+# below release 1.0's 0.1163 mW). The check's leakage holds the nine SRAMs'
+# 1.1601 mW of Liberty leakage.
+[[goal]]
+figure = "cell_leakage_mw"
+value  = "leakage_power_mw - 1.1601"
+max    = 0.0930
+
+# Setup at SS at least +20 ps in both modes, release 1.1's bar, which the
+# recovery's threshold voltage moves and repair aim at
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.020
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.020
+
+# Hold at FF at least +5 ps in both modes, release 1.1's bar, which the
+# recovery keeps when it removes hold buffers
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.005
 
 # ----------------------------------------------------------------------------
 # Hand-off views kept in the repository
