@@ -251,13 +251,13 @@ $(BUILD)/$(TOP)_routed.png: $(FINAL_DIR)/$(TOP).def flow/picture_routed.tcl
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_routed.tcl > $(BUILD)/picture_routed.log 2>&1
 
 # ----------------------------------------------------------------------------
-# Release 1.1: power and area recovery on the released layout
+# Power and area recovery on the routed layout
 # ----------------------------------------------------------------------------
 
-# The recovery works on release 1.0's routed database in a work folder of its
-# own, so that the released layout stays as it is. Its stage writes the
-# database that the stock final step reads, which then writes the final
-# netlist, DEF, parasitics and GDS.
+# The recovery works on the routed database in a work folder of its own, so
+# that the routed layout stays as it is. Its stage writes the database that
+# the stock final step reads, which then writes the final netlist, DEF,
+# parasitics and GDS. The hand-off and sign-off take this layout.
 RECOVERY          := build/recovery
 RECOVERY_HOME     := $(RECOVERY)/orfs
 RECOVERY_RESULTS  := $(RECOVERY_HOME)/results/asap7/$(TOP)/base
@@ -323,7 +323,7 @@ $(RECOVERY_FINAL)/$(TOP).gds: $(RECOVERY_FINAL)/$(TOP).def
 
 VIEWS       := build/views
 VIEWS_WORK  := $(VIEWS)/work
-VIEWS_FROM  ?= $(RESULTS)
+VIEWS_FROM  ?= $(RECOVERY_RESULTS)
 VIEWS_ODB   := $(VIEWS_FROM)/6_final.odb
 VIEWS_SPEF  := $(VIEWS_FROM)/6_final.spef
 VIEWS_MODES := func shift
@@ -353,9 +353,10 @@ views-commit: $(addprefix $(VIEWS)/,$(VIEWS_KEPT))
 	@mkdir -p views
 	cp $^ views/
 
-# The final step writes these beside its database. VIEWS_FROM can name
+# The final steps write these beside their databases. VIEWS_FROM can name
 # another folder that holds a routed database under the same names.
 $(addprefix $(RESULTS)/6_final,.odb .spef .v .def .gds): $(FINAL_DIR)/$(TOP).def
+$(addprefix $(RECOVERY_RESULTS)/6_final,.odb .spef .v .def .gds): $(RECOVERY_FINAL)/$(TOP).def
 
 $(addprefix $(VIEWS)/$(TOP),.gds .def .v .spef): $(VIEWS)/$(TOP).%: $(VIEWS_FROM)/6_final.%
 	@mkdir -p $(VIEWS)
@@ -386,26 +387,6 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/model.sdc flow/v
 	VIEWS_LIBERTY="$(call corner_liberty,$(CORNER_$*))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
 	    VIEWS_SDC=$(VIEWS_WORK)/model.sdc VIEWS_LIBRARY=$(TOP)_$* VIEWS_OUTPUT=$@ \
 	    $(call LAYOUT_SESSION,flow/views_liberty.tcl,$(VIEWS_WORK)/liberty_$*.log)
-
-# Views of release 1.1, from the recovered layout, kept in views/1.1/
-VIEWS_1V1 := build/views-1.1
-
-$(addprefix $(RECOVERY_RESULTS)/6_final,.odb .spef .v .def .gds): $(RECOVERY_FINAL)/$(TOP).def
-
-.PHONY: views-1.1 views-1.1-kept views-1.1-commit check-views-1.1
-
-views-1.1: recovery
-	$(MAKE) --no-print-directory views VIEWS=$(VIEWS_1V1) VIEWS_FROM=$(RECOVERY_RESULTS)
-
-views-1.1-kept: recovery
-	$(MAKE) --no-print-directory $(addprefix $(VIEWS_1V1)/,$(VIEWS_KEPT)) VIEWS=$(VIEWS_1V1) VIEWS_FROM=$(RECOVERY_RESULTS)
-
-views-1.1-commit: views-1.1-kept
-	@mkdir -p views/1.1
-	cp $(addprefix $(VIEWS_1V1)/,$(VIEWS_KEPT)) views/1.1/
-
-check-views-1.1: recovery
-	$(MAKE) --no-print-directory check-views VIEWS=$(VIEWS_1V1) VIEWS_FROM=$(RECOVERY_RESULTS)
 
 # ----------------------------------------------------------------------------
 # Checks of the views
@@ -506,27 +487,25 @@ SIZE_BAD := SIZE_DEF=tests/cases/size_bad/placed.def SIZE_ROUTED_DEF=tests/cases
 check-size-bad:
 	$(call EXPECT_FAILURE,check-size $(SIZE_BAD) SIZE_REPORT=$(CHECKS)/size_bad.rpt,placed cells are 8.* outside,$(CHECKS)/size_bad.rpt)
 
-# Rebuilds both releases to GDS and the views that the repository keeps, runs
-# the sign-off command whole on each, then the project's own checks on each
-# routed design. SIGNOFF_CONFIGS picks the releases (tof_depth for 1.0,
-# tof_depth-recovery for 1.1) and SIGNOFF_ARGS can add --record or --release.
-SIGNOFF_CONFIGS ?= $(TOP) $(TOP)-recovery
+# Rebuilds the layout to GDS through the recovery and the views that the
+# repository keeps, runs the sign-off command whole, then the project's own
+# checks on the recovered layout. SIGNOFF_CONFIGS can name further
+# configurations and SIGNOFF_ARGS can add --record or --release.
+SIGNOFF_CONFIGS ?= $(TOP)
 SIGNOFF_ARGS    ?=
 
-SIGNOFF_NEEDS_$(TOP)          := final $(addprefix $(VIEWS)/,$(VIEWS_KEPT))
-SIGNOFF_NEEDS_$(TOP)-recovery := recovery views-1.1-kept
-SIGNOFF_FROM_$(TOP)           := $(abspath $(RESULTS))
-SIGNOFF_FROM_$(TOP)-recovery  := $(abspath $(RECOVERY_RESULTS))
-SIGNOFF_CHECKS_$(TOP)          := build/checks/routed
-SIGNOFF_CHECKS_$(TOP)-recovery := build/checks/recovery
+SIGNOFF_NEEDS_$(TOP)  := recovery $(addprefix $(VIEWS)/,$(VIEWS_KEPT))
+SIGNOFF_FROM_$(TOP)   := $(abspath $(RECOVERY_RESULTS))
+SIGNOFF_CHECKS_$(TOP) := build/checks/routed
 
 signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_NEEDS_$(config)))
 	@status=0; \
 	$(foreach config,$(SIGNOFF_CONFIGS),\
 	signoff run signoff/$(config).toml --out build/signoff/$(config) -j 6 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks check-size CHECK_NETLIST=$(SIGNOFF_FROM_$(config))/6_final.v \
+	$(MAKE) --no-print-directory checks check-size check-hold-buffers CHECK_NETLIST=$(SIGNOFF_FROM_$(config))/6_final.v \
 	    CHECK_DEF=$(SIGNOFF_FROM_$(config))/6_final.def CHECK_SPEF=$(SIGNOFF_FROM_$(config))/6_final.spef \
-	    SIZE_ROUTED_DEF=$(SIGNOFF_FROM_$(config))/6_final.def CHECKS=$(SIGNOFF_CHECKS_$(config)) || status=1;) \
+	    SIZE_ROUTED_DEF=$(SIGNOFF_FROM_$(config))/6_final.def HOLD_DEF=$(SIGNOFF_FROM_$(config))/6_final.def \
+	    CHECKS=$(SIGNOFF_CHECKS_$(config)) || status=1;) \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -731,10 +710,11 @@ $(POWER_HANDOFF)/power.rpt: $(addprefix $(VIEWS_FROM)/6_final,.v .def .spef) $(P
 	    CHECK_SPEF=$(VIEWS_FROM)/6_final.spef POWER_WORK=$(POWER_HANDOFF) POWER_REPORT=$@.new
 	@mv $@.new $@
 
-# Leakage of both releases' routed layouts at SS and TT, from Liberty alone
-LEAKAGE_RELEASES := 1.0 1.1
-LEAKAGE_FROM_1.0 := $(RESULTS)
-LEAKAGE_FROM_1.1 := $(RECOVERY_RESULTS)
+# Leakage of the routed layout before and after the recovery, at SS and TT,
+# from Liberty alone
+LEAKAGE_STAGES         := routed recovered
+LEAKAGE_FROM_routed    := $(RESULTS)
+LEAKAGE_FROM_recovered := $(RECOVERY_RESULTS)
 CORNER_SS_LIBERTY = $(call corner_liberty,SS)
 CORNER_TT_LIBERTY = $(CELL_LIBERTY) $(SRAM_LIBERTY)
 
@@ -742,13 +722,13 @@ CORNER_TT_LIBERTY = $(CELL_LIBERTY) $(SRAM_LIBERTY)
 
 leakage:
 	@mkdir -p $(CHECKS)/leakage
-	@$(foreach release,$(LEAKAGE_RELEASES),$(foreach corner,SS TT,\
-	LEAKAGE_ODB=$(LEAKAGE_FROM_$(release))/6_final.odb LEAKAGE_CORNER=$(corner) \
+	@$(foreach stage,$(LEAKAGE_STAGES),$(foreach corner,SS TT,\
+	LEAKAGE_ODB=$(LEAKAGE_FROM_$(stage))/6_final.odb LEAKAGE_CORNER=$(corner) \
 	    LEAKAGE_LEFS=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	    LEAKAGE_LIBERTY="$(CORNER_$(corner)_LIBERTY)" LEAKAGE_SDC="$(FUNC_SDC)" \
-	    LEAKAGE_REPORT=$(CHECKS)/leakage/$(release)_$(corner).rpt \
-	    $(call LAYOUT_SESSION,flow/leakage.tcl,$(CHECKS)/leakage/$(release)_$(corner).log) && \
-	cat $(CHECKS)/leakage/$(release)_$(corner).rpt &&))true
+	    LEAKAGE_REPORT=$(CHECKS)/leakage/$(stage)_$(corner).rpt \
+	    $(call LAYOUT_SESSION,flow/leakage.tcl,$(CHECKS)/leakage/$(stage)_$(corner).log) && \
+	cat $(CHECKS)/leakage/$(stage)_$(corner).rpt &&))true
 
 # The idle activity is taken from the workload run
 power-bad:
@@ -764,7 +744,7 @@ power-bad:
 # The draw seldom falls on the four window rows over the SRAMs, so these ten
 # seeds, the best ten of 21 tried on the 1.0 layout, judge 213 of its 288
 # windows (74.0%) and the check fails until more seeds are added.
-DRC_CONFIG    ?= signoff/$(TOP)-recovery.toml
+DRC_CONFIG    ?= signoff/$(TOP).toml
 DRC_SEEDS     ?= 1 2 3 6 9 10 15 16 24 25
 DRC_JOBS      ?= 3
 DRC_WINDOW    ?= 10

@@ -1,6 +1,6 @@
 # ============================================================================
 # tof_depth.design.toml
-# Sign-off settings shared by both releases
+# Design, modes, crossings and supply feeds for sign-off
 # ============================================================================
 
 design = "design.json"
