@@ -1,37 +1,27 @@
 # ============================================================================
 # recover.tcl
-# Power and area recovery on the released routed layout
+# Power and area recovery on the routed layout
 # ============================================================================
 #
-# One stage on the released database, timed on extracted parasitics in both
-# modes at both corners:
-#   1. hold buffers that the released extraction does not need are found,
-#      keeping the hold margin at every scene;
-#   2. they are removed, the nets that they joined are rerouted, fill is
-#      restored and the layout is extracted again;
-#   3. cells with setup slack to spare move to a higher threshold voltage
-#      (SLVT to LVT, then LVT to RVT), one at a time, each kept only if the
-#      setup margin holds at every path through it and, for a register, the
-#      hold margin at its inputs;
-#   4. ends that then fall short of the repair margins are repaired on the
-#      extracted figures and routed once more.
-# The clock tree, its gates, the SRAMs and cells marked dont_touch are left
-# as they are.
+# Steps, each timed on extracted parasitics in both modes at SS and FF:
+#   1. find the hold buffers that the extracted timing does not need
+#   2. remove them and reroute the nets that they joined
+#   3. move cells with setup slack to spare to a higher threshold voltage
+#   4. repair the ends that then fall short, and route again
 #
-# Settings from the environment:
-#   RECOVER_START         released routed database
+# Settings from the environment, margins in ps:
+#   RECOVER_START         routed database
 #   RECOVER_SPEF          its extracted parasitics
 #   RECOVER_MODES         mode names
-#   RECOVER_SDC_<mode>    constraint files of each mode, in sign-off's order
-#   RECOVER_SETUP_MARGIN  setup slack that a threshold voltage move leaves, ps
-#   RECOVER_SETUP_REPAIR  setup slack below which ends are repaired, ps
-#   RECOVER_HOLD_MARGIN   hold slack to keep, ps
-#   RECOVER_HOLD_GUARD    further hold slack that a removal must leave, ps,
-#                         for the wire of the rejoined net
-#   RECOVER_STAGE         name of the stage, for its reports
+#   RECOVER_SDC_<mode>    constraint files of a mode, in sign-off's order
+#   RECOVER_SETUP_MARGIN  setup slack that a threshold voltage move leaves
+#   RECOVER_SETUP_REPAIR  setup slack below which an end is repaired
+#   RECOVER_HOLD_MARGIN   hold slack to keep
+#   RECOVER_HOLD_GUARD    further hold slack that a removal leaves
+#   RECOVER_STAGE         stage name, for the reports
 #   RECOVER_OUTPUT        database written at the end
-# and the flow's own (SLOW_LIB_FILES, FAST_LIB_FILES, SC_LEF, ADDITIONAL_LEFS,
-# RCX_RULES, FILL_CELLS, REPORTS_DIR, NUM_CORES).
+# and the flow's SLOW_LIB_FILES, FAST_LIB_FILES, SC_LEF, ADDITIONAL_LEFS,
+# RCX_RULES, FILL_CELLS, PLATFORM_DIR, RESULTS_DIR and REPORTS_DIR.
 
 set flow   [file dirname [info script]]
 set output $::env(RECOVER_OUTPUT)
@@ -40,6 +30,8 @@ set stage  $::env(RECOVER_STAGE)
 set setup_margin $::env(RECOVER_SETUP_MARGIN)
 set setup_repair $::env(RECOVER_SETUP_REPAIR)
 set hold_margin  $::env(RECOVER_HOLD_MARGIN)
+# A removal must also leave the guard, since the delay of the rejoined net's
+# wire is known only once it is routed.
 set hold_guard   $::env(RECOVER_HOLD_GUARD)
 
 set figures_file [open $::env(REPORTS_DIR)/${stage}_figures.txt w]
@@ -50,14 +42,14 @@ proc record {key value} {
 }
 
 # ----------------------------------------------------------------------------
-# Released layout, libraries and parasitics
+# Routed layout, libraries and parasitics
 # ----------------------------------------------------------------------------
 
 read_db $::env(RECOVER_START)
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# Cell views that the released layout does not hold yet (the RVT cells)
+# Cell views that the routed layout does not hold yet (the RVT cells)
 set held {}
 foreach library [$db getLibs] { lappend held [$library getName] }
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -125,7 +117,7 @@ proc worst {kind} {
     return $value
 }
 
-puts "recover: released layout loaded"
+puts "recover: routed layout loaded"
 timing_figures _before
 
 # ----------------------------------------------------------------------------
@@ -274,7 +266,7 @@ dict for {name buffer} $buffers {
 puts "recover: [llength $removed] of [dict size $buffers] hold buffers not needed"
 
 # ----------------------------------------------------------------------------
-# 2. Removal on the routed layout
+# 2. Removal and reroute, then fill and a new extraction
 # ----------------------------------------------------------------------------
 
 # Fill and decap come out first, since they hold the free sites.
@@ -318,6 +310,9 @@ timing_figures _removed
 # 3. Threshold voltage by slack
 # ----------------------------------------------------------------------------
 
+# Cells move one flavor up, SLVT to LVT and then LVT to RVT, one at a time
+# and most slack first. A move stays only if the setup margin holds at every
+# path through the cell and, for a register, the hold margin at its inputs.
 set vt_next {SL L L R}
 set vt_swaps [dict create SL 0 L 0]
 
