@@ -7,6 +7,8 @@
 # Sources, taken from the design description
 # ----------------------------------------------------------------------------
 
+# SIM_DIR and SIM_RTL can be given on the command line to build and run a
+# changed copy of the RTL in a folder of its own.
 SIM_DIR        ?= build/sim
 SIM_TOP        := tof_depth_tb
 SIM_THREADS    ?= 4
@@ -17,6 +19,7 @@ SIM_BENCH      := $(shell python3 -c 'import json; print(" ".join(json.load(open
 SIM_MODELS     := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
 SIM_SOURCES    := $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 SIM_CASES      := $(wildcard tests/cases/*/*.hex)
+SIM_TIMEOUT    ?=
 
 # Runs, named as in the design description
 SIM_RUNS       := workload backpressure quarter idle events dark config overflow malformed single \
@@ -45,11 +48,14 @@ $(SIM_VERILATOR): | $(SIM_DIR)
 sim-build: $(SIM_VERILATOR)
 
 # One run: its log is kept, and the bench's last line decides. Verilator
-# closes with a report whose lines start with a dash.
+# closes with a report whose lines start with a dash. SIM_TIMEOUT, in
+# seconds, stops a run that no longer advances simulated time, which the
+# bench's own watchdog cannot see.
 SIM_VERDICT = grep -v '^- ' $(1) | tail -1
 
 $(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_VERILATOR) $(SIM_CASES)
-	@$(SIM_VERILATOR) +test=$* $(SIM_ARGS_$*) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$*.log 2>&1; \
+	@$(if $(SIM_TIMEOUT),timeout $(SIM_TIMEOUT)) $(SIM_VERILATOR) +test=$* $(SIM_ARGS_$*) +period_ns=$(SIM_PERIOD_NS) \
+	    > $(SIM_DIR)/$*.log 2>&1; \
 	verdict=$$($(call SIM_VERDICT,$(SIM_DIR)/$*.log)); \
 	seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(SIM_DIR)/$*.log); \
 	printf '%-14s %-12s %8s s\n' $* "$$verdict" "$$seconds"; \
