@@ -458,6 +458,90 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
 
 # ----------------------------------------------------------------------------
+# Mutants of the densifier row queue
+# ----------------------------------------------------------------------------
+
+.PHONY: mutants-queue
+
+# The sign-off command draws its mutants over the whole RTL. These patches
+# each break one part of the row queue, its frame-end marker, its loads, the
+# entry fields or the writer's wait, and their Runs line names the bench runs
+# that must catch them. A mutant is caught when one of its runs ends other
+# than BENCH PASS, at the bench's watchdog too. The unchanged RTL must pass
+# every run named, and is run first.
+MUTANT_CASES   := tests/cases/mutants_queue
+MUTANT_WORK    := build/mutants_queue
+MUTANT_JOBS    ?= 4
+MUTANT_TIMEOUT ?= 900
+MUTANTS        := $(sort $(basename $(notdir $(wildcard $(MUTANT_CASES)/*.patch))))
+MUTANT_RESULTS := $(addprefix $(MUTANT_WORK)/,$(addsuffix /result,$(MUTANTS)))
+
+mutant_runs  = $(shell sed -n 's/^Runs: *//p' $(MUTANT_CASES)/$(1).patch)
+MUTANT_RUNS := $(sort $(foreach mutant,$(MUTANTS),$(call mutant_runs,$(mutant))))
+
+# MUTANT_SIM takes: folder, simulation target. The bench is built and run on
+# the copy of the RTL in that folder.
+MUTANT_SIM = $(MAKE) --no-print-directory SIM_DIR=$(1) SIM_RTL="$(addprefix $(1)/,$(SIM_RTL))" SIM_THREADS=1 \
+    SIM_TIMEOUT=$(MUTANT_TIMEOUT) $(2)
+
+# Unchanged RTL, in the bench's own folder
+$(MUTANT_WORK)/unchanged: FORCE
+	@mkdir -p $(MUTANT_WORK)
+	@$(MAKE) --no-print-directory SIM_THREADS=1 sim-build > $(MUTANT_WORK)/unchanged_build.log 2>&1 \
+	    || { cat $(MUTANT_WORK)/unchanged_build.log; exit 1; }
+	@$(MAKE) --no-print-directory -k SIM_TIMEOUT=$(MUTANT_TIMEOUT) $(addprefix sim-,$(MUTANT_RUNS)) \
+	    || { echo "mutants-queue: the unchanged RTL fails a run"; exit 1; }
+	@touch $@
+
+.PRECIOUS: $(MUTANT_WORK)/%/built
+
+# The patched copy is made afresh, and a file of the copy is replaced only
+# where its content changes, so that the build is redone only then.
+$(MUTANT_WORK)/%/built: FORCE
+	@rm -rf $(MUTANT_WORK)/$*/patched
+	@mkdir -p $(MUTANT_WORK)/$*/patched
+	@cp --parents $(SIM_RTL) $(MUTANT_WORK)/$*/patched
+	@patch -s -p1 -F 0 -r - --no-backup-if-mismatch -d $(MUTANT_WORK)/$*/patched < $(MUTANT_CASES)/$*.patch
+	@for file in $(SIM_RTL); do \
+	    cmp -s $(MUTANT_WORK)/$*/patched/$$file $(MUTANT_WORK)/$*/$$file \
+	        || install -D -m 644 $(MUTANT_WORK)/$*/patched/$$file $(MUTANT_WORK)/$*/$$file; \
+	done
+	@$(call MUTANT_SIM,$(MUTANT_WORK)/$*,sim-build) > $(MUTANT_WORK)/$*/build.log 2>&1 \
+	    || { cat $(MUTANT_WORK)/$*/build.log; exit 1; }
+	@touch $@
+
+# A result line holds the mutant, the run that caught it and the bench's
+# first error. A run whose log is missing is a fault of the check itself.
+$(MUTANT_WORK)/%/result: $(MUTANT_WORK)/%/built $(MUTANT_WORK)/unchanged
+	@rm -f $@
+	@caught=-; fault=-; \
+	for run in $(call mutant_runs,$*); do \
+	    rm -f $(MUTANT_WORK)/$*/$$run.log; \
+	    $(call MUTANT_SIM,$(MUTANT_WORK)/$*,sim-$$run) > $(MUTANT_WORK)/$*/$$run.line 2>&1 && continue; \
+	    if [ ! -s $(MUTANT_WORK)/$*/$$run.log ]; then cat $(MUTANT_WORK)/$*/$$run.line; exit 1; fi; \
+	    caught=$$run; \
+	    fault=$$(grep -m 1 -E '^error: |%Error' $(MUTANT_WORK)/$*/$$run.log | sed -E \
+	        -e 's/^error: core cycle [0-9]+: //' -e 's/ is [0-9a-f]+ .*expected .*/ differs from the model/' \
+	        -e 's/.*Assertion failed in ([^:]*\.)?([^.:]*): /\2: /' | cut -c 1-60); \
+	    [ -n "$$fault" ] || fault=$$($(call SIM_VERDICT,$(MUTANT_WORK)/$*/$$run.log) | cut -c 1-60); \
+	    break; \
+	done; \
+	if [ $$caught = - ]; then verdict=survived; echo "mutants-queue: $* survived"; \
+	else verdict=caught; echo "mutants-queue: $* caught by $$caught"; fi; \
+	printf '%s\t%s\t%s\t%s\n' $* $$caught $$verdict "$$fault" > $@
+
+mutants-queue:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(MUTANT_RESULTS) || exit 1; \
+	printf '\n%-24s %-18s %-9s %s\n' mutant run verdict "first error"; \
+	cat $(MUTANT_RESULTS) | while IFS="$$(printf '\t')" read -r name run verdict fault; do \
+	    printf '%-24s %-18s %-9s %s\n' "$$name" "$$run" "$$verdict" "$$fault"; \
+	done; \
+	survivors=$$(cut -f 3 $(MUTANT_RESULTS) | grep -c survived); \
+	echo "$(words $(MUTANTS)) mutants, $$survivors survived, $$(( $$(date +%s) - start )) s"; \
+	test $$survivors -eq 0
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
