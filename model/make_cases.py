@@ -499,6 +499,187 @@ def lane_wrap_bench_case(lanes):
     return lane_wrap_case(lanes, frames=3)
 
 
+# ----------------------------------------------------------------------------
+# Densifier row queue
+# ----------------------------------------------------------------------------
+
+
+def plain_row(base, count, seed, moving=0, frame=0, first_x=20):
+    """A spot row at rows base and base + 1, spread evenly over the width."""
+    pitch = (620 - first_x) // count
+    offset = jitter(seed, count, 0.2)
+    return [Spot(first_x + pitch * k + moving * frame + offset[k], base + k % 2,
+                 40 + (seed * 131 + k * 577) % 1450, 900 + (seed * 37 + k * 389) % 2100)
+            for k in range(count)]
+
+
+def cluster_row(base, intervals, height, seed, size=4):
+    """Spots packed into the 4-pixel intervals (4 gx + 2, 4 gx + 6] of a row.
+
+    A cluster takes the corners (x0, base), (x0 + 3, base), (x0, base + 3) and
+    (x0 + 3, base + 3) with x0 = 4 gx + 3, the densest pattern that the 5x5
+    maximum test and the four-row band allow. A row too close to the bottom
+    for base + 3 keeps the two corners of its base row.
+    """
+    rows = (base, base + 3) if base + 3 <= height - 3 else (base,)
+    corners = [(dx, y) for y in rows for dx in (0, 3)][:size]
+    spots = []
+    for j, gx in enumerate(intervals):
+        depth = 60 + (seed * 211 + j * 613) % 1300
+        amplitude = 1500 + (seed * 53 + j * 97) % 300
+
+        # Members of a cluster share their phase and strength, so that the
+        # pull of each neighbour on the others stays small
+        for c, (dx, y) in enumerate(corners):
+            spots.append(Spot(4 * gx + 3 + dx, y, depth + 9 * c, amplitude + 10 * c))
+    return spots
+
+
+def clustered(base, count, height, seed, start):
+    """count spots of a row in clusters of four, the last one smaller."""
+    sizes = [4] * (count // 4) + ([count % 4] if count % 4 else [])
+    spots = []
+    for j, size in enumerate(sizes):
+        spots += cluster_row(base, [start + 26 * j], height, seed + j, size)
+    return spots
+
+
+def measured_purpose(*expected):
+    """The bases measured in each frame, and the list counts where given."""
+    def purpose(case, run, lanes):
+        problems = []
+        for frame, (bases, count) in zip(run.frames, expected):
+            if frame.measured_bases != list(bases):
+                problems.append(f'frame {frame.number} measures the rows {frame.measured_bases}')
+            if count is not None and frame.stats['list_count'] != count:
+                problems.append(f'frame {frame.number} writes {frame.stats["list_count"]} entries')
+        return problems
+    return purpose
+
+
+# Review row N2: a tall band from row 10 to row 300, with three rows close
+# behind it
+N2_BASES = (10, 300, 311, 322, 333)
+
+
+def queue_n2_case(lanes):
+    def spots(frame):
+        return [spot for row, base in enumerate(N2_BASES)
+                for spot in plain_row(base, 20, 21 + row, moving=1, frame=frame)]
+
+    frames = [Frame(480, spots(f)) for f in range(2)]
+    purpose = measured_purpose(((), None), (N2_BASES, None))
+    return Case('queue_n2', frames, {0: configuration(480)}, ('new', 'matched'), seed=21,
+                purpose=purpose)
+
+
+# Slowest sweep: rows at 2, 466 and 477 clustered in disjoint intervals, so
+# the band from 2 to 466 costs about 198 cycles a grid row and runs far into
+# the next frame. Rows every 11 rows from 13 to 453 open in frame 1 and fill
+# the list to 512 entries, so frame 2 measures a row every 11 rows.
+WORST_BASES = (2, 466, 477)
+WORST_FILL = tuple(13 + 11 * k for k in range(41))
+
+
+def worst_rows(height, bases, fill):
+    top, middle, bottom = bases
+    spots = cluster_row(top, [3 + 26 * j for j in range(6)], height, 31)
+    if middle is not None:
+        spots += cluster_row(middle, [16 + 26 * j for j in range(6)], height, 32)
+    spots += cluster_row(bottom, [9 + 13 * j for j in range(12)], height, 33,
+                         size=4 if bottom + 3 <= height - 3 else 2)
+    for k, base in enumerate(fill):
+        spots += clustered(base, 11 if k < 30 else 10, height, 40 + k, 5 + 2 * (k % 6))
+    return spots
+
+
+def queue_worst_case(lanes):
+    frames = [Frame(480, worst_rows(480, WORST_BASES, () if f == 0 else WORST_FILL))
+              for f in range(3)]
+    every = tuple(sorted(WORST_BASES[:1] + WORST_FILL + WORST_BASES[1:]))
+    purpose = measured_purpose(((), 72), (WORST_BASES, 512), (every, 512))
+    return Case('queue_worst', frames, {0: configuration(480)}, ('new', 'matched'),
+                seed=22, purpose=purpose)
+
+
+# The same shape at 32 and 16 rows. Frame 2 loses the middle row, so only the
+# top and bottom rows are measured. The 16-row frames drop the rows below row
+# 13, and a row at 13 opens once the old rows at 15 and 26 have left the list.
+SHORT_ROWS = (2, 15, 26)
+
+
+def queue_worst_short_case(lanes):
+    frames = []
+    for f in range(6):
+        height = 32 if f < 3 else 16
+        spots = cluster_row(2, [3 + 26 * j for j in range(6)], height, 51)
+        if f < 2:
+            spots += cluster_row(15, [16 + 26 * j for j in range(6)], height, 52)
+        if f < 3:
+            spots += cluster_row(26, [9 + 26 * j for j in range(6)], height, 53)
+        if f >= 4:
+            spots += cluster_row(13, [9 + 13 * j for j in range(12)], height, 54, size=2)
+        frames.append(Frame(height, spots))
+    schedule = {0: configuration(32), 3: [(FRAME_HEIGHT, 16)]}
+    purpose = measured_purpose(((), None), (SHORT_ROWS, None), ((2, 26), None),
+                               ((2,), None), ((2,), None), ((2, 13), None))
+    return Case('queue_worst_short', frames, schedule,
+                ('new', 'matched', 'lost', 'no_lane'), seed=23, purpose=purpose)
+
+
+# A full list with a tall band: row 2, then rows every 11 from 256, with 512
+# spots in all. The rows at 2 and 256 are clustered, so the band between them
+# is slow and several rows wait behind it.
+FULL_BASES = (2,) + tuple(256 + 11 * k for k in range(20)) + (476,)
+
+
+def queue_full_list_case(lanes):
+    spots = cluster_row(2, [3 + 26 * j for j in range(6)], 480, 61)
+    spots += cluster_row(256, [16 + 26 * j for j in range(6)], 480, 62)
+    for k, base in enumerate(FULL_BASES[2:-1]):
+        spots += plain_row(base, lanes, 63 + k)
+    spots += plain_row(FULL_BASES[-1], LIST_CAPACITY - lanes * (len(FULL_BASES) - 1), 90)
+    frames = [Frame(480, spots) for _ in range(2)]
+    purpose = measured_purpose(((), LIST_CAPACITY), (FULL_BASES, LIST_CAPACITY))
+    return Case('queue_full_list', frames, {0: configuration(480)}, ('new', 'matched'),
+                seed=24, purpose=purpose)
+
+
+# Every row measured, then none (every spot vanishes and is lost), then every
+# row again
+LEVEL_BASES = tuple(2 + 11 * k for k in range(6))
+
+
+def queue_none_all_case(lanes):
+    def spots(frame):
+        if frame == 2:
+            return []
+        return [spot for row, base in enumerate(LEVEL_BASES)
+                for spot in plain_row(base, lanes, 71 + row)]
+
+    frames = [Frame(64, spots(f)) for f in range(4)]
+    purpose = measured_purpose(((), None), (LEVEL_BASES, None), ((), None),
+                               (LEVEL_BASES, None))
+    return Case('queue_none_all', frames, {0: configuration(64, fill_depth=3210)},
+                ('new', 'matched', 'lost'), seed=25, purpose=purpose)
+
+
+# A row every 11 rows and a full list, for a stall of the dense sink that
+# fills the queue
+STALL_BASES = tuple(2 + 11 * k for k in range(22))
+
+
+def queue_stall_case(lanes):
+    spots = []
+    for row, base in enumerate(STALL_BASES):
+        count = lanes if row < len(STALL_BASES) - 1 else LIST_CAPACITY - lanes * row
+        spots += plain_row(base, count, 81 + row)
+    frames = [Frame(240, spots) for _ in range(2)]
+    purpose = measured_purpose(((), LIST_CAPACITY), (STALL_BASES, LIST_CAPACITY))
+    return Case('queue_stall', frames, {0: configuration(240)}, ('new', 'matched'),
+                seed=26, purpose=purpose)
+
+
 BENCH_CASES = {
     'workload': workload_case,
     'quarter': quarter_case,
@@ -510,6 +691,12 @@ BENCH_CASES = {
     'malformed': malformed_case,
     'single': single_case,
     'lane_wrap': lane_wrap_bench_case,
+    'queue_n2': queue_n2_case,
+    'queue_worst': queue_worst_case,
+    'queue_worst_short': queue_worst_short_case,
+    'queue_full_list': queue_full_list_case,
+    'queue_none_all': queue_none_all_case,
+    'queue_stall': queue_stall_case,
 }
 REGRESSION_CASES = {
     'tall': tall_case,
