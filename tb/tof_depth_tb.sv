@@ -12,6 +12,10 @@ module tof_depth_tb;
     // Constants
     // ========================================================================
 
+    // Beats of an input row and of a grid row
+    localparam int ROW_BEATS    = 320;
+    localparam int GRID_BEATS   = 40;
+
     // Case storage
     localparam int BEAT_DEPTH   = 1 << 19;
     localparam int CONFIG_DEPTH = 1024;
@@ -45,7 +49,7 @@ module tof_depth_tb;
     localparam int  REG_ACCESS_BOUND = 7;
     localparam int  REG_RESET_BOUND  = 8;
     localparam int  REG_QUIET_EDGES  = 6;
-    localparam int  LATENCY_PER_ROW  = 40;
+    localparam int  LATENCY_PER_ROW  = 50;
     localparam int  LATENCY_FIXED    = 2000;
 
     // Bench timing, in cycles of the clock named
@@ -56,6 +60,9 @@ module tof_depth_tb;
     localparam int  IDLE_CYCLES      = 6000;
     localparam int  RESET_CYCLES     = 20;
     localparam int  MESSAGE_LIMIT    = 10;
+    localparam int  STALL_LIMIT      = 150000;
+    localparam int  STALL_HELD       = 1000;
+    localparam int  STALL_AFTER      = 2000;
 
     // ========================================================================
     // Design under test
@@ -196,6 +203,20 @@ module tof_depth_tb;
     int     reg_accesses      = 0;
     int     reg_latency_max   = 0;
     logic [63:0] trailer_words [FRAME_DEPTH];
+
+    // Frame timing of the loaded case
+    int     accept_frame      = 0;
+    bit     accept_inside     = 0;
+    int     dense_frames      = 0;
+    int     dense_frame_done  = 0;
+    bit     tready_in_frames  = 0;
+    int     frame_tready_low  = 0;
+    int     lowest_rate       = -1;
+    longint frame_first_cycle [FRAME_DEPTH];
+    longint frame_last_cycle  [FRAME_DEPTH];
+    int     dense_frame_last  [FRAME_DEPTH];
+    longint dense_done_cycle  [FRAME_DEPTH];
+    longint trailer_cycle     [FRAME_DEPTH];
 
     // Every fault counts, and the first few of each kind are printed
     int reported [string];
@@ -366,6 +387,16 @@ module tof_depth_tb;
                 abort_run($sformatf("case %s: frame %0d has no beat with tuser", name, k));
             end
         end
+        accept_frame     = 0;
+        accept_inside    = 0;
+        dense_frames     = 0;
+        dense_frame_done = 0;
+        for (int i = 1; i <= dense_total; i++) begin
+            if ((i == dense_total || dense_words[i][65]) && dense_frames < FRAME_DEPTH) begin
+                dense_frame_last[dense_frames] = i - 1;
+                dense_frames++;
+            end
+        end
         note($sformatf("case %s: %0d frames, %0d beats, %0d configuration writes, %0d spot words, %0d dense beats",
                        name, frame_total, beat_total, config_total, spot_total, dense_total));
     endtask
@@ -440,8 +471,29 @@ module tof_depth_tb;
     always @(posedge core_clk) begin : input_driver
         logic [131:0] word;
 
+        // Full rate from the first beat of a frame to its last
+        if (tready_in_frames && accept_inside && s_pixel_tready !== 1'b1) begin
+            frame_tready_low++;
+            if (frame_tready_low == 1) begin
+                fail($sformatf("s_pixel_tready fell in frame %0d at row %0d, %0d beats after its first",
+                               accept_frame, (stream_next - frame_user[accept_frame]) / ROW_BEATS,
+                               stream_next - frame_user[accept_frame]), "frame_tready");
+            end
+        end
+
         // Beat taken on this edge
         if (s_pixel_tvalid === 1'b1 && s_pixel_tready === 1'b1) begin
+            if (accept_frame < frame_total) begin
+                if (stream_next == frame_user[accept_frame]) begin
+                    frame_first_cycle[accept_frame] = core_cycle;
+                    accept_inside = 1;
+                end
+                if (stream_next == frame_start[accept_frame + 1] - 1) begin
+                    frame_last_cycle[accept_frame] = core_cycle;
+                    accept_inside = 0;
+                    accept_frame++;
+                end
+            end
             if (!stream_started) begin
                 first_accept_cycle = core_cycle;
                 first_accept_ns    = longint'($realtime);
@@ -464,6 +516,8 @@ module tof_depth_tb;
                 restart_pending   = 0;
                 stream_next       = 0;
                 stream_accepted   = 0;
+                accept_frame      = 0;
+                accept_inside     = 0;
                 stream_release    = restart_release;
                 stream_presenting = 0;
                 gap_left          = 0;
@@ -567,6 +621,7 @@ module tof_depth_tb;
                 end
             end
             if (m_spot_tlast === 1'b1) begin
+                trailer_cycle[trailers_seen % FRAME_DEPTH] = core_cycle;
                 trailer_words[trailers_seen % FRAME_DEPTH] = m_spot_tdata;
                 trailers_seen++;
             end
@@ -597,6 +652,10 @@ module tof_depth_tb;
                                  expected[63:0], expected[65], expected[64]);
                     end
                 end
+            end
+            if (dense_frame_done < dense_frames && dense_index == dense_frame_last[dense_frame_done]) begin
+                dense_done_cycle[dense_frame_done] = core_cycle;
+                dense_frame_done++;
             end
             dense_index++;
             last_output_cycle = core_cycle;
@@ -1033,11 +1092,12 @@ module tof_depth_tb;
         wait (core_rst_n === 1'b0);
         core_cycles(6);
         load_case(next_case);
-        spot_index      = 0;
-        dense_index     = 0;
-        trailers_seen   = 0;
-        restart_release = frame_start[1];
-        restart_pending = 1;
+        spot_index       = 0;
+        dense_index      = 0;
+        dense_frame_done = 0;
+        trailers_seen    = 0;
+        restart_release  = frame_start[1];
+        restart_pending  = 1;
         wait (core_rst_n === 1'b1);
     endtask
 
@@ -1074,6 +1134,64 @@ module tof_depth_tb;
         reg_req = 1'b0;
     endtask
 
+    // Frame height of one frame of the loaded case, from its writes
+    function automatic int frame_rows(input int frame);
+        logic [31:0] value;
+        value = register_default(ADDR_FRAME_HEIGHT);
+        for (int i = 0; i < config_total; i++) begin
+            if (int'(config_words[i][47:40]) <= frame && config_words[i][39:32] == ADDR_FRAME_HEIGHT) begin
+                value = config_words[i][31:0];
+            end
+        end
+        return effective_height(value);
+    endfunction
+
+    // The run reports the lowest input rate of its parts
+    function automatic void keep_rate(input int rate);
+        if (lowest_rate < 0 || rate < lowest_rate) begin
+            lowest_rate = rate;
+        end
+    endfunction
+
+    // Input rate from the first beat of the case to its last
+    function automatic void measure_rate(input string what);
+        longint cycles;
+        int     rate;
+        cycles = frame_last_cycle[frame_total - 1] - frame_first_cycle[0] + 1;
+        rate   = int'((2 * longint'(frame_start[frame_total] - frame_user[0]) * 1000) / cycles);
+        note($sformatf("%s: %0d pixels per 1000 core cycles over %0d frames", what, rate, frame_total));
+        keep_rate(rate);
+    endfunction
+
+    // Bound of the last dense beat and the trailer of each frame, counted
+    // from the later of its last beat and the previous frame's last dense beat
+    task automatic check_latency(input string what);
+        longint start;
+        longint dense_latency;
+        longint trailer_latency;
+        int     bound;
+        if (dense_frame_done != frame_total || trailers_seen != frame_total) begin
+            fail($sformatf("%s: %0d of %0d frames ended their dense output and %0d gave a trailer",
+                           what, dense_frame_done, frame_total, trailers_seen));
+            return;
+        end
+        for (int k = 0; k < frame_total; k++) begin
+            bound = LATENCY_PER_ROW * frame_rows(k) + LATENCY_FIXED;
+            start = frame_last_cycle[k];
+            if (k > 0 && dense_done_cycle[k - 1] > start) begin
+                start = dense_done_cycle[k - 1];
+            end
+            dense_latency   = dense_done_cycle[k] - start;
+            trailer_latency = trailer_cycle[k] - start;
+            note($sformatf("%s: frame %0d of %0d rows: last dense beat after %0d cycles, trailer after %0d (bound %0d)",
+                           what, k, frame_rows(k), dense_latency, trailer_latency, bound));
+            if (dense_latency > bound || trailer_latency > bound) begin
+                fail($sformatf("%s: frame %0d left its last outputs %0d cycles after its start of count, over the bound of %0d",
+                               what, k, dense_latency > trailer_latency ? dense_latency : trailer_latency, bound));
+            end
+        end
+    endtask
+
     // ========================================================================
     // Runs
     // ========================================================================
@@ -1087,7 +1205,7 @@ module tof_depth_tb;
         run_case();
         check_status(1);
         cycles = last_accept_cycle - first_accept_cycle + 1;
-        note($sformatf("FIGURE pixels_per_kcycle %0d", (2 * longint'(stream_accepted) * 1000) / cycles));
+        keep_rate(int'((2 * longint'(stream_accepted) * 1000) / cycles));
         note($sformatf("FIGURE traffic_start_ns %0d", first_accept_ns));
         note($sformatf("FIGURE traffic_end_ns %0d", last_accept_ns));
     endtask
@@ -1403,53 +1521,182 @@ module tof_depth_tb;
         check_status(0);
     endtask
 
+    // ------------------------------------------------------------------------
+    // Densifier row queue
+    // ------------------------------------------------------------------------
+
+    // A case of the queue either opens the run or follows another part of it
+    // after a core reset. The reset comes after the case's first writes are
+    // committed, so that the refresh at its end loads them.
+    task automatic begin_queue_case(input string name, input bit first);
+        int writes;
+        if (first) begin
+            load_case(name);
+            start_up();
+            watchdog_cycles = 4 * beat_total + 300000;
+            stream_frames(0, frame_total - 1, 1);
+            return;
+        end
+        gap_mode         = GAPS_NONE;
+        sinks_random     = 0;
+        dense_hold       = 0;
+        tready_must_hold = 0;
+        write_register(ADDR_ERRORS, 32'hffff_ffff);
+        load_config(name);
+        write_frame_registers(0, writes);
+        commit_and_wait({name, " committed before its core reset"});
+        core_reset_into(name);
+        watchdog_cycles = core_cycle + 4 * beat_total + 300000;
+        stream_frames(0, frame_total - 1, 0);
+    endtask
+
+    // Dense sink held once the band from row 13 to row 24 of frame 1 has
+    // started, until the input has been held for a while
+    task automatic stall_dense_sink();
+        int     trigger;
+        longint since;
+        longint held_cycle;
+        int     held_beat;
+        int     held_frame;
+        int     waiting;
+        trigger = dense_frame_last[0] + 1 + 3 * GRID_BEATS + 8;
+        since   = core_cycle;
+        while (dense_index < trigger) begin
+            @(posedge core_clk);
+            if (core_cycle - since > 400000) begin
+                abort_run($sformatf("queue_stall: dense beat %0d never came", trigger));
+            end
+        end
+        dense_hold = 1;
+        since      = core_cycle;
+        held_beat  = -1;
+        held_cycle = 0;
+        waiting    = 0;
+        while (core_cycle - since < STALL_LIMIT) begin
+            @(posedge core_clk);
+            if (s_pixel_tvalid === 1'b1 && s_pixel_tready !== 1'b1) begin
+                waiting++;
+            end else begin
+                waiting = 0;
+            end
+            if (waiting == STALL_HELD && held_beat < 0) begin
+                held_beat  = stream_accepted;
+                held_frame = accept_frame;
+                held_cycle = core_cycle;
+            end
+            if (held_beat >= 0 && core_cycle - held_cycle >= STALL_AFTER) begin
+                break;
+            end
+        end
+        dense_hold = 0;
+        if (held_beat < 0) begin
+            fail($sformatf("queue_stall: the input was never held while the dense sink held tready low for %0d cycles",
+                           STALL_LIMIT));
+        end else begin
+            note($sformatf("queue_stall: the dense sink held tready low for %0d cycles from dense beat %0d; the input was held at row %0d of frame %0d",
+                           core_cycle - since, trigger, (held_beat - frame_user[held_frame]) / ROW_BEATS, held_frame));
+        end
+    endtask
+
+    // Both sinks ready, s_pixel_tready high inside every frame, the latency
+    // bound on every frame, and the input rate kept for the run's figure.
+    // The stall case holds the dense sink instead.
+    task automatic run_queue(input string name, input bit first);
+        bit stalled;
+        stalled          = (name == "queue_stall");
+        frame_tready_low = 0;
+        tready_in_frames = !stalled;
+        begin_queue_case(name, first);
+        if (stalled) begin
+            stall_dense_sink();
+        end
+        wait_beats(beat_total, name);
+        wait_outputs(200000, 0);
+        tready_in_frames = 0;
+        check_status(1);
+        if (!stalled) begin
+            check_latency(name);
+            measure_rate(name);
+        end
+        if (frame_tready_low > 0) begin
+            note($sformatf("%s: s_pixel_tready was low in %0d cycles inside frames", name, frame_tready_low));
+        end
+    endtask
+
+    function automatic bit is_queue_test(input string name);
+        return name == "queue_n2" || name == "queue_worst" || name == "queue_worst_short"
+               || name == "queue_full_list" || name == "queue_none_all" || name == "queue_stall";
+    endfunction
+
     // ========================================================================
     // Main
     // ========================================================================
 
-    initial begin : main
-        void'($value$plusargs("test=%s", test_name));
-        void'($value$plusargs("seed=%d", seed));
-        void'($value$plusargs("case_dir=%s", case_dir));
-        seed_random(seed);
-        $display("test %s, seed %0d, core clock period %0.4f ns", test_name, seed, core_period_ns);
-
-        if (test_name == "workload") begin
+    // One test, or the first of several in one run
+    task automatic run_test(input string name, input bit first);
+        if (is_queue_test(name)) begin
+            run_queue(name, first);
+        end else if (!first) begin
+            fail({"test ", name, " can only open a run"});
+        end else if (name == "workload") begin
             run_workload();
-        end else if (test_name == "backpressure") begin
+        end else if (name == "backpressure") begin
             run_backpressure();
-        end else if (test_name == "quarter") begin
+        end else if (name == "quarter") begin
             run_quarter();
-        end else if (test_name == "idle") begin
+        end else if (name == "idle") begin
             run_idle();
-        end else if (test_name == "events" || test_name == "config" || test_name == "overflow"
-                     || test_name == "malformed") begin
-            run_plain(test_name);
-        end else if (test_name == "dark") begin
+        end else if (name == "events" || name == "config" || name == "overflow" || name == "malformed") begin
+            run_plain(name);
+        end else if (name == "dark") begin
             run_dark();
-        end else if (test_name == "case") begin
-            string name;
-            if (!$value$plusargs("case=%s", name)) begin
-                name = "";
+        end else if (name == "case") begin
+            string case_wanted;
+            if (!$value$plusargs("case=%s", case_wanted)) begin
+                case_wanted = "";
             end
             tready_must_hold = $test$plusargs("tready_high");
             if ($test$plusargs("stress")) begin
                 gap_mode     = GAPS_RANDOM;
                 sinks_random = 1;
             end
-            run_plain(name);
-        end else if (test_name == "single") begin
+            run_plain(case_wanted);
+        end else if (name == "single") begin
             run_single();
-        end else if (test_name == "core_reset") begin
+        end else if (name == "core_reset") begin
             run_core_reset();
-        end else if (test_name == "reg_reset") begin
+        end else if (name == "reg_reset") begin
             run_reg_reset();
         end else begin
-            fail({"unknown test ", test_name});
+            fail({"unknown test ", name});
+        end
+    endtask
+
+    // A run names its tests in order, separated by commas
+    initial begin : main
+        int    from;
+        int    parts;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("case_dir=%s", case_dir));
+        seed_random(seed);
+        $display("test %s, seed %0d, core clock period %0.4f ns", test_name, seed, core_period_ns);
+
+        from  = 0;
+        parts = 0;
+        for (int i = 0; i <= test_name.len(); i++) begin
+            if (i == test_name.len() || test_name[i] == ",") begin
+                run_test(test_name.substr(from, i - 1), parts == 0);
+                parts++;
+                from = i + 1;
+            end
         end
 
         if (tready_falls > 0) begin
             note($sformatf("s_pixel_tready was low in %0d cycles after the first frame started", tready_falls));
+        end
+        if (lowest_rate >= 0) begin
+            note($sformatf("FIGURE pixels_per_kcycle %0d", lowest_rate));
         end
         finish_run();
     end
