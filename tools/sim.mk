@@ -20,7 +20,8 @@ SIM_CASES      := $(wildcard tests/cases/*/*.hex)
 
 # Runs, named as in the design description
 SIM_RUNS       := workload backpressure quarter idle events dark config overflow malformed single \
-                  core_reset reg_reset
+                  core_reset reg_reset queue_n2 queue_worst queue_worst_short queue_full_list \
+                  queue_none_all queue_stall
 SIM_ARGS_backpressure := +seed=$(SIM_SEED)
 
 # ----------------------------------------------------------------------------
