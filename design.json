@@ -66,15 +66,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure +seed=1",
+      "+test=backpressure,queue_stall +seed=1",
       "+test=quarter",
       "+test=idle",
       "+test=events",
-      "+test=dark",
-      "+test=config",
-      "+test=overflow",
+      "+test=dark,queue_none_all",
+      "+test=config,queue_n2",
+      "+test=overflow,queue_full_list",
       "+test=malformed",
-      "+test=single",
+      "+test=single,queue_worst_short,queue_worst",
       "+test=core_reset",
       "+test=reg_reset"
     ]
