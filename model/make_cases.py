@@ -576,7 +576,9 @@ def queue_n2_case(lanes):
 # Slowest sweep: rows at 2, 466 and 477 clustered in disjoint intervals, so
 # the band from 2 to 466 costs about 198 cycles a grid row and runs far into
 # the next frame. Rows every 11 rows from 13 to 453 open in frame 1 and fill
-# the list to 512 entries, so frame 2 measures a row every 11 rows.
+# the list to 512 entries, so frame 2 measures a row every 11 rows. In frame
+# 3 only the rows at 2 and 477 keep their spots, and the band between them
+# starts after the frame's last beat.
 WORST_BASES = (2, 466, 477)
 WORST_FILL = tuple(13 + 11 * k for k in range(41))
 
@@ -596,9 +598,10 @@ def worst_rows(height, bases, fill):
 def queue_worst_case(lanes):
     frames = [Frame(480, worst_rows(480, WORST_BASES, () if f == 0 else WORST_FILL))
               for f in range(3)]
+    frames.append(Frame(480, worst_rows(480, (2, None, 477), ())))
     every = tuple(sorted(WORST_BASES[:1] + WORST_FILL + WORST_BASES[1:]))
-    purpose = measured_purpose(((), 72), (WORST_BASES, 512), (every, 512))
-    return Case('queue_worst', frames, {0: configuration(480)}, ('new', 'matched'),
+    purpose = measured_purpose(((), 72), (WORST_BASES, 512), (every, 512), ((2, 477), 512))
+    return Case('queue_worst', frames, {0: configuration(480)}, ('new', 'matched', 'lost'),
                 seed=22, purpose=purpose)
 
 

@@ -17,10 +17,10 @@ module tof_depth_tb;
     localparam int GRID_BEATS   = 40;
 
     // Case storage
-    localparam int BEAT_DEPTH   = 1 << 19;
+    localparam int BEAT_DEPTH   = 1 << 20;
     localparam int CONFIG_DEPTH = 1024;
     localparam int SPOT_DEPTH   = 1 << 14;
-    localparam int DENSE_DEPTH  = 1 << 14;
+    localparam int DENSE_DEPTH  = 1 << 15;
     localparam int FRAME_DEPTH  = 64;
 
     // Register map
