@@ -1233,12 +1233,21 @@ module tof_depth_tb;
 
     // Also serves any other case, such as a regression case kept outside
     // the repository
-    task automatic run_plain(input string name);
+    // A case at full rate with both sinks ready is also held to s_pixel_tready
+    // inside its frames, to the latency bound, and gives its input rate
+    task automatic run_plain(input string name, input bit full_rate = 0);
         load_case(name);
         watchdog_cycles = 4 * beat_total + 100000;
         start_up();
+        frame_tready_low = 0;
+        tready_in_frames = full_rate;
         run_case();
+        tready_in_frames = 0;
         check_status(1);
+        if (full_rate) begin
+            check_latency(name);
+            measure_rate(name);
+        end
     endtask
 
     // Two dark frames, then a core reset into a tall dark frame and a short
@@ -1646,7 +1655,9 @@ module tof_depth_tb;
             run_quarter();
         end else if (name == "idle") begin
             run_idle();
-        end else if (name == "events" || name == "config" || name == "overflow" || name == "malformed") begin
+        end else if (name == "events" || name == "config" || name == "overflow") begin
+            run_plain(name, 1);
+        end else if (name == "malformed") begin
             run_plain(name);
         end else if (name == "dark") begin
             run_dark();
