@@ -39,3 +39,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization,res
 016_recovery_C,signoff,19.4,,3.5,,0,57041,10006.7,0.610,dropped: removal first then threshold voltage (margins 18/15/5 ps); 349 hold buffers; cell power 7.283 mW; goals fail on setup SS +19.4 ps and hold FF +3.5 ps
 016_recovery_D,signoff,23.3,,6.5,,0,57239,10022.0,0.610,kept (release 1.1) from 87af141 with --record: SIGNOFF PASS; 30 checks; goals 10 of 10; 547 hold buffers; cell power 7.317 mW; cell leakage 0.0315 mW; frozen 0 changes
 016_recovery_D,release,23.3,,6.5,,0,57239,10022.0,0.610,whole run with --release on the same build after the record (ca455d0): SIGNOFF PASS; 31 checks; figures equal the record; nothing pending
+017_freeze,bench,,,,,,,,,RTL freeze of release 1.2 at commit bc5ee75 (RTL of commit 86e87c1): the twelve bench runs with the row queue tests and the three regression cases pass
