@@ -12,6 +12,7 @@
 SIM_DIR        ?= build/sim
 SIM_TOP        := tof_depth_tb
 SIM_THREADS    ?= 4
+SIM_OPT        ?= -O1
 SIM_SEED       ?= 1
 SIM_PERIOD_NS  ?= 0.9375
 SIM_RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -31,11 +32,13 @@ SIM_ARGS_backpressure := +seed=$(SIM_SEED)
 # Verilator
 # ----------------------------------------------------------------------------
 
+# SIM_OPT is the C++ optimization of the model. At -O0 the bench builds in
+# about a third of the time and runs about five times slower.
 SIM_VERILATOR  := $(SIM_DIR)/verilator/V$(SIM_TOP)
 
 $(SIM_VERILATOR): $(SIM_SOURCES)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
-	    --top-module $(SIM_TOP) -j $(SIM_THREADS) --threads 1 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	    --top-module $(SIM_TOP) -j $(SIM_THREADS) --threads 1 -MAKEFLAGS "OPT_FAST=$(SIM_OPT) OPT_GLOBAL=$(SIM_OPT)" \
 	    -Mdir $(SIM_DIR)/verilator -o V$(SIM_TOP) $(SIM_SOURCES) > $(SIM_DIR)/verilator.log 2>&1 \
 	    || (tail -40 $(SIM_DIR)/verilator.log; exit 1)
 
