@@ -473,6 +473,7 @@ MUTANT_CASES   := tests/cases/mutants_queue
 MUTANT_WORK    := build/mutants_queue
 MUTANT_JOBS    ?= 4
 MUTANT_TIMEOUT ?= 900
+MUTANT_OPT     ?= -O0
 MUTANTS        := $(sort $(basename $(notdir $(wildcard $(MUTANT_CASES)/*.patch))))
 MUTANT_RESULTS := $(addprefix $(MUTANT_WORK)/,$(addsuffix /result,$(MUTANTS)))
 
@@ -480,9 +481,11 @@ mutant_runs  = $(shell sed -n 's/^Runs: *//p' $(MUTANT_CASES)/$(1).patch)
 MUTANT_RUNS := $(sort $(foreach mutant,$(MUTANTS),$(call mutant_runs,$(mutant))))
 
 # MUTANT_SIM takes: folder, simulation target. The bench is built and run on
-# the copy of the RTL in that folder.
+# the copy of the RTL in that folder. A mutant's model is compiled without
+# optimization, since most mutants are caught in their first run and the
+# builds take most of the time.
 MUTANT_SIM = $(MAKE) --no-print-directory SIM_DIR=$(1) SIM_RTL="$(addprefix $(1)/,$(SIM_RTL))" SIM_THREADS=1 \
-    SIM_TIMEOUT=$(MUTANT_TIMEOUT) $(2)
+    SIM_OPT=$(MUTANT_OPT) SIM_TIMEOUT=$(MUTANT_TIMEOUT) $(2)
 
 # Unchanged RTL, in the bench's own folder
 $(MUTANT_WORK)/unchanged: FORCE
@@ -496,8 +499,13 @@ $(MUTANT_WORK)/unchanged: FORCE
 .PRECIOUS: $(MUTANT_WORK)/%/built
 
 # The patched copy is made afresh, and a file of the copy is replaced only
-# where its content changes, so that the build is redone only then.
+# where its content changes, so that the build is redone only then or on a
+# change of MUTANT_OPT.
 $(MUTANT_WORK)/%/built: FORCE
+	@mkdir -p $(MUTANT_WORK)/$*
+	@echo "$(MUTANT_OPT)" > $(MUTANT_WORK)/$*/options.new
+	@cmp -s $(MUTANT_WORK)/$*/options.new $(MUTANT_WORK)/$*/options || rm -rf $(MUTANT_WORK)/$*/verilator
+	@mv $(MUTANT_WORK)/$*/options.new $(MUTANT_WORK)/$*/options
 	@rm -rf $(MUTANT_WORK)/$*/patched
 	@mkdir -p $(MUTANT_WORK)/$*/patched
 	@cp --parents $(SIM_RTL) $(MUTANT_WORK)/$*/patched
@@ -513,7 +521,7 @@ $(MUTANT_WORK)/%/built: FORCE
 # A result line holds the mutant, the run that caught it and the bench's
 # first error. A run whose log is missing is a fault of the check itself.
 $(MUTANT_WORK)/%/result: $(MUTANT_WORK)/%/built $(MUTANT_WORK)/unchanged
-	@rm -f $@
+	@rm -f $@ $(foreach run,$(SIM_RUNS),$(MUTANT_WORK)/$*/$(run).log $(MUTANT_WORK)/$*/$(run).line)
 	@caught=-; fault=-; \
 	for run in $(call mutant_runs,$*); do \
 	    rm -f $(MUTANT_WORK)/$*/$$run.log; \
