@@ -13,7 +13,7 @@ package tof_pkg;
     localparam int ROW_SPACING    = 11;
     localparam int GUIDE_RING     = 51;
     localparam int GUIDE_KEEP     = 24;
-    localparam int ROW_QUEUE      = 10;
+    localparam int ROW_QUEUE      = 12;
 
     // Configuration of one frame, effective values
     typedef struct packed {
