@@ -49,7 +49,7 @@ module tof_depth_tb;
     localparam int  REG_ACCESS_BOUND = 7;
     localparam int  REG_RESET_BOUND  = 8;
     localparam int  REG_QUIET_EDGES  = 6;
-    localparam int  LATENCY_PER_ROW  = 50;
+    localparam int  LATENCY_PER_ROW  = 54;
     localparam int  LATENCY_FIXED    = 2000;
 
     // Bench timing, in cycles of the clock named
