@@ -31,6 +31,13 @@ reason = "release 1.2 is new RTL laid out again from synthesis on the released f
 # Targets of release 1.2
 # ----------------------------------------------------------------------------
 
+# Sustained input of at least 1,990 pixels per 1,000 cycles in every bench
+# run with both sinks ready, not in the workload alone: the row queue's
+# runs are the ones where the input stopped before
+[[goal]]
+figure = "bench_min_pixels_per_kcycle"
+min    = 1990
+
 # Hold buffers stay at most 1,100, as in release 1.1. No figure of the
 # sign-off run counts them, so scripts/check_hold_buffers.py counts them in
 # the routed DEF (make check-hold-buffers) and signoff/pending says so.
