@@ -12,7 +12,8 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 
 # The flop or port that feeds a net, through buffers and inverters. The
 # placement repair puts inverter pairs between some flop outputs and the
-# next scan input.
+# next scan input, and may pick clock inverters for a net of high fanout
+# such as the core reset.
 proc scan_source {net} {
     while {$net ne "NULL"} {
         foreach port [$net getBTerms] {
@@ -25,7 +26,7 @@ proc scan_source {net} {
         if {$driver eq ""} break
         set master [[$driver getMaster] getName]
         if {[string match SDF* $master]} { return [list flop $driver] }
-        if {![regexp {^(BUF|HB|INV)} $master]} break
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} break
         set net [[$driver findITerm A] getNet]
     }
     return {}
