@@ -12,10 +12,13 @@ tof_depth Depth Processor: Review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was later worked from the
-plan and the requirements. Every fault below was shown with a concrete case. The
-table gives the case, its severity, the fix now in the specification, and the
-bench run or flow run that covers it. Bench runs are named by their plusargs
-(``test=NAME``), and the tall-frame regression is ``make regression``.
+plan and the requirements. The plan of release 1.2, which adds the densifier's
+row queue, was reviewed in the same way before its design work, with the
+specification and the RTL also at hand (section 5). Every fault below was shown
+with a concrete case. The table gives the case, its severity, the fix now in
+the specification, and the bench run or flow run that covers it. Bench runs are
+named by their plusargs (``test=NAME``), and the tall-frame regression is
+``make regression``.
 
 2. First review
 ===============
@@ -117,11 +120,13 @@ The faults found are listed below.
                   can be sent before it is written back, so  held, and while a band's lower row is still  ``sparse`` (a single row at 300,
                   bin rows 0 to 50 fill the ring at input    unknown the oldest row is dropped once the   then at 476)
                   row 207 and the input stops for good       ring is full
-   N2   moderate  Rows written back while the densifier      Open. The densifier holds two rows and asks  ``test=config``, frame 5: rows
-                  fills a tall band have nowhere to go (rows the tracker to wait. With a measured row at  at 2, 300, 311, 322
-                  at 10, then 300, 311, 322)                 10 and the next at 300, 311 and 322, the
-                                                             input stops for about 20 rows although the
-                                                             sinks are ready
+   N2   moderate  Rows written back while the densifier      Closed in release 1.2. Rows wait in a queue  ``test=queue_n2``,
+                  fills a tall band have nowhere to go (rows of 12 descriptors, and the densifier loads   ``test=queue_worst``,
+                  at 10, then 300, 311, 322)                 each from the list when a row buffer frees.  ``test=queue_worst_short``,
+                                                             The writer waits only on a full queue, which ``test=queue_full_list``,
+                                                             needs a stalled sink (specification 7.5 to   ``test=queue_none`` and
+                                                             7.7, 9.3)                                    ``test=queue_all``, with
+                                                                                                          ``tready`` required high
    N3   moderate  A 32-row frame after a 480-row frame whose The bound counts from the later of the       ``test=single``
                   only row is at 476 ends 10,400 cycles      frame's last beat and the previous frame's
                   after its last beat, beyond its bound      last dense beat
@@ -137,4 +142,49 @@ The faults found are listed below.
    N7   minor     At the end of the quiet period the staging Defaults are loaded once the quiet period    Register unit bench
                   copy was both to take its defaults and to  has ended and both handshake levels are low
                   stay stable under a held request
+   ==== ========= ========================================== ============================================ ===============================
+
+5. Review of the densifier row queue
+====================================
+
+Release 1.2 keeps the rows that wait for the densifier in a queue of row
+descriptors and loads them from the spot list, which closes fault N2. The
+faults found in its plan are listed below. The band and fill arithmetic, short
+frames under the two-frame rule, the retention of queued rows, the guide value
+at write-back, the load on the list port, resets and commits were checked and
+held.
+
+.. table:: Review of the densifier row queue
+
+   ==== ========= ========================================== ============================================ ===============================
+   ID   Severity  Failing case                               Fix                                          Covered by
+   ==== ========= ========================================== ============================================ ===============================
+   Q1   serious   Nothing stops a full queue. H = 480, a     The writer waits while the queue is full,    ``test=queue_stall`` (dense
+                  measured row every 11 rows from base 2,    and the input waits behind it. This needs a  sink held low for several
+                  and the dense sink holds ``tready`` low    sink that holds ``tready`` low and is listed thousand cycles, a row every 11
+                  once band 13 to 24 has started: the guide  among those causes. An assertion stops a     rows: the queue fills, the
+                  ring lets the input run to about row 210,  bench run on a push into a full queue        input is held, every output
+                  rows at bases 35 to 200 are written back,  (specification 7.5, 9.3)                     exact)
+                  and the ninth waiting row (base 123)
+                  overflows a queue of eight
+   Q2   serious   The frame end overtakes a queued row. Rows The end of a frame's rows passes through the ``test=queue_worst`` (back to
+                  at 2, 466 and 477 of a 480-row frame: band queue as a marker behind its last            back 480-row frames with rows
+                  2 to 466 runs into the next frame, row 477 descriptor. A lower row counts as known only at 2, 466 and 477)
+                  is queued, and the end of the frame's rows once loaded or with the marker at the head,
+                  arrives at once. When the band ends, the   and a descriptor is pushed only once its
+                  last grid rows are sent from row 466       row's last entry is stored (specification
+                  alone, and row 477 stays in a buffer that  7.5)
+                  no band frees
+   Q3   moderate  The sweep steps over one spot a cycle, so  Queue depth and latency bound are derived    ``test=queue_worst`` and
+                  clustered spots cost cycles, 198 a grid    from the slowest sweep, which packs up to    ``test=queue_worst_short``
+                  row with 24 spots a row, four to an        eight spots in an interval with              (clustered spots, latency bound
+                  interval. Rows at 2 and 477 then need      ``MATCH_WINDOW`` = 3 (206 cycles a kept grid checked)
+                  about 24,000 cycles after the frame's last row): 12 entries for a worst case of 9, and
+                  beat, over the 21,200 of the latency       54 x H + 2,000 cycles (specification 7.6,
+                  bound, and seven rows can wait besides the 9.2)
+                  two in use
+   Q4   minor     A store of g beside the queue takes 8 x 24 g is looked up in the guide ring at          Size table of the specification
+                  x 4 = 768 flip-flops, about 2,700 placed   write-back and kept in the entry's bits      (section 11)
+                  cells, over the 2,000-cell budget on its   58:55 (specification 4.1, 7.5)
+                  own
    ==== ========= ========================================== ============================================ ===============================

@@ -39,6 +39,7 @@ Name                Value     Meaning
 ``ROW_SPACING``     11        least distance between the bases of two spot rows
 ``GUIDE_RING_ROWS`` 51        bin rows held by the guide ring
 ``GUIDE_KEEP``      24        bin rows kept above the lower spot row of a band
+``ROW_QUEUE``       12        entries of the densifier's row queue (section 7.6)
 =================== ========= ===================================================
 
 2. Frames and input
@@ -141,8 +142,15 @@ Bits      Field        Meaning
 40:25     ``depth``    depth of the last measurement, 0.25 mm LSB
 44:41     ``conf``     confidence, 1 to 15
 53:45     ``base``     base row of the entry's spot row
-63:54     reserved
+54        ``measured`` matched by a peak in the frame that wrote the entry
+58:55     ``guide``    G(cx >> 2, cy >> 2) of that frame if ``measured``,
+                       otherwise 0
+63:59     reserved
 ========= ============ ==================================================
+
+``measured`` and ``guide`` serve only the densifier of the frame that writes
+the entry (section 7.5). The tracker ignores both when it reads the entry as
+part of the old list.
 
 4.2 Spot rows
 -------------
@@ -238,8 +246,10 @@ The list is kept as a ring of 512 entries. The old list starts at entry
 ``start`` and holds ``count`` entries. The new list is written from entry
 ``(start + count) mod 512`` on, behind the reader, which reads the old list one
 spot row ahead of the pixel stream. The admission rule of section 4.6 keeps the
-writer from overwriting an old entry that has not been read. The start and count
-are reset to 0 by a core reset.
+writer from overwriting an old entry that has not been read. The densifier also
+reads the rows of the new list after they are written (section 7.5), and
+section 7.7 shows that the next frame's writer never reaches a row before it
+has been read. The start and count are reset to 0 by a core reset.
 
 5. Footprint lanes and valley
 =============================
@@ -338,10 +348,11 @@ The dense map has 160 x H/4 points. Point (gx, gy) lies at pixel
 X = 4gx + 2, Y = 4gy + 2, and its guide value is G(gx, gy).
 
 The densifier uses the spot rows of the new list, in order, and within each row
-only the entries that were matched in this frame (the measured spots), with
-their new ``cx``, ``cy``, this frame's depth d, and the guide value
-g = G(cx >> 2, cy >> 2). A row with no measured spot is skipped. The rows that
-remain are D_0 to D_(K-1), with bases Y_0 < Y_1 < ...
+only the entries that were matched in this frame (the measured spots, with
+``measured`` set), with their new ``cx``, ``cy``, this frame's depth d, and the
+guide value g = G(cx >> 2, cy >> 2) from the entry's ``guide`` field. A row
+with no measured spot is skipped. The rows that remain are D_0 to D_(K-1), with
+bases Y_0 < Y_1 < ...
 
 7.2 Bands and the four spots
 ----------------------------
@@ -388,20 +399,205 @@ above D_0 (with Y_0), and gy >= H/4 - 25 for the band below the last row and for
 a frame with K = 0. A bin row is freed once its grid row has been sent.
 
 A bin row that no band can keep is dropped as soon as that is known. While
-the lower row of the band being waited for is still unknown, the oldest held
-bin row is dropped when all 51 slots are full. That row is more than 50 bin
-rows above the newest, and the lower row is written back within a few bin rows
-of its base, so the dropped row lies more than 24 bin rows above any lower
-limit still possible and could never be kept. Without this rule a single spot
-row at base 300 would fill the ring with bin rows 0 to 50, which nothing frees
-before that row is written back, and the input would stop for good.
+the lower row of the band being waited for is still unknown (section 7.5), the
+oldest held bin row is dropped when all 51 slots are full. That row is more
+than 50 bin rows above the newest, and the lower row is written back, and so
+queued, within a few bin rows of its base, so the dropped row lies more than 24
+bin rows above any lower limit still possible and could never be kept. Without
+this rule a single spot row at base 300 would fill the ring with bin rows 0 to
+50, which nothing frees before that row is written back, and the input would
+stop for good.
 
-The ring never fills while both output sinks are ready. The densifier sends at
-least one point per cycle, so the worst case (one measured row near the bottom
-of a 480-row frame, whose whole grid is sent after the row is written back)
-holds the 25 kept rows and at most 15 rows of the next frame, 40 of the 51.
+The ring holds the input once 50 slots are taken while the band being sent
+has a known lower row, since its oldest row can then not be dropped. The ring
+then holds the bin rows from the grid row being sent on, or from
+(Y_(k+1) >> 2) - 24 on if that is later. The input therefore stops within about
+51 bin rows (204 input rows) below the grid row being sent, and for a band of
+more than 24 bin rows within about 107 input rows below its lower row. Both
+counts run on into the next frame.
 
-7.5 Dense output
+With both output sinks ready the ring does not hold the input. Until the sweep
+of a band reaches its kept rows, the ring holds those rows, the rows of the
+frame below them and the bin rows of the next frame that arrive meanwhile. The
+most is held when a band of nearly the whole frame is sent at the slowest sweep
+of section 7.6 after its lower row is loaded at the end of the frame. Over the
+cases of section 7.6 the ring holds at most 42 of its 51 rows (measured rows at
+2 and 471 of a 480-row frame with ``MATCH_WINDOW`` = 3).
+
+The tracker's writer also reads the ring, to take the guide value of each
+measured entry that it stores (section 7.5).
+
+7.5 Row queue
+-------------
+
+The densifier reads the measured spot rows from the spot list. The tracker's
+writer stores every row of the new list as described in section 4.7, and once
+the last entry of a row with at least one measured entry is stored, it pushes
+a row descriptor into the densifier's row queue. A row without a measured entry
+is not pushed. Once every row of a frame is stored, the writer pushes a
+frame-end marker. The queue holds ``ROW_QUEUE`` entries, descriptors and
+markers together, in the order pushed. The fields of an entry are listed below.
+
+========== =============================================================
+Field      Meaning
+========== =============================================================
+marker     1 for a frame-end marker, 0 for a row descriptor
+parity     parity of the entry's frame
+base       base row of the spot row
+first      list index of the row's first entry, 0 to 511
+count      entries of the row, 1 to ``LANES``
+========== =============================================================
+
+The writer pushes without waiting while the queue has room. When the queue is
+full, the writer waits with the descriptor or marker, and the tracker holds the
+input behind it (section 9.3). With both output sinks ready the queue does not
+fill (section 7.6).
+
+As it stores a measured entry, the writer reads G(cx >> 2, cy >> 2) from the
+guide ring into the entry's ``guide`` field, through the ring's read port,
+which the bin writes take first. This stalls the writer for about 5 cycles per
+measured entry. If the bin row is not complete yet, which can happen with
+``MATCH_WINDOW`` = 0, the writer waits for it. The bin row holds the spot's own
+pixel row, so it is among the newest bin rows, and no band that could free it
+starts before the row is loaded, so the ring still holds it.
+
+The densifier has two row buffers. When a buffer is free and the head of the
+queue is a row descriptor, the densifier loads the row. It reads the ``count``
+entries from ``first`` on, one a cycle, writes the measured ones with their
+guide values into the buffer, and then removes the descriptor. The reads use
+the port of the list memories at the lowest priority, after the tracker's
+reader, look-ahead and writer, and the read data is registered at the tracker
+before it goes to the densifier. A load of n entries takes n + 4 cycles when
+every read is granted. The derivations below allow n + 4 + 2 x ``LANES``
+cycles (76 cycles with ``LANES`` = 24), for the reader's fill of one row and the
+writer's stores of one row.
+
+A band starts only once its lower limit is known. The lower row of a band is
+known once it has been loaded. The bottom of the frame, which is the lower limit
+of the frame's last band, is known once the frame-end marker is at the head of
+the queue, that is once every row of the frame has been loaded. The marker is
+removed when the last band starts. A frame's last band therefore never starts
+while a row of the frame is still queued, and the next frame's first row can be
+loaded while that band is sent. A frame's top band uses its first row alone and
+starts once that row is loaded.
+
+7.6 Queue depth
+---------------
+
+A grid row takes 2 cycles to start, and then sends its 160 points at one a
+cycle while the sweep of each row keeps its left and right spots. The sweep
+steps over one spot a cycle, so a spot that lies in the interval
+(X, X + 4] after another spot of the same row costs one more cycle. The two rows
+of a band step together, and an interval with k_upper and k_lower spots costs
+max(k_upper, k_lower) - 1 cycles. A grid row whose bins are kept also waits
+2 cycles for its first guide word.
+
+Two peaks are at least 3 pixels apart in x or y (section 3.1), and a measured
+entry has cy = clamp(y, base, base + 3) for a peak row y within
+``MATCH_WINDOW`` of the band. One row can therefore place
+2 x (floor((3 + 2 x MATCH_WINDOW) / 3) + 1) spots in one interval, at its first
+and last column. The slowest sweep packs both rows of a band this way, with
+``LANES`` spots each, in intervals that the other row leaves empty. Its cycles
+per grid row are listed below.
+
+============== ============ =========== ============ ==============
+MATCH_WINDOW   Spots in an  Extra       Grid row     Kept grid row
+               interval     cycles      cycles       cycles
+============== ============ =========== ============ ==============
+0 or 1         4            36          198          200
+2              6            40          202          204
+3              8            42          204          206
+============== ============ =========== ============ ==============
+
+A descriptor waits from its push until its load ends, and a marker until its
+frame's last band starts. Rows are pushed at the end of input row
+base + 5 + ``MATCH_WINDOW`` at the earliest, or at the frame's last beat, and
+input arrives at 320 cycles a row. The waiting entries were counted with a
+model of the densifier at the grid row level (``model/row_queue.py``, which
+also checks the figures below), over H from 16 to 480 in steps of 4 and every
+``MATCH_WINDOW``, for the two kinds of frame sequence below. A clustered row
+holds ``LANES`` spots packed as above.
+
+- Frames of equal height, back to back. The first has clustered rows at 2 (or
+  none) and at a base b within H/4 + 24 rows of the bottom, then a row every
+  11 rows to the bottom. The next ones have a row every 11 rows from a base of
+  2 to 12, with 1 spot or as many as the list allows.
+- A frame of 448, 464 or 480 rows of the same kind, with b within 96 rows of the
+  bottom, followed by frames of any other height. The two-frame rule of section
+  9.3 can then hold the input.
+
+Rows are pushed with no delay after their close, and loads take their full
+allowance, which both make rows wait longer.
+
+The queue fills most when a band of nearly the whole frame becomes ready late
+in the frame. The band is then sent for about 75 input rows while the frame's
+last rows, its marker and the next frame's rows are pushed. The worst counts
+are listed below.
+
+======================================================= =========
+Case                                                    Waiting
+======================================================= =========
+Equal heights, H = 16, 32, 64 and 96                    2
+Equal heights, H = 128 and 160                          3
+Equal heights, H = 240                                  4
+Equal heights, H = 320                                  6
+Equal heights, H = 400 and 440                          7
+Equal heights, H = 480, rows at 2, 466 and 477, then    8
+rows every 11 from 2
+480 rows with rows at 2 and 477, then frames of 72      9
+rows with rows every 11 from 2
+Review fault N2, rows at 10, 300, 311, 322 and 333      3
+======================================================= =========
+
+``ROW_QUEUE`` is set to the worst count plus three, 12 entries. Rows of a frame
+are pushed at least 11 input rows (3,520 cycles) apart, so the spare entries
+cover a band or a load that takes several thousand cycles longer than allowed
+here. A change of ``LANES``, of the sweep or of the loads must repeat the
+count.
+
+7.7 Retention of queued rows
+----------------------------
+
+The entries of a queued row must not be overwritten before the row is loaded.
+Only the next frame's writer can reach them, because the frame after that
+starts only once this frame has been sent (section 9.3).
+
+The admission rule of section 4.6 keeps, for every base b', the entries of the
+next frame's list in rows with a base of at most b' together with this frame's
+entries in rows with a greater base at 512 or fewer. The next frame's rows with
+a base of at most b' therefore overwrite only this frame's entries in rows with
+a base of at most b'. An entry of a queued row at base b can be overwritten only
+by a row of the next frame with a base of b or more, which is stored no earlier
+than 320 x (b + 3) cycles after that frame's first beat.
+
+With both output sinks ready, that first beat comes after this frame's last
+beat and after the last dense beat of the frame before (section 9.3). From then
+on the densifier sends only this frame, whose rows have all been pushed but the
+last, and it loads the row at b after at most the grid rows above b and one
+load per band above b. At the cycles of section 7.6 that takes less than
+60 x b + 600 cycles, well within 320 x (b + 3). Over the cases of section 7.6
+the least time between a load and the earliest store into its row is 2,703
+cycles.
+
+With an output sink holding ``tready`` low, the densifier stops in the band that
+it sends, whose lower row is loaded, and the rows still queued lie below that
+band. The guide ring then stops the input within about 204 input rows below the
+grid row being sent (section 7.4). For the next frame's writer to reach an entry
+of a queued row R, by the admission rule as above, the entries from R to the
+end of this frame's list and the next frame's entries up to the one being
+stored must number more than 512. With ``LANES`` = 24 they fill at least 22
+rows, which are at least 11 input rows apart within a frame and 5 apart across
+the frame boundary, so the row being stored lies at least 225 input rows below
+R and is stored 5 rows later still. The input stops before that. If the
+densifier stops in a frame's last band, every row of the frame is loaded, and
+the next frame's rows are safe because the frame after it cannot start. A
+larger ``LANES`` must repeat this count.
+
+Two assertions of the RTL, on in every bench run, stop the run if an entry is
+pushed into a full queue and if the writer stores into an entry of a row that
+is queued and not yet loaded.
+
+7.8 Dense output
 ----------------
 
 Grid rows are sent in order, 40 beats each. A beat holds four points gx = 4j
@@ -474,13 +670,25 @@ Bits      Field            Meaning
 9.2 Latency of a frame's last outputs
 -------------------------------------
 
-With both sinks ready and no further input, the last dense beat and the trailer
-of a frame of H rows leave within 40 x H + 2,000 core cycles after the later of
-its own last beat and the previous frame's last dense beat (21,200 cycles for
-480 rows, 3,280 for 32 rows). The term 40 x H is the whole grid of the frame,
-which in the worst case waits for a spot row at its bottom, at one point per
-cycle. A short frame that follows a tall one can therefore end later than its
-own bound counted from its last beat.
+With both sinks ready, the last dense beat and the trailer of a frame of H rows
+leave within 54 x H + 2,000 core cycles after the later of its own last beat
+and the previous frame's last dense beat (27,920 cycles for 480 rows, 3,728 for
+32 rows). A short frame that follows a tall one can therefore end later than
+its own bound counted from its last beat.
+
+In the worst case the whole grid of the frame waits for a spot row at its
+bottom and is then sent at the slowest sweep of section 7.6, at most 206 cycles
+a grid row, or 51.5 cycles per input row. The fixed part covers the last row's
+measurements and its write-back with the guide lookups (allowed 400 cycles),
+its load (76 cycles), the band starts and the point pipeline. The model of
+section 7.6 finds at most 51 x H + 540 cycles, 25,020 for rows at 2 and 475 of
+a 480-row frame with ``MATCH_WINDOW`` = 3, so the bound leaves 2.5 cycles per
+row and about 1,450 cycles to spare.
+
+The bound of releases 1.0 and 1.1, 40 x H + 2,000 cycles, took one point per
+cycle. With rows at 2 and 477 of a 480-row frame and clustered spots, the last
+outputs leave about 24,300 cycles after the last beat (25,000 with
+``MATCH_WINDOW`` = 3), against its 21,200.
 
 9.3 Backpressure
 ----------------
@@ -488,20 +696,20 @@ own bound counted from its last beat.
 ``s_pixel_tready`` is low during a core reset, until the first configuration
 refresh after it is complete, and while ``CTRL.ENABLE`` (synchronized) is low
 between frames. Once a frame has started it continues to its last beat even if
-``ENABLE`` falls. Otherwise ``s_pixel_tready`` falls only when an output FIFO,
-the tracker's write-back or the guide ring would overflow, which happens only
-while an output sink holds ``tready`` low, and at the first beat of a frame
-while the trailing work of the frame two before it is still running. By the
-bound of section 9.2, the last case needs the tail of the frame two before to
-outlast the frame between, which never happens for frames of equal height
-(40 x H + 2,000 < 320 x H for every H of at least 16).
+``ENABLE`` falls. Otherwise ``s_pixel_tready`` falls only in the cases below.
 
-The densifier holds the two spot rows that bound the band it fills. A third
-row that is ready for write-back while a tall band is being filled waits in
-the tracker, and a fourth holds the input. With a measured row at 10 and the
-next ones at 300, 311 and 322, the input stops for about 20 rows although both
-sinks are ready. Apart from this case, ``s_pixel_tready`` stays high with both
-sinks always ready and frames of equal height.
+- An output FIFO, the guide ring or the densifier's row queue would overflow.
+  For the row queue, the tracker's writer waits with a row or a frame-end
+  marker and the input waits behind it (section 7.5). Each of these happens
+  only while an output sink holds ``tready`` low.
+- At the first beat of a frame, the trailing work of the frame two before it
+  is still running.
+
+By the bound of section 9.2, the last case needs the tail of the frame two
+before to outlast the frame between, which never happens for frames of equal
+height (54 x H + 2,000 < 320 x H for every H of at least 16). With both sinks
+always ready and frames of equal height, ``s_pixel_tready`` therefore stays high,
+and the row queue holds at most 8 of its 12 entries (section 7.6).
 
 10. Clock domains and resets
 ============================
@@ -629,6 +837,11 @@ plan (fault R8) has the plan corrected rather than the design padded or cut.
 The layout of record 015 (RTL of commit 25d5b30, whose spot tracker reads
 every row array within its end) holds 55,326 placed cells, 1.2% below the
 plan. The tables below are measured on it.
+
+Release 1.2 adds the densifier's row queue and its loads, the writer's guide
+lookup and the two entry fields of section 4.1 within a budget of about 2,000
+placed cells, so the planned size stays about 56,000 placed cells. The tables
+below predate that change.
 
 The clock tree and the hold repair add cells after placement, which the
 planned size leaves out. The routed layout of record 015 holds 58,747 cells,
