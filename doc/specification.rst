@@ -550,7 +550,7 @@ Review fault N2, rows at 10, 300, 311, 322 and 333      3
 ======================================================= =========
 
 ``ROW_QUEUE`` is set to the worst count plus three, 12 entries. Rows of a frame
-are pushed at least 11 input rows (3,520 cycles) apart, so the spare entries
+are pushed about 11 input rows (3,520 cycles) apart, so the spare entries
 cover a band or a load that takes several thousand cycles longer than allowed
 here. A change of ``LANES``, of the sweep or of the loads must repeat the
 count.
