@@ -455,7 +455,7 @@ fill (section 7.6).
 
 As it stores a measured entry, the writer reads G(cx >> 2, cy >> 2) from the
 guide ring into the entry's ``guide`` field, through the ring's read port,
-which the bin writes take first. This stalls the writer for about 5 cycles per
+which the bin writes take first. This stalls the writer for about 6 cycles per
 measured entry. If the bin row is not complete yet, which can happen with
 ``MATCH_WINDOW`` = 0, the writer waits for it. The bin row holds the spot's own
 pixel row, so it is among the newest bin rows, and no band that could free it
@@ -475,10 +475,11 @@ writer's stores of one row.
 A band starts only once its lower limit is known. The lower row of a band is
 known once it has been loaded. The bottom of the frame, which is the lower limit
 of the frame's last band, is known once the frame-end marker is at the head of
-the queue, that is once every row of the frame has been loaded. The marker is
-removed when the last band starts. A frame's last band therefore never starts
-while a row of the frame is still queued, and the next frame's first row can be
-loaded while that band is sent. A frame's top band uses its first row alone and
+the queue, that is once every row of the frame has been loaded. The marker
+leaves the queue as soon as it reaches the head, and the densifier keeps the
+frame's bottom known until the frame has been sent. A frame's last band
+therefore never starts while a row of the frame is still queued, and the next
+frame's first row can be loaded while that band is sent. A frame's top band uses its first row alone and
 starts once that row is loaded.
 
 7.6 Queue depth
@@ -509,8 +510,9 @@ MATCH_WINDOW   Spots in an  Extra       Grid row     Kept grid row
 3              8            42          204          206
 ============== ============ =========== ============ ==============
 
-A descriptor waits from its push until its load ends, and a marker until its
-frame's last band starts. Rows are pushed at the end of input row
+A descriptor is counted from its push until its load ends, and a marker until
+its frame's last band starts, which is longer than the queue holds it. Rows are
+pushed at the end of input row
 base + 5 + ``MATCH_WINDOW`` at the earliest, or at the frame's last beat, and
 input arrives at 320 cycles a row. The waiting entries were counted with a
 model of the densifier at the grid row level (``model/row_queue.py``, which
