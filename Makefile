@@ -240,16 +240,6 @@ $(FINAL_DIR)/$(TOP).def: $(STAMPS)/final
 
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
 
-picture-routed: $(BUILD)/$(TOP)_routed.png
-
-# The README's picture, made from the routed layout's picture by this target
-doc/layout.png: $(BUILD)/$(TOP)_routed.png
-	convert $< -resize 900x -colors 64 -strip $@
-
-$(BUILD)/$(TOP)_routed.png: $(FINAL_DIR)/$(TOP).def flow/picture_routed.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$@ \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_routed.tcl > $(BUILD)/picture_routed.log 2>&1
-
 # ----------------------------------------------------------------------------
 # Power and area recovery on the routed layout
 # ----------------------------------------------------------------------------
@@ -316,6 +306,28 @@ $(RECOVERY_FINAL)/$(TOP).def: $(RECOVERY_RESULTS)/6_1_fill.odb
 	cp $(RECOVERY_RESULTS)/6_final.def $@
 
 $(RECOVERY_FINAL)/$(TOP).gds: $(RECOVERY_FINAL)/$(TOP).def
+
+# ----------------------------------------------------------------------------
+# Pictures of the released layout
+# ----------------------------------------------------------------------------
+
+.PHONY: picture-units
+
+picture-routed: $(BUILD)/$(TOP)_routed.png
+
+# The README's picture, made from the recovered layout's picture by this target
+doc/layout.png: $(BUILD)/$(TOP)_routed.png
+	convert $< -resize 900x -colors 64 -strip $@
+
+$(BUILD)/$(TOP)_routed.png: $(RECOVERY_FINAL)/$(TOP).def flow/picture_routed.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RECOVERY_FINAL)/$(TOP).def PICTURE_PNG=$@ \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_routed.tcl > $(BUILD)/picture_routed.log 2>&1
+
+# Registers of the placed layout by unit, with the row queue apart
+picture-units: runs/017_units_placed.png
+
+runs/017_units_placed.png: $(RESULTS)/3_place.def scripts/unit_map.py
+	python3 scripts/unit_map.py $(RESULTS)/3_place.def $(PLATFORM_DIR)/lef/fakeram_256x64.lef $@
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -5,7 +5,7 @@
 
 set lef_dir $env(PLATFORM_DIR)/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach flavour {L SL} { read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
+foreach flavour {L SL R} { read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
 read_lef $lef_dir/fakeram_256x64.lef
 read_def $env(PICTURE_DEF)
 
