@@ -836,20 +836,24 @@ The figure comes from the placed layout built at commit 4ef13a8, which holds
 about 52,000 placed cells was corrected to it because the design exceeded that
 estimate with ``LANES`` at its lower bound, and in that case the review of the
 plan (fault R8) has the plan corrected rather than the design padded or cut.
-The layout of record 015 (RTL of commit 25d5b30, whose spot tracker reads
-every row array within its end) holds 55,326 placed cells, 1.2% below the
-plan. The tables below are measured on it.
+The layout of record 015 (release 1.0, RTL of commit 25d5b30, whose spot
+tracker reads every row array within its end) holds 55,326 placed cells,
+1.2% below the plan.
 
 Release 1.2 adds the densifier's row queue and its loads, the writer's guide
 lookup and the two entry fields of section 4.1 within a budget of about 2,000
-placed cells, so the planned size stays about 56,000 placed cells. The tables
-below predate that change.
+placed cells. The change adds 535 registers: 390 in the queue and the
+densifier's loads, 41 in the guide lookup, 54 in the list reads beside the
+list memories and 50 in the writer. The guide fetch of the densifier's row
+buffers goes, with its 192 stored guide values, so the placed count grows by
+311 cells net. The layout of record 017 (release 1.2) holds 55,637 placed
+cells, 0.6% below the plan, and the planned size stands. The tables below
+are measured on it.
 
 The clock tree and the hold repair add cells after placement, which the
-planned size leaves out. The routed layout of record 015 holds 58,747 cells,
-among them 1,616 clock-tree buffers and 2,055 hold buffers. Of the hold
-buffers, 242 are inserted by the timing repair of placement and are also in
-the placed count.
+planned size leaves out. The routed layout of record 017 holds 57,885 cells,
+among them 1,696 clock-tree buffers and 702 hold buffers, after the recovery
+stage has removed the hold buffers that the extracted layout does not need.
 
 11.2 Size by unit
 -----------------
@@ -860,27 +864,29 @@ in the unit that holds most of its loads, traced back from these cells
 through the unnamed ones. A tie goes to the unit of the cell's
 drivers, and so does a cell that drives output ports alone. The logic of the
 top level is therefore counted in the units that it feeds. In the measured
-layout 599 cells drive loads in more than one unit.
+layout 604 cells drive loads in more than one unit.
 
 The placed cells of each unit are listed below.
 
 ================ ============================================== ====== ========= ======
 Unit             Content                                        Cells  Registers Share
 ================ ============================================== ====== ========= ======
-lane array       24 footprint lanes, pixel broadcast, close     16,986     4,778  30.7%
+lane array       24 footprint lanes, pixel broadcast, close     16,916     4,778  30.4%
                  arbiter
-densifier        two spot-row buffers, point weights, divider,  11,674     3,032  21.1%
-                 guide ring control
-spot tracker     list reader, matcher, spot row, sorter, writer  9,065     2,724  16.4%
-CORDIC           16-iteration vectoring CORDIC                   5,334     1,209   9.6%
-valley estimator tile sums and means, subtraction at close       4,646     1,512   8.4%
-peak detector    5x5 maxima, line buffer control, guide bins     3,254       934   5.9%
-configuration    register file, range divider, configuration     1,480       569   2.7%
+densifier        row queue and loads, two spot-row buffers,     11,898     3,306  21.4%
+                 point weights, divider, guide ring control
+                 and lookup
+spot tracker     list reader, matcher, spot row, sorter,         9,195     2,781  16.5%
+                 writer, list reads for the densifier
+CORDIC           16-iteration vectoring CORDIC                   5,305     1,209   9.5%
+valley estimator tile sums and means, subtraction at close       4,708     1,512   8.5%
+peak detector    5x5 maxima, line buffer control, guide bins     3,244       934   5.8%
+configuration    register file, range divider, configuration     1,476       569   2.7%
                  copies, synchronizers
-outputs          spot record FIFO, dense stream port             1,127       334   2.0%
-tap combiner     pixel input, framing, I, Q and amplitude          947       325   1.7%
-depth scale      depth from phase and range                        813       102   1.5%
-total                                                           55,326    15,519   100%
+outputs          spot record FIFO, dense stream port             1,129       334   2.0%
+tap combiner     pixel input, framing, I, Q and amplitude          941       325   1.7%
+depth scale      depth from phase and range                        825       102   1.5%
+total                                                           55,637    15,850   100%
 ================ ============================================== ====== ========= ======
 
 11.3 Size by cell class
@@ -898,13 +904,13 @@ The placed cells of each class are listed below.
 ========================= ====== ===== ===================================================
 Class                     Cells  Share Content
 ========================= ====== ===== ===================================================
-registers                 15,519 28.1% scan flops
-register output inverters  7,702 13.9% inverters driven by a register output
-clock gates                  497  0.9% 470 gates of the RTL, 27 added by synthesis
-scan enable buffers          709  1.3% buffer tree from ``scan_en`` to the flops and gates
-port and repair buffers    1,976  3.6% port buffers and the placement's repair of slew,
+registers                 15,850 28.5% scan flops
+register output inverters  7,671 13.8% inverters driven by a register output
+clock gates                  464  0.8% gates of the RTL and those added by synthesis
+scan enable buffers          701  1.3% buffer tree from ``scan_en`` to the flops and gates
+port and repair buffers    1,971  3.5% port buffers and the placement's repair of slew,
                                        load and timing
-logic                     28,923 52.3% gates of synthesis, tie cells, and gates that the
+logic                     28,980 52.1% gates of synthesis, tie cells, and gates that the
                                        timing repair of placement rebuilt
-total                     55,326  100%
+total                     55,637  100%
 ========================= ====== ===== ===================================================
