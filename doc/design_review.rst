@@ -120,13 +120,12 @@ The faults found are listed below.
                   can be sent before it is written back, so  held, and while a band's lower row is still  ``sparse`` (a single row at 300,
                   bin rows 0 to 50 fill the ring at input    unknown the oldest row is dropped once the   then at 476)
                   row 207 and the input stops for good       ring is full
-   N2   moderate  Rows written back while the densifier      Closed in release 1.2. Rows wait in a queue  ``test=queue_n2``,
-                  fills a tall band have nowhere to go (rows of 12 descriptors, and the densifier loads   ``test=queue_worst``,
-                  at 10, then 300, 311, 322)                 each from the list when a row buffer frees.  ``test=queue_worst_short``,
-                                                             The writer waits only on a full queue, which ``test=queue_full_list``,
-                                                             needs a stalled sink (specification 7.5 to   ``test=queue_none`` and
-                                                             7.7, 9.3)                                    ``test=queue_all``, with
-                                                                                                          ``tready`` required high
+   N2   moderate  Rows written back while the densifier      Closed in release 1.2. Rows wait in a queue  ``test=config,queue_n2``,
+                  fills a tall band have nowhere to go (rows of 12 descriptors, and the densifier loads   ``test=single,queue_worst_short,queue_worst``,
+                  at 10, then 300, 311, 322)                 each from the list when a row buffer frees.  ``test=overflow,queue_full_list``,
+                                                             The writer waits only on a full queue, which ``test=dark,queue_none_all``, with
+                                                             needs a stalled sink (specification 7.5 to   ``tready`` required high in
+                                                             7.7, 9.3)                                    every frame
    N3   moderate  A 32-row frame after a 480-row frame whose The bound counts from the later of the       ``test=single``
                   only row is at 476 ends 10,400 cycles      frame's last beat and the previous frame's
                   after its last beat, beyond its bound      last dense beat
@@ -159,26 +158,26 @@ held.
    ==== ========= ========================================== ============================================ ===============================
    ID   Severity  Failing case                               Fix                                          Covered by
    ==== ========= ========================================== ============================================ ===============================
-   Q1   serious   Nothing stops a full queue. H = 480, a     The writer waits while the queue is full,    ``test=queue_stall`` (dense
-                  measured row every 11 rows from base 2,    and the input waits behind it. This needs a  sink held low for several
+   Q1   serious   Nothing stops a full queue. H = 480, a     The writer waits while the queue is full,    ``test=backpressure,queue_stall``
+                  measured row every 11 rows from base 2,    and the input waits behind it. This needs a  (dense sink held low for several
                   and the dense sink holds ``tready`` low    sink that holds ``tready`` low and is listed thousand cycles, a row every 11
                   once band 13 to 24 has started: the guide  among those causes. An assertion stops a     rows: the queue fills, the
                   ring lets the input run to about row 210,  bench run on a push into a full queue        input is held, every output
                   rows at bases 35 to 200 are written back,  (specification 7.5, 9.3)                     exact)
                   and the ninth waiting row (base 123)
                   overflows a queue of eight
-   Q2   serious   The frame end overtakes a queued row. Rows The end of a frame's rows passes through the ``test=queue_worst`` (back to
-                  at 2, 466 and 477 of a 480-row frame: band queue as a marker behind its last            back 480-row frames with rows
-                  2 to 466 runs into the next frame, row 477 descriptor. A lower row counts as known only at 2, 466 and 477)
+   Q2   serious   The frame end overtakes a queued row. Rows The end of a frame's rows passes through the ``test=single,queue_worst_short,queue_worst``
+                  at 2, 466 and 477 of a 480-row frame: band queue as a marker behind its last            (back to back 480-row frames
+                  2 to 466 runs into the next frame, row 477 descriptor. A lower row counts as known only with rows at 2, 466 and 477)
                   is queued, and the end of the frame's rows once loaded or with the marker at the head,
                   arrives at once. When the band ends, the   and a descriptor is pushed only once its
                   last grid rows are sent from row 466       row's last entry is stored (specification
                   alone, and row 477 stays in a buffer that  7.5)
                   no band frees
-   Q3   moderate  The sweep steps over one spot a cycle, so  Queue depth and latency bound are derived    ``test=queue_worst`` and
-                  clustered spots cost cycles, 198 a grid    from the slowest sweep, which packs up to    ``test=queue_worst_short``
-                  row with 24 spots a row, four to an        eight spots in an interval with              (clustered spots, latency bound
-                  interval. Rows at 2 and 477 then need      ``MATCH_WINDOW`` = 3 (206 cycles a kept grid checked)
+   Q3   moderate  The sweep steps over one spot a cycle, so  Queue depth and latency bound are derived    ``test=single,queue_worst_short,queue_worst``
+                  clustered spots cost cycles, 198 a grid    from the slowest sweep, which packs up to    (clustered spots, latency bound
+                  row with 24 spots a row, four to an        eight spots in an interval with              checked)
+                  interval. Rows at 2 and 477 then need      ``MATCH_WINDOW`` = 3 (206 cycles a kept grid
                   about 24,000 cycles after the frame's last row): 12 entries for a worst case of 9, and
                   beat, over the 21,200 of the latency       54 x H + 2,000 cycles (specification 7.6,
                   bound, and seven rows can wait besides the 9.2)
