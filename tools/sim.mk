@@ -25,7 +25,7 @@ SIM_TIMEOUT    ?=
 # Runs, named as in the design description
 SIM_RUNS       := workload backpressure quarter idle events dark config overflow malformed single \
                   core_reset reg_reset queue_n2 queue_worst queue_worst_short queue_full_list \
-                  queue_none_all queue_stall
+                  queue_none_all queue_stall queue_stall_end
 SIM_ARGS_backpressure := +seed=$(SIM_SEED)
 
 # ----------------------------------------------------------------------------
