@@ -66,7 +66,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure,queue_stall +seed=1",
+      "+test=backpressure,queue_stall,queue_stall_end +seed=1",
       "+test=quarter",
       "+test=idle",
       "+test=events",

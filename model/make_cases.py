@@ -683,6 +683,24 @@ def queue_stall_case(lanes):
                 seed=26, purpose=purpose)
 
 
+# A stall that ends a frame with a short row: rows of 24 spots every 11 rows
+# from base 2 to 145 and one spot at 156 in 160-row frames. The last row's
+# descriptor and the frame-end marker then reach the queue within two cycles
+# of each other while it is nearly full.
+STALL_END_BASES = tuple(2 + 11 * k for k in range(14)) + (156,)
+
+
+def queue_stall_end_case(lanes):
+    spots = []
+    for row, base in enumerate(STALL_END_BASES[:-1]):
+        spots += plain_row(base, lanes, 81 + row)
+    spots += plain_row(STALL_END_BASES[-1], 1, 99)
+    frames = [Frame(160, spots) for _ in range(3)]
+    purpose = measured_purpose(((), None), (STALL_END_BASES, None), (STALL_END_BASES, None))
+    return Case('queue_stall_end', frames, {0: configuration(160)}, ('new', 'matched'),
+                seed=26, purpose=purpose)
+
+
 BENCH_CASES = {
     'workload': workload_case,
     'quarter': quarter_case,
@@ -700,6 +718,7 @@ BENCH_CASES = {
     'queue_full_list': queue_full_list_case,
     'queue_none_all': queue_none_all_case,
     'queue_stall': queue_stall_case,
+    'queue_stall_end': queue_stall_end_case,
 }
 REGRESSION_CASES = {
     'tall': tall_case,

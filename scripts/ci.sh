@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 # Each step runs even after a failure, and the closing line counts them
 steps=(test-model bench place equivalence equivalence-bad early check-floorplan check-floorplan-bad drc-coverage-bad
-       check-hold-buffers-bad)
+       check-hold-buffers-bad mutants-queue)
 passed=0
 failed=0
 for step in "${steps[@]}"; do

@@ -1612,7 +1612,7 @@ module tof_depth_tb;
     // The stall case holds the dense sink instead.
     task automatic run_queue(input string name, input bit first);
         bit stalled;
-        stalled          = (name == "queue_stall");
+        stalled          = (name == "queue_stall") || (name == "queue_stall_end");
         frame_tready_low = 0;
         tready_in_frames = !stalled;
         begin_queue_case(name, first);
@@ -1634,7 +1634,8 @@ module tof_depth_tb;
 
     function automatic bit is_queue_test(input string name);
         return name == "queue_n2" || name == "queue_worst" || name == "queue_worst_short"
-               || name == "queue_full_list" || name == "queue_none_all" || name == "queue_stall";
+               || name == "queue_full_list" || name == "queue_none_all" || name == "queue_stall"
+               || name == "queue_stall_end";
     endfunction
 
     // ========================================================================
