@@ -356,12 +356,12 @@ mode_sdc = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open("s
 
 .PHONY: views views-commit power-handoff check-views check-views-bad
 
-views: $(VIEWS_FILES) power-handoff
+views: $(VIEWS_FILES) power-handoff $(VIEWS)/$(TOP)_power.rpt
 
-# The abstract, the models and the constraints are also kept in views/, where
+# The abstract, the models, the constraints and the power report are also kept in views/, where
 # the sign-off run compares them with the ones just built. This target renews
 # them from the current layout, for a commit with that layout's record.
-views-commit: $(addprefix $(VIEWS)/,$(VIEWS_KEPT))
+views-commit: $(addprefix $(VIEWS)/,$(VIEWS_KEPT) $(TOP)_power.rpt)
 	@mkdir -p views
 	cp $^ views/
 
@@ -598,7 +598,7 @@ check-size-bad:
 SIGNOFF_CONFIGS ?= $(TOP)
 SIGNOFF_ARGS    ?=
 
-SIGNOFF_NEEDS_$(TOP)  := recovery $(addprefix $(VIEWS)/,$(VIEWS_KEPT))
+SIGNOFF_NEEDS_$(TOP)  := recovery $(addprefix $(VIEWS)/,$(VIEWS_KEPT) $(TOP)_power.rpt)
 SIGNOFF_FROM_$(TOP)   := $(abspath $(RECOVERY_RESULTS))
 SIGNOFF_CHECKS_$(TOP) := build/checks/routed
 
@@ -812,7 +812,12 @@ $(POWER_HANDOFF)/power.rpt: $(addprefix $(VIEWS_FROM)/6_final,.v .def .spef) $(P
 	@rm -rf $(POWER_HANDOFF)
 	$(MAKE) --no-print-directory power CHECK_NETLIST=$(VIEWS_FROM)/6_final.v CHECK_DEF=$(VIEWS_FROM)/6_final.def \
 	    CHECK_SPEF=$(VIEWS_FROM)/6_final.spef POWER_WORK=$(POWER_HANDOFF) POWER_REPORT=$@.new
-	@mv $@.new $@
+	@{ echo "Written by make views from the routed block. Do not edit."; echo; cat $@.new; } > $@
+	@rm $@.new
+
+# The power report is kept in views/ beside the other views, under the block's name
+$(VIEWS)/$(TOP)_power.rpt: $(POWER_HANDOFF)/power.rpt
+	cp $< $@
 
 # Leakage of the routed layout before and after the recovery, at SS and TT,
 # from Liberty alone

@@ -101,3 +101,8 @@ committed = "views/tof_depth_func.sdc"
 [[rebuilt]]
 built = "build/views/tof_depth_shift.sdc"
 committed = "views/tof_depth_shift.sdc"
+
+# The three power figures with the runs and windows of their activity
+[[rebuilt]]
+built = "build/views/tof_depth_power.rpt"
+committed = "views/tof_depth_power.rpt"
