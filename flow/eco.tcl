@@ -57,6 +57,48 @@ proc record {file key value} {
     puts "figure: $key $value"
 }
 
+# Input ports whose net reaches logic with no buffer between. The timing
+# repair of placement can rebuild a cone of logic with the port's input
+# buffer in it, and the chip expects a buffer behind every port.
+proc unbuffered_inputs {block} {
+    set ports {}
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "INPUT"} continue
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach pin [$net getITerms] {
+            if {![regexp {^(BUF|HB|SDF|DFF|ICG|fakeram)} [[[$pin getInst] getMaster] getName]]} {
+                lappend ports $port
+                break
+            }
+        }
+    }
+    return $ports
+}
+
+# A buffer between the port and its loads, placed at the core's edge beside
+# the port, for detailed placement to legalize
+proc buffer_input {block port index} {
+    set master   [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set net      [$port getNet]
+    set buffer   [odb::dbInst_create $block $master port_buffer_$index]
+    set buffered [odb::dbNet_create $block port_buffered_$index]
+    foreach pin [$net getITerms] {
+        $pin disconnect
+        $pin connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set pin_box  [$port getBBox]
+    set core     [$block getCoreArea]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells port_buffer_$index]
+    return $buffer
+}
+
 # ----------------------------------------------------------------------------
 # Routed timing and limits
 # ----------------------------------------------------------------------------
@@ -77,6 +119,8 @@ if {$setup_worst < 0} { lappend misses setup }
 if {$hold_worst < 0} { lappend misses hold }
 if {[dict get $figures slew_violations] + [dict get $figures cap_violations] \
         + [dict get $figures fanout_violations] > 0} { lappend misses limits }
+set unbuffered [unbuffered_inputs $block]
+if {[llength $unbuffered]} { lappend misses ports }
 
 set report [open $::env(REPORTS_DIR)/${stage}_figures.txt w]
 dict for {key value} $figures { record $report $key $value }
@@ -106,6 +150,14 @@ remove_fillers
 set before [dict create]
 foreach instance [$block getInsts] {
     dict set before [$instance getName] [cell_state $instance]
+}
+
+# Port buffers go in first, so that the repair below times them
+set index 0
+foreach port $unbuffered {
+    puts "eco: buffer behind input [$port getName]"
+    buffer_input $block $port $index
+    incr index
 }
 
 source [file join $flow global_route.tcl]
@@ -156,6 +208,7 @@ if {![design_is_routed]} {
 
 read_extracted [file rootname $output].spef
 record $report repaired [join $misses ,]
+record $report port_buffers [llength $unbuffered]
 record $report cells_changed $changed
 record $report nets_rerouted [dict size $touched]
 dict for {key value} [timing_figures] { record $report ${key}_after $value }
