@@ -67,7 +67,7 @@ proc unbuffered_inputs {block} {
         set net [$port getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         foreach pin [$net getITerms] {
-            if {![regexp {^(BUF|HB|SDF|DFF|ICG|fakeram)} [[[$pin getInst] getMaster] getName]]} {
+            if {![regexp {^(BUF|HB|INV|CKINV|SDF|DFF|ICG|fakeram)} [[[$pin getInst] getMaster] getName]]} {
                 lappend ports $port
                 break
             }
@@ -84,8 +84,12 @@ proc buffer_input {block port index} {
     set buffer   [odb::dbInst_create $block $master port_buffer_$index]
     set buffered [odb::dbNet_create $block port_buffered_$index]
     foreach pin [$net getITerms] {
+        set load [$pin getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
         $pin disconnect
         $pin connect $buffered
+        $load setDoNotTouch $kept
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
