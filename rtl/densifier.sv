@@ -133,8 +133,18 @@ module densifier
 
     assign queue_push = entry_in.valid;
     assign head_valid = queue_count != '0;
-    assign head       = queue_entry[queue_head];
     assign marker_pop = head_valid & head.marker;
+
+    // The head pointer never passes the last slot, but its spare codes read
+    // slot 0 so that no read passes the end of the queue.
+    always_comb begin
+        head = queue_entry[0];
+        for (int q = 1; q < ROW_QUEUE; q++) begin
+            if (queue_head == QUEUE_BITS'(q)) begin
+                head = queue_entry[q];
+            end
+        end
+    end
     assign queue_pop  = marker_pop | load_start;
 
     clock_gate queue_gate (
