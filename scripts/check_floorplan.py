@@ -231,7 +231,7 @@ def check_chains(check, design):
                     found.append(("PIN", pin))
             elif pin == "SI" and is_scan(owner):
                 found.append((owner, pin))
-            elif re.match(r"(BUF|INV|HB)", components.get(owner, {}).get("master", "")) and pin == "A":
+            elif re.match(r"(BUF|INV|HB|CKINV)", components.get(owner, {}).get("master", "")) and pin == "A":
                 found += follow(net_of.get((owner, "Y")))
         return found
 
