@@ -11,20 +11,64 @@ tof_depth Depth Processor: Integration
 ========
 
 tof_depth is a flat hard block in ASAP7 with an outline of 238.680 x
-119.340 um, long edge north. As routed in record 015 it contains 58,747
-standard cells in LVT and SLVT (clock trees and hold buffers included, taps,
-fill and decaps not counted) and nine ``fakeram_256x64`` SRAMs in a row along
-the south edge. Signals route on M2 to M7, and M8 and M9 carry only the
-supply mesh, so the chip routes nothing over the block. The core clock runs
-at 1066.67 MHz and the register clock at 200 MHz. The block abuts the camera
-subsystem's stream DMA along its north edge. Ports and registers are
-specified in "tof_depth Depth Processor: Interface", sections 1 to 3.
+119.340 um, long edge north. Release 1.2, as routed in record 017, contains
+[[FIGURE: routed standard cells]] standard cells (clock trees and hold
+buffers included, taps, fill and decaps not counted), [[FIGURE: RVT share]]
+of them RVT, [[FIGURE: LVT share]] LVT and [[FIGURE: SLVT share]] SLVT, with
+[[FIGURE: hold buffers]] hold buffers. Nine ``fakeram_256x64`` SRAMs are
+placed in a row along the south edge. Signals route on M2 to M7, and M8 and
+M9 carry only the supply mesh, so the chip routes nothing over the block.
+The core clock runs at 1066.67 MHz and the register clock at 200 MHz. The
+block abuts the camera subsystem's stream DMA along its north edge. Ports
+and registers are specified in "tof_depth Depth Processor: Interface",
+sections 1 to 3.
 
-Release 1.1 is the same block after a power and area recovery on its routed
-layout (record 016). Outline, pins, clock trees and supply straps are
-unchanged. It contains 57,239 standard cells, 81.8% of them RVT, 16.8% LVT
-and 1.5% SLVT, with 547 hold buffers in place of 2,055. The figures of this
-document are those of release 1.0 unless a table gives both.
+Release 1.2 adds a row queue to the densifier. Its RTL was laid out again
+from synthesis on the floorplan of release 1.1, and the routed layout then
+went through the recovery of release 1.1: hold buffers that the extracted
+layout does not need are removed, and cells with setup slack to spare move
+from SLVT to LVT and from LVT to RVT. Releases 1.0 and 1.1 are built from
+their release commits, as the README describes. The figures of this
+document are those of release 1.2 unless a table names another release.
+
+1.1 Changes for the chip in release 1.2
+---------------------------------------
+
+The pins, their order along each edge, the outline and the M8 and M9
+supply straps are those of release 1.1. The frozen check of the sign-off
+run (record 017) compared the routed layout with a cut of release 1.1's
+routed layout and found 0 changes to the pins, the pin order, the outline
+and the M8 and M9 layers [[CONFIRM: frozen check of record 017]]. Cells,
+signal wiring and the clock tree are new, so the insertion delays of
+section 3, the timing models and the power figures differ from those of
+release 1.1.
+
+The stream backpressure is specified in "tof_depth Depth Processor:
+Specification", section 9.3. With both sinks ready and frames of equal
+height, ``s_pixel_tready`` now stays high from the first beat of a frame to
+its last. In releases 1.0 and 1.1 it could fall inside a frame for about 20
+rows although both sinks were ready, when spot rows followed closely after a
+tall band (review fault N2). The densifier now queues the spot rows that wait
+for it, and that case is gone. ``s_pixel_tready`` falls only in the cases
+below:
+
+- during a core reset, and until the configuration refresh after it is
+  complete,
+- between frames while ``CTRL.ENABLE`` is low,
+- while an output sink holds its ``tready`` low, once an output FIFO, the
+  guide ring, the spot tracker's write-back or the densifier's row queue is
+  full,
+- at the first beat of a frame, while the trailing work of the frame two
+  before it is still running.
+
+The last dense beat and the trailer of a frame of H rows leave within
+54 x H + 2,000 core cycles after the later of its own last beat and the
+previous frame's last dense beat (specification, section 9.2). Releases 1.0
+and 1.1 stated 40 x H + 2,000 cycles, which a 480-row frame with clustered
+spots can exceed. With spot rows at 2 and 477 of such a frame, the last
+outputs leave about 24,300 cycles after the frame's last beat, where that
+bound allows 21,200. A chip that derives a time-out or a buffer size from
+this latency must take the new bound.
 
 2. Pins
 =======
@@ -86,18 +130,21 @@ The block has two clock inputs, generates no clock and drives none out. Both
 trees are built inside the block, so the chip delivers each clock to its pin
 only. The insertion delays below are those of the timing models at an input
 transition of 20 ps, from the earliest to the latest clock pin inside the
-block, SRAMs included, in the models of the layout of record 015.
+block, SRAMs included, in the models of the routed layout of record 017.
 
 .. table:: Clocks
 
-   ============ ====== ================================ ========= ============== ==============
-   Clock        Pin    Source                           Period    Insertion, SS  Insertion, FF
-   ============ ====== ================================ ========= ============== ==============
-   ``core_clk`` north  chip core clock, shared with the 0.9375 ns 149 to 245 ps  94 to 149 ps
+   ============ ====== ================================ ========= ======================= =======================
+   Clock        Pin    Source                           Period    Insertion, SS           Insertion, FF
+   ============ ====== ================================ ========= ======================= =======================
+   ``core_clk`` north  chip core clock, shared with the 0.9375 ns [[FIGURE: core_clk SS]] [[FIGURE: core_clk FF]]
                        stream DMA
-   ``reg_clk``  west   configuration bus clock,         5.0 ns    162 to 175 ps  101 to 110 ps
+   ``reg_clk``  west   configuration bus clock,         5.0 ns    [[FIGURE: reg_clk SS]]  [[FIGURE: reg_clk FF]]
                        asynchronous to ``core_clk``
-   ============ ====== ================================ ========= ============== ==============
+   ============ ====== ================================ ========= ======================= =======================
+
+Both clock trees are new in release 1.2. Against the models of release 1.1
+at SS, [[FIGURE: change of the earliest and latest clock pin of each tree]].
 
 Both resets are active low and may be asserted and released at any time. Each
 pin is sampled by a two-flop synchronizer in its own domain, and every flop of
@@ -137,22 +184,21 @@ The block has two modes. In ``func``, ``scan_en`` is 0. In ``shift``,
 ``scan_en`` is 1 and both clocks run at 10 ns. While ``scan_en`` is 1 every
 flop loads its scan input, every clock gate passes its clock (the test enable
 of each gate is ``scan_en``), and the SRAMs are not enabled. The sixteen chains
-are listed below, as the scan shift check (``make check-scan``) traced them.
-The kit's scan flop has an inverting output only, so the polarity of a chain
-follows from the number of its flops.
+are listed below, as the scan shift check (``make check-scan``) traced them on
+the routed netlist of record 017. The kit's scan flop has an inverting output
+only, so the polarity of a chain follows from the number of its flops.
 
 .. table:: Scan chains
 
-   ======== ============ ============ ==================
-   Chain    Clock        Flops        ``scan_out``
-   ======== ============ ============ ==================
-   0 to 6   ``core_clk`` 1,017 each   inverted
-   7        ``core_clk`` 1,018        true
-   8 to 14  ``core_clk`` 1,017 each   inverted
-   15       ``reg_clk``  263          inverted
-   ======== ============ ============ ==================
+   ======== ============ ================================ ==========================
+   Chain    Clock        Flops                            ``scan_out``
+   ======== ============ ================================ ==========================
+   0 to 14  ``core_clk`` [[FIGURE: flops of each chain]]  [[FIGURE: polarity]]
+   15       ``reg_clk``  [[FIGURE: flops]]                [[FIGURE: polarity]]
+   ======== ============ ================================ ==========================
 
-A full load takes 1,018 shift cycles, about 10.2 us at 100 MHz.
+A full load takes [[FIGURE: longest chain]] shift cycles, about
+[[FIGURE: load time]] us at 100 MHz.
 
 6. Supply
 =========
@@ -232,25 +278,21 @@ to the chip's own budget.
 
 .. table:: Static drop at the feed points
 
-   ======= ======= ============ =========== ========
-   Rail    Release Block power  Worst drop  Limit
-   ======= ======= ============ =========== ========
-   ``VDD`` 1.0     29.5 mW      14.8 mV     3%
-                                (2.12%)
-   ``VSS`` 1.0     29.5 mW      15.3 mV     3%
-                                (2.18%)
-   ``VDD`` 1.1     29.1 mW      14.8 mV     3%
-                                (2.11%)
-   ``VSS`` 1.1     29.1 mW      15.2 mV     3%
-                                (2.17%)
-   ======= ======= ============ =========== ========
+   ======= ======= ======================== ============================= ========
+   Rail    Release Block power              Worst drop                    Limit
+   ======= ======= ======================== ============================= ========
+   ``VDD`` 1.2     [[FIGURE: power_mw]] mW  [[FIGURE: static drop VDD]]   3%
+                                            mV ([[FIGURE]]%)
+   ``VSS`` 1.2     [[FIGURE: power_mw]] mW  [[FIGURE: static drop VSS]]   3%
+                                            mV ([[FIGURE]]%)
+   ======= ======= ======================== ============================= ========
 
 The drop check takes each SRAM at its typical Liberty's power under the
-workload plus the specification's 1.5 mW, 21.7 mW for the nine, which is
-more than 1.5 mW for each SRAM at full rate would give. The figures are
-therefore estimates, and pessimistic in this respect. They are from the
-whole sign-off runs of records 015 and 016, and the worst drop lies at the
-SRAMs of the peak detector's line buffers.
+workload plus the specification's 1.5 mW, [[FIGURE: SRAM power of the drop
+check, 1.2]] for the nine, which is more than 1.5 mW for each SRAM at full
+rate would give. The figures are therefore estimates, and pessimistic in
+this respect. They are from the whole sign-off run of record 017, and the
+worst drop lies at [[FIGURE: instances of the worst drop, VDD and VSS]].
 
 7. Hand-off views
 =================
@@ -259,16 +301,16 @@ SRAMs of the peak detector's line buffers.
 ---------
 
 ``make views`` writes the views below into ``build/views/`` from the routed
-database. The abstract, both timing models and both constraint files are also
-kept in ``views/`` in the repository. Each of them opens with a line saying
-that make writes it, and the sign-off run compares it with the one just built.
-Text files must be equal, and Liberty figures may differ by 1% or 0.5 ps.
-``make views-commit`` copies the five files from ``build/views/`` into
-``views/`` and is run with every layout of record. The GDS, DEF, netlist, SPEF
-and power files are never committed. Release 1.1's views are written the same
-way by ``make views-1.1`` into ``build/views-1.1/`` and kept in
-``views/1.1/`` by ``make views-1.1-commit``. Their clock insertion delays lie
-within 0.2 ps of release 1.0's.
+database. The abstract, both timing models, both constraint files and the
+power report are also kept in ``views/`` in the repository. Each of them opens
+with a line saying that make writes it, and the sign-off run compares it with
+the one just built. Text files must be equal, and Liberty figures may differ
+by 1% or 0.5 ps. ``make views-commit`` copies the six files from
+``build/views/`` into ``views/`` and is run with every layout of record. The
+GDS, DEF, netlist, SPEF, activity files and bench logs are never committed.
+The files in ``views/`` are those of release 1.2, written from the routed
+layout of record 017. The views of releases 1.0 and 1.1 are built from their
+release commits.
 
 .. table:: Views
 
@@ -285,8 +327,9 @@ within 0.2 ps of release 1.0's.
    ``tof_depth_shift.sdc``    scan shift constraints                            written at SS               yes
    ``tof_depth_slow.lib``     timing model, library ``tof_depth_slow``          SS, 0.63 V, 100 C           yes
    ``tof_depth_fast.lib``     timing model, library ``tof_depth_fast``          FF, 0.77 V, 0 C             yes
+   ``tof_depth_power.rpt``    power report of the three loads (section 7.4)     TT, 0.70 V, 25 C            yes
    ``power/``                 power report, activity and bench logs of the      TT, 0.70 V, 25 C            no
-                              three loads (section 7.4)
+                              three loads
    ========================== ================================================= =========================== =========
 
 The two SDC files are the mode's constraints as sign-off reads them, written
@@ -320,19 +363,19 @@ port by port against the routed block with its extracted wires and that
 corner's Liberty alone. Every port is given a zero external delay against each
 clock in turn, with no uncertainty and the block's loads and derates, and
 every setup, hold and clock-to-output arc must lie within 5 ps of the block's.
-The table gives the largest difference of each kind on the routed layouts of
-records 015 (release 1.0) and 016 (release 1.1, ``make check-views-1.1``).
+The table gives the largest difference of each kind on the routed layout of
+record 017.
 
 .. table:: Port arcs of the models against the routed block
 
-   ========================== ======= ============= ============= ============= =============
-   Arc                        Arcs    Slow, 1.0     Fast, 1.0     Slow, 1.1     Fast, 1.1
-   ========================== ======= ============= ============= ============= =============
-   input setup                150     0.0 ps        0.0 ps        0.0 ps        0.0 ps
-   input hold                 150     0.0 ps        0.0 ps        0.0 ps        0.0 ps
-   clock-to-output, latest    183     0.6 ps        0.4 ps        0.7 ps        0.4 ps
-   clock-to-output, earliest  183     0.4 ps        0.2 ps        0.5 ps        0.2 ps
-   ========================== ======= ============= ============= ============= =============
+   ========================== ============ ==================== ====================
+   Arc                        Arcs         Slow                 Fast
+   ========================== ============ ==================== ====================
+   input setup                [[FIGURE]]   [[FIGURE]] ps        [[FIGURE]] ps
+   input hold                 [[FIGURE]]   [[FIGURE]] ps        [[FIGURE]] ps
+   clock-to-output, latest    [[FIGURE]]   [[FIGURE]] ps        [[FIGURE]] ps
+   clock-to-output, earliest  [[FIGURE]]   [[FIGURE]] ps        [[FIGURE]] ps
+   ========================== ============ ==================== ====================
 
 ``make check-views-bad`` shows the checks failing: once with the slow model
 in place of the fast one, and once with the slow model's setup arc at
@@ -345,41 +388,50 @@ in place of the fast one, and once with the slow model's setup arc at
 power figures at TT, 0.70 V, 25 C on the routed netlist with its extracted
 wires. The activity of each load is a SAIF file traced from the testbench on
 that netlist over a window of the run, and the power report
-(``power/power.rpt``) names the run, its case, seed, plusargs and window. The
-activity files and the logs of the traced runs lie beside it.
+(``power/power.rpt``, kept as ``tof_depth_power.rpt``) names the run, its
+case, seed, plusargs and window. The activity files and the logs of the
+traced runs lie beside it. The figures of release 1.2 below are from
+``make views`` on the build of record 017.
 
 .. table:: Activity of the three loads
 
-   ======== =========== ======== ===== =============== ==================
-   Load     Bench run   Case     Seed  Window          Activity file
-   ======== =========== ======== ===== =============== ==================
-   full     workload    workload 1     40,959 cycles   ``full.saif``
-   idle     idle        single   1     5,999 cycles    ``idle.saif``
-   quarter  quarter     quarter  1     122,876 cycles  ``quarter.saif``
-   ======== =========== ======== ===== =============== ==================
+   ======== =========== ======== ===== ============================= ==================
+   Load     Bench run   Case     Seed  Window                        Activity file
+   ======== =========== ======== ===== ============================= ==================
+   full     workload    workload 1     [[FIGURE: full window]]       ``full.saif``
+   idle     idle        single   1     [[FIGURE: idle window]]       ``idle.saif``
+   quarter  quarter     quarter  1     [[FIGURE: quarter window]]    ``quarter.saif``
+   ======== =========== ======== ===== ============================= ==================
 
-The split below is from the routed layouts of records 015 and 016. The clock tree holds
-the buffers and clock gates on clock nets with the wires they drive, and the
-registers hold the flops with their clock pins. The SRAM share is an estimate
-of 1.5 mW per SRAM at one access a cycle, scaled by the share of cycles with
-its chip enable high, so every total is an estimate too.
+The split below gives release 1.2 first. The rows of releases 1.1 and 1.0
+are the records of those releases (016 and 015), from their own hand-off
+reports, and are kept for comparison. The clock tree holds the buffers and
+clock gates on clock nets with the wires they drive, and the registers hold
+the flops with their clock pins. The SRAM share is an estimate of 1.5 mW per
+SRAM at one access a cycle, scaled by the share of cycles with its chip
+enable high, so every total is an estimate too.
 
 .. table:: Power by kind, in mW
 
-   ========= ======= =========== ========== ======= ================ =======
-   Load      Release Clock tree  Registers  Logic   SRAMs (estimate) Total
-   ========= ======= =========== ========== ======= ================ =======
-   full      1.0     2.849       3.803      1.493   3.796            11.941
-   idle      1.0     0.919       0.080      0.091   0.000            1.091
-   quarter   1.0     1.442       1.183      0.464   0.945            4.034
-   full      1.1     2.834       3.677      1.223   3.796            11.530
-   idle      1.1     0.919       0.041      0.030   0.000            0.991
-   quarter   1.1     1.438       1.117      0.359   0.945            3.859
-   ========= ======= =========== ========== ======= ================ =======
+   ========= ================== =========== ========== ======= ================ =======
+   Load      Release (record)   Clock tree  Registers  Logic   SRAMs (estimate) Total
+   ========= ================== =========== ========== ======= ================ =======
+   full      1.2 (017)          [[FIGURE]]  [[FIGURE]] [[FIG]]  [[FIGURE]]       [[FIG]]
+   idle      1.2 (017)          [[FIGURE]]  [[FIGURE]] [[FIG]]  [[FIGURE]]       [[FIG]]
+   quarter   1.2 (017)          [[FIGURE]]  [[FIGURE]] [[FIG]]  [[FIGURE]]       [[FIG]]
+   full      1.1 (016)          2.834       3.677      1.223   3.796            11.530
+   idle      1.1 (016)          0.919       0.041      0.030   0.000            0.991
+   quarter   1.1 (016)          1.438       1.117      0.359   0.945            3.859
+   full      1.0 (015)          2.849       3.803      1.493   3.796            11.941
+   idle      1.0 (015)          0.919       0.080      0.091   0.000            1.091
+   quarter   1.0 (015)          1.442       1.183      0.464   0.945            4.034
+   ========= ================== =========== ========== ======= ================ =======
 
-The 1.1 rows are from release 1.1's hand-off (``make views-1.1``, record
-016). Standard-cell leakage at full load falls from 0.115 to 0.031 mW, and
-the idle share from 13.4% to 12.8% of the cells' full-load power.
+In release 1.2, idle standard-cell power is [[FIGURE: idle share]] of the
+cells' full-load power (at most 15%), and quarter-load power
+[[FIGURE: quarter share]] of full load (at most 40%). Standard-cell leakage
+at full load is [[FIGURE: leakage, full load]], against 0.031 mW in release
+1.1.
 
 8. SRAM models
 ==============
@@ -397,18 +449,13 @@ therefore an estimate.
 
 The limitations below are also listed in the README.
 
-- The densifier fills a band only between two spot rows that follow each
-  other, so a band whose upper spot row has no spots is filled from position
-  weights alone ("tof_depth Depth Processor: Specification", section 9.3,
-  review fault N2).
-- Four mutants of the RTL survive the bench. Each is argued equivalent from
-  the RTL, and simulation probes never saw the condition under which it
-  would differ.
+- [[FIGURE: number]] mutants of the RTL survive the bench in record 017.
+  [[FIGURE: the argument for each survivor, as record 017 states it]]
 - The SRAMs have a typical view only, so every path through an SRAM, the
   SRAM share of the power figures and the static drop are estimates
   (section 8).
 - The sign-off command's DRC judges a sample of the die's 10 um windows in
-  each run. Release 1.1 was judged on 182 (63.2%) of the 288 windows over
-  six seeds, under the 90% asked for, and the windows over the SRAM row
-  are drawn least (record 016). No marker outside the stock classes was
-  found.
+  each run. Release 1.2 was judged on [[FIGURE: windows judged, with the
+  share]] of the 288 windows over [[FIGURE: seeds]] (record 017), against the
+  90% asked for. [[FIGURE: whether a marker outside the stock classes was
+  found]]
