@@ -845,14 +845,15 @@ lookup and the two entry fields of section 4.1 within a budget of about 2,000
 placed cells. The change adds 535 registers: 390 in the queue and the
 densifier's loads, 41 in the guide lookup, 54 in the list reads beside the
 list memories and 50 in the writer. The guide fetch of the densifier's row
-buffers goes, with its 192 stored guide values, so the placed count grows by
-311 cells net. The layout of record 017 (release 1.2) holds 55,637 placed
-cells, 0.6% below the plan, and the planned size stands. The tables below
-are measured on it.
+buffers goes, with its 192 stored guide values. The layout of record 017
+(release 1.2) holds 56,337 placed cells, 0.6% above the plan, and the
+planned size stands. Against release 1.0 the densifier and the spot tracker
+hold 673 cells more, and the other units 338 more from the placement's
+repair. The tables below are measured on it.
 
 The clock tree and the hold repair add cells after placement, which the
-planned size leaves out. The routed layout of record 017 holds 57,885 cells,
-among them 1,696 clock-tree buffers and 702 hold buffers, after the recovery
+planned size leaves out. The routed layout of record 017 holds 58,226 cells,
+among them 1,355 clock-tree buffers and 600 hold buffers, after the recovery
 stage has removed the hold buffers that the extracted layout does not need.
 
 11.2 Size by unit
@@ -864,29 +865,29 @@ in the unit that holds most of its loads, traced back from these cells
 through the unnamed ones. A tie goes to the unit of the cell's
 drivers, and so does a cell that drives output ports alone. The logic of the
 top level is therefore counted in the units that it feeds. In the measured
-layout 604 cells drive loads in more than one unit.
+layout 606 cells drive loads in more than one unit.
 
 The placed cells of each unit are listed below.
 
 ================ ============================================== ====== ========= ======
 Unit             Content                                        Cells  Registers Share
 ================ ============================================== ====== ========= ======
-lane array       24 footprint lanes, pixel broadcast, close     16,916     4,778  30.4%
+lane array       24 footprint lanes, pixel broadcast, close     16,998     4,778  30.2%
                  arbiter
-densifier        row queue and loads, two spot-row buffers,     11,898     3,306  21.4%
+densifier        row queue and loads, two spot-row buffers,     12,092     3,306  21.5%
                  point weights, divider, guide ring control
                  and lookup
-spot tracker     list reader, matcher, spot row, sorter,         9,195     2,781  16.5%
+spot tracker     list reader, matcher, spot row, sorter,         9,320     2,781  16.5%
                  writer, list reads for the densifier
-CORDIC           16-iteration vectoring CORDIC                   5,305     1,209   9.5%
-valley estimator tile sums and means, subtraction at close       4,708     1,512   8.5%
-peak detector    5x5 maxima, line buffer control, guide bins     3,244       934   5.8%
-configuration    register file, range divider, configuration     1,476       569   2.7%
+CORDIC           16-iteration vectoring CORDIC                   5,468     1,209   9.7%
+valley estimator tile sums and means, subtraction at close       4,747     1,512   8.4%
+peak detector    5x5 maxima, line buffer control, guide bins     3,307       934   5.9%
+configuration    register file, range divider, configuration     1,485       569   2.6%
                  copies, synchronizers
-outputs          spot record FIFO, dense stream port             1,129       334   2.0%
-tap combiner     pixel input, framing, I, Q and amplitude          941       325   1.7%
-depth scale      depth from phase and range                        825       102   1.5%
-total                                                           55,637    15,850   100%
+outputs          spot record FIFO, dense stream port             1,144       334   2.0%
+tap combiner     pixel input, framing, I, Q and amplitude          948       325   1.7%
+depth scale      depth from phase and range                        828       102   1.5%
+total                                                           56,337    15,850   100%
 ================ ============================================== ====== ========= ======
 
 11.3 Size by cell class
@@ -904,13 +905,13 @@ The placed cells of each class are listed below.
 ========================= ====== ===== ===================================================
 Class                     Cells  Share Content
 ========================= ====== ===== ===================================================
-registers                 15,850 28.5% scan flops
-register output inverters  7,671 13.8% inverters driven by a register output
+registers                 15,850 28.1% scan flops
+register output inverters  7,688 13.6% inverters driven by a register output
 clock gates                  464  0.8% gates of the RTL and those added by synthesis
-scan enable buffers          701  1.3% buffer tree from ``scan_en`` to the flops and gates
-port and repair buffers    1,971  3.5% port buffers and the placement's repair of slew,
+scan enable buffers          640  1.1% buffer tree from ``scan_en`` to the flops and gates
+port and repair buffers    2,118  3.8% port buffers and the placement's repair of slew,
                                        load and timing
-logic                     28,980 52.1% gates of synthesis, tie cells, and gates that the
+logic                     29,577 52.5% gates of synthesis, tie cells, and gates that the
                                        timing repair of placement rebuilt
-total                     55,637  100%
+total                     56,337  100%
 ========================= ====== ===== ===================================================
