@@ -40,3 +40,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization,res
 016_recovery_D,signoff,23.3,,6.5,,0,57239,10022.0,0.610,kept (release 1.1) from 87af141 with --record: SIGNOFF PASS; 30 checks; goals 10 of 10; 547 hold buffers; cell power 7.317 mW; cell leakage 0.0315 mW; frozen 0 changes
 016_recovery_D,release,23.3,,6.5,,0,57239,10022.0,0.610,whole run with --release on the same build after the record (ca455d0): SIGNOFF PASS; 31 checks; figures equal the record; nothing pending
 017_freeze,bench,,,,,,,,,RTL freeze of release 1.2 at commit bc5ee75 (RTL of commit 86e87c1): the twelve bench runs with the row queue tests and the three regression cases pass
+017_queue10,signoff,24.1,,10.6,0,0,,,,dropped for the deeper queue: layout of the ten-entry queue (commit 37b4a5b) after recovery; sign-off timing and power groups pass; cell power 7.295 mW; cell leakage 0.0297 mW; 866 hold buffers
+017_queue12_a,cts,19.1,0.0,6.5,,,58158,10217.3,0.617,failed: scan reorder stopped on a clock inverter of the core reset tree on a scan link (mended in 9fd099f)
+017_queue12_b,signoff,,,,,0,57885,,,dropped: sign-off electrical failed port_buffers at reg_wdata[16] and reg_wdata[18]; CI's equivalence proof stopped on the queue head read (mended in 2e9940e and c07c6e0)
+017_record,signoff,24.0,,9.1,0,0,58226,10202.8,0.617,kept (release 1.2): layout of commit c07c6e0 rebuilt in a clean checkout of commit 762a09d (stage figures equal) with --record: SIGNOFF PASS; 30 checks; goals 9 of 9; 600 hold buffers (own check); cell power 7.220 mW; cell leakage 0.0279 mW; frozen 0 changes
