@@ -12,11 +12,10 @@ tof_depth Depth Processor: Integration
 
 tof_depth is a flat hard block in ASAP7 with an outline of 238.680 x
 119.340 um, long edge north. Release 1.2, as routed in record 017, contains
-[[FIGURE: routed standard cells]] standard cells (clock trees and hold
-buffers included, taps, fill and decaps not counted), [[FIGURE: RVT share]]
-of them RVT, [[FIGURE: LVT share]] LVT and [[FIGURE: SLVT share]] SLVT, with
-[[FIGURE: hold buffers]] hold buffers. Nine ``fakeram_256x64`` SRAMs are
-placed in a row along the south edge. Signals route on M2 to M7, and M8 and
+58,226 standard cells (clock trees and hold buffers included, taps, fill
+and decaps not counted), 84.4% of them RVT, 14.5% LVT and 1.0% SLVT, with
+600 hold buffers. Nine ``fakeram_256x64`` SRAMs are placed in a row along
+the south edge. Signals route on M2 to M7, and M8 and
 M9 carry only the supply mesh, so the chip routes nothing over the block.
 The core clock runs at 1066.67 MHz and the register clock at 200 MHz. The
 block abuts the camera subsystem's stream DMA along its north edge. Ports
@@ -38,7 +37,7 @@ The pins, their order along each edge, the outline and the M8 and M9
 supply straps are those of release 1.1. The frozen check of the sign-off
 run (record 017) compared the routed layout with a cut of release 1.1's
 routed layout and found 0 changes to the pins, the pin order, the outline
-and the M8 and M9 layers [[CONFIRM: frozen check of record 017]]. Cells,
+and the M8 and M9 layers. Cells,
 signal wiring and the clock tree are new, so the insertion delays of
 section 3, the timing models and the power figures differ from those of
 release 1.1.
@@ -137,14 +136,16 @@ block, SRAMs included, in the models of the routed layout of record 017.
    ============ ====== ================================ ========= ======================= =======================
    Clock        Pin    Source                           Period    Insertion, SS           Insertion, FF
    ============ ====== ================================ ========= ======================= =======================
-   ``core_clk`` north  chip core clock, shared with the 0.9375 ns [[FIGURE: core_clk SS]] [[FIGURE: core_clk FF]]
+   ``core_clk`` north  chip core clock, shared with the 0.9375 ns 183 to 288 ps           118 to 173 ps
                        stream DMA
-   ``reg_clk``  west   configuration bus clock,         5.0 ns    [[FIGURE: reg_clk SS]]  [[FIGURE: reg_clk FF]]
+   ``reg_clk``  west   configuration bus clock,         5.0 ns    141 to 154 ps           89 to 98 ps
                        asynchronous to ``core_clk``
    ============ ====== ================================ ========= ======================= =======================
 
 Both clock trees are new in release 1.2. Against the models of release 1.1
-at SS, [[FIGURE: change of the earliest and latest clock pin of each tree]].
+at SS, the core clock's earliest and latest pins come 34 and 43 ps later
+(149 to 245 ps before), and the register clock's 21 ps earlier (162 to
+175 ps before).
 
 Both resets are active low and may be asserted and released at any time. Each
 pin is sampled by a two-flop synchronizer in its own domain, and every flop of
@@ -190,15 +191,16 @@ only, so the polarity of a chain follows from the number of its flops.
 
 .. table:: Scan chains
 
-   ======== ============ ================================ ==========================
-   Chain    Clock        Flops                            ``scan_out``
-   ======== ============ ================================ ==========================
-   0 to 14  ``core_clk`` [[FIGURE: flops of each chain]]  [[FIGURE: polarity]]
-   15       ``reg_clk``  [[FIGURE: flops]]                [[FIGURE: polarity]]
-   ======== ============ ================================ ==========================
+   ================== ============ ============ ==================
+   Chain              Clock        Flops        ``scan_out``
+   ================== ============ ============ ==================
+   0 to 3, 5, 6,      ``core_clk`` 1,039 each   inverted
+   8 to 14
+   4 and 7            ``core_clk`` 1,040 each   true
+   15                 ``reg_clk``  263          inverted
+   ================== ============ ============ ==================
 
-A full load takes [[FIGURE: longest chain]] shift cycles, about
-[[FIGURE: load time]] us at 100 MHz.
+A full load takes 1,040 shift cycles, about 10.4 us at 100 MHz.
 
 6. Supply
 =========
@@ -281,18 +283,17 @@ to the chip's own budget.
    ======= ======= ======================== ============================= ========
    Rail    Release Block power              Worst drop                    Limit
    ======= ======= ======================== ============================= ========
-   ``VDD`` 1.2     [[FIGURE: power_mw]] mW  [[FIGURE: static drop VDD]]   3%
-                                            mV ([[FIGURE]]%)
-   ``VSS`` 1.2     [[FIGURE: power_mw]] mW  [[FIGURE: static drop VSS]]   3%
-                                            mV ([[FIGURE]]%)
+   ``VDD`` 1.2     28.96 mW                 14.8 mV (2.12%)               3%
+   ``VSS`` 1.2     28.96 mW                 15.1 mV (2.16%)               3%
    ======= ======= ======================== ============================= ========
 
 The drop check takes each SRAM at its typical Liberty's power under the
-workload plus the specification's 1.5 mW, [[FIGURE: SRAM power of the drop
-check, 1.2]] for the nine, which is more than 1.5 mW for each SRAM at full
+workload plus the specification's 1.5 mW, 21.74 mW for the nine, which is more than 1.5 mW for each SRAM at full
 rate would give. The figures are therefore estimates, and pessimistic in
 this respect. They are from the whole sign-off run of record 017, and the
-worst drop lies at [[FIGURE: instances of the worst drop, VDD and VSS]].
+worst drop lies at the SRAMs of the peak detector's line buffers:
+``u_peak_detector.line_buffer_2`` at (72.1, 23.3) um on ``VDD`` and
+``u_peak_detector.line_buffer_0`` at (24.5, 22.9) um on ``VSS``.
 
 7. Hand-off views
 =================
@@ -371,10 +372,10 @@ record 017.
    ========================== ============ ==================== ====================
    Arc                        Arcs         Slow                 Fast
    ========================== ============ ==================== ====================
-   input setup                [[FIGURE]]   [[FIGURE]] ps        [[FIGURE]] ps
-   input hold                 [[FIGURE]]   [[FIGURE]] ps        [[FIGURE]] ps
-   clock-to-output, latest    [[FIGURE]]   [[FIGURE]] ps        [[FIGURE]] ps
-   clock-to-output, earliest  [[FIGURE]]   [[FIGURE]] ps        [[FIGURE]] ps
+   input setup                150          0.0 ps               0.0 ps
+   input hold                 150          0.0 ps               0.0 ps
+   clock-to-output, latest    183          0.6 ps               0.4 ps
+   clock-to-output, earliest  183          -0.4 ps              -0.2 ps
    ========================== ============ ==================== ====================
 
 ``make check-views-bad`` shows the checks failing: once with the slow model
@@ -398,9 +399,9 @@ traced runs lie beside it. The figures of release 1.2 below are from
    ======== =========== ======== ===== ============================= ==================
    Load     Bench run   Case     Seed  Window                        Activity file
    ======== =========== ======== ===== ============================= ==================
-   full     workload    workload 1     [[FIGURE: full window]]       ``full.saif``
-   idle     idle        single   1     [[FIGURE: idle window]]       ``idle.saif``
-   quarter  quarter     quarter  1     [[FIGURE: quarter window]]    ``quarter.saif``
+   full     workload    workload 1     40,959 cycles                 ``full.saif``
+   idle     idle        single   1     5,999 cycles                  ``idle.saif``
+   quarter  quarter     quarter  1     122,876 cycles                ``quarter.saif``
    ======== =========== ======== ===== ============================= ==================
 
 The split below gives release 1.2 first. The rows of releases 1.1 and 1.0
@@ -416,9 +417,9 @@ enable high, so every total is an estimate too.
    ========= ================== =========== ========== ======= ================ =======
    Load      Release (record)   Clock tree  Registers  Logic   SRAMs (estimate) Total
    ========= ================== =========== ========== ======= ================ =======
-   full      1.2 (017)          [[FIGURE]]  [[FIGURE]] [[FIG]]  [[FIGURE]]       [[FIG]]
-   idle      1.2 (017)          [[FIGURE]]  [[FIGURE]] [[FIG]]  [[FIGURE]]       [[FIG]]
-   quarter   1.2 (017)          [[FIGURE]]  [[FIGURE]] [[FIG]]  [[FIGURE]]       [[FIG]]
+   full      1.2 (017)          2.776       3.642      1.220   3.801            11.438
+   idle      1.2 (017)          0.987       0.041      0.026   0.000            1.054
+   quarter   1.2 (017)          1.469       1.105      0.363   0.946            3.882
    full      1.1 (016)          2.834       3.677      1.223   3.796            11.530
    idle      1.1 (016)          0.919       0.041      0.030   0.000            0.991
    quarter   1.1 (016)          1.438       1.117      0.359   0.945            3.859
@@ -427,11 +428,11 @@ enable high, so every total is an estimate too.
    quarter   1.0 (015)          1.442       1.183      0.464   0.945            4.034
    ========= ================== =========== ========== ======= ================ =======
 
-In release 1.2, idle standard-cell power is [[FIGURE: idle share]] of the
-cells' full-load power (at most 15%), and quarter-load power
-[[FIGURE: quarter share]] of full load (at most 40%). Standard-cell leakage
-at full load is [[FIGURE: leakage, full load]], against 0.031 mW in release
-1.1.
+In release 1.2, idle standard-cell power is 13.8% of the cells' full-load
+power of 7.637 mW (at most 15%), and quarter-load power 33.9% of full load
+(at most 40%). The idle share rises from 12.8% in release 1.1 because the
+new clock tree spends 0.068 mW more at idle. Standard-cell leakage at full
+load is 0.027 mW, against 0.031 mW in release 1.1.
 
 8. SRAM models
 ==============
@@ -449,13 +450,17 @@ therefore an estimate.
 
 The limitations below are also listed in the README.
 
-- [[FIGURE: number]] mutants of the RTL survive the bench in record 017.
-  [[FIGURE: the argument for each survivor, as record 017 states it]]
+- Four mutants of the RTL survive the bench in record 017, each argued
+  equivalent from the RTL in its section 8: the depth scaler's first valid
+  bit without its reset, a guide word popped with no next word ready, a
+  redundant term of the tracker's trailer load, and the writer's
+  guide-valid bit in the enable of its control clock. None lies in the row
+  queue, whose twelve own mutants are all caught.
 - The SRAMs have a typical view only, so every path through an SRAM, the
   SRAM share of the power figures and the static drop are estimates
   (section 8).
 - The sign-off command's DRC judges a sample of the die's 10 um windows in
-  each run. Release 1.2 was judged on [[FIGURE: windows judged, with the
-  share]] of the 288 windows over [[FIGURE: seeds]] (record 017), against the
-  90% asked for. [[FIGURE: whether a marker outside the stock classes was
-  found]]
+  each run. Release 1.2 was judged on 182 of the 288 windows (63.2%) over
+  six seeds (record 017), against the 90% asked for. No seed found a marker
+  outside the stock classes. The chip's own DRC must cover the rest, the
+  window rows over the SRAMs above all.

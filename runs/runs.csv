@@ -44,3 +44,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization,res
 017_queue12_a,cts,19.1,0.0,6.5,,,58158,10217.3,0.617,failed: scan reorder stopped on a clock inverter of the core reset tree on a scan link (mended in 9fd099f)
 017_queue12_b,signoff,,,,,0,57885,,,dropped: sign-off electrical failed port_buffers at reg_wdata[16] and reg_wdata[18]; CI's equivalence proof stopped on the queue head read (mended in 2e9940e and c07c6e0)
 017_record,signoff,24.0,,9.1,0,0,58226,10202.8,0.617,kept (release 1.2): layout of commit c07c6e0 rebuilt in a clean checkout of commit 762a09d (stage figures equal) with --record: SIGNOFF PASS; 30 checks; goals 9 of 9; 600 hold buffers (own check); cell power 7.220 mW; cell leakage 0.0279 mW; frozen 0 changes
+017_record,release,24.0,,9.1,0,0,58226,10202.8,0.617,whole run with --release on the same build after the record (62e299e): SIGNOFF PASS; 31 checks; record 22 of 22; the hold-buffer row of signoff/pending stays (tool fault not mended)
