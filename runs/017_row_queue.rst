@@ -397,7 +397,11 @@ here.
     guide lookup, which the writer waits for with an element in its y stage
     (``y_valid`` high, a term of the same enable), and it is cleared on the
     edge that moves that element on, so the enable is on whenever the bit
-    is high. This argument was read from the RTL only; no probe was run.
+    is high. A probe, an assertion that ``y_guide_valid`` is high only with
+    ``y_valid`` high, was added to a scratch copy of the RTL (not
+    committed) and held in the 19 runs of ``make sim``, which run the tests of
+    the twelve bench runs one by one; weakened to fire on any
+    high ``y_guide_valid``, it stopped the workload run, so it was live.
 
   The sign-off command draws its mutants over the whole RTL, so the
   twelve own mutants of the queue (section 3, all caught) are the test of

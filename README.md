@@ -197,7 +197,8 @@ Open, and listed here as weaknesses:
   the tracker's trailer load, these three as in releases 1.0 and 1.1; and
   the writer's guide-valid bit in the enable of its control clock, which is
   high only while an element waits in the writer's y stage, whose valid bit
-  is a term of the same enable (argued from the RTL, not probed).
+  is a term of the same enable (a probe of that in a scratch copy held in
+  the 19 runs of `make sim`, and fired on the workload run once weakened).
 - The drc check's coverage of the die stays under the 90% of windows
   asked for: 182 of 288 windows (63.2%) over six seeds, with no marker
   outside the stock classes (record 017, section 7). The draw falls seldom
