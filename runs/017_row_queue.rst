@@ -199,7 +199,7 @@ shortened).
 
 ::
 
-    PASS  frozen       5 of 5 items passed      pins, pin order, outline, M8, M9: 0 changes
+    PASS  frozen       5 of 5 items passed
     PASS  electrical   13 of 13 items passed
     PASS  slack        36 of 36 items passed
     PASS  clocks       16 of 16 items passed
@@ -246,8 +246,9 @@ wire length, vias                      397,509 um, 565,195
 The worst setup path at SS runs between stages 7 and 8 of the CORDIC, as in
 release 1.0. The worst drop lies at the SRAMs of the peak detector's line
 buffers (u_peak_detector.line_buffer_2 for VDD, line_buffer_0 for VSS). The
-insertion delay at SS is 265 ps on average for core_clk and 158 ps for
-reg_clk.
+run's clock arrival at SS is 265 ps for core_clk and 158 ps for reg_clk.
+The frozen check's five items (pins, pin order, outline, M8 and M9) each
+read 0 changes.
 
 The rtl check's proof left 255 of 48,398 compare points, the densifier's
 interpolation numerator (``u_densifier.point.numerator``) first among them,
