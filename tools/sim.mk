@@ -14,7 +14,8 @@ SIM_TOP        := tof_depth_tb
 SIM_THREADS    ?= 4
 SIM_OPT        ?= -O1
 SIM_SEED       ?= 1
-SIM_PERIOD_NS  ?= 0.9375
+# The core period of the grade that the Makefile names (GRADE)
+SIM_PERIOD_NS  ?= $(GRADE_PERIOD_NS)
 SIM_RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_BENCH      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SIM_MODELS     := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
