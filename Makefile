@@ -7,6 +7,15 @@ include tools/tools.mk
 include tools/variant.mk
 
 TOP         := tof_depth
+
+# Speed grades. Each grade's core clock period stands in one place,
+# constraints/grade_G.sdc, which the constraints, the flow, the bench and the
+# views read. The layout is closed at GRADE_LAYOUT and signed off at both.
+GRADES       := 1066 1200
+GRADE_LAYOUT := 1200
+GRADE        ?= $(GRADE_LAYOUT)
+grade_period_ns = $(shell awk '/^set core_period / { print $$3 / 1000 }' constraints/grade_$(1).sdc)
+GRADE_PERIOD_NS := $(call grade_period_ns,$(GRADE))
 BUILD       := build/flow
 RTL         ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -133,7 +142,7 @@ equivalence-bad:
 # ----------------------------------------------------------------------------
 
 early: $(RESULTS)/3_place.def
-	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out build/signoff-flow-early -j 4
+	signoff run signoff/$(TOP)_1200.toml --early $(RESULTS)/3_place.def --out build/signoff-flow-early -j 4
 
 FLOORPLAN_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -277,14 +286,15 @@ RECOVERY_SETTINGS     := $(RECOVERY_SETUP_MARGIN) $(RECOVERY_SETUP_REPAIR) $(REC
 recovery: $(RECOVERY_FINAL)/$(TOP).def
 
 $(STAMPS)/recovery: $(FINAL_DIR)/$(TOP).def FORCE
-	$(call stamp,$(STAMPS)/final $(RECOVERY_SCRIPTS) $(CONSTRAINTS) signoff/$(TOP).design.toml,$(RECOVERY_SETTINGS))
+	$(call stamp,$(STAMPS)/final $(RECOVERY_SCRIPTS) $(CONSTRAINTS) signoff/grade_$(GRADE_LAYOUT).toml,$(RECOVERY_SETTINGS))
 
 $(RECOVERY_RESULTS)/6_1_fill.odb: $(STAMPS)/recovery
 	@rm -rf $(RECOVERY_HOME) $(RECOVERY_FINAL)
 	@mkdir -p $(RECOVERY_RESULTS) $(RECOVERY_REPORTS)
 	cp $(RESULTS)/6_final.sdc $(RECOVERY_RESULTS)/6_1_fill.sdc
 	RECOVER_START=$(abspath $(RESULTS))/6_final.odb RECOVER_SPEF=$(abspath $(RESULTS))/6_final.spef \
-	RECOVER_MODES="$(VIEWS_MODES)" RECOVER_SDC_func="$(call mode_sdc,func)" RECOVER_SDC_shift="$(call mode_sdc,shift)" \
+	RECOVER_MODES="func shift" RECOVER_SDC_func="$(call grade_mode_sdc,$(GRADE_LAYOUT),func)" \
+	RECOVER_SDC_shift="$(call grade_mode_sdc,$(GRADE_LAYOUT),shift)" \
 	RECOVER_SETUP_MARGIN=$(RECOVERY_SETUP_MARGIN) RECOVER_SETUP_REPAIR=$(RECOVERY_SETUP_REPAIR) \
 	RECOVER_HOLD_MARGIN=$(RECOVERY_HOLD_MARGIN) RECOVER_HOLD_GUARD=$(RECOVERY_HOLD_GUARD) \
 	RECOVER_STAGE=6_0_recover RECOVER_OUTPUT=$(abspath $(RECOVERY_RESULTS))/6_0_recover.odb \
@@ -338,8 +348,15 @@ VIEWS_WORK  := $(VIEWS)/work
 VIEWS_FROM  ?= $(RECOVERY_RESULTS)
 VIEWS_ODB   := $(VIEWS_FROM)/6_final.odb
 VIEWS_SPEF  := $(VIEWS_FROM)/6_final.spef
-VIEWS_MODES := func shift
-VIEWS_KEPT  := $(addprefix $(TOP),.lef _slow.lib _fast.lib) $(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc)
+# Constraints of each grade's functional mode (the 1066.67 MHz grade's under
+# the block's name alone) and of scan shift, which is the same in both
+VIEWS_SDCS  := $(TOP)_func.sdc $(TOP)_1200_func.sdc $(TOP)_shift.sdc
+VIEWS_SDC_func      = $(call grade_mode_sdc,1066,func)
+VIEWS_SDC_1200_func = $(call grade_mode_sdc,1200,func)
+VIEWS_SDC_shift     = $(call grade_mode_sdc,1200,shift)
+# Power figures at each grade's clock, named as the constraints
+VIEWS_POWER := $(TOP)_power.rpt $(TOP)_1200_power.rpt
+VIEWS_KEPT  := $(addprefix $(TOP),.lef _slow.lib _fast.lib) $(VIEWS_SDCS)
 VIEWS_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .def .v .spef) $(addprefix $(VIEWS)/,$(VIEWS_KEPT))
 
 # Liberty of one corner (SS or FF): the three Vt flavors and the SRAM
@@ -350,18 +367,20 @@ corner_liberty = $(foreach vt,LVT SLVT RVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/
 CORNER_slow := SS
 CORNER_fast := FF
 
-# Constraint files of a mode, in the order that sign-off reads them
-mode_sdc = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open("signoff/$(TOP).design.toml", "rb"))["mode"]; \
-    print(" ".join(next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[1])))' $(1))
+# Constraint files of a mode of a grade, in the order that sign-off reads
+# them; mode_sdc takes the mode, at GRADE
+grade_mode_sdc = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open("signoff/grade_$(1).toml", "rb"))["mode"]; \
+    print(" ".join(next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[1])))' $(2))
+mode_sdc = $(call grade_mode_sdc,$(GRADE),$(1))
 
 .PHONY: views views-commit power-handoff check-views check-views-bad
 
-views: $(VIEWS_FILES) power-handoff $(VIEWS)/$(TOP)_power.rpt
+views: $(VIEWS_FILES) $(addprefix $(VIEWS)/,$(VIEWS_POWER))
 
 # The abstract, the models, the constraints and the power report are also kept in views/, where
 # the sign-off run compares them with the ones just built. This target renews
 # them from the current layout, for a commit with that layout's record.
-views-commit: $(addprefix $(VIEWS)/,$(VIEWS_KEPT) $(TOP)_power.rpt)
+views-commit: $(addprefix $(VIEWS)/,$(VIEWS_KEPT) $(VIEWS_POWER))
 	@mkdir -p views
 	cp $^ views/
 
@@ -380,11 +399,11 @@ $(VIEWS)/$(TOP).lef: $(VIEWS_ODB) flow/views_abstract.tcl flow/views_header.tcl
 
 # Each mode's constraints are written out on the routed block at the slow
 # corner, with the port budgets' reference register resolved.
-$(VIEWS)/$(TOP)_%.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(CONSTRAINTS) signoff/$(TOP).design.toml flow/views_constraints.tcl \
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(CONSTRAINTS) $(wildcard signoff/grade_*.toml) flow/views_constraints.tcl \
                        flow/views_header.tcl
 	@mkdir -p $(VIEWS_WORK)
 	VIEWS_LIBERTY="$(call corner_liberty,SS)" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
-	    VIEWS_SDC="$(call mode_sdc,$*)" VIEWS_OUTPUT=$@ \
+	    VIEWS_SDC="$(VIEWS_SDC_$*)" VIEWS_OUTPUT=$@ \
 	    $(call LAYOUT_SESSION,flow/views_constraints.tcl,$(VIEWS_WORK)/constraints_$*.log)
 
 # The timing models take the flow's constraints, with scan enable free so
@@ -449,7 +468,7 @@ check-views-bad: $(VIEWS_SLOW)
 
 include tools/sim.mk
 
-.PHONY: sim regression test-model bench ci
+.PHONY: sim regression test-model bench bench-1066 ci
 
 sim: sim-all
 
@@ -466,8 +485,42 @@ test-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
 # The sign-off command's function checks on the RTL and bench, coverage included
+# The bench, coverage and mutants at the 1200 MHz grade's clock, and the
+# bench alone at the 1066.67 MHz grade's
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
+	signoff run signoff/$(TOP)_1200.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
+
+bench-1066:
+	signoff run signoff/$(TOP).toml --only design,bench --out build/signoff-ci-1066 -j 8
+
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+
+.PHONY: grade-designs check-grades check-grades-bad
+
+# The design description of the 1200 MHz grade is written from design.json
+# and the grade's period. The check holds both descriptions to their grades'
+# files.
+grade-designs:
+	python3 scripts/grade_design.py write constraints/grade_1200.sdc designs/$(TOP)_1200.json
+
+check-grades:
+	@mkdir -p $(CHECKS)
+	@{ python3 scripts/grade_design.py check constraints/grade_1066.sdc design.json && \
+	   python3 scripts/grade_design.py check constraints/grade_1200.sdc designs/$(TOP)_1200.json; } \
+	    > $(CHECKS)/grades.rpt 2>&1; status=$$?; cat $(CHECKS)/grades.rpt; exit $$status
+
+# The 1066.67 MHz grade's description held against the 1200 MHz grade's file
+check-grades-bad:
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/grade_design.py check constraints/grade_1200.sdc design.json > $(CHECKS)/grades_bad.rpt 2>&1; then \
+	    echo "check-grades-bad: the bad case passed the check"; exit 1; \
+	elif ! grep -q 'FAIL: design.json gives core_clk period_ns 0.9375' $(CHECKS)/grades_bad.rpt; then \
+	    cat $(CHECKS)/grades_bad.rpt; echo "check-grades-bad: the check failed, but not on the fault of the bad case"; exit 1; \
+	else \
+	    echo "check-grades-bad: the check failed the bad case, as it must"; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Mutants of the densifier row queue
@@ -595,18 +648,24 @@ check-size-bad:
 # repository keeps, runs the sign-off command whole, then the project's own
 # checks on the recovered layout. SIGNOFF_CONFIGS can name further
 # configurations and SIGNOFF_ARGS can add --record or --release.
-SIGNOFF_CONFIGS ?= $(TOP)
+SIGNOFF_CONFIGS ?= $(TOP)_1200 $(TOP)
 SIGNOFF_ARGS    ?=
 
-SIGNOFF_NEEDS_$(TOP)  := recovery $(addprefix $(VIEWS)/,$(VIEWS_KEPT) $(TOP)_power.rpt)
-SIGNOFF_FROM_$(TOP)   := $(abspath $(RECOVERY_RESULTS))
-SIGNOFF_CHECKS_$(TOP) := build/checks/routed
+SIGNOFF_NEEDS_$(TOP)       := recovery $(addprefix $(VIEWS)/,$(VIEWS_KEPT) $(VIEWS_POWER))
+SIGNOFF_FROM_$(TOP)        := $(abspath $(RECOVERY_RESULTS))
+SIGNOFF_CHECKS_$(TOP)      := build/checks/routed_1066
+SIGNOFF_GRADE_$(TOP)       := 1066
+SIGNOFF_NEEDS_$(TOP)_1200  := $(SIGNOFF_NEEDS_$(TOP))
+SIGNOFF_FROM_$(TOP)_1200   := $(SIGNOFF_FROM_$(TOP))
+SIGNOFF_CHECKS_$(TOP)_1200 := build/checks/routed_1200
+SIGNOFF_GRADE_$(TOP)_1200  := 1200
 
 signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_NEEDS_$(config)))
 	@status=0; \
 	$(foreach config,$(SIGNOFF_CONFIGS),\
 	signoff run signoff/$(config).toml --out build/signoff/$(config) -j 6 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks check-size check-hold-buffers CHECK_NETLIST=$(SIGNOFF_FROM_$(config))/6_final.v \
+	$(MAKE) --no-print-directory checks check-size check-hold-buffers GRADE=$(SIGNOFF_GRADE_$(config)) \
+	    CHECK_NETLIST=$(SIGNOFF_FROM_$(config))/6_final.v \
 	    CHECK_DEF=$(SIGNOFF_FROM_$(config))/6_final.def CHECK_SPEF=$(SIGNOFF_FROM_$(config))/6_final.spef \
 	    SIZE_ROUTED_DEF=$(SIGNOFF_FROM_$(config))/6_final.def HOLD_DEF=$(SIGNOFF_FROM_$(config))/6_final.def \
 	    CHECKS=$(SIGNOFF_CHECKS_$(config)) || status=1;) \
@@ -630,8 +689,7 @@ CELL_LIBERTY := $(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/as
 SRAM_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 SRAM_MODEL   := tb/models/fakeram_256x64.sv
 CHECK_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
-FUNC_SDC     := constraints/tof_depth_func.sdc constraints/clocks.sdc constraints/ports.sdc \
-                constraints/crossings.sdc
+FUNC_SDC      = $(call mode_sdc,func)
 
 # CELL_MODELS takes: netlist, models file
 CELL_MODELS = python3 scripts/cell_models.py --output $(2) --own fakeram_256x64 --liberty $(CELL_LIBERTY) -- $(1)
@@ -796,27 +854,33 @@ power:
 	@python3 scripts/power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
 	    --cells $(CHECKS)/power_build/cells.v --models $(SRAM_MODEL) --bench tb/tof_depth_tb.sv \
 	    --harness tb/power_trace.cpp --lef $(CHECK_LEFS) --liberty $(CELL_LIBERTY) $(SRAM_LIBERTY) \
-	    --sdc $(FUNC_SDC) --rc $(PLATFORM_DIR)/setRC.tcl --build $(CHECKS)/power_build --work $(POWER_WORK) \
+	    --sdc $(FUNC_SDC) --period-ns $(GRADE_PERIOD_NS) --rc $(PLATFORM_DIR)/setRC.tcl --build $(CHECKS)/power_build --work $(POWER_WORK) \
 	    $(if $(POWER_LOADS),--loads $(POWER_LOADS)) --report $(POWER_REPORT) --threads $(CHECK_THREADS)
 
-# The hand-off's power: the three figures on the routed netlist, with the
-# activity of each load and the bench logs beside the report. A missed
-# target leaves the report as power.rpt.new and fails the views.
-POWER_HANDOFF := $(VIEWS)/power
-POWER_INPUTS  := tb/tof_depth_tb.sv tb/power_trace.cpp $(SRAM_MODEL) $(FUNC_SDC) scripts/power.py scripts/power.tcl \
-                 scripts/netlist.py scripts/cell_models.py $(wildcard tests/cases/workload/* tests/cases/quarter/* tests/cases/single/*)
+# The hand-off's power at each grade's clock: the three figures on the routed
+# netlist, with the activity of each load and the bench logs beside the
+# report. A missed target leaves the report as power.rpt.new and fails the
+# views. The 1066.67 MHz grade's report goes under the block's name alone.
+POWER_HANDOFF  = $(VIEWS)/power_$(1)
+POWER_INPUTS  := tb/tof_depth_tb.sv tb/power_trace.cpp $(SRAM_MODEL) $(CONSTRAINTS) $(wildcard signoff/grade_*.toml) \
+                 scripts/power.py scripts/power.tcl scripts/netlist.py scripts/cell_models.py \
+                 $(wildcard tests/cases/workload/* tests/cases/quarter/* tests/cases/single/*)
 
-power-handoff: $(POWER_HANDOFF)/power.rpt
+power-handoff: $(addprefix $(VIEWS)/,$(VIEWS_POWER))
 
-$(POWER_HANDOFF)/power.rpt: $(addprefix $(VIEWS_FROM)/6_final,.v .def .spef) $(POWER_INPUTS)
-	@rm -rf $(POWER_HANDOFF)
-	$(MAKE) --no-print-directory power CHECK_NETLIST=$(VIEWS_FROM)/6_final.v CHECK_DEF=$(VIEWS_FROM)/6_final.def \
-	    CHECK_SPEF=$(VIEWS_FROM)/6_final.spef POWER_WORK=$(POWER_HANDOFF) POWER_REPORT=$@.new
-	@{ echo "Written by make views from the routed block. Do not edit."; echo; cat $@.new; } > $@
+$(VIEWS)/power_%/power.rpt: $(addprefix $(VIEWS_FROM)/6_final,.v .def .spef) $(POWER_INPUTS)
+	@rm -rf $(dir $@)
+	$(MAKE) --no-print-directory power GRADE=$* CHECK_NETLIST=$(VIEWS_FROM)/6_final.v CHECK_DEF=$(VIEWS_FROM)/6_final.def \
+	    CHECK_SPEF=$(VIEWS_FROM)/6_final.spef POWER_WORK=$(dir $@) CHECKS=$(VIEWS)/power_checks_$* POWER_REPORT=$@.new
+	@{ echo "Written by make views from the routed block at the core clock of constraints/grade_$*.sdc. Do not edit."; \
+	  echo; cat $@.new; } > $@
 	@rm $@.new
 
-# The power report is kept in views/ beside the other views, under the block's name
-$(VIEWS)/$(TOP)_power.rpt: $(POWER_HANDOFF)/power.rpt
+# The power reports are kept in views/ beside the other views
+$(VIEWS)/$(TOP)_power.rpt: $(call POWER_HANDOFF,1066)/power.rpt
+	cp $< $@
+
+$(VIEWS)/$(TOP)_1200_power.rpt: $(call POWER_HANDOFF,1200)/power.rpt
 	cp $< $@
 
 # Leakage of the routed layout before and after the recovery, at SS and TT,

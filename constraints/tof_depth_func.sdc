@@ -1,9 +1,10 @@
 # ============================================================================
 # tof_depth_func.sdc
-# Functional mode periods, budgets and case analysis
+# Functional mode budgets and case analysis
 # ============================================================================
 
-set core_period     937.5
+# The core clock's period comes from the grade's file, which the mode reads
+# first.
 set reg_period      5000.0
 set stream_budget   330.0
 set stream_load     5.0

@@ -126,9 +126,12 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     }]
 }
 set modes {
-    flow  {constraints/tof_depth_flow.sdc}
-    func  {constraints/tof_depth_func.sdc constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc}
-    shift {constraints/tof_depth_shift.sdc constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc}
+    flow      {constraints/tof_depth_flow.sdc}
+    func_1066 {constraints/grade_1066.sdc constraints/tof_depth_func.sdc constraints/clocks.sdc constraints/ports.sdc
+               constraints/crossings.sdc}
+    func_1200 {constraints/grade_1200.sdc constraints/tof_depth_func.sdc constraints/clocks.sdc constraints/ports.sdc
+               constraints/crossings.sdc}
+    shift     {constraints/tof_depth_shift.sdc constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc}
 }
 dict for {mode files} $modes {
     foreach file $files { read_sdc $file }

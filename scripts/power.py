@@ -22,11 +22,15 @@ LOADS = {
     "idle":    ("idle", "idle_start_ns", "idle_end_ns"),
     "quarter": ("quarter", "traffic_start_ns", "traffic_end_ns"),
 }
+# The core clock's period, given by --period-ns from the grade's file. The
+# specification's SRAM power of 1.5 mW at one access a cycle holds at
+# 1066.67 MHz and is scaled with the clock (1.69 mW at 1200 MHz).
 PERIOD_NS = 0.9375
 SEED = 1
 SCOPE = "tof_depth_tb/dut"
 SRAM_MASTER = "fakeram_256x64"
-SRAM_FULL_RATE_MW = 1.5
+SRAM_MW_AT_1066 = 1.5
+SRAM_FULL_RATE_MW = SRAM_MW_AT_1066
 IDLE_LIMIT = 0.15
 QUARTER_LIMIT = 0.40
 ANNOTATED_LEAST = 0.95
@@ -270,6 +274,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--sdc", nargs="+", required=True)
+    parser.add_argument("--period-ns", type=float, required=True, help="core clock period of the grade")
     parser.add_argument("--rc", required=True)
     parser.add_argument("--build", required=True, help="folder of the bench build")
     parser.add_argument("--work", required=True, help="folder of the runs and traces")
@@ -279,6 +284,11 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
     arguments.root = os.getcwd()
+    global PERIOD_NS, SRAM_FULL_RATE_MW
+    if not 0.5 <= arguments.period_ns <= 2.0:
+        fail(f"a core period of {arguments.period_ns} ns is outside 0.5 to 2 ns")
+    PERIOD_NS = arguments.period_ns
+    SRAM_FULL_RATE_MW = round(SRAM_MW_AT_1066 * 0.9375 / PERIOD_NS, 2)
 
     inputs = [arguments.netlist, arguments.layout, arguments.cells, arguments.bench, arguments.harness,
               arguments.rc] + arguments.models + arguments.lef + arguments.liberty + arguments.sdc
@@ -357,6 +367,7 @@ def main():
         "Power at TT, 0.70 V, 25 C",
         "=========================",
         "",
+        f"Clock      core_clk at {PERIOD_NS} ns ({1000 / PERIOD_NS:.2f} MHz)",
         f"Layout     {arguments.layout} ({stage})",
         f"Netlist    {arguments.netlist}",
         f"Activity   Verilator SAIF of the bench on the netlist, scope {SCOPE}, one file a load",

@@ -1,32 +1,14 @@
 # ============================================================================
 # tof_depth.design.toml
-# Design, modes, crossings and supply feeds for sign-off
+# Macros, crossings and supply feeds for sign-off, common to both grades
 # ============================================================================
 
-design = "design.json"
+# The design description and the modes follow the grade: each configuration
+# includes the grade's own file (signoff/grade_1066.toml or
+# signoff/grade_1200.toml) beside this one.
 
 [[macro]]
 name = "fakeram_256x64"
-
-# Functional mode: scan enable held low
-[[mode]]
-name = "func"
-sdc = [
-    "constraints/tof_depth_func.sdc",
-    "constraints/clocks.sdc",
-    "constraints/ports.sdc",
-    "constraints/crossings.sdc",
-]
-
-# Scan shift: scan enable held high, both clocks at 10 ns
-[[mode]]
-name = "shift"
-sdc = [
-    "constraints/tof_depth_shift.sdc",
-    "constraints/clocks.sdc",
-    "constraints/ports.sdc",
-    "constraints/crossings.sdc",
-]
 
 [[inserted]]
 hold = { scan_en = 0 }
