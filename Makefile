@@ -334,9 +334,11 @@ $(BUILD)/$(TOP)_routed.png: $(RECOVERY_FINAL)/$(TOP).def flow/picture_routed.tcl
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_routed.tcl > $(BUILD)/picture_routed.log 2>&1
 
 # Registers of the placed layout by unit, with the row queue apart
-picture-units: runs/017_units_placed.png
+UNITS_PICTURE ?= runs/018_units_placed.png
 
-runs/017_units_placed.png: $(RESULTS)/3_place.def scripts/unit_map.py
+picture-units: $(UNITS_PICTURE)
+
+$(UNITS_PICTURE): $(RESULTS)/3_place.def scripts/unit_map.py
 	python3 scripts/unit_map.py $(RESULTS)/3_place.def $(PLATFORM_DIR)/lef/fakeram_256x64.lef $@
 
 # ----------------------------------------------------------------------------

@@ -3,7 +3,8 @@
 # unit_map.py
 # Placement picture of registers by unit
 # ============================================================================
-"""Draw the registers of a placed DEF by unit, with the SRAMs as blocks.
+"""Draw the registers of a placed DEF by unit, with the SRAMs as blocks
+and a legend of the colours below the layout.
 
 Synthesis keeps hierarchical names for registers and SRAMs alone, so only
 they can be given a unit. Usage: unit_map.py DEF LEF PNG
@@ -32,6 +33,59 @@ CLASSES = [
 
 SWAPPED = {'R90', 'R270', 'MXR90', 'MYR90'}
 
+SRAM_LABEL  = 'SRAM blocks'
+SRAM_COLOUR = (60, 60, 60)
+INK         = (40, 40, 40)
+RULE        = (170, 170, 170)
+
+# ----------------------------------------------------------------------------
+# Legend font
+# ----------------------------------------------------------------------------
+
+# Glyphs are 5 columns wide, 7 rows to the baseline and 2 below it for g, j,
+# p, q and y. Each row is one word, '#' for ink.
+GLYPHS = {
+    ' ': '..... ..... ..... ..... ..... ..... .....',
+    '-': '..... ..... ..... .###. ..... ..... .....',
+    'A': '.###. #...# #...# ##### #...# #...# #...#',
+    'M': '#...# ##.## #.#.# #.#.# #...# #...# #...#',
+    'R': '####. #...# #...# ####. #.#.. #..#. #...#',
+    'S': '.#### #.... #.... .###. ....# ....# ####.',
+    'a': '..... ..... .###. ....# .#### #...# .####',
+    'b': '#.... #.... ####. #...# #...# #...# ####.',
+    'c': '..... ..... .#### #.... #.... #.... .####',
+    'd': '....# ....# .#### #...# #...# #...# .####',
+    'e': '..... ..... .###. #...# ##### #.... .####',
+    'f': '..##. .#... ####. .#... .#... .#... .#...',
+    'g': '..... ..... .#### #...# #...# #...# .#### ....# .###.',
+    'h': '#.... #.... ####. #...# #...# #...# #...#',
+    'i': '..#.. ..... .##.. ..#.. ..#.. ..#.. .###.',
+    'j': '...#. ..... ..##. ...#. ...#. ...#. ...#. #..#. .##..',
+    'k': '#.... #.... #..#. #.#.. ##... #.#.. #..#.',
+    'l': '.##.. ..#.. ..#.. ..#.. ..#.. ..#.. .###.',
+    'm': '..... ..... ##.#. #.#.# #.#.# #.#.# #.#.#',
+    'n': '..... ..... ####. #...# #...# #...# #...#',
+    'o': '..... ..... .###. #...# #...# #...# .###.',
+    'p': '..... ..... ####. #...# #...# #...# ####. #.... #....',
+    'q': '..... ..... .#### #...# #...# #...# .#### ....# ....#',
+    'r': '..... ..... #.##. ##..# #.... #.... #....',
+    's': '..... ..... .#### #.... .###. ....# ####.',
+    't': '.#... .#... ####. .#... .#... .#..# ..##.',
+    'u': '..... ..... #...# #...# #...# #..## .##.#',
+    'v': '..... ..... #...# #...# #...# .#.#. ..#..',
+    'w': '..... ..... #...# #...# #.#.# #.#.# .#.#.',
+    'x': '..... ..... #...# .#.#. ..#.. .#.#. #...#',
+    'y': '..... ..... #...# #...# #...# #...# .#### ....# .###.',
+    'z': '..... ..... ##### ...#. ..#.. .#... #####',
+}
+
+PIXEL   = 2
+ADVANCE = 6 * PIXEL
+PITCH   = 11 * PIXEL
+SWATCH  = 7 * PIXEL
+MARGIN  = 10
+GAP     = 24
+
 
 def write_png(path, image):
     def chunk(kind, data):
@@ -43,6 +97,34 @@ def write_png(path, image):
     with open(path, 'wb') as handle:
         handle.write(b'\x89PNG\r\n\x1a\n' + chunk(b'IHDR', header) + chunk(b'IDAT', zlib.compress(rows, 6))
                      + chunk(b'IEND', b''))
+
+
+def draw_text(image, left, top, text, colour):
+    for position, character in enumerate(text):
+        if character not in GLYPHS:
+            sys.exit(f'unit_map.py: no glyph for {character!r} in the legend')
+        for row, word in enumerate(GLYPHS[character].split()):
+            for column, mark in enumerate(word):
+                if mark == '#':
+                    y = top + row * PIXEL
+                    x = left + position * ADVANCE + column * PIXEL
+                    image[y:y + PIXEL, x:x + PIXEL] = colour
+
+
+def add_legend(layout, entries):
+    entry_width = SWATCH + ADVANCE + max(len(label) for label, _ in entries) * ADVANCE
+    columns = max(1, (layout.shape[1] - 2 * MARGIN + GAP) // (entry_width + GAP))
+    rows = -(-len(entries) // columns)
+    strip = np.full((2 * MARGIN + rows * PITCH - 2 * PIXEL, layout.shape[1], 3), 255, np.uint8)
+
+    for index, (label, colour) in enumerate(entries):
+        left = MARGIN + (index % columns) * (entry_width + GAP)
+        top = MARGIN + (index // columns) * PITCH
+        strip[top:top + SWATCH, left:left + SWATCH] = colour
+        draw_text(strip, left + SWATCH + ADVANCE, top, label, INK)
+
+    rule = np.full((PIXEL, layout.shape[1], 3), RULE, np.uint8)
+    return np.vstack([layout, rule, strip])
 
 
 def main():
@@ -72,7 +154,7 @@ def main():
             if match.group(5) in SWAPPED:
                 block_width, block_height = block_height, block_width
             left, right = int(x * SCALE), int((x + block_width) * SCALE)
-            image[top - int((y + block_height) * SCALE):top - int(y * SCALE), left:right] = (60, 60, 60)
+            image[top - int((y + block_height) * SCALE):top - int(y * SCALE), left:right] = SRAM_COLOUR
             continue
         for label, pattern, colour in CLASSES:
             if re.match(pattern, name):
@@ -81,7 +163,8 @@ def main():
                 counts[label] += 1
                 break
 
-    write_png(sys.argv[3], image)
+    entries = [(label, colour) for label, _, colour in CLASSES] + [(SRAM_LABEL, SRAM_COLOUR)]
+    write_png(sys.argv[3], add_legend(image, entries))
     for label, _, colour in CLASSES:
         print(f'{label:22s} {counts[label]:6d} registers, RGB {colour}')
 
