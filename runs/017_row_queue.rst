@@ -50,10 +50,13 @@ twelve slots, so the head is read through a multiplexer of the slots
 (commit c07c6e0).
 
 The change adds 535 registers, and the densifier's guide fetch with its
-192 stored guide values goes. Synthesis gives 53,648 cells against 52,654
-for release 1.0. The placed layout holds 56,337 cells, 0.6% over the
-planned 56,000, and the densifier and the tracker hold 673 of the 1,011
-cells added, within the budget of about 2,000 cells.
+192 stored guide values goes. The synthesis log counts 53,648 cells against
+52,654 for release 1.0, the nine SRAMs included. The sign-off run of
+section 5 reads 53,639 (``synth_cells``), since it leaves out the SRAMs,
+which signoff/tof_depth.design.toml lists as macros. The placed layout
+holds 56,337 cells, 0.6% over the planned 56,000, and the densifier and the
+tracker hold 673 of the 1,011 cells added, within the budget of about 2,000
+cells.
 
 =================  ========  ========  ======
 Unit               1.0       1.2       Added
