@@ -14,11 +14,13 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was later worked from the
 plan and the requirements. The plan of release 1.2, which adds the densifier's
 row queue, was reviewed in the same way before its design work, with the
-specification and the RTL also at hand (section 5). Every fault below was shown
-with a concrete case. The table gives the case, its severity, the fix now in
-the specification, and the bench run or flow run that covers it. Bench runs are
-named by their plusargs (``test=NAME``), and the tall-frame regression is
-``make regression``.
+specification and the RTL also at hand (section 5). The plan of release 1.3,
+which closes the same RTL at a core clock of 1200 MHz, was reviewed in the
+same way (section 6). Every fault below was shown with a concrete case. The
+table gives the case, its severity, the fix now in the specification, and the
+bench run or flow run that covers it. Bench runs are named by their plusargs
+(``test=NAME``), and the tall-frame regression is ``make regression``. Flow
+runs are named by their run record.
 
 2. First review
 ===============
@@ -186,4 +188,62 @@ held.
                   x 4 = 768 flip-flops, about 2,700 placed   write-back and kept in the entry's bits      (section 11)
                   cells, over the 2,000-cell budget on its   58:55 (specification 4.1, 7.5)
                   own
+   ==== ========= ========================================== ============================================ ===============================
+
+6. Review of the 1200 MHz speed grade
+=====================================
+
+Release 1.3 signs off one layout at a core clock of 1200 MHz and at
+1066.67 MHz, with the RTL, the pins and the outline of release 1.2. A trial
+laid out the released RTL at 0.8333 ns (record 018). After placement and its
+repair no endpoint failed. After the clock tree the worst paths were the
+CORDIC's last stage (``u_phase_cordic.out_phase`` from the next z of stage
+14, a chain of full-adder cells, +18.9 ps), the densifier's weight path
+(``stage_2_weight``, +19.2 ps), the peak detector's column sum (+25.3 ps) and
+the depth scale's product (+30.8 ps). No register stage was therefore added,
+and the latency of every unit is that of release 1.2 (specification 9.4). The
+faults found in the plan are listed below.
+
+.. table:: Review of the 1200 MHz speed grade
+
+   ==== ========= ========================================== ============================================ ===============================
+   ID   Severity  Failing case                               Fix                                          Covered by
+   ==== ========= ========================================== ============================================ ===============================
+   S1   serious   The plan's power bar is spent before any   The bar is release 1.1's 7.603 mW with only  Power of the trial read at
+                  logic is added, since release 1.2's 7.220  its switching part (7.510 mW) scaled to 1200 placement (standard cells 6.389
+                  mW at 1066.67 MHz reads about 8.12 mW at   MHz and its leakage (0.093 mW) kept, 8.542   mW, an estimate without a clock
+                  1200 MHz                                   mW. A stage is split only where the trial    tree, record 018). Power goals
+                                                             shows a failing endpoint, and the power of   of the sign-off runs of release
+                                                             each change is read at placement             1.3 (``tof_depth_1200`` at most
+                                                                                                          8.542 mW, ``tof_depth`` at most
+                                                                                                          7.603 mW)
+   S2   moderate  A leakage bar raised with the clock, and   Leakage stays at most 0.093 mW. The          Goals of ``tof_depth`` and
+                  no power goal at 1066.67 MHz, let a layout configuration at 1066.67 MHz keeps the goals ``tof_depth_1200`` in the
+                  pass both grades while it fails the bars   of release 1.2: 7.603 mW, 0.093 mW of        sign-off runs of release 1.3
+                  of release 1.2                             leakage, 1,990 pixels per 1,000 cycles,
+                                                             setup at least +20 ps and hold at least +5
+                                                             ps
+   S3   serious   A sign-select lookahead cannot shorten a   One iteration per stage, with                Record 018 (synthesis at 0.8333
+                  CORDIC stage of one iteration, because the parallel-prefix adders written in the RTL or ns built the x and y
+                  stage's time is spent in its 23-bit carry  chosen by synthesis                          add-subtracts as fast carry
+                  chain                                                                                   networks, and the CORDIC's
+                                                                                                          worst path after the clock tree
+                                                                                                          was its last stage at +18.9
+                                                                                                          ps). CORDIC paths in the
+                                                                                                          sign-off runs of release 1.3.
+                                                                                                          CORDIC unit bench, and the
+                                                                                                          sign-off bench bit-exact
+                                                                                                          against the model
+   S4   moderate  The skew target is loose. The clock tree   A bound of 26 ps. Skew and port skew are     Clock tree figures of record
+                  builder's bound of 30 ps gave 47.9 ps of   measured on the trial, and the cause of the  018, and the clocks check in
+                  measured skew in release 1.2               skew beyond the bound is found               the sign-off runs of release
+                                                                                                          1.3
+   S5   minor     The stream outputs' budget is counted from A stream output reaches its pin within about Port paths in the trial table
+                  the ideal clock edge, while the port       475 ps of the mean clock arrival at the port of record 018, and port skew in
+                  budgets are defined from the mean clock    registers (specification 10.9)               the sign-off runs of release
+                  arrival at the port registers                                                           1.3
+   S6   minor     A single screen of 650 ps misses the SRAM  The trial table lists registers, SRAM        Trial table by endpoint class
+                  inputs and the clock-gate enables, which   inputs, clock-gate enables and ports as      in record 018
+                  have less time                             classes, each with its budget (specification
+                                                             10.9)
    ==== ========= ========================================== ============================================ ===============================

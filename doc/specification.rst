@@ -15,7 +15,9 @@ the application processor. It reads raw four-tap frames from the camera
 subsystem's stream DMA, finds and tracks the projected spots, measures the
 phase of each tracked spot over a 7x7 footprint, converts it to depth, and
 returns one spot record per spot and a dense depth map on a 4x4-pixel grid.
-It is one flat ASAP7 block at 1066.67 MHz with nine 256x64 single-port SRAMs.
+It is one flat ASAP7 block with nine 256x64 single-port SRAMs. Its layout is
+closed with the core clock at 1200 MHz, and the same layout is also signed
+off at 1066.67 MHz (section 10.8).
 
 The ports and registers are specified in the document "tof_depth Interface",
 which this specification uses by name. All arithmetic below is on integers.
@@ -687,6 +689,11 @@ section 7.6 finds at most 51 x H + 540 cycles, 25,020 for rows at 2 and 475 of
 a 480-row frame with ``MATCH_WINDOW`` = 3, so the bound leaves 2.5 cycles per
 row and about 1,450 cycles to spare.
 
+The bound holds unchanged at the 1200 MHz grade. It is counted in core cycles,
+and release 1.3 adds no pipeline stage (section 9.4), so its derivation stands
+as written. In time it is 54 x H + 2,000 cycles of 0.8333 ns, about 23.3 us
+for 480 rows.
+
 The bound of releases 1.0 and 1.1, 40 x H + 2,000 cycles, took one point per
 cycle. With rows at 2 and 477 of a 480-row frame and clustered spots, the last
 outputs leave about 24,300 cycles after the last beat (25,000 with
@@ -712,6 +719,89 @@ before to outlast the frame between, which never happens for frames of equal
 height (54 x H + 2,000 < 320 x H for every H of at least 16). With both sinks
 always ready and frames of equal height, ``s_pixel_tready`` therefore stays high,
 and the row queue holds at most 8 of its 12 entries (section 7.6).
+
+9.4 Unit latency
+----------------
+
+Each unit is a pipeline of register stages, and its latency is the number of
+core clock edges from a value at its input to the register or memory that
+holds its result. The fixed depths are listed below, with the stages that
+make them up.
+
+================ ================================= ====== ==============================================
+Unit             Path                              Cycles Register stages
+================ ================================= ====== ==============================================
+tap combiner     pixel port to beat                3      port sample, I and Q, amplitude
+peak detector    beat to peak and finished row     4      line buffer read, past rows, window, peak
+peak detector    beat to guide bin word            6      line buffer read, past rows, window, column
+                                                          sum, bin sum, bin word
+lane array       beat to lane sums                 5      input, centre, group copy, hit flags, sums
+lane array       beat to valley coverage           5      input, centre, three delay registers
+lane array       window's last beat to close       9      input, centre, group copy, pass flag, close,
+                                                          close load, result, grant, close register
+footprint lane   window's last beat to result      4      pass flag, close, close load, result
+valley estimator close to corrected sums           4      tile word read, mean, product, difference
+valley estimator tile's last beat to its means in  19     free samples, tile sum, divider load, 12
+                 ``valley_memory``                        divider steps, merge, word read, capture,
+                                                          write
+CORDIC           corrected sums to phase and       17     pre-rotation, 15 iterations, output register
+                 magnitude                                with the 16th iteration
+depth scale      phase to depth                    2      partial products, sum and rounding
+spot tracker     peak to the row under             6      event queue, distances, match, element data,
+                 construction                             write, element
+spot tracker     depth to the row under            2      measurement register, element
+                 construction
+spot tracker     list read to lane load            3      list memory, look-ahead entry, load
+spot tracker     list read to the row under        4      list memory, entry, element data, element
+                 construction (row fill)
+spot tracker     write-back index to sorted        5      index, element and key, ahead flags, rank,
+                 position                                 position table
+spot tracker     write-back index to record and    3      index, element, output stage
+                 list store
+spot tracker     list read for the densifier       2      list memory, row read register
+densifier        point to weighted sums            4      distance steps and guide similarity, weights,
+                                                          products and weight sum, numerator
+divider          weighted sums to point depth      8      two quotient bits a stage
+dense output     beat to port                      1      port register
+spot output      record to port                    1      port register
+================ ================================= ====== ==============================================
+
+A peak at (x, y) is counted from the beat that holds pixel (x + 2, y + 2), the
+last of its window, and a guide bin word from the beat that completes its 16
+bins. The densifier sends a beat with the depth of its fourth point, and the
+beat reaches the dense port 13 cycles after that point enters the point
+pipeline. Along the measurement path a lane's depth reaches its entry in the
+row under construction 34 cycles after the last beat of its window leaves the
+tap combiner (9 + 4 + 17 + 2 + 2), when no other lane waits at the close
+arbiter.
+
+Some units also wait on data or on a shared port, and these waits come on top
+of the depths above.
+
+- The close arbiter adds one cycle for each lower lane whose result waits. A
+  window that ends with the frame's last beat closes one cycle sooner, since no
+  pass flag is needed.
+- The valley estimator writes a tile's means one cycle later for each close
+  that takes the memory port in the cycle of the word read or of the write.
+- The matcher takes one event a cycle from its queue, and a peak waits a
+  cycle for each peak or finished row ahead of it.
+- The list memory's port serves the row fill, the look-ahead, the write-back
+  and the densifier's reads in that order, and each waits while an earlier one
+  holds the port. A lane load also waits for its lane to be free, and the
+  write-back of a row waits for the row to close and for every measurement of
+  it.
+- The write-back holds a measured entry in its element stage for about
+  6 cycles, until its guide value returns (section 7.5). Every stage of the
+  write-back waits while the spot output does not take a record or the port
+  does not grant a list store.
+- The densifier's point pipeline and divider stop together while the dense
+  output holds its beat, and points enter them as the sweep of section 7.6
+  allows.
+- The spot output passes a record straight to its port register when its
+  FIFO of two records is empty and the port is free, and queues it otherwise.
+
+These latencies are unchanged in release 1.3, because no register stage was
+added, and they hold at both speed grades.
 
 10. Clock domains and resets
 ============================
@@ -809,16 +899,112 @@ and the sorter. The register file and its synchronizers clock on
 ---------------
 
 The core clock enters at the north edge and drives one balanced tree, with
-the clock gates as its sinks and a tree of their own below each gate. Two
-kinds of gate are hung on an earlier level once the tree is built. The nine
-SRAM gates are hung where their SRAM is clocked about 50 ps before the flops
-at SS, so that the SRAM inputs need few hold buffers and the read path gains
-the same. The gate of the tap combiner's sample registers, which capture
-the pixel stream, is hung where they clock about 20 ps before the mean
-arrival at SS, since the stream inputs are timed from that mean with a
-minimum input delay of 0. The scan chains of each clock are cut from one
-walk along the tree, so that a shift link mostly joins two leaves of one
-parent and needs no hold buffer.
+the clock gates as its sinks and a tree of their own below each gate. The
+clock tree builder balances it within a skew bound of 26 ps, the 30 ps bound
+of release 1.2 scaled to the period of 0.8333 ns. Two kinds of gate are hung
+on an earlier level once the tree is built. The nine SRAM gates are hung
+where their SRAM is clocked about 50 ps before the flops at SS, so that the
+SRAM inputs need few hold buffers and the read path gains the same. The gate
+of the tap combiner's sample registers, which capture the pixel stream, is
+hung where they clock about 20 ps before the mean arrival at SS, since the
+stream inputs are timed from that mean with a minimum input delay of 0. The
+port registers, these included, keep their clock arrivals near the mean
+arrival, within the port skew window of 5% of the period (41.7 ps at
+0.8333 ns). The scan chains of each clock are cut from one walk along the
+tree, so that a shift link mostly joins two leaves of one parent and needs no
+hold buffer.
+
+10.8 Speed grades
+-----------------
+
+The block has two speed grades, which differ only in the period of the core
+clock. The RTL, its latency, the rate of two pixels a cycle, the pins and the
+outline are the same at both. One layout serves both grades. It is closed at
+1200 MHz and signed off at 1200 MHz and at 1066.67 MHz. The core clock
+period of each grade is set in one place, from which the modes, the layout
+flow and the bench of that grade take it.
+
+The clocks, uncertainties, derates and port budgets of the two grades are
+listed below.
+
+======================================= =================== ===================
+Constraint                              1066.67 MHz         1200 MHz
+======================================= =================== ===================
+Core clock period                       0.9375 ns           0.8333 ns
+Register clock period                   5 ns                5 ns
+Setup uncertainty, core clock           28 ps               28 ps
+Setup uncertainty, register clock       150 ps              150 ps
+Hold uncertainty, both clocks           8 ps                8 ps
+Derate, standard cells and nets         5%                  5%
+Derate, SRAM                            10%                 10%
+Stream ports                            330 ps              330 ps
+Register port                           2.5 ns              2.5 ns
+Other ports                             30% of the period   30% of the period
+Scan shift period, both clocks          10 ns               10 ns
+Every port in scan shift                30% of the period   30% of the period
+======================================= =================== ===================
+
+The derates make late paths slower and early paths faster by the figure
+given. The SRAM has a typical view only, so its delays take twice the derate
+of the standard cells at every corner. The port budgets are external delays
+with a minimum of 0. The stream ports are those of the pixel, spot and dense
+streams, and their 330 ps are measured from the mean clock arrival at the
+port registers.
+
+10.9 Timing budget at 0.8333 ns
+-------------------------------
+
+At 0.8333 ns the time left for logic and wire depends on the kind of
+endpoint, and each endpoint class is screened against a separate budget. The
+budgets for setup at the SS corner are listed below.
+
+=================== ============================================================
+Endpoint class      Logic and wire
+=================== ============================================================
+register            about 650 ps from register to register
+SRAM input          about 575 ps
+clock-gate enable   about 650 ps less the gate's lead on its flops, which is up
+                    to about 150 ps
+stream output       about 475 ps from the mean clock arrival at the port
+                    registers to the pin
+stream input        about 450 ps from the pin, less the lead of the capturing
+                    register on the mean clock arrival
+=================== ============================================================
+
+A path between two registers has about 650 ps. That is the period less the
+28 ps setup uncertainty, about 25 ps of scan-flop setup and about 60 ps from
+clock to output, and less again by the 5% derate on the path.
+
+An SRAM input has about 575 ps, because the SRAM clocks come about 45 to
+57 ps before the flops (section 10.7) and the SRAM needs 50 ps of setup.
+
+A clock gate's enable has less again. A gate's clock arrives ahead of the
+flops that it feeds by the delay of the subtree below it, and the clock tree
+builder reports gates up to about 150 ps before the last register. The enable
+must settle before that earlier edge, and an enable computed in a deep cone
+is therefore a separate endpoint class. An example is the enable of the list
+memories' gates, which comes from the tracker's four-way priority over the
+list memory port (section 9.4).
+
+A stream output must reach its pin within about 475 ps of the mean clock
+arrival at the port registers, the period less the 330 ps outside the block
+and the 28 ps uncertainty. The time is counted from that mean arrival and not
+from the ideal clock edge, because the port budgets are defined against it.
+Hanging the port registers early to gain time would break the port skew
+window of 5% of the period (41.7 ps).
+
+A stream input has the period less the 330 ps outside the block, the
+uncertainty and the setup of its register, about 450 ps from the pin. The
+tap combiner's sample registers clock about 20 ps before the mean arrival
+(section 10.7), and that lead comes out of the same time.
+
+The paths from ``scan_en`` are timed in the layout flow with 8 core cycles
+(6.67 ns) for setup, and their hold is checked at the launching edge.
+``scan_en`` is held low in functional operation and changes only while both
+clocks run at the shift period, where the shift mode allows 7 ns to the
+capturing edge (30% of the 10 ns period as input delay). Because the 8
+cycles stay inside those 7 ns, the layout does not count on more time than
+sign-off grants.
 
 11. Size
 ========
