@@ -798,15 +798,15 @@ check-hold-buffers-bad:
 
 .PHONY: frozen-start check-frozen-start check-frozen-start-bad
 
-# The sign-off configuration freezes release 1.1's outline, pins and M8 and
-# M9 straps against a cut of its routed DEF. A checkout of commit 87af141
+# Both sign-off configurations freeze release 1.2's outline, pins and M8 and
+# M9 straps against a cut of its routed DEF. A checkout of commit 78fa6e7
 # builds that DEF with make recovery, and FROZEN_FROM names it. The cut keeps
 # the SRAMs too, since the check reads the start as a netlist, which must
 # hold a cell.
-FROZEN_START     := signoff/tof_depth_1.1_frozen.def
+FROZEN_START     := signoff/tof_depth_1.2_frozen.def
 FROZEN_LAYERS    := M8 M9
 FROZEN_MACROS    := fakeram_256x64
-FROZEN_ORIGIN    := the routed DEF of release 1.1, the layout of commit 87af141
+FROZEN_ORIGIN    := the routed DEF of release 1.2, the layout of commit 78fa6e7
 FROZEN_FROM      ?=
 FROZEN_COMMITTED ?= $(FROZEN_START)
 FROZEN_WORK      ?= $(CHECKS)/frozen_start
@@ -817,13 +817,13 @@ cut_frozen_start = python3 scripts/cut_frozen_start.py --layers $(FROZEN_LAYERS)
     --command "make frozen-start FROZEN_FROM=DEF" $(1) $(2)
 
 frozen-start:
-	@test -f "$(FROZEN_FROM)" || { echo "frozen-start: FROZEN_FROM must name release 1.1's routed DEF"; exit 1; }
+	@test -f "$(FROZEN_FROM)" || { echo "frozen-start: FROZEN_FROM must name release 1.2's routed DEF"; exit 1; }
 	$(call cut_frozen_start,$(FROZEN_FROM),$(FROZEN_START))
 
 check-frozen-start:
 	@mkdir -p $(FROZEN_WORK)
 	@if [ ! -f "$(FROZEN_FROM)" ]; then \
-	    echo "FAIL: release 1.1's routed DEF is not at '$(FROZEN_FROM)'; FROZEN_FROM must name it" | tee $(FROZEN_REPORT); exit 1; \
+	    echo "FAIL: release 1.2's routed DEF is not at '$(FROZEN_FROM)'; FROZEN_FROM must name it" | tee $(FROZEN_REPORT); exit 1; \
 	fi
 	@$(call cut_frozen_start,$(FROZEN_FROM),$(FROZEN_WORK)/cut.def)
 	@if cmp -s $(FROZEN_WORK)/cut.def $(FROZEN_COMMITTED); then \

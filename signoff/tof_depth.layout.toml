@@ -15,15 +15,15 @@ gds   = "build/recovery/final/tof_depth.gds"
 # Released floorplan
 # ----------------------------------------------------------------------------
 
-# The start is cut from release 1.1's routed DEF (make frozen-start). It
+# The start is cut from release 1.2's routed DEF (make frozen-start). It
 # holds the outline, the pins, the M8 and M9 straps and the SRAMs, which the
 # check needs in order to read the start as a netlist. Logic, placement and
-# the clock tree change with the RTL and are not compared.
+# the clock tree change with the new period and are not compared.
 [frozen]
-start  = "signoff/tof_depth_1.1_frozen.def"
+start  = "signoff/tof_depth_1.2_frozen.def"
 keep   = ["pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-reason = "release 1.2 is new RTL laid out again from synthesis on the released floorplan: the chip keeps the pins, their order along each edge, the outline and the M8 and M9 supply straps of release 1.1, while cells, signal wiring and the clock tree are new"
+reason = "release 1.3 is laid out again from synthesis at the 1200 MHz grade's period on the released floorplan: the chip keeps the pins, their order along each edge, the outline and the M8 and M9 supply straps of release 1.2, so that the block drops into its place, while cells, signal wiring and the clock tree are new"
 
 # ----------------------------------------------------------------------------
 # Hand-off views kept in the repository
