@@ -318,6 +318,76 @@ $(RECOVERY_FINAL)/$(TOP).def: $(RECOVERY_RESULTS)/6_1_fill.odb
 $(RECOVERY_FINAL)/$(TOP).gds: $(RECOVERY_FINAL)/$(TOP).def
 
 # ----------------------------------------------------------------------------
+# Stage timing beside sign-off's
+# ----------------------------------------------------------------------------
+
+# Each stage's database timed with its own wires under sign-off's modes of
+# the layout's grade, beside the flow's figures under its own constraints,
+# and sign-off's slack check on the routed layouts before and after the
+# recovery. The table goes to build/flow/stage_timing.txt.
+STAGE_TIMING      := $(BUILD)/stage_timing
+STAGE_TIMING_RUNS := 3_place:3_place.odb:placement:0:$(RESULTS) 4_cts:4_cts.odb:placement:1:$(RESULTS) \
+                     5_1_grt:5_1_grt.odb:global:1:$(RESULTS) 6_final:6_final.odb:extracted:1:$(RESULTS) \
+                     recovery:6_final.odb:extracted:1:$(RECOVERY_RESULTS)
+
+.PHONY: stage-timing
+
+stage-timing: $(RECOVERY_FINAL)/$(TOP).def
+	@rm -rf $(STAGE_TIMING) && mkdir -p $(STAGE_TIMING)
+	@for run in $(STAGE_TIMING_RUNS); do \
+	    set -- $$(echo $$run | tr : ' '); stage=$$1; odb=$$2; wires=$$3; propagated=$$4; results=$$5; \
+	    for mode in func shift; do \
+	        work=$(abspath $(STAGE_TIMING))/$$stage/$$mode; mkdir -p $$work; \
+	        sdc="$(call grade_mode_sdc,$(GRADE_LAYOUT),func)"; \
+	        [ $$mode = shift ] && sdc="$(call grade_mode_sdc,$(GRADE_LAYOUT),shift)"; \
+	        $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/mode_timing.tcl) RUN_LOG_NAME_STEM=mode_timing_$${stage}_$$mode \
+	            RESULTS_DIR=$(abspath $$results) MODE_ODB=$$odb MODE_SDC="$$sdc" MODE_WIRES=$$wires \
+	            MODE_PROPAGATED=$$propagated MODE_SPEF=$(abspath $$results)/6_final.spef MODE_WORK=$$work \
+	            MODE_OUTPUT=$$work/slack.txt > $$work/session.log 2>&1 || { tail -n 20 $$work/session.log; exit 1; }; \
+	    done; \
+	done
+	@for layout in flow/final recovery/final; do \
+	    signoff run signoff/$(TOP)_$(GRADE_LAYOUT).toml --only slack -D layout=build/$$layout \
+	        --out $(STAGE_TIMING)/signoff_$$(dirname $$layout) -j 4 > $(STAGE_TIMING)/signoff_$$(dirname $$layout).log 2>&1; \
+	done; true
+	@python3 scripts/stage_timing.py --stages $(foreach run,$(STAGE_TIMING_RUNS),$(word 1,$(subst :, ,$(run))):$(word 5,$(subst :, ,$(run)))) \
+	    --work $(STAGE_TIMING) --output $(BUILD)/stage_timing.txt
+	@cat $(BUILD)/stage_timing.txt
+
+# Setup endpoints under 60 ps by unit and endpoint class, before the
+# placement's timing repair, after it and after the clock tree, for the
+# trial table of the run record. The table goes to build/flow/endpoint_table.txt.
+TABLE_RUNS  := 3_5_place_dp:0 3_place:0 4_cts:1
+TABLE_LIMIT := 60
+
+.PHONY: endpoint-table
+
+endpoint-table: $(RESULTS)/4_cts.def
+	@mkdir -p $(STAGE_TIMING)
+	@for run in $(TABLE_RUNS); do \
+	    stage=$${run%:*}; propagated=$${run#*:}; \
+	    $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/endpoint_table.tcl) RUN_LOG_NAME_STEM=endpoint_table_$$stage \
+	        TABLE_ODB=$$stage.odb TABLE_SDC=$$( [ $$stage = 4_cts ] && echo 4_cts.sdc || echo 3_place.sdc ) \
+	        TABLE_WIRES=placement TABLE_PROPAGATED=$$propagated TABLE_SLACK_PS=$(TABLE_LIMIT) \
+	        TABLE_OUTPUT=$(abspath $(STAGE_TIMING))/endpoints_$$stage.tsv > $(STAGE_TIMING)/endpoints_$$stage.log 2>&1 \
+	        || { tail -n 20 $(STAGE_TIMING)/endpoints_$$stage.log; exit 1; }; \
+	done
+	@python3 scripts/endpoint_table.py --goal 17 --limit $(TABLE_LIMIT) --output $(BUILD)/endpoint_table.txt \
+	    $(foreach run,$(TABLE_RUNS),$(word 1,$(subst :, ,$(run)))=$(STAGE_TIMING)/endpoints_$(word 1,$(subst :, ,$(run))).tsv)
+	@cat $(BUILD)/endpoint_table.txt
+
+# Clock arrival spread at the core flops of the recovered layout at SS, with
+# and without the derates
+.PHONY: clock-skew
+
+clock-skew: $(RECOVERY_FINAL)/$(TOP).def
+	@mkdir -p $(STAGE_TIMING)
+	CLOCKS_LIBERTY="$(call corner_liberty,SS)" CLOCKS_ODB=$(RECOVERY_RESULTS)/6_final.odb \
+	    CLOCKS_SPEF=$(RECOVERY_RESULTS)/6_final.spef CLOCKS_SDC="$(call grade_mode_sdc,$(GRADE_LAYOUT),func)" \
+	    CLOCKS_REPORT=$(BUILD)/clock_skew.txt $(call LAYOUT_SESSION,flow/clock_skew.tcl,$(STAGE_TIMING)/clock_skew.log)
+	@cat $(BUILD)/clock_skew.txt
+
+# ----------------------------------------------------------------------------
 # Pictures of the released layout
 # ----------------------------------------------------------------------------
 

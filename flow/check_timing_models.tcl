@@ -36,7 +36,8 @@ close $netlist
 read_verilog $top
 link_design views_top
 
-create_clock -name core_clk -period 937.5  [get_ports core_clk]
+source constraints/grade_1200.sdc
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk  -period 5000.0 [get_ports reg_clk]
 
 # Clocks are propagated, as at a routed top. With ideal clocks the model takes

@@ -5,11 +5,16 @@
 # ============================================================================
 
 # The recovery stage changes no logic, so the synthesis netlist of this RTL
-# is the reference of the equivalence proof for the recovered layout.
+# is the reference of the equivalence proof for the recovered layout. The
+# layout's folder is a variable, so that -D layout=build/flow/final times the
+# routed layout before the recovery (make stage-timing).
+[vars]
+layout = "build/recovery/final"
+
 [files]
 synth = "build/flow/synth/tof_depth.v"
-def   = "build/recovery/final/tof_depth.def"
-gds   = "build/recovery/final/tof_depth.gds"
+def   = "$layout/tof_depth.def"
+gds   = "$layout/tof_depth.gds"
 
 # ----------------------------------------------------------------------------
 # Released floorplan
