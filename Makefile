@@ -177,7 +177,7 @@ $(BUILD)/$(TOP)_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 # Clock tree, routing and final database
 # ----------------------------------------------------------------------------
 
-CTS_SCRIPTS   := flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_reorder.tcl flow/stage_figures.tcl
+CTS_SCRIPTS   := flow/clock_tree.mk flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_reorder.tcl flow/stage_figures.tcl
 ROUTE_SCRIPTS := flow/global_route.tcl flow/fill.tcl flow/stage_figures.tcl
 ECO_SCRIPTS   := flow/eco.tcl flow/global_route.tcl flow/fill.tcl
 FINAL_DIR     := $(BUILD)/final
@@ -989,7 +989,7 @@ power-bad:
 # The draw seldom falls on the four window rows over the SRAMs, so these ten
 # seeds, the best ten of 21 tried on the 1.0 layout, judge 213 of its 288
 # windows (74.0%) and the check fails until more seeds are added.
-DRC_CONFIG    ?= signoff/$(TOP).toml
+DRC_CONFIG    ?= signoff/$(TOP)_1200.toml
 DRC_SEEDS     ?= 1 2 3 6 9 10 15 16 24 25
 DRC_JOBS      ?= 3
 DRC_WINDOW    ?= 10
@@ -998,9 +998,9 @@ DRC_OUT       ?= build/signoff-drc
 DRC_REPORT    ?= $(DRC_OUT)/coverage.rpt
 DRC_RUNS      ?= $(addprefix $(DRC_OUT)/seed_,$(DRC_SEEDS))
 
-# Layout file that the configuration names
-config_file = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"][sys.argv[2]])' \
-    $(DRC_CONFIG) $(1))
+# Layout file that the configurations name, with the layout folder's variable
+config_file = $(shell python3 -c 'import sys, tomllib; layout = tomllib.load(open(sys.argv[1], "rb")); \
+    print(layout["files"][sys.argv[2]].replace("$$layout", layout["vars"]["layout"]))' signoff/$(TOP).layout.toml $(1))
 DRC_DEF ?= $(call config_file,def)
 DRC_GDS ?= $(call config_file,gds)
 

@@ -57,17 +57,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_SCRIPTS)/dont_use.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The tree builder trades skew for slack unless it is bounded. 26 ps, the
-# bound of 30 ps scaled to the period of 0.8333 ns, keeps the port registers
-# well inside the port skew window of 5% of the period (41.7 ps).
-# The stock repair after the tree is skipped, and the hook that follows the
-# tree repairs once the port budgets are read again. The flow's SDC_FILE is
-# unset by then, so the hook gets the constraints under a name of its own.
-export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_prepare.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 26
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_finish.tcl
-export TIMING_SDC             = $(SDC_FILE)
+# The tree's settings stand in clock_tree.mk, which the tree stage's stamp
+# reads, so that a change of tree redoes the layout from the tree on and not
+# from the floorplan.
+include $(FLOW_SCRIPTS)/clock_tree.mk
 
 # Hold is repaired at both corners, 5 ps past the limit. Sign-off read hold
 # at FF 1.0 ps worse than the flow's own estimate on the routed layout of
