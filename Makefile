@@ -710,7 +710,7 @@ check-size:
 	@python3 scripts/check_size.py --placed $(SIZE_DEF) --routed $(SIZE_ROUTED_DEF) --lef $(SIZE_LEFS) \
 	    --report $(SIZE_REPORT)
 
-# Eight placed cells against the planned 56,000
+# Eight placed cells against the planned 56,200
 SIZE_BAD := SIZE_DEF=tests/cases/size_bad/placed.def SIZE_ROUTED_DEF=tests/cases/size_bad/routed.def
 
 check-size-bad:

@@ -11,8 +11,11 @@ import sys
 from collections import Counter, defaultdict
 
 # Planned cells at LANES = 24, counted after placement and its repair and
-# before the clock tree. "About" is taken as within 10%.
-PLANNED_CELLS = 56000
+# before the clock tree. "About" is taken as within 10%. The plan of release
+# 1.3 is the placed trial at 0.8333 ns (56,234 cells), since the faster
+# clock moves the placement's repair and no unit changes (specification,
+# section 11.1).
+PLANNED_CELLS = 56200
 TOLERANCE     = 0.10
 
 SKIPPED_CLASSES = {"BLOCK", "WELLTAP", "SPACER", "ENDCAP", "ANTENNACELL"}

@@ -3,7 +3,7 @@
 # Placed layout far below the planned size
 # ============================================================================
 
-# Eight cells of two units, with their nets, against the planned 56,000.
+# Eight cells of two units, with their nets, against the planned 56,200.
 # The tap and the SRAM are not counted.
 
 VERSION 5.8 ;
