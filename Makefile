@@ -376,6 +376,18 @@ endpoint-table: $(RESULTS)/4_cts.def
 	    $(foreach run,$(TABLE_RUNS),$(word 1,$(subst :, ,$(run)))=$(STAGE_TIMING)/endpoints_$(word 1,$(subst :, ,$(run))).tsv)
 	@cat $(BUILD)/endpoint_table.txt
 
+# Routing congestion of the global-route stage's placement by region, from
+# the open router's own global route with the flow's layers and adjustment,
+# beside the flow's tightest area. The table goes to build/flow/congestion.txt.
+.PHONY: congestion-map
+
+congestion-map: $(RESULTS)/5_route.def
+	@mkdir -p $(STAGE_TIMING)
+	PLATFORM_DIR=$(PLATFORM_DIR) CONGESTION_DEF=$(RESULTS)/5_1_grt.def CONGESTION_CSV=$(STAGE_TIMING)/congestion.csv \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads 4 flow/congestion_map.tcl > $(STAGE_TIMING)/congestion.log 2>&1 \
+	    || { tail -n 20 $(STAGE_TIMING)/congestion.log; exit 1; }
+	@python3 scripts/congestion_table.py $(STAGE_TIMING)/congestion.csv --output $(BUILD)/congestion.txt
+
 # Clock arrival spread at the core flops of the recovered layout at SS, with
 # and without the derates
 .PHONY: clock-skew
