@@ -272,6 +272,77 @@ foreach gate $input_gates {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Gate-feeding buffers below their gates
+# ----------------------------------------------------------------------------
+
+# The tree builder balances each gate's subtree against the rest by buffers
+# on the gate's own branch above the gate, where they toggle in every cycle
+# although only the gate's registers need them. A chain of buffers that feeds
+# one gate and nothing else is moved below the gate: the gate takes the
+# chain's input net, and the chain drives the gate's registers from the
+# gate's output. The arrival at the registers stays about the same, the
+# gate's enable is captured earlier by the chain's delay, which the repair
+# below takes up, and an idle gate stops the chain. The SRAM gates and the
+# stream input gates keep the places found for them above.
+set placed_gates $::sram_clock_gates
+foreach gate $input_gates { lappend placed_gates [$gate getName] }
+proc single_load {net} {
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} { lappend loads $pin }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} { return {} }
+    return [lindex $loads 0]
+}
+
+proc net_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { return [$pin getInst] }
+    }
+    return {}
+}
+
+set moved_gates   0
+set moved_buffers 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] in $placed_gates} continue
+    set clock [$gate findITerm CLK]
+    set net   [$clock getNet]
+    if {$net eq "NULL" || [single_load $net] eq ""} continue
+    # Chain from the gate upwards while each buffer drives only the next
+    set chain {}
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} break
+        if {[single_load $net] eq ""} break
+        set chain [linsert $chain 0 $driver]
+        set net [[$driver findITerm A] getNet]
+    }
+    if {![llength $chain]} continue
+    set top    [lindex $chain 0]
+    set bottom [lindex $chain end]
+    set feed   [[$top findITerm A] getNet]
+    set fed    [$clock getNet]
+    set gated  [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set middle [odb::dbNet_create $block "[$gate getName]_gated_feed"]
+    $middle setSigType CLOCK
+    $clock disconnect
+    $clock connect $feed
+    [$gate findITerm GCLK] disconnect
+    [$gate findITerm GCLK] connect $middle
+    [$top findITerm A] disconnect
+    [$top findITerm A] connect $middle
+    [$bottom findITerm Y] disconnect
+    [$bottom findITerm Y] connect $gated
+    odb::dbNet_destroy $fed
+    incr moved_gates
+    incr moved_buffers [llength $chain]
+}
+puts "clock_finish: $moved_buffers buffers of $moved_gates gates moved below their gates"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Port budgets from the built tree
 # ----------------------------------------------------------------------------
 
