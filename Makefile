@@ -376,6 +376,18 @@ endpoint-table: $(RESULTS)/4_cts.def
 	    $(foreach run,$(TABLE_RUNS),$(word 1,$(subst :, ,$(run)))=$(STAGE_TIMING)/endpoints_$(word 1,$(subst :, ,$(run))).tsv)
 	@cat $(BUILD)/endpoint_table.txt
 
+# Buffers of the core clock's trunk above the clock gates in the recovered
+# layout, which toggle whatever the load. The count goes to
+# build/flow/clock_trunk.txt.
+.PHONY: clock-trunk
+
+clock-trunk: $(RECOVERY_FINAL)/$(TOP).def
+	@mkdir -p $(STAGE_TIMING)
+	PLATFORM_DIR=$(PLATFORM_DIR) TRUNK_DEF=$(RECOVERY_FINAL)/$(TOP).def TRUNK_REPORT=$(BUILD)/clock_trunk.txt \
+	    openroad -no_init -no_splash -threads 1 -exit flow/clock_trunk.tcl > $(STAGE_TIMING)/clock_trunk.log 2>&1 \
+	    || { tail -n 20 $(STAGE_TIMING)/clock_trunk.log; exit 1; }
+	@cat $(BUILD)/clock_trunk.txt
+
 # Routing congestion of the global-route stage's placement by region, from
 # the open router's own global route with the flow's layers and adjustment,
 # beside the flow's tightest area. The table goes to build/flow/congestion.txt.
