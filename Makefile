@@ -504,11 +504,14 @@ $(VIEWS)/$(TOP)_%.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(CONSTRAINTS) $(wildcard sign
 
 # The timing models take the flow's constraints, with scan enable free so
 # that the scan ports keep their arcs, and without the input drivers, whose
-# delay would be counted into every arc.
+# delay would be counted into every arc. The flow's multicycle and maximum
+# delay on scan enable go too: a model holds no timing exception, so the
+# block's arcs from scan enable are compared as the model writes them, and
+# the top applies its own test constraints.
 $(VIEWS_WORK)/model.sdc: $(CONSTRAINTS)
 	@mkdir -p $(VIEWS_WORK)
 	awk '/^source constraints\// { while ((getline line < $$2) > 0) print line; next } { print }' $(FLOW_SDC) \
-	    | grep -v '^set_driving_cell' > $@
+	    | grep -v '^set_driving_cell' | grep -v -E '^set_(multicycle_path|max_delay) .*-from \[get_ports scan_en\]' > $@
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/model.sdc flow/views_liberty.tcl flow/views_header.tcl
 	VIEWS_LIBERTY="$(call corner_liberty,$(CORNER_$*))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
