@@ -340,7 +340,8 @@ stage-timing: $(RECOVERY_FINAL)/$(TOP).def
 	        work=$(abspath $(STAGE_TIMING))/$$stage/$$mode; mkdir -p $$work; \
 	        sdc="$(call grade_mode_sdc,$(GRADE_LAYOUT),func)"; \
 	        [ $$mode = shift ] && sdc="$(call grade_mode_sdc,$(GRADE_LAYOUT),shift)"; \
-	        $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/mode_timing.tcl) RUN_LOG_NAME_STEM=mode_timing_$${stage}_$$mode \
+	        if [ $$stage = recovery ]; then flow='$(RECOVERY_FLOW)'; else flow='$(LAYOUT_FLOW)'; fi; \
+	        $$flow run RUN_SCRIPT=$(abspath flow/mode_timing.tcl) RUN_LOG_NAME_STEM=mode_timing_$${stage}_$$mode \
 	            RESULTS_DIR=$(abspath $$results) MODE_ODB=$$odb MODE_SDC="$$sdc" MODE_WIRES=$$wires \
 	            MODE_PROPAGATED=$$propagated MODE_SPEF=$(abspath $$results)/6_final.spef MODE_WORK=$$work \
 	            MODE_OUTPUT=$$work/slack.txt > $$work/session.log 2>&1 || { tail -n 20 $$work/session.log; exit 1; }; \

@@ -59,7 +59,9 @@ def main():
     for entry in arguments.stages:
         stage, results = entry.split(":", 1)
         reports = results.replace("/results/", "/reports/")
-        figures_name = "6_final" if stage == "recovery" else stage
+        # The placement writes its figures as 3_figures.txt, the recovery
+        # under the final stage's name in its own folder
+        figures_name = {"recovery": "6_final", "3_place": "3"}.get(stage, stage)
         flow = read_pairs(os.path.join(reports, f"{figures_name}_figures.txt"))
         if "setup_wns_ps" not in flow or "hold_wns_ps" not in flow:
             fail(f"the flow's figures of {stage} lack setup_wns_ps or hold_wns_ps")
