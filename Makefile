@@ -288,7 +288,7 @@ recovery: $(RECOVERY_FINAL)/$(TOP).def
 $(STAMPS)/recovery: $(FINAL_DIR)/$(TOP).def FORCE
 	$(call stamp,$(STAMPS)/final $(RECOVERY_SCRIPTS) $(CONSTRAINTS) signoff/grade_$(GRADE_LAYOUT).toml,$(RECOVERY_SETTINGS))
 
-$(RECOVERY_RESULTS)/6_1_fill.odb: $(STAMPS)/recovery
+$(RECOVERY_RESULTS)/6_0_recover.odb: $(STAMPS)/recovery
 	@rm -rf $(RECOVERY_HOME) $(RECOVERY_FINAL)
 	@mkdir -p $(RECOVERY_RESULTS) $(RECOVERY_REPORTS)
 	cp $(RESULTS)/6_final.sdc $(RECOVERY_RESULTS)/6_1_fill.sdc
@@ -299,8 +299,23 @@ $(RECOVERY_RESULTS)/6_1_fill.odb: $(STAMPS)/recovery
 	RECOVER_HOLD_MARGIN=$(RECOVERY_HOLD_MARGIN) RECOVER_HOLD_GUARD=$(RECOVERY_HOLD_GUARD) \
 	RECOVER_STAGE=6_0_recover RECOVER_OUTPUT=$(abspath $(RECOVERY_RESULTS))/6_0_recover.odb \
 	    $(RECOVERY_FLOW) run RUN_SCRIPT=$(abspath flow/recover.tcl) RUN_LOG_NAME_STEM=6_0_recover > /dev/null
-	cp $(RECOVERY_RESULTS)/6_0_recover.odb $@
 	@cat $(RECOVERY_REPORTS)/6_0_recover_figures.txt
+
+# Slew limits on the recovered layout, by threshold voltage alone (see the
+# script): 3% of the limit of 320 ps is kept free, since sign-off read slew
+# 7 ps higher than the router's extraction on the first layout with a miss.
+SLEW_SETTINGS := 3 $(RECOVERY_HOLD_MARGIN) 320 $(LAYOUT_THREADS)
+
+$(STAMPS)/slew: $(RECOVERY_RESULTS)/6_0_recover.odb FORCE
+	$(call stamp,$(STAMPS)/recovery flow/slew_repair.tcl,$(SLEW_SETTINGS))
+
+$(RECOVERY_RESULTS)/6_1_fill.odb: $(STAMPS)/slew
+	@rm -f $@ $(RECOVERY_RESULTS)/6_final.* $(RECOVERY_FINAL)/$(TOP).*
+	SLEW_START=$(abspath $(RECOVERY_RESULTS))/6_0_recover.odb SLEW_OUTPUT=$(abspath $@) SLEW_MODES="func shift" \
+	SLEW_SDC_func="$(call grade_mode_sdc,$(GRADE_LAYOUT),func)" SLEW_SDC_shift="$(call grade_mode_sdc,$(GRADE_LAYOUT),shift)" \
+	SLEW_MARGIN=$(word 1,$(SLEW_SETTINGS)) SLEW_HOLD=$(word 2,$(SLEW_SETTINGS)) SLEW_LIMIT=$(word 3,$(SLEW_SETTINGS)) \
+	    $(RECOVERY_FLOW) run RUN_SCRIPT=$(abspath flow/slew_repair.tcl) RUN_LOG_NAME_STEM=6_0_slew > /dev/null
+	@cat $(RECOVERY_REPORTS)/6_0_slew_figures.txt
 
 # The stock final step on the recovered database, and the layout's figures
 $(RECOVERY_FINAL)/$(TOP).def: $(RECOVERY_RESULTS)/6_1_fill.odb
