@@ -760,9 +760,11 @@ check-size-bad:
 	$(call EXPECT_FAILURE,check-size $(SIZE_BAD) SIZE_REPORT=$(CHECKS)/size_bad.rpt,placed cells are 8.* outside,$(CHECKS)/size_bad.rpt)
 
 # Rebuilds the layout to GDS through the recovery and the views that the
-# repository keeps, runs the sign-off command whole, then the project's own
-# checks on the recovered layout. SIGNOFF_CONFIGS can name further
-# configurations and SIGNOFF_ARGS can add --record or --release.
+# repository keeps, runs the sign-off command whole for each configuration,
+# one after the other (signoff-runs), and the project's own checks on the
+# recovered layout at each configuration's clock (signoff-checks). With
+# make -j 2 the own checks run beside the sign-off runs. SIGNOFF_CONFIGS can
+# name further configurations and SIGNOFF_ARGS can add --record or --release.
 SIGNOFF_CONFIGS ?= $(TOP)_1200 $(TOP)
 SIGNOFF_ARGS    ?=
 
@@ -774,11 +776,21 @@ SIGNOFF_NEEDS_$(TOP)_1200  := $(SIGNOFF_NEEDS_$(TOP))
 SIGNOFF_FROM_$(TOP)_1200   := $(SIGNOFF_FROM_$(TOP))
 SIGNOFF_CHECKS_$(TOP)_1200 := build/checks/routed_1200
 SIGNOFF_GRADE_$(TOP)_1200  := 1200
+SIGNOFF_NEEDS := $(sort $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_NEEDS_$(config))))
 
-signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_NEEDS_$(config)))
+.PHONY: signoff-runs signoff-checks
+
+signoff: signoff-runs signoff-checks
+
+signoff-runs: $(SIGNOFF_NEEDS)
 	@status=0; \
 	$(foreach config,$(SIGNOFF_CONFIGS),\
-	signoff run signoff/$(config).toml --out build/signoff/$(config) -j 6 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(config).toml --out build/signoff/$(config) -j 6 $(SIGNOFF_ARGS) || status=1;) \
+	exit $$status
+
+signoff-checks: $(SIGNOFF_NEEDS)
+	@status=0; \
+	$(foreach config,$(SIGNOFF_CONFIGS),\
 	$(MAKE) --no-print-directory checks check-size check-hold-buffers GRADE=$(SIGNOFF_GRADE_$(config)) \
 	    CHECK_NETLIST=$(SIGNOFF_FROM_$(config))/6_final.v \
 	    CHECK_DEF=$(SIGNOFF_FROM_$(config))/6_final.def CHECK_SPEF=$(SIGNOFF_FROM_$(config))/6_final.spef \
