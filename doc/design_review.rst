@@ -195,55 +195,76 @@ held.
 
 Release 1.3 signs off one layout at a core clock of 1200 MHz and at
 1066.67 MHz, with the RTL, the pins and the outline of release 1.2. A trial
-laid out the released RTL at 0.8333 ns (record 018). After placement and its
-repair no endpoint failed. After the clock tree the worst paths were the
-CORDIC's last stage (``u_phase_cordic.out_phase`` from the next z of stage
-14, a chain of full-adder cells, +18.9 ps), the densifier's weight path
-(``stage_2_weight``, +19.2 ps), the peak detector's column sum (+25.3 ps) and
-the depth scale's product (+30.8 ps). No register stage was therefore added,
-and the latency of every unit is that of release 1.2 (specification 9.4). The
-faults found in the plan are listed below.
+laid out the released RTL at 0.8333 ns (record 018, section 1). Before the
+placement's repair 27 endpoints failed, all behind one select register of
+the valley estimator whose fanout was buffered as a chain of small
+inverters; after the repair none failed. After the trial's clock tree the
+worst paths were the densifier's weight path (``stage_2_weight``,
++22.6 ps), the CORDIC's next z of stage 13 (+24.0 ps), the depth scale's
+product (+25.7 ps) and the peak detector's column sum (+37.1 ps). No
+register stage was therefore added, and the latency of every unit is that
+of release 1.2 (specification 9.4). The faults found in the plan are listed
+below.
 
 .. table:: Review of the 1200 MHz speed grade
 
    ==== ========= ========================================== ============================================ ===============================
    ID   Severity  Failing case                               Fix                                          Covered by
    ==== ========= ========================================== ============================================ ===============================
-   S1   serious   The plan's power bar is spent before any   The bar is release 1.1's 7.603 mW with only  Power of the trial read at
-                  logic is added, since release 1.2's 7.220  its switching part (7.510 mW) scaled to 1200 placement (standard cells 6.389
-                  mW at 1066.67 MHz reads about 8.12 mW at   MHz and its leakage (0.093 mW) kept, 8.542   mW, an estimate without a clock
-                  1200 MHz                                   mW. A stage is split only where the trial    tree, record 018). Power goals
-                                                             shows a failing endpoint, and the power of   of the sign-off runs of release
-                                                             each change is read at placement             1.3 (``tof_depth_1200`` at most
-                                                                                                          8.542 mW, ``tof_depth`` at most
-                                                                                                          7.603 mW)
-   S2   moderate  A leakage bar raised with the clock, and   Leakage stays at most 0.093 mW. The          Goals of ``tof_depth`` and
-                  no power goal at 1066.67 MHz, let a layout configuration at 1066.67 MHz keeps the goals ``tof_depth_1200`` in the
-                  pass both grades while it fails the bars   of release 1.2: 7.603 mW, 0.093 mW of        sign-off runs of release 1.3
-                  of release 1.2                             leakage, 1,990 pixels per 1,000 cycles,
-                                                             setup at least +20 ps and hold at least +5
-                                                             ps
-   S3   serious   A sign-select lookahead cannot shorten a   One iteration per stage, with                Record 018 (synthesis at 0.8333
-                  CORDIC stage of one iteration, because the parallel-prefix adders written in the RTL or ns built the x and y
-                  stage's time is spent in its 23-bit carry  chosen by synthesis                          add-subtracts as fast carry
-                  chain                                                                                   networks, and the CORDIC's
-                                                                                                          worst path after the clock tree
-                                                                                                          was its last stage at +18.9
-                                                                                                          ps). CORDIC paths in the
-                                                                                                          sign-off runs of release 1.3.
-                                                                                                          CORDIC unit bench, and the
-                                                                                                          sign-off bench bit-exact
-                                                                                                          against the model
-   S4   moderate  The skew target is loose. The clock tree   A bound of 26 ps. Skew and port skew are     Clock tree figures of record
-                  builder's bound of 30 ps gave 47.9 ps of   measured on the trial, and the cause of the  018, and the clocks check in
-                  measured skew in release 1.2               skew beyond the bound is found               the sign-off runs of release
-                                                                                                          1.3
-   S5   minor     The stream outputs' budget is counted from A stream output reaches its pin within about Port paths in the trial table
-                  the ideal clock edge, while the port       475 ps of the mean clock arrival at the port of record 018, and port skew in
-                  budgets are defined from the mean clock    registers (specification 10.9)               the sign-off runs of release
-                  arrival at the port registers                                                           1.3
+   S1   serious   The plan's power bar is spent before any   The bar is release 1.1's 7.603 mW with only  Record 018: the power goal of
+                  logic is added, since release 1.2's 7.220  its switching part (7.510 mW) scaled to 1200 the sign-off runs, 8.203 mW of
+                  mW at 1066.67 MHz reads about 8.12 mW at   MHz and its leakage (0.093 mW) kept, 8.542   8.542 at 1200 MHz
+                  1200 MHz                                   mW. A stage is split only where the trial    (tof_depth_1200) and the goal
+                                                             shows a failing endpoint, and the power of   of 7.603 mW at 1066.67 MHz in
+                                                             each change is read at placement             the run of tof_depth; no stage
+                                                                                                          was added, so the 0.43 mW
+                                                                                                          reserved for added stages was
+                                                                                                          not spent; the clock tree's
+                                                                                                          power was cut in three attempts
+                                                                                                          (record 018, section 4)
+   S2   moderate  A leakage bar raised with the clock, and   Leakage stays at most 0.093 mW. The          Goals of tof_depth and
+                  no power goal at 1066.67 MHz, let a layout configuration at 1066.67 MHz keeps the goals tof_depth_1200 in the sign-off
+                  pass both grades while it fails the bars   of release 1.2: 7.603 mW, 0.093 mW of        runs of record 018: leakage
+                  of release 1.2                             leakage, 1,990 pixels per 1,000 cycles,      0.0366 mW of 0.093 at 1200 MHz,
+                                                             setup at least +20 ps and hold at least +5   and the goals of release 1.2 at
+                                                             ps                                           1066.67 MHz in the run of
+                                                                                                          tof_depth (record 018, section
+                                                                                                          6)
+   S3   serious   A sign-select lookahead cannot shorten a   One iteration per stage, with                Record 018, sections 1 and 3:
+                  CORDIC stage of one iteration, because the parallel-prefix adders written in the RTL or synthesis builds each
+                  stage's time is spent in its 23-bit carry  chosen by synthesis                          add-subtract with a carry
+                  chain                                                                                   network that follows the
+                                                                                                          timing, full-adder chains in
+                                                                                                          the early bits and a prefix
+                                                                                                          network above them for x and y,
+                                                                                                          a full-adder chain for z (+37.8
+                                                                                                          ps at placement); no CORDIC
+                                                                                                          endpoint fails at any stage;
+                                                                                                          the z adders are not
+                                                                                                          parallel-prefix, which stays
+                                                                                                          open (README); the locked bench
+                                                                                                          bit-exact at 0.8333 ns
+   S4   moderate  The skew target is loose. The clock tree   A bound of 26 ps. Skew and port skew are     Record 018, section 4: bound of
+                  builder's bound of 30 ps gave 47.9 ps of   measured on the trial, and the cause of the  26 ps; the builder holds its
+                  measured skew in release 1.2               skew beyond the bound is found               own estimate (17.7 ps) to the
+                                                                                                          bound and routing adds the
+                                                                                                          rest; the flops' arrivals
+                                                                                                          spread over 48.5 ps, at most
+                                                                                                          19.1 ps inside a gated subtree;
+                                                                                                          port skew 28.6 ps of 41.7 at SS
+                                                                                                          in the clocks check of the
+                                                                                                          sign-off runs
+   S5   minor     The stream outputs' budget is counted from A stream output reaches its pin within about Specification 10.9; the stream
+                  the ideal clock edge, while the port       475 ps of the mean clock arrival at the port output budget in the
+                  budgets are defined from the mean clock    registers (specification 10.9)               constraints of both modes (sdc
+                  arrival at the port registers                                                           check); port paths in the trial
+                                                                                                          table (none under 60 ps) and in
+                                                                                                          the slack check of the sign-off
+                                                                                                          runs of record 018
    S6   minor     A single screen of 650 ps misses the SRAM  The trial table lists registers, SRAM        Trial table by endpoint class
-                  inputs and the clock-gate enables, which   inputs, clock-gate enables and ports as      in record 018
-                  have less time                             classes, each with its budget (specification
-                                                             10.9)
+                  inputs and the clock-gate enables, which   inputs, clock-gate enables and ports as      (register, SRAM input,
+                  have less time                             classes, each with its budget (specification clock-gate enable, port) in
+                                                             10.9)                                        record 018, section 1, before
+                                                                                                          and after the repair and after
+                                                                                                          the tree
    ==== ========= ========================================== ============================================ ===============================

@@ -11,43 +11,62 @@ tof_depth Depth Processor: Integration
 ========
 
 tof_depth is a flat hard block in ASAP7 with an outline of 238.680 x
-119.340 um, long edge north. Release 1.2, as routed in record 017, contains
-58,226 standard cells (clock trees and hold buffers included, taps, fill
-and decaps not counted), 84.4% of them RVT, 14.5% LVT and 1.0% SLVT, with
-600 hold buffers. Nine ``fakeram_256x64`` SRAMs are placed in a row along
-the south edge. Signals route on M2 to M7, and M8 and
-M9 carry only the supply mesh, so the chip routes nothing over the block.
-The core clock runs at 1066.67 MHz and the register clock at 200 MHz. The
-block abuts the camera subsystem's stream DMA along its north edge. Ports
-and registers are specified in "tof_depth Depth Processor: Interface",
-sections 1 to 3.
+119.340 um, long edge north. Release 1.3, as routed in run record 018,
+contains 57,470 standard cells (clock trees and hold buffers included, taps,
+fill and decaps not counted), 79.4% of them RVT, 18.7% LVT and 1.9% SLVT,
+with 1,134 clock-tree buffers and 612 hold buffers. Nine ``fakeram_256x64``
+SRAMs are placed in a row along the south edge. Signals route on M2 to M7,
+and M8 and M9 carry only the supply mesh, so the chip routes nothing over
+the block. The register clock runs at 200 MHz. The block abuts the camera
+subsystem's stream DMA along its north edge. Ports and registers are
+specified in "tof_depth Depth Processor: Interface", sections 1 to 3.
 
-Release 1.2 adds a row queue to the densifier. Its RTL was laid out again
-from synthesis on the floorplan of release 1.1, and the routed layout then
-went through the recovery of release 1.1: hold buffers that the extracted
-layout does not need are removed, and cells with setup slack to spare move
-from SLVT to LVT and from LVT to RVT. Releases 1.0 and 1.1 are built from
-their release commits, as the README describes. The figures of this
-document are those of release 1.2 unless a table names another release.
+Release 1.3 is one layout with two speed grades: it is closed with its core
+clock at 1200 MHz (0.8333 ns) and signed off at 1200 MHz and at 1066.67 MHz
+(0.9375 ns), so a chip on either memory speed takes the same hardened
+block ("tof_depth Depth Processor: Specification", section 10.8). Its RTL is
+that of release 1.2; it was laid out again from synthesis at 0.8333 ns on
+release 1.2's floorplan, and the recovery of release 1.1 follows the route.
+Releases 1.0, 1.1 and 1.2 are built from their release commits, as the
+README describes. The figures of this document are those of release 1.3
+unless a table names another release.
 
-1.1 Changes for the chip in release 1.2
+1.1 Changes for the chip in release 1.3
 ---------------------------------------
 
-The pins, their order along each edge, the outline and the M8 and M9
-supply straps are those of release 1.1. The frozen check of the sign-off
-run (record 017) compared the routed layout with a cut of release 1.1's
-routed layout and found 0 changes to the pins, the pin order, the outline
-and the M8 and M9 layers. Cells,
-signal wiring and the clock tree are new, so the insertion delays of
-section 3, the timing models and the power figures differ from those of
-release 1.1.
+- Pins, outline and supply. The pins, their order along each edge, the
+  outline, the SRAM places and the M8 and M9 supply straps are those of
+  release 1.2. The frozen check of both sign-off runs of record 018
+  compared the layout with a cut of release 1.2's routed layout and found no
+  change to the pins, the pin order, the outline and the M8 and M9 layers.
+- Clock. The core clock may run at up to 1200 MHz. A chip at 1066.67 MHz
+  uses the constraints ``tof_depth_func.sdc``, one at 1200 MHz
+  ``tof_depth_1200_func.sdc`` (section 7.1); the register clock, scan
+  shift, uncertainties, derates and port budgets are the same at both
+  (section 4). Cells, signal wiring and both clock trees are new, so the
+  insertion delays of section 3, the timing models and the power figures
+  differ from release 1.2's.
+- Port arcs. The stream ports keep their budget of 330 ps from the mean
+  clock arrival at the port registers at both grades; at 1200 MHz the
+  abutting DMA has 833 - 330 = 503 ps less its own clock-to-output and setup
+  for its share, against 608 ps at 1066.67 MHz (section 4).
+- Power. The block's power at full load is given at both clocks in section
+  7.4.
+- Latency. Every unit keeps its latency in core cycles, so the output
+  latency in cycles and the bound of section 9.2 of the specification, 54 x
+  H + 2,000 core cycles, are unchanged; in time they shrink with the period.
+- Function. The outputs are bit-exact against the model as in release 1.2,
+  at both periods (the locked bench passes at 0.8333 ns and at 0.9375 ns).
+
+1.2 Changes for the chip in release 1.2
+---------------------------------------
 
 The stream backpressure is specified in "tof_depth Depth Processor:
 Specification", section 9.3. With both sinks ready and frames of equal
-height, ``s_pixel_tready`` now stays high from the first beat of a frame to
+height, ``s_pixel_tready`` stays high from the first beat of a frame to
 its last. In releases 1.0 and 1.1 it could fall inside a frame for about 20
 rows although both sinks were ready, when spot rows followed closely after a
-tall band (review fault N2). The densifier now queues the spot rows that wait
+tall band (review fault N2). The densifier queues the spot rows that wait
 for it, and that case is gone. ``s_pixel_tready`` falls only in the cases
 below:
 
@@ -129,23 +148,25 @@ The block has two clock inputs, generates no clock and drives none out. Both
 trees are built inside the block, so the chip delivers each clock to its pin
 only. The insertion delays below are those of the timing models at an input
 transition of 20 ps, from the earliest to the latest clock pin inside the
-block, SRAMs included, in the models of the routed layout of record 017.
+block, SRAMs included, in the models of the routed layout of record 018.
 
 .. table:: Clocks
 
-   ============ ====== ================================ ========= ======================= =======================
-   Clock        Pin    Source                           Period    Insertion, SS           Insertion, FF
-   ============ ====== ================================ ========= ======================= =======================
-   ``core_clk`` north  chip core clock, shared with the 0.9375 ns 183 to 288 ps           118 to 173 ps
-                       stream DMA
-   ``reg_clk``  west   configuration bus clock,         5.0 ns    141 to 154 ps           89 to 98 ps
+   ============ ====== ================================ ================ ======================= =======================
+   Clock        Pin    Source                           Period           Insertion, SS           Insertion, FF
+   ============ ====== ================================ ================ ======================= =======================
+   ``core_clk`` north  chip core clock, shared with the 0.8333 ns or     176 to 274 ps           109 to 167 ps
+                       stream DMA                       0.9375 ns
+   ``reg_clk``  west   configuration bus clock,         5.0 ns           192 to 206 ps           116 to 126 ps
                        asynchronous to ``core_clk``
-   ============ ====== ================================ ========= ======================= =======================
+   ============ ====== ================================ ================ ======================= =======================
 
-Both clock trees are new in release 1.2. Against the models of release 1.1
-at SS, the core clock's earliest and latest pins come 34 and 43 ps later
-(149 to 245 ps before), and the register clock's 21 ps earlier (162 to
-175 ps before).
+Both clock trees are new in release 1.3. Against the models of release 1.2
+at SS (183 to 288 ps), the core clock's earliest and latest pins come 7 and
+14 ps earlier. The register clock's come 51 and 52 ps later (141 to 154 ps
+in release 1.2); it is asynchronous to the core clock, and its ports have a
+budget of 2.5 ns. The core clock's tree is built for 1200 MHz and serves
+1066.67 MHz unchanged.
 
 Both resets are active low and may be asserted and released at any time. Each
 pin is sampled by a two-flop synchronizer in its own domain, and every flop of
@@ -178,6 +199,16 @@ every output as loaded with 5 fF on the streams and 10 fF elsewhere.
 
 In the ``shift`` mode every port has 30% of the 10 ns period.
 
+The budgets are the same at both speed grades; only the core clock's period
+differs. A port with 30% of the period therefore has 250 ps at 1200 MHz and
+281 ps at 1066.67 MHz. The stream ports' 330 ps are the DMA's share of the
+period at both grades, so the block's own share falls from 608 ps to
+503 ps at 1200 MHz; the block's stream outputs reach their pins within
+about 475 ps of the mean clock arrival at the port registers
+("tof_depth Depth Processor: Specification", section 10.9). The port arcs of the two timing models
+(section 7.3) hold for either grade, since a model's arcs do not depend on
+the period; the top times them against its own clock.
+
 5. Modes and scan
 =================
 
@@ -186,7 +217,7 @@ The block has two modes. In ``func``, ``scan_en`` is 0. In ``shift``,
 flop loads its scan input, every clock gate passes its clock (the test enable
 of each gate is ``scan_en``), and the SRAMs are not enabled. The sixteen chains
 are listed below, as the scan shift check (``make check-scan``) traced them on
-the routed netlist of record 017. The kit's scan flop has an inverting output
+the routed netlist of record 018, as in release 1.2. The kit's scan flop has an inverting output
 only, so the polarity of a chain follows from the number of its flops.
 
 .. table:: Scan chains
@@ -280,18 +311,22 @@ to the chip's own budget.
 
 .. table:: Static drop at the feed points
 
-   ======= ======= ======================== ============================= ========
-   Rail    Release Block power              Worst drop                    Limit
-   ======= ======= ======================== ============================= ========
-   ``VDD`` 1.2     28.96 mW                 14.8 mV (2.12%)               3%
-   ``VSS`` 1.2     28.96 mW                 15.1 mV (2.16%)               3%
-   ======= ======= ======================== ============================= ========
+   ======= ============= ======================== ============================= ========
+   Rail    Release       Block power              Worst drop                    Limit
+   ======= ============= ======================== ============================= ========
+   ``VDD`` 1.3, 1200 MHz 32.52 mW                 16.6 mV (2.37%)               3%
+   ``VSS`` 1.3, 1200 MHz 32.52 mW                 17.0 mV (2.42%)               3%
+   ``VDD`` 1.2           28.96 mW                 14.8 mV (2.12%)               3%
+   ``VSS`` 1.2           28.96 mW                 15.1 mV (2.16%)               3%
+   ======= ============= ======================== ============================= ========
 
 The drop check takes each SRAM at its typical Liberty's power under the
-workload plus the specification's 1.5 mW, 21.74 mW for the nine, which is more than 1.5 mW for each SRAM at full
-rate would give. The figures are therefore estimates, and pessimistic in
-this respect. They are from the whole sign-off run of record 017, and the
-worst drop lies at the SRAMs of the peak detector's line buffers:
+workload plus the specification's 1.5 mW at 1066.67 MHz, or 1.69 mW at
+1200 MHz, which is more than one access a cycle would give. The figures are
+therefore estimates, and pessimistic in this respect. Those of release 1.3
+are from the whole sign-off run of ``tof_depth_1200`` in record 018, whose
+drop is the larger of the two grades', and the worst drop lies at the
+SRAMs of the peak detector's line buffers:
 ``u_peak_detector.line_buffer_2`` at (72.1, 23.3) um on ``VDD`` and
 ``u_peak_detector.line_buffer_0`` at (24.5, 22.9) um on ``VSS``.
 
@@ -306,34 +341,36 @@ database. The abstract, both timing models, both constraint files and the
 power report are also kept in ``views/`` in the repository. Each of them opens
 with a line saying that make writes it, and the sign-off run compares it with
 the one just built. Text files must be equal, and Liberty figures may differ
-by 1% or 0.5 ps. ``make views-commit`` copies the six files from
+by 1% or 0.5 ps. ``make views-commit`` copies the eight files from
 ``build/views/`` into ``views/`` and is run with every layout of record. The
 GDS, DEF, netlist, SPEF, activity files and bench logs are never committed.
-The files in ``views/`` are those of release 1.2, written from the routed
-layout of record 017. The views of releases 1.0 and 1.1 are built from their
+The files in ``views/`` are those of release 1.3, written from the routed
+layout of record 018. The views of releases 1.0 to 1.2 are built from their
 release commits.
 
 .. table:: Views
 
-   ========================== ================================================= =========================== =========
-   File                       Content                                           Corner                      views/
-   ========================== ================================================= =========================== =========
-   ``tof_depth.gds``          layout with the cells merged, SRAMs empty                                     no
-   ``tof_depth.def``          routed layout                                                                 no
-   ``tof_depth.lef``          abstract, pins open and every layer in use                                    yes
-                              closed
-   ``tof_depth.v``            routed netlist with scan chains                                               no
-   ``tof_depth.spef``         extracted parasitics                              one set for both corners    no
-   ``tof_depth_func.sdc``     functional constraints                            written at SS               yes
-   ``tof_depth_shift.sdc``    scan shift constraints                            written at SS               yes
-   ``tof_depth_slow.lib``     timing model, library ``tof_depth_slow``          SS, 0.63 V, 100 C           yes
-   ``tof_depth_fast.lib``     timing model, library ``tof_depth_fast``          FF, 0.77 V, 0 C             yes
-   ``tof_depth_power.rpt``    power report of the three loads (section 7.4)     TT, 0.70 V, 25 C            yes
-   ``power/``                 power report, activity and bench logs of the      TT, 0.70 V, 25 C            no
-                              three loads
-   ========================== ================================================= =========================== =========
+   ================================= ================================================= =========================== =========
+   File                              Content                                           Corner                      views/
+   ================================= ================================================= =========================== =========
+   ``tof_depth.gds``                 layout with the cells merged, SRAMs empty                                     no
+   ``tof_depth.def``                 routed layout                                                                 no
+   ``tof_depth.lef``                 abstract, pins open and every layer in use closed                             yes
+   ``tof_depth.v``                   routed netlist with scan chains                                               no
+   ``tof_depth.spef``                extracted parasitics                              one set for both corners    no
+   ``tof_depth_func.sdc``            functional constraints at 1066.67 MHz             written at SS               yes
+   ``tof_depth_1200_func.sdc``       functional constraints at 1200 MHz                written at SS               yes
+   ``tof_depth_shift.sdc``           scan shift constraints                            written at SS               yes
+   ``tof_depth_slow.lib``            timing model, library ``tof_depth_slow``          SS, 0.63 V, 100 C           yes
+   ``tof_depth_fast.lib``            timing model, library ``tof_depth_fast``          FF, 0.77 V, 0 C             yes
+   ``tof_depth_power.rpt``           power report of the three loads at 1066.67 MHz    TT, 0.70 V, 25 C            yes
+                                     (section 7.4)
+   ``tof_depth_1200_power.rpt``      the same at 1200 MHz                              TT, 0.70 V, 25 C            yes
+   ``power_1066/``, ``power_1200/``  power report, activity and bench logs of the      TT, 0.70 V, 25 C            no
+                                     three loads at each clock
+   ================================= ================================================= =========================== =========
 
-The two SDC files are the mode's constraints as sign-off reads them, written
+The three SDC files are the modes' constraints as sign-off reads them, written
 out on the routed block, so that the register from whose clock arrival the
 port budgets are measured is named and the files need no further script.
 
@@ -346,7 +383,9 @@ their arcs. The input driving cells are left out, since their delay would be
 counted into every arc. The models carry the internal clock insertion delay
 and are meant for propagated clocks. They hold no timing exception, since the
 crossings between the two clocks lie inside the block and are bounded in its
-own sign-off.
+own sign-off. Scan enable's arcs are written without the flow's multicycle
+on it, and a top applies its own test constraints to them. The models do
+not depend on the core clock's period and serve both speed grades.
 
 The models are meant for a top that applies the block's derates of 5% to
 cell and net delays. Their clock-to-output arcs are written without that
@@ -365,7 +404,7 @@ corner's Liberty alone. Every port is given a zero external delay against each
 clock in turn, with no uncertainty and the block's loads and derates, and
 every setup, hold and clock-to-output arc must lie within 5 ps of the block's.
 The table gives the largest difference of each kind on the routed layout of
-record 017.
+record 018.
 
 .. table:: Port arcs of the models against the routed block
 
@@ -374,8 +413,8 @@ record 017.
    ========================== ============ ==================== ====================
    input setup                150          0.0 ps               0.0 ps
    input hold                 150          0.0 ps               0.0 ps
-   clock-to-output, latest    183          0.6 ps               0.4 ps
-   clock-to-output, earliest  183          -0.4 ps              -0.2 ps
+   clock-to-output, latest    183          0.8 ps               0.5 ps
+   clock-to-output, earliest  183          -0.5 ps              -0.2 ps
    ========================== ============ ==================== ====================
 
 ``make check-views-bad`` shows the checks failing: once with the slow model
@@ -387,12 +426,14 @@ in place of the fast one, and once with the slow model's setup arc at
 
 ``make power-handoff``, which ``make views`` includes, measures the three
 power figures at TT, 0.70 V, 25 C on the routed netlist with its extracted
-wires. The activity of each load is a SAIF file traced from the testbench on
-that netlist over a window of the run, and the power report
-(``power/power.rpt``, kept as ``tof_depth_power.rpt``) names the run, its
-case, seed, plusargs and window. The activity files and the logs of the
-traced runs lie beside it. The figures of release 1.2 below are from
-``make views`` on the build of record 017.
+wires, at each speed grade's clock. The activity of each load is a SAIF file
+traced from the testbench on that netlist over a window of the run at that
+clock, and each power report (``power_1066/power.rpt`` and
+``power_1200/power.rpt``, kept as ``tof_depth_power.rpt`` and
+``tof_depth_1200_power.rpt``) names the run, its case, seed, plusargs and
+window. The activity files and the logs of the traced runs lie beside it.
+The figures of release 1.3 below are from ``make views`` on the build of
+record 018.
 
 .. table:: Activity of the three loads
 
@@ -404,35 +445,47 @@ traced runs lie beside it. The figures of release 1.2 below are from
    quarter  quarter     quarter  1     122,876 cycles                ``quarter.saif``
    ======== =========== ======== ===== ============================= ==================
 
-The split below gives release 1.2 first. The rows of releases 1.1 and 1.0
-are the records of those releases (016 and 015), from their own hand-off
-reports, and are kept for comparison. The clock tree holds the buffers and
-clock gates on clock nets with the wires they drive, and the registers hold
-the flops with their clock pins. The SRAM share is an estimate of 1.5 mW per
-SRAM at one access a cycle, scaled by the share of cycles with its chip
-enable high, so every total is an estimate too.
+The windows hold the same cycles at both clocks. The split below gives
+release 1.3 at both clocks first. The rows of release 1.2 are those of its
+record (017), from its own hand-off report at 1066.67 MHz. The clock tree
+holds the buffers and clock gates on clock nets with the wires they drive,
+and the registers hold the flops with their clock pins. The SRAM share is an
+estimate of 1.5 mW per SRAM at one access a cycle at 1066.67 MHz (1.69 mW at
+1200 MHz), scaled by the share of cycles with its chip enable high, so every
+total is an estimate too.
 
 .. table:: Power by kind, in mW
 
-   ========= ================== =========== ========== ======= ================ =======
-   Load      Release (record)   Clock tree  Registers  Logic   SRAMs (estimate) Total
-   ========= ================== =========== ========== ======= ================ =======
-   full      1.2 (017)          2.776       3.642      1.220   3.801            11.438
-   idle      1.2 (017)          0.987       0.041      0.026   0.000            1.054
-   quarter   1.2 (017)          1.469       1.105      0.363   0.946            3.882
-   full      1.1 (016)          2.834       3.677      1.223   3.796            11.530
-   idle      1.1 (016)          0.919       0.041      0.030   0.000            0.991
-   quarter   1.1 (016)          1.438       1.117      0.359   0.945            3.859
-   full      1.0 (015)          2.849       3.803      1.493   3.796            11.941
-   idle      1.0 (015)          0.919       0.080      0.091   0.000            1.091
-   quarter   1.0 (015)          1.442       1.183      0.464   0.945            4.034
-   ========= ================== =========== ========== ======= ================ =======
+   ========= ======================= =========== ========== ======= ================ =======
+   Load      Release, clock          Clock tree  Registers  Logic   SRAMs (estimate) Total
+   ========= ======================= =========== ========== ======= ================ =======
+   full      1.3, 1200 MHz           3.182       4.116      1.378   4.283            12.959
+   idle      1.3, 1200 MHz           1.145       0.046      0.035   0.000            1.227
+   quarter   1.3, 1200 MHz           1.707       1.249      0.409   1.066            4.431
+   full      1.3, 1066.67 MHz        2.832       3.661      1.227   3.801            11.520
+   idle      1.3, 1066.67 MHz        1.021       0.044      0.035   0.000            1.100
+   quarter   1.3, 1066.67 MHz        1.520       1.113      0.366   0.946            3.945
+   full      1.2, 1066.67 MHz (017)  2.776       3.642      1.220   3.801            11.438
+   idle      1.2, 1066.67 MHz (017)  0.987       0.041      0.026   0.000            1.054
+   quarter   1.2, 1066.67 MHz (017)  1.469       1.105      0.363   0.946            3.882
+   ========= ======================= =========== ========== ======= ================ =======
 
-In release 1.2, idle standard-cell power is 13.8% of the cells' full-load
-power of 7.637 mW (at most 15%), and quarter-load power 33.9% of full load
-(at most 40%). The idle share rises from 12.8% in release 1.1 because the
-new clock tree spends 0.068 mW more at idle. Standard-cell leakage at full
-load is 0.027 mW, against 0.031 mW in release 1.1.
+In release 1.3, idle standard-cell power is 14.1% of the cells' full-load
+power of 8.676 mW at 1200 MHz and 14.2% of 7.719 mW at 1066.67 MHz (at most
+15%), and quarter-load power 34.2% of full load at both clocks (at most
+40%). Against release 1.2 at 1066.67 MHz, the clock tree spends 0.056 mW
+more at full load and 0.034 mW more at idle: the tree is built for 1200 MHz,
+with the chains of buffers that feed one gate alone moved below their gates
+so that the always-toggling trunk holds 102 buffers, about as many as
+release 1.2's. Standard-cell leakage at full load is 0.036 mW, against
+0.027 mW in release 1.2.
+
+These figures trace the bench's workload run on the routed netlist. The
+sign-off command's power check simulates its own workload window and reads
+less: 8.203 mW of standard-cell power at full load at 1200 MHz on the
+layout before the slew repair (record 018, section 4); its figures on the
+release layout are in section 6 of the record. The power goals of the
+sign-off configurations are judged on the sign-off command's figures.
 
 8. SRAM models
 ==============
@@ -450,17 +503,21 @@ therefore an estimate.
 
 The limitations below are also listed in the README.
 
-- Four mutants of the RTL survive the bench in record 017, each argued
-  equivalent from the RTL in its section 8: the depth scaler's first valid
-  bit without its reset, a guide word popped with no next word ready, a
+- Four mutants of the RTL survive the bench, each argued equivalent from
+  the RTL in section 8 of record 017: the depth scaler's first valid bit
+  without its reset, a guide word popped with no next word ready, a
   redundant term of the tracker's trailer load, and the writer's
-  guide-valid bit in the enable of its control clock. None lies in the row
-  queue, whose twelve own mutants are all caught.
+  guide-valid bit in the enable of its control clock. Release 1.3 keeps
+  that RTL, and the sign-off runs of record 018 find the same survivors.
+  None lies in the row queue, whose twelve own mutants are all caught.
 - The SRAMs have a typical view only, so every path through an SRAM, the
   SRAM share of the power figures and the static drop are estimates
   (section 8).
 - The sign-off command's DRC judges a sample of the die's 10 um windows in
-  each run. Release 1.2 was judged on 182 of the 288 windows (63.2%) over
-  six seeds (record 017), against the 90% asked for. No seed found a marker
+  each run. Release 1.3 was judged on 182 of the 288 windows (63.2%) over
+  six seeds (record 018), against the 90% asked for. No seed found a marker
   outside the stock classes. The chip's own DRC must cover the rest, the
   window rows over the SRAMs above all.
+- The CORDIC's z add-subtracts are chains of full adders, not the
+  parallel-prefix adders that the review of the 1200 MHz plan asks for;
+  they meet the clock with margin (record 018).

@@ -914,6 +914,25 @@ arrival, within the port skew window of 5% of the period (41.7 ps at
 tree, so that a shift link mostly joins two leaves of one parent and needs no
 hold buffer.
 
+The bound is not the skew of the routed tree. The clock tree builder holds
+its own estimate of the tree at the time it builds it (17.7 ps in release
+1.3) to the bound and lets the routing's estimated addition (22.8 ps) pass,
+and the gates hung earlier after the tree add their lead on purpose. In the
+routed and recovered layout of release 1.3 (run record 018, ``make
+clock-skew``) the flops' nominal clock arrivals at SS spread over 48.5 ps.
+Inside each of the 447 gated subtrees they spread by at most 19.1 ps; the
+rest lies between the subtrees' mean arrivals, which range from 257.0 ps
+at the tap combiner's sample gate, hung early on purpose, and 269.8 ps at
+the next one to 302.9 ps. The excess over the bound is therefore the spread
+between gated branches that routing adds after the tree is balanced, not
+skew inside a branch. The sign-off clocks check judges the port registers
+against the port skew window.
+
+A chain of buffers that feeds one clock gate alone is moved below the gate
+once the tree is built, so that it toggles only while the gate is open. The
+trunk above the gates, which toggles in every cycle, then holds 102
+buffers (``make clock-trunk``).
+
 10.8 Speed grades
 -----------------
 
@@ -1042,6 +1061,16 @@ planned size leaves out. The routed layout of record 017 holds 58,226 cells,
 among them 1,355 clock-tree buffers and 600 hold buffers, after the recovery
 stage has removed the hold buffers that the extracted layout does not need.
 
+Release 1.3 plans the size anew from its trial: the RTL of release 1.2
+placed and repaired at 0.8333 ns on the released floorplan holds 56,234
+cells (run record 018, section 1), so the plan is about 56,200 placed cells,
+within 10%. The RTL does not change, but the faster clock moves the
+placement's repair, which sizes and buffers more paths, so the plan follows
+the trial rather than release 1.2's 56,337. The layout of release 1.3 is
+placed from the same synthesis and holds the same 56,234 cells, 0.1% above
+the plan (``make check-size``). Routed and recovered, it holds 57,470
+cells, among them 1,134 clock-tree buffers and 612 hold buffers.
+
 11.2 Size by unit
 -----------------
 
@@ -1053,7 +1082,10 @@ drivers, and so does a cell that drives output ports alone. The logic of the
 top level is therefore counted in the units that it feeds. In the measured
 layout 606 cells drive loads in more than one unit.
 
-The placed cells of each unit are listed below.
+The placed cells of each unit of release 1.2 are listed below. Run record
+018 gives those of release 1.3, whose placement at 0.8333 ns differs from
+these by at most 4.7% in any unit (the CORDIC, 5,723 cells) and by 0.2% in
+all.
 
 ================ ============================================== ====== ========= ======
 Unit             Content                                        Cells  Registers Share

@@ -45,3 +45,11 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization,res
 017_queue12_b,signoff,,,,,0,57885,,,dropped: sign-off electrical failed port_buffers at reg_wdata[16] and reg_wdata[18]; CI's equivalence proof stopped on the queue head read (mended in 2e9940e and c07c6e0)
 017_record,signoff,24.0,,9.1,0,0,58226,10202.8,0.617,kept (release 1.2): layout of commit c07c6e0 rebuilt in a clean checkout of commit 762a09d (stage figures equal) with --record: SIGNOFF PASS; 30 checks; goals 9 of 9; 600 hold buffers (own check); cell power 7.220 mW; cell leakage 0.0279 mW; frozen 0 changes
 017_record,release,24.0,,9.1,0,0,58226,10202.8,0.617,whole run with --release on the same build after the record (62e299e): SIGNOFF PASS; 31 checks; record 22 of 22; the hold-buffer row of signoff/pending stays (tool fault not mended)
+018_trial,place,19.6,0.0,0.6,,,56234,9984.3,0.609,trial (commit b103078): RTL of release 1.2 placed and repaired at 0.8333 ns on release 1.2's floorplan; 27 setup endpoints failing before the repair (valley estimator; one select's fanout); none after; no RTL change
+018_trial,recovery,20.2,,9.4,0,0,58168,,,dropped: tree with the builder's own span and slew aim; 1499 clock buffers; 197 on the trunk; sign-off cell power 8.742 mW at 1200 MHz (goal 8.542); idle 17.3% at 1066.67 MHz (at most 15%)
+018_size64,recovery,20.2,0.0,9.5,0,0,57644,10201.8,0.617,dropped: sink clusters of 64 within 60 um; 1214 clock buffers; sign-off cell power 8.483 mW; setup +21.7 ps; hold +9.2 ps; 731 hold buffers
+018_slew55,recovery,20.1,0.0,7.4,0,0,57336,10169.9,0.616,dropped (commit 58f8cde): clusters within 60 um and a slew aim of 55 ps; 1134 clock buffers; 192 on the trunk; sign-off cell power 8.456 mW; setup +21.8 ps; hold +6.3 ps; idle 16.7% at 1066.67 MHz and 16.6% at 1200 MHz (at most 15%)
+018_gatebufs,cts,15.6,0.0,6.0,,,57688,10198.2,0.617,commit 4c5ded9: 135 buffers of 114 gates moved below their gates; trunk 102 buffers
+018_gatebufs,global_route,9.6,0.0,8.3,0,,58362,10255.6,0.619,no overflow; tightest area 97% at (50.2; 47.9) um above the SRAM row; list memory to guide strip channel 48% mean; 86% at most (make congestion-map)
+018_gatebufs,recovery,18.2,0.0,9.9,0,0,57470,10178.1,0.616,sign-off --only slack +21.3 ps setup; +9.8 ps hold; --only power 8.203 mW; idle 14.2% at 1066.67 MHz; 14.1% at 1200 MHz; first whole run failed electrical: 436 ps slew at a scan input behind a hold buffer of the recovery's last repair (limit 320)
+018_gatebufs,slew_repair,18.2,0.0,9.9,0,0,57470,10178.1,0.616,commit 731e6fa: the hold buffer moved from RVT to SLVT; no wire changed; 0 pins over 310 ps

@@ -40,3 +40,23 @@ tof_depth-recovery,setup_slack_ns,0.023269
 tof_depth-recovery,synth_cells,52645
 tof_depth-recovery,timed_endpoints,64509
 tof_depth-recovery,wire_length_um,381441
+tof_depth_1200,bench_idle_end_ns,5381
+tof_depth_1200,bench_idle_start_ns,382
+tof_depth_1200,bench_pixels_per_kcycle,2000
+tof_depth_1200,bench_traffic_end_ns,34514
+tof_depth_1200,bench_traffic_start_ns,383
+tof_depth_1200,cell_area_um2,10178.1
+tof_depth_1200,cell_leakage_mw,0.0365786
+tof_depth_1200,cell_power_mw,8.20318
+tof_depth_1200,core_area_um2,26956.1
+tof_depth_1200,die_area_um2,28484.1
+tof_depth_1200,excepted_endpoints,464
+tof_depth_1200,exceptions,6
+tof_depth_1200,hold_slack_ns,0.009811
+tof_depth_1200,max_delays_ns,10.8333
+tof_depth_1200,period_ns,0.8333
+tof_depth_1200,power_mw,32.5245
+tof_depth_1200,setup_slack_ns,0.021325
+tof_depth_1200,synth_cells,53691
+tof_depth_1200,timed_endpoints,65785
+tof_depth_1200,wire_length_um,390453

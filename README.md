@@ -6,83 +6,116 @@ up to 480 rows, two pixels per cycle on a 128-bit AXI4-Stream) from the camera
 subsystem's stream DMA, finds and tracks the projected spots, measures each
 tracked spot's phase over a 7x7 footprint with a vectoring CORDIC, converts it
 to depth at a 0.25 mm LSB, and returns spot records and a dense depth map on a
-4x4-pixel grid on two 64-bit AXI4-Streams. It is one flat ASAP7 block at
-1066.67 MHz with nine 256x64 SRAMs and 24 footprint lanes.
+4x4-pixel grid on two 64-bit AXI4-Streams. It is one flat ASAP7 block with
+nine 256x64 SRAMs and 24 footprint lanes.
 
-This repository builds release 1.2. Its densifier keeps written-back spot
-rows in a queue of twelve entries and loads each row from the spot list when
-a row buffer frees, so the input no longer stops while both output sinks are
-ready (specification, sections 7.5 and 9.3). The block is laid out again
-from synthesis on the floorplan of release 1.1, with the same pins, pin
-order, outline, SRAM places, supply grid and clock plan, and the recovery
-stage of release 1.1 follows the route. Releases 1.0 and 1.1 are built from
-their release commits, as section "Older releases" describes.
+This repository builds release 1.3, the 1200 MHz speed grade. One layout
+serves two grades: it is closed with the core clock at 1200 MHz (0.8333 ns)
+and signed off at 1200 MHz under signoff/tof_depth_1200.toml and at
+1066.67 MHz (0.9375 ns) under signoff/tof_depth.toml, with release 1.2's
+limits and goals, so a chip on either memory speed takes the same hardened
+block (specification, section 10.8). The RTL, the function (bit-exact
+against the model), the rate of two pixels per core cycle, the latency in
+cycles, the pins, pin order, outline, SRAM places and M8 and M9 supply
+straps are those of release 1.2. The block is laid out again from synthesis
+at 0.8333 ns on release 1.2's floorplan, with a clock tree whose gate-feeding
+buffers sit below their gates, and the recovery stage of release 1.1
+follows the route. Releases 1.0, 1.1 and 1.2 are built from their release
+commits, as section "Older releases" describes.
 
 ![Routed layout](doc/layout.png)
 
-The layout above is release 1.2, the routed and recovered design of record
-017, built from a clean checkout of commit c07c6e0 and built again, equal,
-from one of commit 762a09d for the sign-off runs: nine SRAMs in a row along
-the south edge, paired back to back, the streams' pins along the north edge
-and the register port on the west.
+The layout above is release 1.3, the routed and recovered design of record
+018, built from a clean checkout of commit 4c5ded9 and taken from that
+build for the sign-off runs: nine SRAMs in a row along the south edge,
+paired back to back, the streams' pins along the north edge and the
+register port on the west. runs/018_units_placed.png shows its placed
+registers by unit.
 
 ## Targets and results
 
-Each figure names its run. The figures of release 1.2 are from record 017,
-the whole sign-off run of signoff/tof_depth.toml with `--record` on a clean
-checkout of commit 762a09d, whose layout inputs are those of commit c07c6e0
-(the RTL, constraints and flow did not change between them), and from the
-project's own checks on the same build. The run with `--release` on the same
-build follows the record (section "What is closed and what is open").
-Timing rests on the typical-only SRAM model with a 10% derate, and every
-SRAM figure is an estimate.
+Each figure names its run. The figures of release 1.3 are from record 018:
+the whole sign-off runs of signoff/tof_depth_1200.toml and
+signoff/tof_depth.toml with `--record` on a clean checkout of commit
+bc11e95, whose layout inputs are those of commit 731e6fa, and the
+project's own checks on the same build (`make -j 2 signoff`). The runs
+with `--release` on the same build follow the record (section "What is
+closed and what is open"). Timing rests on the typical-only SRAM model with
+a 10% derate, and every SRAM figure is an estimate.
 
-| Target | Required | Measured | Run | State |
-|---|---|---|---|---|
-| Sustained input | 1990 pixels per 1000 cycles, lowest over the ready-sink runs | 2,000 (workload 2,000) | record 017, sign-off goals | met |
-| `s_pixel_tready` with both sinks ready | high inside every frame of equal height | high in all ready-sink runs, the N2 case included | record 017, sign-off bench | met |
-| Latency of a frame's last outputs | 54 x H + 2,000 cycles | at most 23,376 of 27,920 (480 rows) | record 017, sign-off bench | met |
-| Bench against the model | bit-exact, 12 runs | 12 of 12 runs pass, 16 of 16 items | record 017, sign-off design and bench | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20) | record 017, sign-off mutants | met |
-| Mutants in the row queue | every one caught | 12 of 12 | `make mutants-queue` | met |
-| Coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches | record 017, sign-off coverage | met |
-| Setup at SS, func and shift | at least +20 ps | func +24.0 ps, shift +6,030 ps | record 017, sign-off slack | met |
-| Hold at FF, func and shift | at least +5 ps | +9.1 ps in both modes | record 017, sign-off slack | met |
-| Hold buffers | at most 1,100 | 600 | record 017, `make check-hold-buffers` (no sign-off figure counts them) | met (own check) |
-| Standard-cell power at full load, TT | at most 7.603 mW | 7.220 mW | record 017, sign-off goals | met |
-| Standard-cell leakage at TT | at most 0.093 mW | 0.0279 mW | record 017, sign-off goals | met |
-| Clock skew, port skew, clock slew | sign-off limits | clock skew 47.9 ps; port skew 31.7 ps of 46.9 at SS; clock slew 29.9 ps of 60 | record 017, sign-off clocks | met |
-| Floorplan of release 1.1 | pins, pin order, outline, M8 and M9 unchanged | 0 changes on pins, pin order, outline, M8 and M9 | record 017, sign-off frozen | met |
-| Outline | at most 28,485 um2 | 28,484 um2 (238.68 x 119.34 um) | record 017, sign-off goals | met |
-| Placed cells | about 56,000, within 10% | 56,337 (+0.6%) | record 017, `make check-size` | met |
-| SLVT share | at most 32% | 1.0% routed (RVT 84.4%, LVT 14.5%) | record 017, `make check-vt` | met |
-| Static IR drop | at most 3% per rail | VDD 2.12% (14.8 mV), VSS 2.16% (15.1 mV) | record 017, sign-off ir | met (estimate) |
-| Idle power | at most 15% of full load (cells) | 13.8% (1.054 of 7.637 mW) | record 017, scripts/power.py | met (estimate) |
-| Quarter-load power | at most 40% of full load | 33.9% (3.882 of 11.438 mW) | record 017, scripts/power.py | met (estimate) |
-| DRC and LVS | sign-off | drc 0 violations on the 58 windows of its draw (27,226 markers in the 12 stock classes); LVS pass | record 017, sign-off drc and lvs | met |
-| DRC over the die | at least 90% of the 288 windows judged | 182 of 288 (63.2%) over six seeds, no marker outside the stock classes | record 017, `make drc-coverage` | not met (open) |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, power with activity | 6 of 6 committed views equal the rebuilt ones; `make check-views` passes, port arcs within 0.6 ps | record 017, sign-off rebuilt, `make check-views` | met |
+The targets of the 1200 MHz grade are the specification's (section 10.8)
+and signoff/tof_depth_1200.limits.toml's; those of the 1066.67 MHz grade are
+release 1.0's limits with release 1.2's goals, on the same layout.
+
+| Target | 1200 MHz: required | 1200 MHz: measured | 1066.67 MHz: required | 1066.67 MHz: measured | Run | State |
+|---|---|---|---|---|---|---|
+| Sustained input, lowest over the ready-sink runs | 1,990 pixels per 1,000 cycles | 2,000 | 1,990 | not finished at this commit | record 018, sign-off goals | met at 1200 MHz |
+| Bench against the model, bit-exact | 12 runs | 12 of 12, 16 of 16 items | 12 runs | not finished at this commit | record 018, sign-off bench | met at 1200 MHz |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 90% | the same | not finished at this commit | record 018, sign-off mutants | met at 1200 MHz |
+| Coverage | 90% of lines and branches | 99.7%, 98.7% | the same | not finished at this commit | record 018, sign-off coverage | met at 1200 MHz |
+| Setup at SS, func | at least +17 ps | +21.3 ps | at least +20 ps | not finished at this commit | record 018, sign-off slack and goals | met at 1200 MHz |
+| Setup at SS, shift | at least +17 ps | +5,985 ps | at least +20 ps | not finished at this commit | record 018, sign-off slack and goals | met at 1200 MHz |
+| Hold at FF, func and shift | at least +5 ps | +9.8 ps | at least +5 ps | not finished at this commit | record 018, sign-off slack and goals | met at 1200 MHz |
+| Standard-cell power at full load, TT | at most 8.542 mW | 8.203 mW | at most 7.603 mW | not finished at this commit | record 018, sign-off goals | met at 1200 MHz |
+| Standard-cell leakage at TT | at most 0.093 mW | 0.0366 mW | at most 0.093 mW | not finished at this commit | record 018, sign-off goals | met at 1200 MHz |
+| Clock skew, port skew at SS, clock slew at TT | sign-off limits (port skew 41.7 ps) | 45.0 ps; 28.6 ps; 39.2 ps of 60 | sign-off limits (port skew 46.9 ps) | not finished at this commit | record 018, sign-off clocks | met at 1200 MHz |
+| Frozen floorplan of release 1.2 | pins, pin order, outline, M8 and M9 unchanged | 0 changes | the same | not finished at this commit | record 018, sign-off frozen | met at 1200 MHz |
+| Outline | at most 28,485 um2 | 28,484 um2 | at most 28,485 um2 | 28,484 um2 | record 018, sign-off goals | met |
+| Static IR drop | at most 3% per rail | VDD 2.37% (16.6 mV), VSS 2.42% (17 mV) | at most 3% per rail | not finished at this commit | record 018, sign-off ir | met (estimate) at 1200 MHz |
+| DRC and LVS | sign-off | drc 0 violations in 58 windows; LVS pass | sign-off | not finished at this commit | record 018, sign-off drc and lvs | met at 1200 MHz |
+| DRC over the die | at least 90% of 288 windows | 182 of 288 (63.2%) over six seeds, no marker outside the stock classes | the same layout |  | record 018, `make drc-coverage` | not met (open) |
+| Hold buffers | at most 1,100 | 612 | at most 1,100 | 612 | record 018, `make check-hold-buffers` (no sign-off figure counts them) | met (own check) |
+| Idle power | at most 15% of full load (cells) | 14.1% (1.227 of 8.676 mW) | at most 15% | 14.2% (1.100 of 7.719 mW) | record 018, scripts/power.py, `make views` | met (estimate) |
+| Quarter-load power | at most 40% of full load | 34.2% (4.431 of 12.959 mW) | at most 40% | 34.2% (3.945 of 11.520 mW) | record 018, scripts/power.py, `make views` | met (estimate) |
+| SLVT share | at most 32% | 1.9% (RVT 79.4%, LVT 18.7%) | the same layout |  | record 018, `make check-vt` | met |
+| Placed cells | about 56,200, within 10% | 56,234 (+0.1%) | the same layout |  | record 018, `make check-size` | met |
+| Scan flush and four-state outputs | every chain; control outputs known | 16 chains flushed; 7 of 7 outputs | the same | the same | record 018, `make checks` | met |
+| Hand-off views | LEF, Liberty SS and FF, SDC of both clocks, power at both clocks | 8 of 8 committed views equal the rebuilt ones; `make check-views` passes, port arcs within 0.8 ps | the same |  | record 018, sign-off rebuilt, `make check-views` | met |
 
 The drop is judged with each SRAM at its typical Liberty's power plus the
-specification's 1.5 mW, 21.7 mW for the nine, as the sign-off command takes
-them.
+specification's 1.5 mW at 1066.67 MHz, or 1.69 mW at 1200 MHz, as the
+sign-off command takes them.
 
-The planned size is counted after placement and before the clock tree. It
-was corrected once, from the first estimate to the size of the design with
-the lane count at its lower bound of 24, as review fault R8 requires. The
-densifier and the spot tracker hold 673 placed cells more than in release
-1.0, within the change's budget of about 2,000, since the guide fetch of
-the densifier's row buffers, which the queue replaces, goes. The specification (section
-11) breaks the measured size down by unit and by cell class.
+The planned size is counted after placement and before the clock tree.
+Release 1.3 plans it anew from its trial, the RTL of release 1.2 placed at
+0.8333 ns (specification, section 11).
 
 | Size | Cells | Run |
 |---|---|---|
 | First estimate | about 52,000 placed | the plan, before the first synthesis |
 | Corrected plan | about 56,000 placed, within 10% | specification, section 11, from the layout of commit 4ef13a8 (56,018 placed) |
 | Release 1.0 | 55,326 placed; 58,747 routed, with 1,616 clock-tree and 2,055 hold buffers | record 015 |
-| Release 1.2 | 56,337 placed; 58,226 routed, with 1,355 clock-tree and 600 hold buffers | record 017, `make check-size` |
+| Release 1.2 | 56,337 placed; 58,226 routed, with 1,355 clock-tree and 600 hold buffers | record 017 |
+| Plan of release 1.3 | about 56,200 placed, within 10% | record 018, the placed trial (56,234) |
+| Release 1.3 | 56,234 placed; 57,470 routed, with 1,134 clock-tree and 612 hold buffers | record 018, `make check-size` |
+
+## Release 1.3 beside 1.2
+
+The table sets release 1.3 beside release 1.2 (record 017, the layout of
+commit c07c6e0) at both clocks. Release 1.2 was signed off at 1066.67 MHz
+only; its figures at 1200 MHz are not measured.
+
+| Figure | 1.2 at 1066.67 MHz | 1.3 at 1200 MHz | 1.3 at 1066.67 MHz |
+|---|---|---|---|
+| Input stops with both sinks ready (N2 case) | never | never | never |
+| Lowest input rate over the ready-sink runs | 2,000 | 2,000 | not finished |
+| Placed cells | 56,337 | 56,234 | 56,234 |
+| Routed standard cells | 58,226 | 57,470 | 57,470 |
+| Clock-tree buffers | 1,355 | 1,134 | 1,134 |
+| Hold buffers | 600 | 612 | 612 |
+| Setup at SS, func | +24.0 ps | +21.3 ps | not finished |
+| Hold at FF, func | +9.1 ps | +9.8 ps | not finished |
+| Standard-cell power at full load, TT, sign-off | 7.220 mW | 8.203 mW | not finished |
+| Standard-cell leakage at TT, sign-off | 0.0279 mW | 0.0366 mW | not finished |
+| Idle over full load, cells | 13.8% | 14.1% | 14.2% |
+| Quarter over full load | 33.9% | 34.2% | 34.2% |
+| SLVT share | 1.0% | 1.9% | 1.9% |
+| Clock skew, port skew, clock slew | 47.9 ps, 31.7 ps, 29.9 ps | 45.0 ps, 28.6 ps, 39.2 ps | not finished |
+| Static IR drop, VDD and VSS | 2.12%, 2.16% | 2.37% (16.6 mV), 2.42% (17 mV) | not finished |
 
 ## Release 1.2 beside 1.1 and 1.0
+
+Kept from release 1.2's README, for comparison.
 
 The table sets the figures of release 1.2 beside those of release 1.1 (record
 016, the layout of commit 87af141) and release 1.0 (record 015, commit
@@ -111,12 +144,23 @@ The input rates of releases 1.0 and 1.1 are those of their RTL (commit
 
 ## Older releases
 
-Release 1.0 is the layout of commit 76c6e87, and release 1.1 is that layout
-after the recovery, from commit 87af141. Each is built from its own checkout
-with that commit's Makefile, configuration and views. The commits below are
-those of the releases' records (015 and 016). They add only documents and
-the sign-off record to the layout commits, so a run with `--release` can
-compare its figures.
+Each release is built from its own checkout with that commit's Makefile,
+configuration and views, and is checked against the lock of its own time:
+the limits and bench that its commit holds. Release 1.2 is the layout of
+commit c07c6e0; its release commit 78fa6e7 adds only documents and the
+sign-off record, so a run with `--release` can compare its figures. Release
+1.0 is the layout of commit 76c6e87, and release 1.1 is that layout after
+the recovery, from commit 87af141; the commits below are those of their
+records (015 and 016).
+
+    # Release 1.2: layout in build/recovery/final/, views in build/views/
+    git clone REPOSITORY tof_depth-1.2
+    git -C tof_depth-1.2 checkout 78fa6e7
+    cd tof_depth-1.2
+    make recovery
+    make views check-views
+    make signoff
+    make signoff SIGNOFF_ARGS=--release
 
     # Release 1.0: layout in build/flow/final/, views in build/views/
     git clone REPOSITORY tof_depth-1.0
@@ -137,24 +181,23 @@ compare its figures.
     make signoff SIGNOFF_CONFIGS=tof_depth-recovery
     make signoff SIGNOFF_CONFIGS=tof_depth-recovery SIGNOFF_ARGS=--release
 
-On main, release 1.1's configuration (signoff/tof_depth-recovery.toml) and
-views (views/1.1/) are gone, and views/ holds release 1.2's views. Release
-1.1's layout is kept only as the cut that the frozen check of release 1.2
-starts from, signoff/tof_depth_1.1_frozen.def, written by `make
-frozen-start` and checked against a rebuilt 1.1 layout by `make
-check-frozen-start FROZEN_FROM=../tof_depth-1.1/build/recovery/final/tof_depth.def`.
-A clean checkout of commit dd95645 built both layouts again with `make
-recovery` beside the sign-off runs of record 017 (release 1.0 at 58,747
-routed cells, release 1.1 at 547 hold buffers, as their records state), and
-`make check-frozen-start` found the committed cut equal to the cut of that
-rebuilt release 1.1. Their sign-off runs were not repeated then.
+On main, the configurations of releases 1.0 to 1.2 judge release 1.3's
+layout: signoff/tof_depth.toml does so at 1066.67 MHz with release 1.2's
+goals, and views/ holds release 1.3's views. Release 1.2's layout is kept
+only as the cut that the frozen check of release 1.3 starts from,
+signoff/tof_depth_1.2_frozen.def, written by `make frozen-start` and checked
+against a rebuilt 1.2 layout by `make check-frozen-start
+FROZEN_FROM=../tof_depth-1.2/build/recovery/final/tof_depth.def`. A clean
+checkout of commit 78fa6e7 built that layout again with `make recovery`
+(58,226 routed cells, as record 017 states), and `make check-frozen-start`
+found the committed cut equal to the cut of it (commit 4828524); its
+sign-off runs were not repeated then.
 
-Releases 1.0 and 1.1 carry a known weakness that release 1.2 removes: with a
-measured spot row near the top of a frame and the next ones far below, the
-input stops for thousands of cycles although both sinks are ready (review
-fault N2), and the latency bound of their specification, 40 x H + 2,000
-cycles, is exceeded with clustered spots (rows at 2 and 477 of a 480-row
-frame need about 23,400 cycles after the frame's last beat against 21,200).
+Releases 1.0 and 1.1 carry a known weakness that release 1.2 removed: with
+a measured spot row near the top of a frame and the next ones far below,
+the input stops for thousands of cycles although both sinks are ready
+(review fault N2), and the latency bound of their specification, 40 x H +
+2,000 cycles, is exceeded with clustered spots.
 
 ## What is closed and what is open
 
@@ -162,70 +205,74 @@ Closed: the specification (doc/specification.rst) with its interface
 (doc/interface.rst), review table (doc/design_review.rst) and integration
 notes (doc/integration.rst), the bit-exact reference model (model/) with the
 row queue model, the full RTL (rtl/), the self-checking bench (tb/) and its
-unit benches, the constraints by mode (constraints/), and the flow from
-synthesis to a routed and recovered GDS and the hand-off views (flow/), with
-scan chains cut from a walk along the clock tree, an early-clocked SRAM row
-and stream input gate, clock gates behind gates, timing repair at both
-corners, an ECO stage on the extracted layout that also restores port
-buffers, and the recovery stage of threshold voltage and hold buffers.
+unit benches, the constraints by mode with one period per speed grade
+(constraints/), and the flow from synthesis to a routed and recovered GDS
+and the hand-off views (flow/), with scan chains cut from a walk along the
+clock tree, an early-clocked SRAM row and stream input gate, clock gates
+behind gates with their gate-feeding buffers below them, timing repair at
+both corners, an ECO stage on the extracted layout that also restores port
+buffers, the recovery stage of threshold voltage and hold buffers, and a
+slew repair after it.
 
-Release 1.2 is signed off. On a clean checkout of commit 762a09d, the
-whole sign-off run with `--record` gave SIGNOFF PASS with 30 checks (record
-017, figures in runs/signoff.csv from commit 5276fb4), and the run with
-`--release` on the same build, at commit 62e299e, gave SIGNOFF PASS with 31
-checks, the record's among them, the frozen table and all nine goals met.
-The hand-off views pass the rebuilt check and `make check-views`. Two
-items stay open below: the drc coverage of the die, which is not met, and
-the hold-buffer bound, which is met (600) but judged only by the own check,
-since no sign-off figure counts hold buffers.
+Release 1.3 is signed off at 1200 MHz. On a clean checkout of commit
+bc11e95 (the layout inputs of commit 731e6fa), the whole sign-off run of
+signoff/tof_depth_1200.toml with `--record` gave SIGNOFF PASS with 29
+checks, lock, antenna, levels, faults and record not applicable (record
+018, figures in runs/signoff.csv), all nine goals met and the frozen table
+of release 1.2's floorplan held. The whole run of signoff/tof_depth.toml
+at 1066.67 MHz with `--record` on the same build had not ended when this
+commit was made, and the runs with `--release` follow it; until then the
+1066.67 MHz grade is judged by the own checks at its clock and is not
+signed off.
+The hand-off views pass the rebuilt check and `make check-views`.
 
-Review fault N2 is closed, and faults Q1 to Q4 of the row queue's plan are
-closed with the runs that the review table names. The project's own checks
-pass on the recovered netlist: the scan flush of the 16 chains, the
-four-state check of the control outputs, Vt mix, size, hold buffers and
-power.
+Review faults S1, S2, S4, S5 and S6 of the 1200 MHz plan are closed with
+the runs that the review table names; S3 is held for x and y and not for z
+(below). The project's own checks pass on the recovered netlist at both
+clocks: the scan flush of the 16 chains, the four-state check of the
+control outputs, Vt mix, size, hold buffers and power (idle 14.1% and 14.2%
+of full load, quarter load 34.2%).
 
 Open, and listed here as weaknesses:
 
+- The CORDIC's add-subtracts are not all parallel-prefix adders, as review
+  fault S3's fix asks. Synthesis builds each with a carry network that
+  follows the timing and offers no option that picks a form: x and y have
+  full-adder chains in the early bits and a prefix network above them, and
+  z is a chain of full adders. No CORDIC endpoint fails at any stage (the
+  z paths had +37.8 ps at placement and the worst CORDIC endpoint +16.7 ps
+  after the tree), so no adder was written by hand in the RTL, which the
+  freeze would have needed a failing endpoint to allow (record 018,
+  sections 1 and 3).
 - No figure of the sign-off command counts hold buffers, so the bound of
-  1,100 stands in signoff/pending as a `tool:` row and `make
-  check-hold-buffers` judges it (600 hold buffers).
-- Four mutants survive the bench, each argued equivalent from the RTL
-  (record 017, section 8): the depth scaler's first valid bit without its
-  reset, which copies a valid that is low through a reset of two cycles or
-  more; a guide word popped with no next word ready; a redundant term of
-  the tracker's trailer load, these three as in releases 1.0 and 1.1; and
-  the writer's guide-valid bit in the enable of its control clock, which is
-  high only while an element waits in the writer's y stage, whose valid bit
-  is a term of the same enable (a probe of that in a scratch copy held in
-  the 19 runs of `make sim`, and fired on the workload run once weakened).
+  1,100 stands in signoff/pending as a `tool:` row for both configurations
+  and `make check-hold-buffers` judges it (612 hold buffers). The rows were
+  tried again on the runs of record 018; no figure was found.
 - The drc check's coverage of the die stays under the 90% of windows
-  asked for: 182 of 288 windows (63.2%) over six seeds, with no marker
-  outside the stock classes (record 017, section 7). The draw falls seldom
-  on the window rows over the SRAMs; 1.0 and 1.1 missed it too, with 21
-  and six seeds.
-- The rtl check's proof of record 017 leaves 255 of 48,398 compare points,
-  the densifier's interpolation numerator first among them, to 20,000
-  random cycles, so it is not a full proof there.
-- The bench's runs take 129 s together, over the 40 s that the
-  sign-off command advises, so its gate-level and mutant checks are slow.
+  asked for: 182 of 288 windows (63.2%) over the six seeds of releases 1.1
+  and 1.2, with no marker outside the stock classes (record 018, section 8).
+  The draw falls seldom on the window rows over the SRAM row, which hold 82
+  of the 106 windows never judged; it is the fourth release that misses it.
+- The runs of record 018 were made in a clean checkout outside the
+  working folder, where the sign-off command finds no lock to compare and
+  judges its lock check N/A; `signoff lock` in the working checkout passes.
+- The flow's multicycle on `scan_en` (8 core cycles for setup) rests on the
+  test procedure, which changes scan enable only while both clocks run at
+  the shift period; sign-off's shift mode times those paths at 10 ns, and
+  no testbench asserts the procedure.
+- Four mutants survive the bench, each argued equivalent from the RTL
+  (record 017, section 8), as in release 1.2, whose RTL release 1.3 keeps.
+- The rtl check's proof leaves compare points to random cycles, so it is
+  not a full proof there (record 018, section 6).
+- The bench's runs take more than the 40 s that the sign-off command
+  advises, so its gate-level and mutant checks are slow.
 - The queue depth and latency bound rest on the row queue model, which
-  times the densifier at the grid level with allowances for the write-back,
-  the load and the output pipe. The bench's slowest case measured 23,376
-  cycles against the bound of 27,920 at 480 rows.
-- The retention of queued rows under a stalled sink is argued for `LANES` =
-  24 only (specification, section 7.7).
+  times the densifier at the grid level with allowances, as in release 1.2.
 - The power, drop and SRAM timing figures rest on the typical-only SRAM
   model, so they are estimates.
-
-RTL freeze of release 1.2 is declared at commit 74a68f8 (RTL of commit
-86e87c1). Two changes followed, each for a reason named in its commit.
-Commit 0b2dad0 deepens the row queue from ten to twelve entries, because the
-model of section 7.6 of the specification finds nine entries waiting at
-worst, which left a margin of one. Commit c07c6e0 reads the queue's head
-through a multiplexer of its twelve slots, because the equivalence proof of
-CI stopped on a read by the four-bit pointer that can pass the end of the
-slots.
+- `make check-frozen-start` was run on a rebuild of release 1.2 when the
+  cut was made (commit 4828524), not again for record 018; the sign-off
+  runs' frozen check compares the layout with the committed cut.
 
 ## Building and testing
 
@@ -233,32 +280,40 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, `signoff run signoff/tof_depth.toml --only
-lock,design,bench,coverage,mutants`, synthesis, floorplan and placement with
-the checks that fail on an unconstrained endpoint, an unmatched constraint,
-an illegal macro or an unconnected supply, the equivalence proof of the
-placed netlist against the RTL with its failing case (a read past the end
-of an array, which stops the proof), `signoff run --early` on the placed
-DEF, the floorplan and scan check (scripts/check_floorplan.py) with its
-failing case, and the failing cases of the drc coverage report, the
-hold-buffer count and the frozen start.
+It runs the check that each speed grade's period is set in one place
+(`make check-grades`) with its failing case, the model's tests, `signoff
+run signoff/tof_depth_1200.toml --only lock,design,bench,coverage,mutants`
+(the bench at 0.8333 ns), the bench again at 0.9375 ns (`make bench-1066`),
+synthesis, floorplan and placement with the checks that fail on an
+unconstrained endpoint, an unmatched constraint, an illegal macro or an
+unconnected supply, the equivalence proof of the placed netlist against the
+RTL with its failing case (a read past the end of an array, which stops the
+proof), `signoff run --early` on the placed DEF, the floorplan and scan
+check (scripts/check_floorplan.py) with its failing case, the failing cases
+of the drc coverage report and the hold-buffer count, and the row queue's
+own mutants.
 
 Other targets: `make sim` (the twelve bench runs), `make regression` (480-row
-scenes), `make mutants-queue` (the row queue's own mutants), `make final`
-(routed database and GDS), `make recovery` (the recovered layout, release
-1.2's, in build/recovery/final/), `make views` and `make check-views`
-(hand-off views of the recovered layout with the power figures and their
-activity), `make views-commit` (renews the abstract, models and constraints
-kept in views/), `make signoff` (the sign-off command whole, then the own
-checks on the recovered netlist; `SIGNOFF_ARGS=--record` or
-`SIGNOFF_ARGS=--release` passes a flag to the sign-off command), `make
-checks` (scan flush, four-state outputs, Vt mix, power), `make check-size`,
-`make check-hold-buffers`, `make leakage` (leakage of the routed and the
-recovered layout at SS and TT), `make frozen-start` and `make
-check-frozen-start`, and `make drc-coverage` (the drc check alone over
-several seeds, with the windows that they judge together). The layout
-stages are redone when their inputs' content or the thread count
-(LAYOUT_THREADS, 6 by default) changes.
+scenes), `make final` (routed database and GDS), `make recovery` (the
+recovered layout, after the recovery and the slew repair, in
+build/recovery/final/), `make views` and `make check-views` (hand-off views
+of the recovered layout with the power figures at both clocks and their
+activity), `make views-commit` (renews the abstract, models, constraints
+and power reports kept in views/), `make signoff` (the sign-off command
+whole for both configurations, then the own checks on the recovered netlist
+at each configuration's clock; `make -j 2 signoff` runs the two side by
+side; `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release` passes a flag to
+the sign-off command), `make checks` (scan flush, four-state outputs, Vt
+mix, power), `make check-size`, `make check-hold-buffers`, `make leakage`,
+`make frozen-start` and `make check-frozen-start` (which need a rebuilt
+release 1.2, section "Older releases"), `make drc-coverage` (the drc check
+alone over several seeds, with the windows that they judge together), and
+the tables of record 018: `make endpoint-table` (setup endpoints by unit and
+endpoint class), `make stage-timing` (each stage under the flow's and
+sign-off's constraints), `make clock-skew`, `make clock-trunk`, `make
+congestion-map` and `make picture-units`. `GRADE=1066` runs the bench and
+the own checks at 1066.67 MHz. The layout stages are redone when their
+inputs' content or the thread count (LAYOUT_THREADS, 6 by default) changes.
 
 Needed tools: the sign-off command `signoff`, which is the project's sign-off
 (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
@@ -275,10 +330,11 @@ tool-specific command of the project lives.
 | tb/ | top-level bench, unit benches, cell models for simulation |
 | model/ | bit-exact reference model, scene and case generator, row queue model |
 | tests/cases/ | generated bench cases and the own checks' failing cases |
-| constraints/ | SDC by mode: func, shift, and the flow's |
+| designs/ | design description of the 1200 MHz grade, written from design.json by scripts/grade_design.py |
+| constraints/ | SDC by mode (func, shift, the flow's) and the period of each speed grade |
 | flow/ | floorplan, power grid, scan, clock, routing, recovery and view scripts and settings |
-| views/ | abstract, timing models and constraints of the recovered block, written by `make views` |
+| views/ | abstract, timing models, constraints of both grades and power reports of the recovered block, written by `make views` |
 | scripts/ | own checks |
-| signoff/ | sign-off configuration, locked limits, release 1.1's floorplan cut, open items |
+| signoff/ | sign-off configurations of both grades, locked limits, release 1.2's floorplan cut, open items |
 | runs/ | table of runs and records of the deciding ones |
 | tools/ | tool-specific commands, versions and steps |
