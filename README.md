@@ -26,8 +26,9 @@ commits, as section "Older releases" describes.
 ![Routed layout](doc/layout.png)
 
 The layout above is release 1.3, the routed and recovered design of record
-018, built from a clean checkout of commit 4c5ded9 and taken from that
-build for the sign-off runs: nine SRAMs in a row along the south edge,
+018, built in a clean checkout of commit 4c5ded9 and finished by the slew
+repair stage once that checkout was brought forward, without local
+changes, to commit 731e6fa; the sign-off runs read that build: nine SRAMs in a row along the south edge,
 paired back to back, the streams' pins along the north edge and the
 register port on the west. runs/018_units_placed.png shows its placed
 registers by unit.
