@@ -214,22 +214,21 @@ below.
    S1   serious   The plan's power bar is spent before any   The bar is release 1.1's 7.603 mW with only  Record 018: the power goal of
                   logic is added, since release 1.2's 7.220  its switching part (7.510 mW) scaled to 1200 the sign-off runs, 8.203 mW of
                   mW at 1066.67 MHz reads about 8.12 mW at   MHz and its leakage (0.093 mW) kept, 8.542   8.542 at 1200 MHz
-                  1200 MHz                                   mW. A stage is split only where the trial    (tof_depth_1200) and the goal
-                                                             shows a failing endpoint, and the power of   of 7.603 mW at 1066.67 MHz in
-                                                             each change is read at placement             the run of tof_depth; no stage
-                                                                                                          was added, so the 0.43 mW
-                                                                                                          reserved for added stages was
-                                                                                                          not spent; the clock tree's
-                                                                                                          power was cut in three attempts
-                                                                                                          (record 018, section 4)
+                  1200 MHz                                   mW. A stage is split only where the trial    (tof_depth_1200) and 7.312 mW
+                                                             shows a failing endpoint, and the power of   of 7.603 at 1066.67 MHz
+                                                             each change is read at placement             (tof_depth); no stage was
+                                                                                                          added, so the 0.43 mW reserved
+                                                                                                          for added stages was not spent;
+                                                                                                          the clock tree's power was cut
+                                                                                                          in three attempts (record 018,
+                                                                                                          section 4)
    S2   moderate  A leakage bar raised with the clock, and   Leakage stays at most 0.093 mW. The          Goals of tof_depth and
                   no power goal at 1066.67 MHz, let a layout configuration at 1066.67 MHz keeps the goals tof_depth_1200 in the sign-off
                   pass both grades while it fails the bars   of release 1.2: 7.603 mW, 0.093 mW of        runs of record 018: leakage
-                  of release 1.2                             leakage, 1,990 pixels per 1,000 cycles,      0.0366 mW of 0.093 at 1200 MHz,
-                                                             setup at least +20 ps and hold at least +5   and the goals of release 1.2 at
-                                                             ps                                           1066.67 MHz in the run of
-                                                                                                          tof_depth (record 018, section
-                                                                                                          6)
+                  of release 1.2                             leakage, 1,990 pixels per 1,000 cycles,      0.0366 mW of 0.093 at 1200 MHz
+                                                             setup at least +20 ps and hold at least +5   and 0.0366 mW at 1066.67 MHz,
+                                                             ps                                           with the goals of release 1.2
+                                                                                                          met at 1066.67 MHz (tof_depth)
    S3   serious   A sign-select lookahead cannot shorten a   One iteration per stage, with                Record 018, sections 1 and 3:
                   CORDIC stage of one iteration, because the parallel-prefix adders written in the RTL or synthesis builds each
                   stage's time is spent in its 23-bit carry  chosen by synthesis                          add-subtract with a carry

@@ -392,8 +392,16 @@ cycles, so it is not a full proof there. The signoff command notes that
 nothing fails under the pending row for hold buffers, which stays, since no
 figure of the run counts hold buffers (section 11).
 
-``tof_depth`` (1066.67 MHz): the whole run with ``--record`` follows on
-the same build; it had not ended when this record was first committed.
+``tof_depth`` (1066.67 MHz, release 1.0's limits and release 1.2's goals):
+SIGNOFF PASS, 29 checks passed; lock, antenna, levels, faults, record not applicable.
+Setup at SS +125.5 ps in func (u_peak_detector.newest[19]$_DFF_P_/QN to u_peak_detector.peak_valid[1]$_SDFF_PP0_/D),
++5,985 ps in shift; hold at FF +9.8 ps; standard-cell power at full
+load 7.312 mW of 7.603 (clock 2.723, sequential 3.417, combinational
+1.173); leakage 0.0366 mW of 0.093; lowest input rate
+2,000; clock skew 45.0 ps, port skew 28.6 ps of 46.9, clock slew
+39.2 ps; static drop VDD 2.12% (14.8 mV), VSS 2.16% (15.1 mV);
+mutants 93.3% and 90%; goals 9 of 9 met; frozen
+pass.
 
 7. Own checks and views
 =======================
@@ -519,24 +527,23 @@ release 1.2 was signed off at 1066.67 MHz only.
    Figure                                         1.2 at 1066.67 MHz       1.3 at 1200 MHz              1.3 at 1066.67 MHz
    ============================================== ======================== ============================ ============================
    Input stops with both sinks ready (N2 case)    never                    never                        never
-   Lowest input rate over the ready-sink runs     2,000                    2,000                        not finished
+   Lowest input rate over the ready-sink runs     2,000                    2,000                        2,000
    Placed cells                                   56,337                   56,234                       56,234
    Routed standard cells                          58,226                   57,470                       57,470
    Clock-tree buffers                             1,355                    1,134                        1,134
    Hold buffers                                   600                      612                          612
-   Setup at SS, func                              +24.0 ps                 +21.3 ps                     not finished
-   Hold at FF, func                               +9.1 ps                  +9.8 ps                      not finished
-   Standard-cell power at full load, TT, sign-off 7.220 mW                 8.203 mW                     not finished
-   Standard-cell leakage at TT, sign-off          0.0279 mW                0.0366 mW                    not finished
+   Setup at SS, func                              +24.0 ps                 +21.3 ps                     +125.5 ps
+   Hold at FF, func                               +9.1 ps                  +9.8 ps                      +9.8 ps
+   Standard-cell power at full load, TT, sign-off 7.220 mW                 8.203 mW                     7.312 mW
+   Standard-cell leakage at TT, sign-off          0.0279 mW                0.0366 mW                    0.0366 mW
    Idle over full load, cells                     13.8%                    14.1%                        14.2%
    Quarter over full load                         33.9%                    34.2%                        34.2%
    SLVT share                                     1.0%                     1.9%                         1.9%
-   Clock skew, port skew, clock slew              47.9 ps, 31.7 ps, 29.9   45.0 ps, 28.6 ps, 39.2 ps    not finished
+   Clock skew, port skew, clock slew              47.9 ps, 31.7 ps, 29.9   45.0 ps, 28.6 ps, 39.2 ps    45.0 ps, 28.6 ps, 39.2 ps
                                                   ps
-   Static IR drop, VDD and VSS                    2.12%, 2.16%             2.37% (16.6 mV), 2.42% (17   not finished
-                                                                           mV)
+   Static IR drop, VDD and VSS                    2.12%, 2.16%             2.37% (16.6 mV), 2.42% (17   2.12% (14.8 mV), 2.16% (15.1
+                                                                           mV)                          mV)
    ============================================== ======================== ============================ ============================
-
 
 11. What failed or was not run
 ==============================
@@ -569,6 +576,9 @@ release 1.2 was signed off at 1066.67 MHz only.
 - The placed trial's power at 1200 MHz was not read in this record's runs;
   the power of the changes that the plan reserved (review fault S1) was not
   spent, since no stage was added.
+- The runs with ``--release`` were not made before this record was
+  committed: the run of ``tof_depth_1200`` follows it on the same build,
+  and the run of ``tof_depth`` has not been run.
 - ``make check-frozen-start`` was not run again for this record; the sign-off
   runs' frozen check compares the layout with the committed cut.
 - The flow's multicycle on ``scan_en`` rests on the test procedure, which no

@@ -4,21 +4,21 @@ tof_depth,bench_idle_start_ns,382
 tof_depth,bench_pixels_per_kcycle,2000
 tof_depth,bench_traffic_end_ns,38782
 tof_depth,bench_traffic_start_ns,383
-tof_depth,cell_area_um2,10202.8
-tof_depth,cell_leakage_mw,0.0279426
-tof_depth,cell_power_mw,7.22012
+tof_depth,cell_area_um2,10178.1
+tof_depth,cell_leakage_mw,0.0365771
+tof_depth,cell_power_mw,7.31248
 tof_depth,core_area_um2,26956.1
 tof_depth,die_area_um2,28484.1
 tof_depth,excepted_endpoints,464
 tof_depth,exceptions,6
-tof_depth,hold_slack_ns,0.009148
+tof_depth,hold_slack_ns,0.009811
 tof_depth,max_delays_ns,10.9375
 tof_depth,period_ns,0.9375
-tof_depth,power_mw,28.9594
-tof_depth,setup_slack_ns,0.023975
-tof_depth,synth_cells,53639
+tof_depth,power_mw,29.0551
+tof_depth,setup_slack_ns,0.125525
+tof_depth,synth_cells,53691
 tof_depth,timed_endpoints,65785
-tof_depth,wire_length_um,397509
+tof_depth,wire_length_um,390453
 tof_depth-recovery,bench_idle_end_ns,6006
 tof_depth-recovery,bench_idle_start_ns,382
 tof_depth-recovery,bench_pixels_per_kcycle,2000
