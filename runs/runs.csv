@@ -53,3 +53,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization,res
 018_gatebufs,global_route,9.6,0.0,8.3,0,,58362,10255.6,0.619,no overflow; tightest area 97% at (50.2; 47.9) um above the SRAM row; list memory to guide strip channel 48% mean; 86% at most (make congestion-map)
 018_gatebufs,recovery,18.2,0.0,9.9,0,0,57470,10178.1,0.616,sign-off --only slack +21.3 ps setup; +9.8 ps hold; --only power 8.203 mW; idle 14.2% at 1066.67 MHz; 14.1% at 1200 MHz; first whole run failed electrical: 436 ps slew at a scan input behind a hold buffer of the recovery's last repair (limit 320)
 018_gatebufs,slew_repair,18.2,0.0,9.9,0,0,57470,10178.1,0.616,commit 731e6fa: the hold buffer moved from RVT to SLVT; no wire changed; 0 pins over 310 ps
+018_record,signoff,21.3,,9.8,0,0,57470,10178.1,0.616,kept (release 1.3): tof_depth_1200 with --record on a clean checkout of commit bc11e95 (layout inputs of 731e6fa): SIGNOFF PASS; 29 checks; goals 9 of 9; cell power 8.203 mW; leakage 0.0366 mW; frozen 0 changes; 612 hold buffers (own check)
+018_record,signoff_1066,125.5,,9.8,0,0,57470,10178.1,0.616,tof_depth (1066.67 MHz; release 1.2's goals) with --record on the same build: SIGNOFF PASS; 29 checks; goals 9 of 9; cell power 7.312 mW of 7.603; leakage 0.0366 mW
