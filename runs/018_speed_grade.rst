@@ -442,6 +442,13 @@ section 7.2 of the integration notes says.
 8. Drc over the die
 ===================
 
+(The frozen start. A clean checkout of commit 78fa6e7 built release 1.2's
+layout again with ``make recovery`` beside the runs of this record: 58,226
+routed cells and the flow's -18.0 ps of section 2, as before. ``make
+check-frozen-start`` found signoff/tof_depth_1.2_frozen.def equal to the cut
+of that layout, and ``make check-frozen-start-bad`` failed its moved pin,
+as it must.)
+
 The drc check alone ran on the release layout for the six seeds of
 releases 1.1 and 1.2, ``make drc-coverage DRC_SEEDS="1 2 3 6 9 10"
 DRC_JOBS=6``, each seed with its own ``--out`` folder, side by side on one
@@ -579,8 +586,6 @@ release 1.2 was signed off at 1066.67 MHz only.
 - The runs with ``--release`` were not made before this record was
   committed: the run of ``tof_depth_1200`` follows it on the same build,
   and the run of ``tof_depth`` has not been run.
-- ``make check-frozen-start`` was not run again for this record; the sign-off
-  runs' frozen check compares the layout with the committed cut.
 - The flow's multicycle on ``scan_en`` rests on the test procedure, which no
   testbench asserts (section 2).
 - The stage table's recovered row was timed before the slew repair, which

@@ -191,8 +191,9 @@ against a rebuilt 1.2 layout by `make check-frozen-start
 FROZEN_FROM=../tof_depth-1.2/build/recovery/final/tof_depth.def`. A clean
 checkout of commit 78fa6e7 built that layout again with `make recovery`
 (58,226 routed cells, as record 017 states), and `make check-frozen-start`
-found the committed cut equal to the cut of it (commit 4828524); its
-sign-off runs were not repeated then.
+found the committed cut equal to the cut of it, when the cut was made
+(commit 4828524) and again beside the runs of record 018; its sign-off runs
+were not repeated.
 
 Releases 1.0 and 1.1 carry a known weakness that release 1.2 removed: with
 a measured spot row near the top of a frame and the next ones far below,
@@ -272,9 +273,6 @@ Open, and listed here as weaknesses:
   times the densifier at the grid level with allowances, as in release 1.2.
 - The power, drop and SRAM timing figures rest on the typical-only SRAM
   model, so they are estimates.
-- `make check-frozen-start` was run on a rebuild of release 1.2 when the
-  cut was made (commit 4828524), not again for record 018; the sign-off
-  runs' frozen check compares the layout with the committed cut.
 
 ## Building and testing
 
