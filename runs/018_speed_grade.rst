@@ -439,15 +439,15 @@ timing applied and the model did not (-5,287 against 546 ps of setup); the
 models' constraints now leave out the flow's exceptions on ``scan_en``, as
 section 7.2 of the integration notes says.
 
-8. Drc over the die
-===================
-
-(The frozen start. A clean checkout of commit 78fa6e7 built release 1.2's
+The frozen start. A clean checkout of commit 78fa6e7 built release 1.2's
 layout again with ``make recovery`` beside the runs of this record: 58,226
 routed cells and the flow's -18.0 ps of section 2, as before. ``make
 check-frozen-start`` found signoff/tof_depth_1.2_frozen.def equal to the cut
 of that layout, and ``make check-frozen-start-bad`` failed its moved pin,
-as it must.)
+as it must.
+
+8. Drc over the die
+===================
 
 The drc check alone ran on the release layout for the six seeds of
 releases 1.1 and 1.2, ``make drc-coverage DRC_SEEDS="1 2 3 6 9 10"
