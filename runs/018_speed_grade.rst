@@ -583,9 +583,9 @@ release 1.2 was signed off at 1066.67 MHz only.
 - The placed trial's power at 1200 MHz was not read in this record's runs;
   the power of the changes that the plan reserved (review fault S1) was not
   spent, since no stage was added.
-- The runs with ``--release`` were not made before this record was
-  committed: the run of ``tof_depth_1200`` follows it on the same build,
-  and the run of ``tof_depth`` has not been run.
+- Of the runs with ``--release``, the run of ``tof_depth_1200`` on the same
+  build at commit 95d3b57 gave SIGNOFF PASS (30 checks, the record's
+  22 of 22 figures within 2%); the run of ``tof_depth`` was not run.
 - The flow's multicycle on ``scan_en`` rests on the test procedure, which no
   testbench asserts (section 2).
 - The stage table's recovered row was timed before the slew repair, which

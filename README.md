@@ -224,9 +224,10 @@ same build gave SIGNOFF PASS with 29 checks; in both, lock, antenna,
 levels, faults and record were not applicable (record 018, figures in
 runs/signoff.csv), all nine goals were met and the frozen table of release
 1.2's floorplan held. The runs with `--release` on that build follow the
-record: the run of signoff/tof_depth_1200.toml with `--release` was
-started on that build after this commit, and the run of
-signoff/tof_depth.toml with `--release` has not been run yet.
+record: the run of signoff/tof_depth_1200.toml with `--release` at
+commit 95d3b57 gave SIGNOFF PASS with 30 checks, the record's among
+them (22 of 22 figures within 2%), lock, antenna, levels, faults not applicable; the run of
+signoff/tof_depth.toml with `--release` has not been run.
 The hand-off views pass the rebuilt check and `make check-views`.
 
 Review faults S1, S2, S4, S5 and S6 of the 1200 MHz plan are closed with
