@@ -582,6 +582,7 @@ check-views-bad: $(VIEWS_SLOW)
 # ----------------------------------------------------------------------------
 
 include tools/sim.mk
+include tools/unit.mk
 
 .PHONY: sim regression test-model bench bench-1066 ci
 

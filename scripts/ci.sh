@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Each step runs even after a failure, and the closing line counts them
-steps=(check-grades check-grades-bad test-model bench bench-1066 place equivalence equivalence-bad early check-floorplan check-floorplan-bad drc-coverage-bad
+steps=(check-grades check-grades-bad test-model unit bench bench-1066 place equivalence equivalence-bad early check-floorplan check-floorplan-bad drc-coverage-bad
        check-hold-buffers-bad mutants-queue)
 passed=0
 failed=0
