@@ -101,8 +101,8 @@ The second set of cases is listed below. Each held for the plan.
                   configuration                              and the staging copy is frozen in the same   already waiting)
                                                              cycle as ``ENABLE`` rises
    S6   moderate  A register reset changes the staging copy  The staging copy is not reset at once. The   ``test=reg_reset`` (reset in
-                  while the core captures it                 register side stays silent for four cycles   mid-handshake) and the
-                                                             and then loads the defaults                  register-side unit test
+                  while the core captures it                 register side stays silent for three         mid-handshake) and the
+                                                             cycles and then loads the defaults           register-side unit test
    ==== ========= ========================================== ============================================ ===============================
 
 4. Review of the changed architecture

@@ -62,8 +62,8 @@ unless a table names another release.
 ---------------------------------------
 
 The stream backpressure is specified in "tof_depth Depth Processor:
-Specification", section 9.3. With both sinks ready and frames of equal
-height, ``s_pixel_tready`` stays high from the first beat of a frame to
+Specification", section 9.3. With ``ENABLE`` high, both sinks ready and
+frames of equal height, ``s_pixel_tready`` stays high from the first beat of a frame to
 its last. In releases 1.0 and 1.1 it could fall inside a frame for about 20
 rows although both sinks were ready, when spot rows followed closely after a
 tall band (review fault N2). The densifier queues the spot rows that wait
@@ -77,7 +77,9 @@ below:
   guide ring, the spot tracker's write-back or the densifier's row queue is
   full,
 - at the first beat of a frame, while the trailing work of the frame two
-  before it is still running.
+  before it is still running,
+- for one cycle at a frame's last beat, when the source paused before that
+  beat and the next frame could not start at once.
 
 The last dense beat and the trailer of a frame of H rows leave within
 54 x H + 2,000 core cycles after the later of its own last beat and the
@@ -174,6 +176,12 @@ the block resets synchronously, so a reset takes effect only while its clock
 runs. A reset pin must be held low for at least two cycles of its domain's
 clock. Either domain can be reset alone, and the behaviour is stated in
 "tof_depth Depth Processor: Specification", section 10.
+
+Until the core clock has run through a core reset, ``ERRORS`` bits 1 to 3 and
+the registers 0x10 to 0x13 may show any value, and software clears ``ERRORS``
+after that reset. A commit written before the core clock runs waits with
+``STATUS.COMMIT_BUSY`` set and is applied once the core has been reset with
+its clock running.
 
 4. Port timing
 ==============

@@ -60,8 +60,9 @@ A requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 on a rising ``reg_clk`` edge and raises ``reg_ack`` for exactly the following
 cycle, with ``reg_rdata`` valid in that cycle for a read. A write takes effect
 on the sampling edge. The next request may start in the cycle after the
-acknowledge. During a register reset, and for four cycles after it, ``reg_ack``
-stays low and requests wait. Each reset pin must be held low for at least two
+acknowledge. ``reg_ack`` stays low during a register reset and for three
+``reg_clk`` cycles after the domain leaves reset (the third rising edge after
+``reg_rst_n`` rises), so a request that waited is acknowledged in the fourth. Each reset pin must be held low for at least two
 cycles of its domain's clock. Every access completes within seven ``reg_clk``
 cycles of the end of a register reset, whatever the core domain does. Reads of
 unlisted addresses return 0 and writes to them are ignored. ``reg_rdata`` is 0
@@ -81,6 +82,8 @@ The registers are listed below. Fields not shown read as 0 and ignore writes.
    0x01   ``STATUS``             RO     0x0000_0000  bit 0 ``COMMIT_BUSY``
    0x02   ``ERRORS``             W1C    0x0000_0000  bit 0 ``COMMIT_REFUSED``; bit 1 ``ROW_LENGTH``;
                                                      bit 2 ``FRAME_SYNC``; bit 3 ``UNTRACKED``
+                                                     (a frame had an untracked peak, for
+                                                     capacity or for spacing)
    0x04   ``FRAME_HEIGHT``       RW     480          bits 8:0, rows per frame
    0x05   ``PEAK_THRESHOLD``     RW     256          bits 12:0, amplitude threshold
    0x06   ``MATCH_WINDOW``       RW     2            bits 1:0, match distance in pixels
@@ -89,15 +92,20 @@ The registers are listed below. Fields not shown read as 0 and ignore writes.
    0x09   ``GUIDE_SHIFT``        RW     9            bits 3:0, guide bin scale
    0x10   ``FRAME_COUNT``        RO     0            bits 15:0, frame number of the last snapshot
    0x11   ``SPOT_COUNT``         RO     0            bits 10:0, records of that frame
-   0x12   ``UNTRACKED_COUNT``    RO     0            bits 9:0, untracked peaks of that frame
+   0x12   ``UNTRACKED_COUNT``    RO     0            bits 9:0, untracked peaks of that frame,
+                                                     saturating at 1023
    0x13   ``LIST_COUNT``         RO     0            bits 9:0, entries of the list it wrote
    0x1F   ``VERSION``            RO     0x0001_0000  block version
    ====== ====================== ====== ============ =============================================
 
-The configuration registers (0x04 to 0x09) take effect only through a commit
-or a refresh (specification, section 10.4). ``ERRORS`` bits are sticky and
-cleared by writing 1. Bits 1 to 3 are set from the status snapshots. The status
-registers 0x10 to 0x13 show the last snapshot, which is at most one frame old.
+The configuration registers (0x04 to 0x09) take effect only through a commit,
+which freezes them into the staging copy. Every refresh fetches that copy
+again (specification, section 10.4). ``ERRORS`` bits are sticky and cleared by
+writing 1. Bits 1 to 3 are set from the status snapshots. The status registers
+0x10 to 0x13 show the last snapshot, which is at most one frame old. Until the
+core clock has run through a core reset, ``ERRORS`` bits 1 to 3 and the
+registers 0x10 to 0x13 may show any value, and software clears ``ERRORS``
+after that reset.
 
 4. Requests that meet
 =====================
@@ -109,12 +117,14 @@ The outcome of each case below is fixed.
    ================================================ ==============================================
    Case                                             Outcome
    ================================================ ==============================================
-   Register write while a commit is in flight       The register changes; the staging copy does
-                                                    not, so the write applies at the next commit
+   Register write after a commit's freeze, while    The register changes; the staging copy does
+   it is in flight                                  not, so the write applies at the next commit
    Commit while ``COMMIT_BUSY`` is set              Refused: ``ERRORS.COMMIT_REFUSED`` is set and
-                                                    nothing else changes
+                                                    nothing else changes; the ``ENABLE`` bit of
+                                                    the same write takes effect
    Commit while a refresh handshake runs            Accepted: the staging copy is frozen when the
-                                                    refresh ends, and the commit follows it
+                                                    refresh ends, with the register writes made
+                                                    until then, and the commit follows it
    ``COMMIT`` and ``ENABLE`` in one write           The staging copy is frozen first, so the first
                                                     frame uses the committed values
    Commit handshake ends as a frame starts          The frame uses the copy captured before its

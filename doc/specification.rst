@@ -713,11 +713,17 @@ between frames. Once a frame has started it continues to its last beat even if
   only while an output sink holds ``tready`` low.
 - At the first beat of a frame, the trailing work of the frame two before it
   is still running.
+- For one cycle at a frame's last beat, when the source paused before that
+  beat and the next frame could not start at once (``ENABLE`` low, its
+  refresh running, or the case above). Ready is registered, so while the
+  beat before the last is taken the block cannot tell whether the last beat
+  follows in the next cycle. No beat is lost.
 
 By the bound of section 9.2, the last case needs the tail of the frame two
 before to outlast the frame between, which never happens for frames of equal
-height (54 x H + 2,000 < 320 x H for every H of at least 16). With both sinks
-always ready and frames of equal height, ``s_pixel_tready`` therefore stays high,
+height (54 x H + 2,000 < 320 x H for every H of at least 16). With ``ENABLE``
+high, both sinks always ready and frames of equal height, ``s_pixel_tready``
+therefore stays high,
 and the row queue holds at most 8 of its 12 entries (section 7.6).
 
 9.4 Unit latency
@@ -832,7 +838,9 @@ to the register side is not changed.
 A register reset returns every register to its default and clears the sticky
 errors. ``ENABLE`` is 0 after it, so the core finishes the frame in progress with
 the configuration it holds, and then idles. The register port stays silent
-(``reg_ack`` low) for four ``reg_clk`` cycles after the reset ends. The staging
+(``reg_ack`` low) during the reset and for three ``reg_clk`` cycles after the
+domain leaves reset (the third rising edge after ``reg_rst_n`` rises), so a
+request that waited is acknowledged in the fourth. The staging
 copy is not reset at once: it keeps its value until the quiet period has ended
 and both ``acknowledge`` and the synchronized ``request`` are low, and then
 takes the default configuration, so a capture by the core that has begun reads
@@ -857,7 +865,8 @@ register side lowers ``acknowledge``. The staging copy does not change while
 ``CTRL.COMMIT`` sets ``STATUS.COMMIT_BUSY``. If no handshake is in progress
 it freezes the registers into the staging copy at once and raises the
 commit-pending level. If a refresh handshake is in progress, the freeze and the
-level wait until that handshake has ended. Commit-pending falls when
+level wait until that handshake has ended, so the frozen copy holds the
+register writes made until then. Commit-pending falls when
 ``acknowledge`` rises for the commit's fetch, so the core never sees it high
 after the fetch, and ``COMMIT_BUSY`` clears when ``acknowledge`` falls. A commit
 is refused, setting ``ERRORS.COMMIT_REFUSED`` and changing nothing else, only
