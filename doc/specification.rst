@@ -1026,13 +1026,22 @@ uncertainty and the setup of its register, about 450 ps from the pin. The
 tap combiner's sample registers clock about 20 ps before the mean arrival
 (section 10.7), and that lead comes out of the same time.
 
-The paths from ``scan_en`` are timed in the layout flow with 8 core cycles
-(6.67 ns) for setup, and their hold is checked at the launching edge.
+The two modes time the block as follows. The functional mode holds
+``scan_en`` at 0, so every scan flop loads its functional input and no path
+from ``scan_en`` is timed. The shift mode runs both clocks at 10 ns and
+leaves ``scan_en`` free. Every register is then clocked, those behind the
+clock gates included, and the functional and scan inputs of every flop are
+timed, as are the paths from ``scan_en`` to every scan flop's enable and
+every clock gate's test enable, with 30% of the period (3 ns) as input delay.
+A constant 1 on ``scan_en`` would make each gate's clock arc constant in the
+timer and leave the registers behind it without a clock.
+
+The layout flow times the paths from ``scan_en`` with 8 core cycles
+(6.67 ns) for setup, and checks their hold at the launching edge.
 ``scan_en`` is held low in functional operation and changes only while both
 clocks run at the shift period, where the shift mode allows 7 ns to the
-capturing edge (30% of the 10 ns period as input delay). Because the 8
-cycles stay inside those 7 ns, the layout does not count on more time than
-sign-off grants.
+capturing edge. Because the 8 cycles stay inside those 7 ns, the layout does
+not count on more time than sign-off grants.
 
 11. Size
 ========
