@@ -448,11 +448,10 @@ module spot_tracker_matcher
                 room[second.parity] <= room[second.parity] - 10'd1;
             end
 
-            if (frame_start) begin
-                untracked[frame_parity]      <= '0;
-                capacity_error[frame_parity] <= 1'b0;
-                spacing_error[frame_parity]  <= 1'b0;
-            end else if (untracked_spacing | untracked_capacity) begin
+            // The next frame can start in the cycle in which stage 2 decides
+            // the last peak of the frame before. The clear of the starting
+            // parity therefore follows the update instead of blocking it.
+            if (untracked_spacing | untracked_capacity) begin
                 if (untracked[second.parity] != 10'd1023) begin
                     untracked[second.parity] <= untracked[second.parity] + 10'd1;
                 end
@@ -462,6 +461,11 @@ module spot_tracker_matcher
                 if (untracked_spacing) begin
                     spacing_error[second.parity] <= 1'b1;
                 end
+            end
+            if (frame_start) begin
+                untracked[frame_parity]      <= '0;
+                capacity_error[frame_parity] <= 1'b0;
+                spacing_error[frame_parity]  <= 1'b0;
             end
         end
     end
