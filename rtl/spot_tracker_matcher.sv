@@ -442,10 +442,11 @@ module spot_tracker_matcher
             capacity_error <= '0;
             spacing_error  <= '0;
         end else begin
+            if (join_row | open_row) begin
+                room[second.parity] <= room[second.parity] - 10'd1;
+            end
             if (room_set) begin
                 room[room_parity] <= room_value;
-            end else if (join_row | open_row) begin
-                room[second.parity] <= room[second.parity] - 10'd1;
             end
 
             // The next frame can start in the cycle in which stage 2 decides
