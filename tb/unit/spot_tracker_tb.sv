@@ -31,6 +31,8 @@ module spot_tracker_tb #(
     int    dense_hold;
     int    queue_hold;
     int    seed;
+    bit    handover;
+    int    handovers;
     int    errors;
     longint cycle;
 
@@ -638,6 +640,12 @@ module spot_tracker_tb #(
                 end
                 status_index++;
             end
+
+            // Frame starts that meet an untracked peak of the frame before in stage 2
+            if (frame_start && (dut.matcher.untracked_spacing || dut.matcher.untracked_capacity)
+                && (dut.matcher.second.parity != frame_parity)) begin
+                handovers++;
+            end
         end
     end
 
@@ -664,6 +672,7 @@ module spot_tracker_tb #(
         if (!$value$plusargs("bad=%s", bad)) begin
             bad = "";
         end
+        handover = $test$plusargs("handover");
         if ($value$plusargs("seed=%d", seed)) begin
             void'($urandom(seed));
         end
@@ -736,11 +745,15 @@ module spot_tracker_tb #(
         if (marker_count != frame_count) fail($sformatf("%0d of %0d frame ends", marker_count, frame_count));
         if (busy != 2'b00) fail("still busy");
         if ((queue_hold > 0) && (held_full_cycles == 0)) fail("the queue never held the input");
+        if (handover && (handovers == 0)) fail("no frame started as an untracked peak of the frame before was decided");
         if ((bad != "") && (bad != "queue_ready")) fail($sformatf("unknown bad input %s", bad));
 
         $display("%0d frames, %0d spot words, %0d queued rows, %0d entries, %0d lookups, %0d loads, %0d cycles, %0d cycles of frame start held, %0d cycles of queue full, %0d of them with the input held",
                  frame_count, spot_index, row_index - marker_count, entry_next, lookup_count, load_index, cycle,
                  start_waits, queue_full_cycles, held_full_cycles);
+        if (handover) begin
+            $display("%0d frame starts met an untracked peak of the frame before", handovers);
+        end
         if (errors == 0) begin
             $display("1 passed, 0 failed");
         end else begin

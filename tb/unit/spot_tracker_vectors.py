@@ -265,7 +265,24 @@ def scene_limits(rng):
     return frames
 
 
-SCENES = {'basic': scene_basic, 'shrink': scene_shrink, 'full': scene_full, 'limits': scene_limits}
+def scene_handover(rng):
+    """Frames back to back whose last peak, on row H - 3, is untracked as the
+    next frame starts: for spacing below a full row at H = 24, and for
+    capacity in that row at H = 22. Its column steps along the end of the
+    row, so that some frame start falls in the cycle that decides it."""
+    frames = []
+    for x in range(606, 638):
+        for height in (24, 22):
+            rows = {16: [20 + 25 * k for k in range(LANES)], height - 3: [x]}
+            frames.append(dict(height=height, window=1, peaks=grid_peaks(rows, height, rng)))
+    return frames
+
+
+SCENES = {'basic': scene_basic, 'shrink': scene_shrink, 'full': scene_full, 'limits': scene_limits,
+          'handover': scene_handover}
+
+# Scenes built for a lane count of their own
+SCENE_LANES = {'handover': 24}
 
 
 # ----------------------------------------------------------------------------
@@ -338,8 +355,8 @@ def main():
     parser.add_argument('--out', default=os.path.join(os.path.dirname(__file__), 'spot_tracker_vectors'))
     parser.add_argument('--lanes', type=int, default=LANES)
     args = parser.parse_args()
-    globals()['LANES'] = args.lanes
     for name, scene in SCENES.items():
+        globals()['LANES'] = SCENE_LANES.get(name, args.lanes)
         build(name, scene(random.Random(name)), args.out)
 
 
