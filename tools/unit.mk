@@ -12,7 +12,8 @@ UNIT_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
 
 # A run names its bench, the bench's parameters, its plusargs and the line
 # that the bench prints when it passes. Each run has a build of its own.
-UNIT_RUNS := register_file spot_tracker_basic spot_tracker_full spot_tracker_limits spot_tracker_shrink
+UNIT_RUNS := register_file spot_tracker_basic spot_tracker_full spot_tracker_limits spot_tracker_shrink \
+             spot_tracker_handover
 
 UNIT_BENCH_register_file := register_file
 UNIT_PASS_register_file  := ^PASS register_file_tb
@@ -25,6 +26,9 @@ UNIT_BENCH_spot_tracker_limits := spot_tracker
 UNIT_ARGS_spot_tracker_limits  := +vectors=tb/unit/spot_tracker_vectors/limits
 UNIT_BENCH_spot_tracker_shrink := spot_tracker
 UNIT_ARGS_spot_tracker_shrink  := +vectors=tb/unit/spot_tracker_vectors/shrink
+UNIT_BENCH_spot_tracker_handover  := spot_tracker
+UNIT_PARAMS_spot_tracker_handover := -GLANES=24
+UNIT_ARGS_spot_tracker_handover   := +vectors=tb/unit/spot_tracker_vectors/handover +handover
 UNIT_PASS_spot_tracker         := ^1 passed, 0 failed
 
 # ----------------------------------------------------------------------------
