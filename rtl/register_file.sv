@@ -126,8 +126,12 @@ module register_file
     logic write_errors;
     logic write_config;
     logic commit_request;
+    logic commit_busy;
     logic commit_accept;
     logic commit_refused;
+    logic commit_waiting;
+    logic handshake_idle;
+    logic commit_freeze;
 
     assign access       = reg_req & ~reg_ack & port_open;
     assign write_access = access & reg_write;
@@ -135,10 +139,15 @@ module register_file
     assign write_errors = write_access & (reg_addr == ADDR_ERRORS);
     assign write_config = write_access & (reg_addr >= ADDR_FRAME_HEIGHT) & (reg_addr <= ADDR_GUIDE_SHIFT);
 
-    // Commit is refused while one is pending or a fetch is under way
+    // Commit is refused only while COMMIT_BUSY is set. A commit that meets
+    // a fetch waits, and freezes the registers once both handshake levels are
+    // low, so the fetch under way keeps a stable staging copy.
     assign commit_request = write_ctrl & reg_wdata[1];
-    assign commit_accept  = commit_request & ~commit_pending_level & ~cfg_request_sync & ~cfg_ack_level;
-    assign commit_refused = commit_request & ~commit_accept;
+    assign commit_busy    = commit_waiting | commit_pending_level;
+    assign commit_accept  = commit_request & ~commit_busy;
+    assign commit_refused = commit_request & commit_busy;
+    assign handshake_idle = ~cfg_request_sync & ~cfg_ack_level;
+    assign commit_freeze  = (commit_accept | commit_waiting) & handshake_idle;
 
     // ------------------------------------------------------------------------
     // Control register
@@ -239,7 +248,7 @@ module register_file
     logic [3:0]  staged_guide_shift;
     logic [18:0] divisor;
 
-    assign freeze = commit_accept | quiet_ending;
+    assign freeze = commit_freeze | quiet_ending;
 
     clock_gate staging_gate (
         .clk       (reg_clk),
@@ -322,12 +331,22 @@ module register_file
     // Configuration handshake
     // ------------------------------------------------------------------------
 
+    always_ff @(posedge reg_clk) begin
+        if (reg_rst) begin
+            commit_waiting <= 1'b0;
+        end else if (commit_freeze) begin
+            commit_waiting <= 1'b0;
+        end else if (commit_accept) begin
+            commit_waiting <= 1'b1;
+        end
+    end
+
     // Commit pending falls a cycle ahead of the acknowledge, so the core never
     // sees the acknowledge low while the pending level is still high
     always_ff @(posedge reg_clk) begin
         if (reg_rst) begin
             commit_pending_level <= 1'b0;
-        end else if (commit_accept) begin
+        end else if (commit_freeze) begin
             commit_pending_level <= 1'b1;
         end else if (cfg_ack_level & ~cfg_request_sync) begin
             commit_pending_level <= 1'b0;
@@ -422,7 +441,7 @@ module register_file
         read_value = '0;
         case (reg_addr)
             ADDR_CTRL:            read_value[0]     = enable_level;
-            ADDR_STATUS:          read_value[0]     = commit_pending_level;
+            ADDR_STATUS:          read_value[0]     = commit_busy;
             ADDR_ERRORS:          read_value[3:0]   = errors;
             ADDR_FRAME_HEIGHT:    read_value[8:0]   = frame_height;
             ADDR_PEAK_THRESHOLD:  read_value[12:0]  = peak_threshold;

@@ -14,15 +14,26 @@ module register_file_tb;
     // ------------------------------------------------------------------------
 
     // Core clock at 938 ps, register clock at 5 ns with an offset, so the
-    // two drift against each other
-    logic core_clk = 1'b0;
-    logic reg_clk  = 1'b0;
+    // two drift against each other. The core clock stays off until the first
+    // test starts it.
+    logic core_clk      = 1'b0;
+    logic reg_clk       = 1'b0;
+    logic core_clock_on = 1'b0;
 
-    always #469 core_clk = ~core_clk;
+    initial begin
+        wait (core_clock_on);
+        forever #469 core_clk = ~core_clk;
+    end
 
     initial begin
         #1733;
         forever #2500 reg_clk = ~reg_clk;
+    end
+
+    int reg_cycle = 0;
+
+    always @(posedge reg_clk) begin
+        reg_cycle++;
     end
 
     logic core_rst_n = 1'b0;
@@ -280,6 +291,9 @@ module register_file_tb;
 
     int last_access_wait;
 
+    // Register cycle whose rising edge sampled the last access
+    int last_ack_cycle;
+
     task automatic access(input logic write, input logic [7:0] address, input logic [31:0] data,
                           output logic [31:0] read_data);
         int waited;
@@ -299,6 +313,7 @@ module register_file_tb;
         end while (!reg_ack);
         read_data        = reg_rdata;
         last_access_wait = waited;
+        last_ack_cycle   = reg_cycle;
         reg_req          = 1'b0;
         reg_write        = 1'b0;
         reg_addr         = 8'($urandom());
@@ -315,8 +330,9 @@ module register_file_tb;
         do begin
             @(negedge reg_clk);
         end while (!reg_ack);
-        reg_req   = 1'b0;
-        reg_write = 1'b0;
+        last_ack_cycle = reg_cycle;
+        reg_req        = 1'b0;
+        reg_write      = 1'b0;
     endtask
 
     task automatic write_register(input logic [7:0] address, input logic [31:0] data);
@@ -502,6 +518,46 @@ module register_file_tb;
         end
     endtask
 
+    // Writes CTRL.COMMIT, ENABLE kept, so that it is sampled at the rising edge
+    // of the given register cycle, and tells whether a handshake level was up
+    task automatic commit_at(input int cycle, output logic met);
+        @(negedge reg_clk);
+        if (reg_cycle >= cycle) begin
+            fail($sformatf("commit due in cycle %0d, now %0d", cycle, reg_cycle));
+        end
+        while (reg_cycle < cycle - 1) @(negedge reg_clk);
+        met = registers.cfg_request_sync | cfg_ack_level;
+        write_now(ADDR_CTRL, {30'd0, 1'b1, model_enable});
+        if (last_ack_cycle != cycle) begin
+            fail($sformatf("commit sampled in cycle %0d, expected %0d", last_ack_cycle, cycle));
+        end
+    endtask
+
+    // An accepted commit leaves ERRORS alone, and COMMIT_BUSY reads 1 until
+    // the core holds the committed configuration
+    task automatic check_commit_taken(input string what);
+        logic [31:0] data;
+        int          polls;
+        read_register(ADDR_ERRORS, data);
+        if (data !== {28'd0, model_errors}) begin
+            fail($sformatf("%s: ERRORS reads %h after the commit", what, data));
+            write_register(ADDR_ERRORS, data ^ {28'd0, model_errors});
+        end
+        read_register(ADDR_STATUS, data);
+        if (data !== 32'd1) begin
+            fail($sformatf("%s: STATUS reads %h after the commit", what, data));
+        end
+        polls = 0;
+        while (data[0] && polls < 200) begin
+            read_register(ADDR_STATUS, data);
+            polls++;
+        end
+        if (data[0]) begin
+            fail($sformatf("%s: COMMIT_BUSY stays set", what));
+        end
+        check_config(effective(model), what);
+    endtask
+
     // ------------------------------------------------------------------------
     // Monitors
     // ------------------------------------------------------------------------
@@ -534,6 +590,15 @@ module register_file_tb;
         end
         previous_cfg_ack <= cfg_ack_level;
         previous_staging <= staging;
+    end
+
+    // A commit freezes the staging copy only while both handshake levels are
+    // low. The freeze at the end of the quiet period is exempt.
+    always @(posedge reg_clk) begin
+        if (registers.freeze && !registers.quiet_ending
+            && (registers.cfg_request_sync || cfg_ack_level)) begin
+            fail("staging copy frozen during a configuration handshake");
+        end
     end
 
     // The snapshot holds while its request is up
@@ -628,12 +693,65 @@ module register_file_tb;
     // Tests
     // ------------------------------------------------------------------------
 
+    // Power-up with the core clock off: the register side is reset and a
+    // commit is written. The core's request level keeps its power-up value
+    // (+request_level, 1 by default) until the core clock runs and the core
+    // is reset. The commit waits with COMMIT_BUSY set and reaches the core
+    // before its first frame.
+    task automatic test_commit_before_core_clock();
+        logic [31:0] data;
+        int          request_level;
+        if (!$value$plusargs("request_level=%d", request_level)) begin
+            request_level = 1;
+        end
+        if (request_level != 0) begin
+            force crossing.cfg_request_level = 1'b1;
+        end
+        repeat (6) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        model_register_reset();
+        legal_configs.push_back(effective(DEFAULTS));
+        check_register(ADDR_STATUS);
+        write_register(ADDR_FRAME_HEIGHT, 32'd64);
+        write_register(ADDR_FILL_DEPTH, 32'd1234);
+        legal_configs.push_back(effective(model));
+        check_register(ADDR_STATUS);
+        write_register(ADDR_CTRL, 32'd3);
+        check_register(ADDR_ERRORS);
+        repeat (40) @(negedge reg_clk);
+        read_register(ADDR_STATUS, data);
+        if (data !== 32'd1) begin
+            fail($sformatf("STATUS reads %h with the core clock off", data));
+        end
+
+        // Clock on with the core reset pin low since power-up
+        core_clock_on = 1'b1;
+        while (!core_rst) @(negedge core_clk);
+        release crossing.cfg_request_level;
+        repeat (2) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        for (int waited = 0; !input_allowed && waited < 500; waited++) begin
+            @(negedge core_clk);
+        end
+        if (!input_allowed) begin
+            fail("input not allowed after the core reset");
+        end
+        check_config(effective(model), "first frame after the core clock starts");
+        wait_config_idle();
+        check_config(effective(model), "commit before the core clock runs");
+        check_register(ADDR_STATUS);
+        check_register(ADDR_ERRORS);
+    endtask
+
     task automatic test_reset_and_defaults();
         logic [31:0] data;
         int          cycle;
         int          ack_cycle;
 
-        // Power-up: both resets, then a request held from the first cycle
+        // Both resets, then a request held from the first cycle
+        @(negedge reg_clk);
+        core_rst_n = 1'b0;
+        reg_rst_n  = 1'b0;
         repeat (6) @(negedge reg_clk);
         core_rst_n = 1'b1;
         reg_rst_n  = 1'b1;
@@ -782,25 +900,17 @@ module register_file_tb;
         write_register(ADDR_ERRORS, 32'h0000_0001);
         check_register(ADDR_ERRORS);
 
-        // A commit while a refresh handshake is up
+        // A commit while a refresh handshake is up waits for it. The write
+        // made while the first commit was busy is in its copy.
         write_register(ADDR_CTRL, 32'd0);
         write_register(ADDR_CTRL, 32'd1);
         while (!registers.cfg_request_sync && !cfg_ack_level) @(negedge reg_clk);
         write_register(ADDR_FILL_DEPTH, 32'(second.fill_depth));
-        write_register(ADDR_CTRL, 32'd3);
-        model_errors[0] = 1'b1;
-        wait_config_idle();
-        check_config(effective(first), "commit refused during a refresh");
-        check_register(ADDR_ERRORS);
-        check_register(ADDR_STATUS);
-        write_register(ADDR_ERRORS, 32'h0000_0001);
-        check_register(ADDR_ERRORS);
-
-        // The register write in flight applies at the next commit
         legal_configs.push_back(effective(model));
         write_register(ADDR_CTRL, 32'd3);
+        check_commit_taken("commit during a refresh");
         wait_config_idle();
-        check_config(effective(model), "commit after refused ones");
+        check_register(ADDR_STATUS);
     endtask
 
     // A commit right after COMMIT_BUSY reads 0 is taken, and nothing else
@@ -828,23 +938,117 @@ module register_file_tb;
     endtask
 
     // A commit sampled in the first cycle that the register side sees a
-    // refresh request is refused
+    // refresh request waits for the refresh. A second commit while it waits
+    // is refused and fetches nothing.
     task automatic test_commit_at_request();
+        int fetches_before;
         write_register(ADDR_CTRL, 32'd0);
         wait_config_idle();
         write_register(ADDR_GUIDE_SHIFT, 32'(~model.guide_shift));
+        legal_configs.push_back(effective(model));
         write_register(ADDR_CTRL, 32'd1);
         while (!registers.cfg_request_sync) @(negedge reg_clk);
         write_now(ADDR_CTRL, 32'd3);
-        model_errors[0] = 1'b1;
-        wait_config_idle();
-        check_register(ADDR_ERRORS);
-        write_register(ADDR_ERRORS, 32'd1);
-        model_errors[0] = 1'b0;
-        legal_configs.push_back(effective(model));
         write_register(ADDR_CTRL, 32'd3);
+        model_errors[0] = 1'b1;
+        check_commit_taken("commit in the first cycle of a refresh request");
+        fetches_before = fetches;
         wait_config_idle();
-        check_config(effective(model), "commit after the refused one");
+        if (fetches != fetches_before) begin
+            fail("the refused commit was fetched");
+        end
+        write_register(ADDR_ERRORS, 32'd1);
+        check_register(ADDR_ERRORS);
+    endtask
+
+    // A commit in the cycle after commit-pending falls, with the acknowledge
+    // still up, waits for the acknowledge to fall and takes the write made
+    // while the first commit was busy
+    task automatic test_commit_at_release();
+        for (int i = 0; i < 4; i++) begin
+            write_register(ADDR_FILL_DEPTH, 32'($urandom()));
+            legal_configs.push_back(effective(model));
+            write_register(ADDR_CTRL, {30'd0, 1'b1, model_enable});
+            write_register(ADDR_FILL_DEPTH, 32'($urandom()));
+            legal_configs.push_back(effective(model));
+            while (commit_pending_level) @(negedge reg_clk);
+            if (!cfg_ack_level) begin
+                fail("acknowledge low when commit-pending fell");
+            end
+            write_now(ADDR_CTRL, {30'd0, 1'b1, model_enable});
+            check_commit_taken("commit as commit-pending falls");
+        end
+    endtask
+
+    // A commit sampled 2 to 8 register cycles after the write that raises
+    // ENABLE, from before the refresh request is seen to after it ends
+    task automatic test_commit_in_refresh();
+        logic met;
+        int   meetings;
+        meetings = 0;
+        for (int delay = 2; delay <= 8; delay++) begin
+            write_register(ADDR_CTRL, 32'd0);
+            wait_config_idle();
+            repeat (20) @(negedge reg_clk);
+            write_register(ADDR_FILL_DEPTH, 32'($urandom()));
+            legal_configs.push_back(effective(model));
+            write_register(ADDR_CTRL, 32'd1);
+            commit_at(last_ack_cycle + delay, met);
+            meetings += met;
+            check_commit_taken($sformatf("commit %0d cycles after ENABLE", delay));
+        end
+        if (meetings == 0) begin
+            fail("no commit met the refresh handshake");
+        end
+    endtask
+
+    // The same in the refresh after a core reset
+    task automatic test_commit_after_core_reset();
+        logic met;
+        int   meetings;
+        int   start;
+        meetings = 0;
+        for (int delay = 2; delay <= 14; delay++) begin
+            write_register(ADDR_FILL_DEPTH, 32'($urandom()));
+            legal_configs.push_back(effective(model));
+            core_reset_pulse($urandom_range(1, 4));
+            start = reg_cycle;
+            commit_at(start + delay, met);
+            meetings += met;
+            check_commit_taken($sformatf("commit %0d cycles after a core reset", delay));
+        end
+        if (meetings == 0) begin
+            fail("no commit met the refresh after a core reset");
+        end
+    endtask
+
+    // A register reset while the core holds a refresh request, which the
+    // register side takes up again after its quiet period, then a commit
+    // 8 to 30 cycles after the reset ends
+    task automatic test_commit_after_reg_reset();
+        logic met;
+        int   meetings;
+        int   start;
+        meetings = 0;
+        for (int delay = 8; delay <= 30; delay += 2) begin
+            write_register(ADDR_CTRL, 32'd0);
+            wait_config_idle();
+            commit_settings(random_settings(), 1'b1);
+            while (!registers.cfg_request_sync) @(negedge reg_clk);
+            legal_configs.push_back(effective(DEFAULTS));
+            reg_reset_pulse($urandom_range(1, 3));
+            model_register_reset();
+            while (reg_rst) @(negedge reg_clk);
+            start = reg_cycle;
+            write_register(ADDR_FILL_DEPTH, 32'($urandom()));
+            legal_configs.push_back(effective(model));
+            commit_at(start + delay, met);
+            meetings += met;
+            check_commit_taken($sformatf("commit %0d cycles after a register reset", delay));
+        end
+        if (meetings == 0) begin
+            fail("no commit met the refresh after a register reset");
+        end
     endtask
 
     // Clearing an error bit in the cycle that a snapshot raises it leaves it set
@@ -1120,6 +1324,8 @@ module register_file_tb;
     endtask
 
     initial begin
+        phase = "commit_before_core_clock";
+        test_commit_before_core_clock();
         phase = "reset_and_defaults";
         test_reset_and_defaults();
         phase = "enable_refresh";
@@ -1132,6 +1338,14 @@ module register_file_tb;
         test_commit_after_busy();
         phase = "commit_at_request";
         test_commit_at_request();
+        phase = "commit_at_release";
+        test_commit_at_release();
+        phase = "commit_in_refresh";
+        test_commit_in_refresh();
+        phase = "commit_after_core_reset";
+        test_commit_after_core_reset();
+        phase = "commit_after_reg_reset";
+        test_commit_after_reg_reset();
         phase = "error_clear_race";
         test_error_clear_race();
         phase = "commit_with_enable";
