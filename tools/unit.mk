@@ -12,10 +12,16 @@ UNIT_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
 
 # A run names its bench, the bench's parameters, its plusargs and the line
 # that the bench prints when it passes. Each run has a build of its own.
-UNIT_RUNS := register_file spot_tracker_basic spot_tracker_full spot_tracker_limits spot_tracker_shrink
+UNIT_RUNS := register_file register_file_request_low spot_tracker_basic spot_tracker_full \
+             spot_tracker_limits spot_tracker_shrink
 
-UNIT_BENCH_register_file := register_file
-UNIT_PASS_register_file  := ^PASS register_file_tb
+# The register bench powers up with the core clock off and the core's
+# request level at 1, or at 0 in the second run
+UNIT_BENCH_register_file             := register_file
+UNIT_ARGS_register_file              := +request_level=1
+UNIT_BENCH_register_file_request_low := register_file
+UNIT_ARGS_register_file_request_low  := +request_level=0
+UNIT_PASS_register_file              := ^PASS register_file_tb
 
 UNIT_BENCH_spot_tracker_basic  := spot_tracker
 UNIT_ARGS_spot_tracker_basic   := +vectors=tb/unit/spot_tracker_vectors/basic
