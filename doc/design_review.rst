@@ -136,12 +136,14 @@ The faults found are listed below.
                   lane 0 in consecutive cycles, and the      current on the first beat of the next frame
                   reload after the arbiter misses beat 0
    N5   moderate  A commit during a refresh was refused or   A commit is refused only while               ``test=reg_reset``, register
-                  not depending on synchronizer timing that  ``COMMIT_BUSY`` is set; during a refresh it  unit bench
-                  software cannot see                        waits for the refresh to end
+                  not depending on synchronizer timing that  ``COMMIT_BUSY`` is set; during a refresh it  unit bench (commits swept
+                  software cannot see                        waits for the refresh to end                 over refreshes and resets,
+                                                                                                          and made before the core
+                                                                                                          clock runs)
    N6   minor     A reset pulse shorter than a clock cycle   Reset pins must be held low for two cycles   Bench resets of two cycles
                   is not sampled at all                      of their clock (interface document)
-   N7   minor     At the end of the quiet period the staging Defaults are loaded once the quiet period    Register unit bench
-                  copy was both to take its defaults and to  has ended and both handshake levels are low
+   N7   minor     At the end of the quiet period the staging Defaults are loaded at the end of the quiet  Register unit bench
+                  copy was both to take its defaults and to  period, while ``acknowledge`` is still low
                   stay stable under a held request
    ==== ========= ========================================== ============================================ ===============================
 

@@ -841,10 +841,11 @@ the configuration it holds, and then idles. The register port stays silent
 (``reg_ack`` low) during the reset and for three ``reg_clk`` cycles after the
 domain leaves reset (the third rising edge after ``reg_rst_n`` rises), so a
 request that waited is acknowledged in the fourth. The staging
-copy is not reset at once: it keeps its value until the quiet period has ended
-and both ``acknowledge`` and the synchronized ``request`` are low, and then
-takes the default configuration, so a capture by the core that has begun reads
-a stable copy. A reset pin must be held low for at least two cycles of its
+copy is not reset at once: it keeps its value until the quiet period ends and
+then takes the default configuration. ``acknowledge`` is low from the reset on
+and rises only after that, so a capture by the core that has begun reads a
+stable copy, and a request that the core holds through the reset fetches the
+defaults. A reset pin must be held low for at least two cycles of its
 domain's clock.
 
 10.4 Configuration handshake
@@ -855,7 +856,8 @@ levels, each passed through a two-flop synchronizer: the core raises
 ``request``, the register side raises ``acknowledge``, the core captures the
 staging copy into the next configuration and lowers ``request``, and the
 register side lowers ``acknowledge``. The staging copy does not change while
-``acknowledge`` or the synchronized ``request`` is high. The core fetches
+``acknowledge`` is high, and a commit does not change it while the
+synchronized ``request`` is high either. The core fetches
 
 - a refresh, after every core reset and on every rise of the synchronized
   ``ENABLE``, before it raises ``s_pixel_tready``;
@@ -864,11 +866,14 @@ register side lowers ``acknowledge``. The staging copy does not change while
 
 ``CTRL.COMMIT`` sets ``STATUS.COMMIT_BUSY``. If no handshake is in progress
 it freezes the registers into the staging copy at once and raises the
-commit-pending level. If a refresh handshake is in progress, the freeze and the
-level wait until that handshake has ended, so the frozen copy holds the
-register writes made until then. Commit-pending falls when
-``acknowledge`` rises for the commit's fetch, so the core never sees it high
-after the fetch, and ``COMMIT_BUSY`` clears when ``acknowledge`` falls. A commit
+commit-pending level. If a handshake is in progress (a refresh, or the request
+level of a core that has not yet been reset with its clock running), the
+freeze and the level wait until ``acknowledge`` and the synchronized
+``request`` are both low, so the frozen copy holds the register writes made
+until then. Commit-pending falls once ``acknowledge`` is high for the commit's
+fetch and the synchronized ``request`` has fallen, that is once the core holds
+the copy, so the core never sees it high after the fetch. ``COMMIT_BUSY`` reads
+1 from the commit until commit-pending falls. A commit
 is refused, setting ``ERRORS.COMMIT_REFUSED`` and changing nothing else, only
 while ``COMMIT_BUSY`` is set, which software can read. A commit applies to the
 first frame whose first beat comes after its handshake. A write of ``CTRL`` with
