@@ -792,10 +792,11 @@ signoff-runs: $(SIGNOFF_NEEDS)
 signoff-checks: $(SIGNOFF_NEEDS)
 	@status=0; \
 	$(foreach config,$(SIGNOFF_CONFIGS),\
-	$(MAKE) --no-print-directory checks check-size check-hold-buffers GRADE=$(SIGNOFF_GRADE_$(config)) \
+	$(MAKE) --no-print-directory checks check-size check-hold-buffers check-scan-enable GRADE=$(SIGNOFF_GRADE_$(config)) \
 	    CHECK_NETLIST=$(SIGNOFF_FROM_$(config))/6_final.v \
 	    CHECK_DEF=$(SIGNOFF_FROM_$(config))/6_final.def CHECK_SPEF=$(SIGNOFF_FROM_$(config))/6_final.spef \
 	    SIZE_ROUTED_DEF=$(SIGNOFF_FROM_$(config))/6_final.def HOLD_DEF=$(SIGNOFF_FROM_$(config))/6_final.def \
+	    SCAN_TIMING_DEF=$(SIGNOFF_FROM_$(config))/6_final.def SCAN_TIMING_SPEF=$(SIGNOFF_FROM_$(config))/6_final.spef \
 	    CHECKS=$(SIGNOFF_CHECKS_$(config)) || status=1;) \
 	exit $$status
 
@@ -893,6 +894,43 @@ check-vt:
 
 check-vt-bad:
 	$(call EXPECT_FAILURE,check-vt VT_DEF=tests/cases/vt_bad/placed.def VT_REPORT=$(CHECKS)/vt_bad.rpt,SLVT cells are,$(CHECKS)/vt_bad.rpt)
+
+# ----------------------------------------------------------------------------
+# Shift mode: every register clocked, and the paths from scan_en timed
+# ----------------------------------------------------------------------------
+
+.PHONY: check-scan-enable check-scan-enable-bad
+
+# Setup at SS and hold at FF, in the open timer that the sign-off command
+# uses, on the routed DEF and its extracted parasitics
+SCAN_TIMING_DEF  ?= $(RECOVERY_RESULTS)/6_final.def
+SCAN_TIMING_SPEF ?= $(RECOVERY_RESULTS)/6_final.spef
+SCAN_TIMING_SDC  ?= $(call grade_mode_sdc,$(GRADE_LAYOUT),shift)
+SCAN_TIMING_WORK ?= $(CHECKS)/scan_enable
+
+check-scan-enable:
+	@mkdir -p $(SCAN_TIMING_WORK)
+	@rm -f $(SCAN_TIMING_WORK).rpt
+	@status=0; for run in SS:max FF:min; do \
+	    corner=$${run%%:*}; \
+	    liberty="$(call corner_liberty,SS)"; [ $$corner = FF ] && liberty="$(call corner_liberty,FF)"; \
+	    SCAN_TIMING_LIBERTY="$$liberty" SCAN_TIMING_LEF="$(CHECK_LEFS)" SCAN_TIMING_DEF=$(SCAN_TIMING_DEF) \
+	    SCAN_TIMING_SPEF=$(SCAN_TIMING_SPEF) SCAN_TIMING_SDC="$(SCAN_TIMING_SDC)" SCAN_TIMING_CORNER=$$corner \
+	    SCAN_TIMING_CHECK=$${run##*:} SCAN_TIMING_REPORT=$(SCAN_TIMING_WORK)/$$corner.rpt \
+	        openroad -no_init -no_splash -threads 4 -exit flow/scan_enable_timing.tcl \
+	        > $(SCAN_TIMING_WORK)/$$corner.log 2>&1 || status=1; \
+	    if [ ! -s $(SCAN_TIMING_WORK)/$$corner.rpt ]; then \
+	        tail -n 5 $(SCAN_TIMING_WORK)/$$corner.log; echo "FAIL: no report at $$corner" >> $(SCAN_TIMING_WORK).rpt; status=1; \
+	    else cat $(SCAN_TIMING_WORK)/$$corner.rpt >> $(SCAN_TIMING_WORK).rpt; fi; \
+	done; \
+	cat $(SCAN_TIMING_WORK).rpt; exit $$status
+
+# The shift mode with scan_en held at 1, as in release 1.3
+SCAN_ENABLE_BAD_SDC := tests/cases/scan_enable_bad/tof_depth_shift.sdc constraints/clocks.sdc constraints/ports.sdc \
+                       constraints/crossings.sdc
+
+check-scan-enable-bad:
+	$(call EXPECT_FAILURE,check-scan-enable SCAN_TIMING_SDC="$(SCAN_ENABLE_BAD_SDC)" SCAN_TIMING_WORK=$(CHECKS)/scan_enable_bad,register inputs are not timed,$(CHECKS)/scan_enable_bad.rpt)
 
 # ----------------------------------------------------------------------------
 # Hold buffers of the routed layout
