@@ -207,6 +207,10 @@ module spot_tracker
     logic [1:0]       capacity_error;
     logic [1:0]       spacing_error;
 
+    // Input holds
+    logic             matcher_hold;
+    logic             writer_hold;
+
     // ------------------------------------------------------------------------
     // Reader
     // ------------------------------------------------------------------------
@@ -333,7 +337,8 @@ module spot_tracker
         .untracked_even   (untracked_even),
         .untracked_odd    (untracked_odd),
         .capacity_error   (capacity_error),
-        .spacing_error    (spacing_error)
+        .spacing_error    (spacing_error),
+        .hold_input       (matcher_hold)
     );
 
     // ------------------------------------------------------------------------
@@ -493,9 +498,11 @@ module spot_tracker
         .status_untracked       (status_untracked),
         .status_list_count      (status_list_count),
         .status_errors          (status_errors),
-        .hold_input             (hold_input),
+        .hold_input             (writer_hold),
         .busy                   (busy)
     );
+
+    assign hold_input = matcher_hold | writer_hold;
 
     // ------------------------------------------------------------------------
     // List memory

@@ -87,7 +87,8 @@ module spot_tracker_matcher
     output logic [9:0]        untracked_even,
     output logic [9:0]        untracked_odd,
     output logic [1:0]        capacity_error,
-    output logic [1:0]        spacing_error
+    output logic [1:0]        spacing_error,
+    output logic              hold_input
 );
 
     // ------------------------------------------------------------------------
@@ -103,15 +104,19 @@ module spot_tracker_matcher
 
     // The tie rule of the detector allows one peak per beat, so one event a
     // cycle drains the queue. It still takes both peaks and a finished row in
-    // one cycle, in that order.
-    event_t     queue [4];
+    // one cycle, in that order. The queue is deep enough for the events that
+    // are already on their way when the matcher waits and holds the input.
+    localparam int QUEUE = 16;
+
+    event_t     queue [QUEUE];
     event_t     arrival [3];
     logic [2:0] arrival_valid;
-    logic [1:0] place [3];
-    logic [1:0] head;
-    logic [1:0] tail;
-    logic [2:0] level;
-    logic [2:0] pushes;
+    logic [3:0] place [3];
+    logic [3:0] head;
+    logic [3:0] tail;
+    logic [4:0] level;
+    logic [4:0] pushes;
+    logic       waiting;
     logic       pop;
     logic       control_clk;
 
@@ -121,18 +126,18 @@ module spot_tracker_matcher
     assign arrival_valid = {row_done_valid, peak1.valid, peak0.valid};
 
     assign place[0] = tail;
-    assign place[1] = tail + 2'(arrival_valid[0]);
-    assign place[2] = place[1] + 2'(arrival_valid[1]);
-    assign pushes   = 3'(arrival_valid[0]) + 3'(arrival_valid[1]) + 3'(arrival_valid[2]);
-    assign pop      = (level != 3'd0);
+    assign place[1] = tail + 4'(arrival_valid[0]);
+    assign place[2] = place[1] + 4'(arrival_valid[1]);
+    assign pushes   = 5'(arrival_valid[0]) + 5'(arrival_valid[1]) + 5'(arrival_valid[2]);
+    assign pop      = (level != 5'd0) & ~waiting;
 
-    for (genvar s = 0; s < 4; s++) begin : entry
+    for (genvar s = 0; s < QUEUE; s++) begin : entry
         logic [2:0] take;
         logic       entry_clk;
         event_t     stored;
 
         for (genvar a = 0; a < 3; a++) begin : source
-            assign take[a] = arrival_valid[a] & (place[a] == 2'(s));
+            assign take[a] = arrival_valid[a] & (place[a] == 4'(s));
         end
 
         clock_gate entry_gate (
@@ -161,13 +166,39 @@ module spot_tracker_matcher
             tail  <= '0;
             level <= '0;
         end else begin
-            head  <= head + 2'(pop);
-            tail  <= tail + pushes[1:0];
-            level <= level + pushes - 3'(pop);
+            head  <= head + 4'(pop);
+            tail  <= tail + pushes[3:0];
+            level <= level + pushes - 5'(pop);
         end
     end
 
-    queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) (4'(level) + 4'(pushes) - 4'(pop)) <= 4'd4);
+    queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) (6'(level) + 6'(pushes) - 6'(pop)) <= 6'(QUEUE));
+
+    // A peak within the window of the next old row of its frame waits at the
+    // head until that row is filled. The input is held while it waits, since
+    // the queue has room only for the events already on their way.
+    event_t     head_event;
+    logic [1:0] head_frame;
+    logic [9:0] head_reach;
+    logic       slot_waits;
+    logic       fill_waits;
+    logic       hold_next;
+
+    assign head_event = queue[head];
+    assign head_frame = (head_event.parity == event_frame[0]) ? event_frame : event_frame + 2'd1;
+    assign head_reach = {1'b0, head_event.y} + {8'd0, head_event.parity ? window_odd : window_even};
+    assign slot_waits = slot_valid & (slot_frame == head_frame) & (head_reach >= {1'b0, slot_base});
+    assign fill_waits = bank_busy & bank_filling & (bank_frame == head_frame) & (head_reach >= {1'b0, bank_base});
+    assign waiting    = (level != 5'd0) & ~head_event.done & (slot_waits | fill_waits);
+    assign hold_next  = waiting;
+
+    always_ff @(posedge control_clk) begin
+        if (rst) begin
+            hold_input <= 1'b0;
+        end else begin
+            hold_input <= hold_next;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Stage 1: column and row distance to every element
@@ -557,7 +588,8 @@ module spot_tracker_matcher
 
     clock_gate control_gate (
         .clk       (clk),
-        .enable    (rst | pop | (|arrival_valid) | first_valid | second_valid | third_valid | write_valid),
+        .enable    (rst | pop | (|arrival_valid) | first_valid | second_valid | third_valid | write_valid
+                    | (hold_next != hold_input)),
         .scan_en   (scan_en),
         .gated_clk (control_clk)
     );
