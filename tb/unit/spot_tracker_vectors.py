@@ -265,7 +265,33 @@ def scene_limits(rng):
     return frames
 
 
+def scene_close(upper, lower, window):
+    """A row at 21 and one at 32, 11 rows below. From frame 2 on the lower
+    spots move up to the edge of the window, so that their peaks arrive one
+    input row after the upper row closes when the window is 3."""
+    def frames(rng):
+        result = []
+        for frame in range(4):
+            lower_row = 32 - (window if frame >= 2 else 0)
+            rows = {21: [4 + 15 * k for k in range(upper)],
+                    lower_row: [3 + (9 if lower <= 6 else 15) * k for k in range(lower)]}
+            result.append(dict(height=64, window=window, peaks=grid_peaks(rows, 64, rng)))
+        return result
+    return frames
+
+
 SCENES = {'basic': scene_basic, 'shrink': scene_shrink, 'full': scene_full, 'limits': scene_limits}
+
+# Scenes for a bench built with the LANES given here
+LANE_SCENES = {
+    'close_40':    (40, scene_close(36, 6, 3)),
+    'close_40_w3': (40, scene_close(40, 40, 3)),
+    'close_40_w2': (40, scene_close(40, 40, 2)),
+    'close_40_w1': (40, scene_close(40, 40, 1)),
+    'close_40_w0': (40, scene_close(40, 40, 0)),
+    'close_35_w3': (35, scene_close(35, 35, 3)),
+    'close_24_w3': (24, scene_close(24, 24, 3)),
+}
 
 
 # ----------------------------------------------------------------------------
@@ -340,6 +366,9 @@ def main():
     args = parser.parse_args()
     globals()['LANES'] = args.lanes
     for name, scene in SCENES.items():
+        build(name, scene(random.Random(name)), args.out)
+    for name, (lanes, scene) in LANE_SCENES.items():
+        globals()['LANES'] = lanes
         build(name, scene(random.Random(name)), args.out)
 
 
