@@ -713,11 +713,17 @@ between frames. Once a frame has started it continues to its last beat even if
   only while an output sink holds ``tready`` low.
 - At the first beat of a frame, the trailing work of the frame two before it
   is still running.
+- For one cycle at a frame's last beat, when the source paused before that
+  beat and the next frame could not start at once (``ENABLE`` low, its
+  refresh running, or the case above). Ready is registered, so while the
+  beat before the last is taken the block cannot tell whether the last beat
+  follows in the next cycle. No beat is lost.
 
 By the bound of section 9.2, the last case needs the tail of the frame two
 before to outlast the frame between, which never happens for frames of equal
-height (54 x H + 2,000 < 320 x H for every H of at least 16). With both sinks
-always ready and frames of equal height, ``s_pixel_tready`` therefore stays high,
+height (54 x H + 2,000 < 320 x H for every H of at least 16). With ``ENABLE``
+high, both sinks always ready and frames of equal height, ``s_pixel_tready``
+therefore stays high,
 and the row queue holds at most 8 of its 12 entries (section 7.6).
 
 9.4 Unit latency
@@ -832,7 +838,9 @@ to the register side is not changed.
 A register reset returns every register to its default and clears the sticky
 errors. ``ENABLE`` is 0 after it, so the core finishes the frame in progress with
 the configuration it holds, and then idles. The register port stays silent
-(``reg_ack`` low) for four ``reg_clk`` cycles after the reset ends. The staging
+(``reg_ack`` low) during the reset and for three ``reg_clk`` cycles after the
+domain leaves reset (the third rising edge after ``reg_rst_n`` rises), so a
+request that waited is acknowledged in the fourth. The staging
 copy is not reset at once: it keeps its value until the quiet period has ended
 and both ``acknowledge`` and the synchronized ``request`` are low, and then
 takes the default configuration, so a capture by the core that has begun reads
@@ -857,7 +865,8 @@ register side lowers ``acknowledge``. The staging copy does not change while
 ``CTRL.COMMIT`` sets ``STATUS.COMMIT_BUSY``. If no handshake is in progress
 it freezes the registers into the staging copy at once and raises the
 commit-pending level. If a refresh handshake is in progress, the freeze and the
-level wait until that handshake has ended. Commit-pending falls when
+level wait until that handshake has ended, so the frozen copy holds the
+register writes made until then. Commit-pending falls when
 ``acknowledge`` rises for the commit's fetch, so the core never sees it high
 after the fetch, and ``COMMIT_BUSY`` clears when ``acknowledge`` falls. A commit
 is refused, setting ``ERRORS.COMMIT_REFUSED`` and changing nothing else, only
@@ -1017,13 +1026,22 @@ uncertainty and the setup of its register, about 450 ps from the pin. The
 tap combiner's sample registers clock about 20 ps before the mean arrival
 (section 10.7), and that lead comes out of the same time.
 
-The paths from ``scan_en`` are timed in the layout flow with 8 core cycles
-(6.67 ns) for setup, and their hold is checked at the launching edge.
+The two modes time the block as follows. The functional mode holds
+``scan_en`` at 0, so every scan flop loads its functional input and no path
+from ``scan_en`` is timed. The shift mode runs both clocks at 10 ns and
+leaves ``scan_en`` free. Every register is then clocked, those behind the
+clock gates included, and the functional and scan inputs of every flop are
+timed, as are the paths from ``scan_en`` to every scan flop's enable and
+every clock gate's test enable, with 30% of the period (3 ns) as input delay.
+A constant 1 on ``scan_en`` would make each gate's clock arc constant in the
+timer and leave the registers behind it without a clock.
+
+The layout flow times the paths from ``scan_en`` with 8 core cycles
+(6.67 ns) for setup, and checks their hold at the launching edge.
 ``scan_en`` is held low in functional operation and changes only while both
 clocks run at the shift period, where the shift mode allows 7 ns to the
-capturing edge (30% of the 10 ns period as input delay). Because the 8
-cycles stay inside those 7 ns, the layout does not count on more time than
-sign-off grants.
+capturing edge. Because the 8 cycles stay inside those 7 ns, the layout does
+not count on more time than sign-off grants.
 
 11. Size
 ========

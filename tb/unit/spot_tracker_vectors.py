@@ -280,18 +280,32 @@ def scene_close(upper, lower, window):
     return frames
 
 
-SCENES = {'basic': scene_basic, 'shrink': scene_shrink, 'full': scene_full, 'limits': scene_limits}
+def scene_handover(rng):
+    """Frames back to back whose last peak, on row H - 3, is untracked as the
+    next frame starts: for spacing below a full row at H = 24, and for
+    capacity in that row at H = 22. Its column steps along the end of the
+    row, so that some frame start falls in the cycle that decides it."""
+    frames = []
+    for x in range(606, 638):
+        for height in (24, 22):
+            rows = {16: [20 + 25 * k for k in range(LANES)], height - 3: [x]}
+            frames.append(dict(height=height, window=1, peaks=grid_peaks(rows, height, rng)))
+    return frames
 
-# Scenes for a bench built with the LANES given here
-LANE_SCENES = {
-    'close_40':    (40, scene_close(36, 6, 3)),
-    'close_40_w3': (40, scene_close(40, 40, 3)),
-    'close_40_w2': (40, scene_close(40, 40, 2)),
-    'close_40_w1': (40, scene_close(40, 40, 1)),
-    'close_40_w0': (40, scene_close(40, 40, 0)),
-    'close_35_w3': (35, scene_close(35, 35, 3)),
-    'close_24_w3': (24, scene_close(24, 24, 3)),
-}
+
+SCENES = {'basic': scene_basic, 'shrink': scene_shrink, 'full': scene_full, 'limits': scene_limits,
+          'handover': scene_handover,
+          'close_40': scene_close(36, 6, 3),
+          'close_40_w3': scene_close(40, 40, 3),
+          'close_40_w2': scene_close(40, 40, 2),
+          'close_40_w1': scene_close(40, 40, 1),
+          'close_40_w0': scene_close(40, 40, 0),
+          'close_35_w3': scene_close(35, 35, 3),
+          'close_24_w3': scene_close(24, 24, 3)}
+
+# Scenes built for a lane count of their own
+SCENE_LANES = {'handover': 24, 'close_40': 40, 'close_40_w3': 40, 'close_40_w2': 40, 'close_40_w1': 40,
+               'close_40_w0': 40, 'close_35_w3': 35, 'close_24_w3': 24}
 
 
 # ----------------------------------------------------------------------------
@@ -364,11 +378,8 @@ def main():
     parser.add_argument('--out', default=os.path.join(os.path.dirname(__file__), 'spot_tracker_vectors'))
     parser.add_argument('--lanes', type=int, default=LANES)
     args = parser.parse_args()
-    globals()['LANES'] = args.lanes
     for name, scene in SCENES.items():
-        build(name, scene(random.Random(name)), args.out)
-    for name, (lanes, scene) in LANE_SCENES.items():
-        globals()['LANES'] = lanes
+        globals()['LANES'] = SCENE_LANES.get(name, args.lanes)
         build(name, scene(random.Random(name)), args.out)
 
 
