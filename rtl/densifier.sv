@@ -429,65 +429,162 @@ module densifier
     // Guide lookups of the write-back
     // ------------------------------------------------------------------------
 
-    // One lookup at a time: slot, address, then a read at the lowest priority
-    // of the ring port once the bin row is complete.
-    logic [2:0]  lookup_stage;
-    logic        lookup_parity;
-    logic [6:0]  lookup_row;
-    logic [7:0]  lookup_column;
-    logic [5:0]  lookup_slot;
-    logic [8:0]  lookup_address;
-    logic        lookup_complete;
-    logic        lookup_request;
-    logic        lookup_grant;
-    logic        lookup_clk;
-    logic [63:0] ring_read_data;
+    // Capture, slot, address and wait, read, value: a request enters every
+    // cycle and the values leave in request order. The writer holds at most
+    // GUIDE_LOOKUPS requests on their way, which the wait queue takes whole,
+    // so no stage before it ever stops.
+    localparam int WAITS = GUIDE_LOOKUPS;
 
-    assign lookup_request = (lookup_stage == 3'd3) & lookup_complete;
+    typedef struct packed {
+        logic [8:0] address;
+        logic       parity;
+        logic [6:0] row;
+        logic [3:0] nibble;
+    } lookup_wait_t;
 
-    always_ff @(posedge control_clk) begin
-        if (rst) begin
-            lookup_stage <= '0;
-            lookup_done  <= 1'b0;
-        end else begin
-            lookup_done <= lookup_stage == 3'd4;
-            case (lookup_stage)
-                3'd0:    lookup_stage <= lookup.valid ? 3'd1 : 3'd0;
-                3'd3:    lookup_stage <= lookup_grant ? 3'd4 : 3'd3;
-                3'd4:    lookup_stage <= 3'd5;
-                3'd5:    lookup_stage <= 3'd0;
-                default: lookup_stage <= lookup_stage + 3'd1;
-            endcase
-        end
+    logic         capture_valid;
+    logic         capture_parity;
+    logic [6:0]   capture_row;
+    logic [7:0]   capture_column;
+    logic         capture_clk;
+    logic         lookup_slot_valid;
+    logic         lookup_parity;
+    logic [6:0]   lookup_row;
+    logic [7:0]   lookup_column;
+    logic [5:0]   lookup_slot;
+    logic         lookup_clk;
+    lookup_wait_t arriving;
+    logic         arriving_complete;
+    logic         lookup_request;
+    logic         lookup_grant;
+    logic [8:0]   lookup_address;
+    logic         read_valid;
+    logic [3:0]   read_nibble;
+    logic         value_clk;
+    logic [63:0]  ring_read_data;
+
+    // Capture
+    clock_gate capture_gate (
+        .clk       (clk),
+        .enable    (lookup.valid),
+        .scan_en   (scan_en),
+        .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        capture_parity <= lookup.parity;
+        capture_row    <= lookup.row;
+        capture_column <= lookup.column;
     end
 
+    // Slot
     clock_gate lookup_gate (
         .clk       (clk),
-        .enable    ((lookup_stage == 3'd0) ? lookup.valid : (lookup_stage != 3'd5)),
+        .enable    (capture_valid),
         .scan_en   (scan_en),
         .gated_clk (lookup_clk)
     );
 
     always_ff @(posedge lookup_clk) begin
-        case (lookup_stage)
-            3'd0: begin
-                lookup_parity <= lookup.parity;
-                lookup_row    <= lookup.row;
-                lookup_column <= lookup.column;
-            end
-            3'd1: begin
-                lookup_slot <= ring_slot(first_slot[lookup_parity], lookup_row);
-            end
-            3'd2: begin
-                lookup_address <= slot_word(lookup_slot) + {5'd0, lookup_column[7:4]};
-            end
-            3'd4: begin
-                lookup_value <= ring_read_data[{lookup_column[3:0], 2'b00} +: 4];
-            end
-            default: begin
-            end
-        endcase
-        lookup_complete <= rows_complete[lookup_parity] > lookup_row;
+        lookup_parity <= capture_parity;
+        lookup_row    <= capture_row;
+        lookup_column <= capture_column;
+        lookup_slot   <= ring_slot(first_slot[capture_parity], capture_row);
+    end
+
+    // Address, into the wait queue
+    assign arriving = '{address: slot_word(lookup_slot) + {5'd0, lookup_column[7:4]},
+                        parity:  lookup_parity,
+                        row:     lookup_row,
+                        nibble:  lookup_column[3:0]};
+    assign arriving_complete = rows_complete[lookup_parity] > lookup_row;
+
+    // Wait queue. The head is slot 0, so that the ring port sees registers
+    // alone. The queue shifts on a grant, and a bin row counts as complete
+    // one cycle after the ring has taken it.
+    lookup_wait_t      waiting      [WAITS];
+    logic [WAITS-1:0]  wait_valid;
+    lookup_wait_t      shifted      [WAITS];
+    logic [WAITS-1:0]  shifted_valid;
+    lookup_wait_t      waiting_next [WAITS];
+    logic [WAITS-1:0]  wait_valid_next;
+    logic [WAITS:0]    filled;
+    logic [WAITS-1:0]  take;
+    logic              head_complete;
+    logic              head_complete_next;
+    logic              wait_clk;
+
+    for (genvar k = 0; k < WAITS; k++) begin : wait_entry
+        if (k < WAITS - 1) begin : inner
+            assign shifted[k]       = lookup_grant ? waiting[k + 1] : waiting[k];
+            assign shifted_valid[k] = lookup_grant ? wait_valid[k + 1] : wait_valid[k];
+        end else begin : last
+            assign shifted[k]       = waiting[k];
+            assign shifted_valid[k] = ~lookup_grant & wait_valid[k];
+        end
+    end
+
+    // An arriving request takes the first free entry after the shift
+    assign filled = {shifted_valid, 1'b1};
+
+    always_comb begin
+        for (int k = 0; k < WAITS; k++) begin
+            take[k]            = lookup_slot_valid & filled[k] & ~filled[k + 1];
+            waiting_next[k]    = take[k] ? arriving : shifted[k];
+            wait_valid_next[k] = take[k] | shifted_valid[k];
+        end
+    end
+
+    // Both candidates for the next head are compared ahead of the grant
+    logic head_stays;
+    logic head_moves;
+
+    assign head_stays         = rows_complete[waiting[0].parity] > waiting[0].row;
+    assign head_moves         = rows_complete[waiting[1].parity] > waiting[1].row;
+    assign head_complete_next = take[0] ? arriving_complete : lookup_grant ? head_moves : head_stays;
+
+    clock_gate wait_gate (
+        .clk       (clk),
+        .enable    (lookup_slot_valid | wait_valid[0]),
+        .scan_en   (scan_en),
+        .gated_clk (wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
+        waiting       <= waiting_next;
+        head_complete <= head_complete_next;
+        read_nibble   <= waiting[0].nibble;
+    end
+
+    assign lookup_request = wait_valid[0] & head_complete;
+    assign lookup_address = waiting[0].address;
+
+    always_ff @(posedge control_clk) begin
+        if (rst) begin
+            capture_valid <= 1'b0;
+            lookup_slot_valid    <= 1'b0;
+            wait_valid    <= '0;
+            read_valid    <= 1'b0;
+            lookup_done   <= 1'b0;
+        end else begin
+            capture_valid <= lookup.valid;
+            lookup_slot_valid    <= capture_valid;
+            wait_valid    <= wait_valid_next;
+            read_valid    <= lookup_grant;
+            lookup_done   <= read_valid;
+        end
+    end
+
+    // Read, then value
+    clock_gate value_gate (
+        .clk       (clk),
+        .enable    (read_valid),
+        .scan_en   (scan_en),
+        .gated_clk (value_clk)
+    );
+
+    always_ff @(posedge value_clk) begin
+        lookup_value <= ring_read_data[{read_nibble, 2'b00} +: 4];
     end
 
     // ------------------------------------------------------------------------
@@ -1100,7 +1197,7 @@ module densifier
     assign control_enable = rst | frame_start | marker_pop
                           | guide_in.valid | ring_free
                           | load_start | load_active | row_read_start | row_read.valid
-                          | lookup.valid | (lookup_stage != 3'd0) | lookup_done
+                          | lookup.valid | capture_valid | lookup_slot_valid | wait_valid[0] | read_valid | lookup_done
                           | (band_state != BAND_WAIT) | lower_known | guide_pending
                           | quotient_valid | ~pipe_empty | point_busy | divider_busy | (beat_position != 2'd0)
                           | (lookup_address[8] != read_strip)
@@ -1127,6 +1224,8 @@ module densifier
                 else $error("row queue overflow");
             assert (!(load_start && head.count == '0))
                 else $error("row load without entries");
+            assert (!(lookup_slot_valid && shifted_valid[WAITS-1]))
+                else $error("guide lookup queue overflow");
         end
     end
 

@@ -158,11 +158,12 @@ module spot_tracker_writer
     logic        record_free;
     logic        advance;
     logic        record_taken;
-    logic        lookup_wait;
+    logic        guide_wait;
+    logic        lookup_stall;
 
     assign record_taken = out_record & record_ready;
     assign record_free  = ~out_record | record_ready;
-    assign advance      = record_free & (~out_entry | store_grant) & ~lookup_wait;
+    assign advance      = record_free & (~out_entry | store_grant) & ~guide_wait & ~lookup_stall;
 
     assign record_valid = out_record;
     assign record_data  = out_word;
@@ -197,9 +198,6 @@ module spot_tracker_writer
     logic [15:0]      y_depth;
     logic [15:0]      y_magnitude;
     logic             y_clk;
-    logic             y_guide_valid;
-    logic [3:0]       y_guide;
-    logic             y_guide_clk;
 
     clock_gate x_gate (
         .clk       (clk),
@@ -253,7 +251,7 @@ module spot_tracker_writer
 
     assign y_kept      = ~y_old | (y_lane & (y_matched | (y_conf != 4'd1)));
     assign sort_load   = advance & x_valid & (x_item == ITEM_RANK);
-    assign rank_valid  = y_valid & (y_item == ITEM_RANK) & y_kept;
+    assign rank_valid  = y_valid & (y_item == ITEM_RANK) & y_kept & ~lookup_stall;
     assign rank_index  = y_index;
     assign position    = counter[INDEX-1:0];
 
@@ -289,33 +287,6 @@ module spot_tracker_writer
                            y_result_depth,
                            y_row,
                            y_x};
-
-    // Guide value of a measured entry, looked up before the entry leaves.
-    // The element waits in the y stage until the value returns.
-    assign lookup_wait = y_valid & (y_item == ITEM_EMIT) & y_matched & ~y_guide_valid;
-
-    assign lookup = '{valid: lookup_wait, parity: bank_frame[0], row: y_row[8:2], column: y_x[9:2]};
-
-    always_ff @(posedge control_clk) begin
-        if (rst) begin
-            y_guide_valid <= 1'b0;
-        end else if (advance) begin
-            y_guide_valid <= 1'b0;
-        end else if (lookup_done) begin
-            y_guide_valid <= 1'b1;
-        end
-    end
-
-    clock_gate y_guide_gate (
-        .clk       (clk),
-        .enable    (lookup_done),
-        .scan_en   (scan_en),
-        .gated_clk (y_guide_clk)
-    );
-
-    always_ff @(posedge y_guide_clk) begin
-        y_guide <= lookup_value;
-    end
 
     // ------------------------------------------------------------------------
     // Tail: old rows past the last lane row, all dropped
@@ -406,6 +377,191 @@ module spot_tracker_writer
     end
 
     // ------------------------------------------------------------------------
+    // Guide lookups
+    // ------------------------------------------------------------------------
+
+    // The rank pass asks for the guide value of each measured entry, and the
+    // values return in request order into a table by element. The emit pass
+    // waits only for a value that has not returned yet. At most GUIDE_LOOKUPS
+    // requests are on their way, which the densifier takes without a stop.
+    localparam int CREDIT = $clog2(GUIDE_LOOKUPS + 1);
+
+    logic              lookup_issue;
+    logic [CREDIT-1:0] lookup_credits;
+    logic              lookup_valid;
+    logic              lookup_parity;
+    logic [6:0]        lookup_row;
+    logic [7:0]        lookup_column;
+    logic              lookup_clk;
+
+    // A rank element leaves the y stage in the cycle of its request, since
+    // nothing else stops the rank pass
+    assign lookup_stall = y_valid & (y_item == ITEM_RANK) & y_matched & (lookup_credits == '0);
+    assign lookup_issue = y_valid & (y_item == ITEM_RANK) & y_matched & (lookup_credits != '0);
+
+    clock_gate lookup_gate (
+        .clk       (clk),
+        .enable    (lookup_issue),
+        .scan_en   (scan_en),
+        .gated_clk (lookup_clk)
+    );
+
+    always_ff @(posedge lookup_clk) begin
+        lookup_parity <= bank_frame[0];
+        lookup_row    <= y_row[8:2];
+        lookup_column <= y_x[9:2];
+    end
+
+    always_ff @(posedge control_clk) begin
+        if (rst) begin
+            lookup_valid   <= 1'b0;
+            lookup_credits <= CREDIT'(GUIDE_LOOKUPS);
+        end else begin
+            lookup_valid   <= lookup_issue;
+            lookup_credits <= lookup_credits - CREDIT'(lookup_issue) + CREDIT'(lookup_done);
+        end
+    end
+
+    assign lookup = '{valid: lookup_valid, parity: lookup_parity, row: lookup_row, column: lookup_column};
+
+    // Elements of the requests on their way, oldest in slot 0
+    logic [INDEX-1:0]  issued [GUIDE_LOOKUPS];
+    logic [CREDIT-1:0] issued_place;
+    logic              issued_clk;
+
+    assign issued_place = CREDIT'(GUIDE_LOOKUPS) - lookup_credits - CREDIT'(lookup_done);
+
+    clock_gate issued_gate (
+        .clk       (clk),
+        .enable    (lookup_issue | lookup_done),
+        .scan_en   (scan_en),
+        .gated_clk (issued_clk)
+    );
+
+    for (genvar k = 0; k < GUIDE_LOOKUPS; k++) begin : issued_entry
+        logic [INDEX-1:0] behind;
+
+        if (k < GUIDE_LOOKUPS - 1) begin : inner
+            assign behind = issued[k + 1];
+        end else begin : last
+            assign behind = issued[k];
+        end
+
+        always_ff @(posedge issued_clk) begin
+            if (lookup_issue && issued_place == CREDIT'(k)) begin
+                issued[k] <= y_index;
+            end else if (lookup_done) begin
+                issued[k] <= behind;
+            end
+        end
+    end
+
+    // Returned values by element, cleared as a row's write-back starts
+    logic               row_start;
+    logic [LANES-1:0]   guide_ready;
+    logic [3:0]         guide_table [LANES];
+    logic               ready_clk;
+    logic               table_clk;
+
+    assign row_start = (phase == IDLE) & row_ready;
+
+    clock_gate ready_gate (
+        .clk       (clk),
+        .enable    (rst | row_start | lookup_done),
+        .scan_en   (scan_en),
+        .gated_clk (ready_clk)
+    );
+
+    always_ff @(posedge ready_clk) begin
+        for (int k = 0; k < LANES; k++) begin
+            if (rst || row_start) begin
+                guide_ready[k] <= 1'b0;
+            end else if (lookup_done && issued[0] == INDEX'(k)) begin
+                guide_ready[k] <= 1'b1;
+            end
+        end
+    end
+
+    // The element gates hang behind one gate of the table
+    clock_gate table_gate (
+        .clk       (clk),
+        .enable    (lookup_done),
+        .scan_en   (scan_en),
+        .gated_clk (table_clk)
+    );
+
+    for (genvar k = 0; k < LANES; k++) begin : guide_entry
+        logic       value_clk;
+        logic [3:0] stored_value;
+
+        clock_gate value_gate (
+            .clk       (table_clk),
+            .enable    (lookup_done & (issued[0] == INDEX'(k))),
+            .scan_en   (scan_en),
+            .gated_clk (value_clk)
+        );
+
+        always_ff @(posedge value_clk) begin
+            stored_value <= lookup_value;
+        end
+
+        assign guide_table[k] = stored_value;
+    end
+
+    // The x stage reads the table for its element, or takes a value that
+    // returns in the same cycle. An index past the last element reads half a
+    // table below, and only row ends read there.
+    logic [3:0]         guide_read [ENTRIES];
+    logic [ENTRIES-1:0] ready_read;
+    logic               x_return;
+    logic [3:0]         x_guide;
+    logic               x_guide_ready;
+
+    for (genvar k = 0; k < ENTRIES; k++) begin : guide_read_entry
+        assign guide_read[k] = guide_table[(k < LANES) ? k : k - ENTRIES / 2];
+        assign ready_read[k] = guide_ready[(k < LANES) ? k : k - ENTRIES / 2];
+    end
+
+    assign x_return      = lookup_done & (issued[0] == x_index);
+    assign x_guide       = x_return ? lookup_value : guide_read[x_index];
+    assign x_guide_ready = x_return | ready_read[x_index];
+
+    // The y stage keeps the value of its element, and waits for it in the
+    // emit pass
+    logic       y_return;
+    logic       y_guide_valid;
+    logic [3:0] y_guide;
+    logic       y_guide_clk;
+
+    assign y_return   = lookup_done & (issued[0] == y_index);
+    assign guide_wait = y_valid & (y_item == ITEM_EMIT) & y_matched & ~y_guide_valid;
+
+    always_ff @(posedge control_clk) begin
+        if (rst) begin
+            y_guide_valid <= 1'b0;
+        end else if (advance) begin
+            y_guide_valid <= x_guide_ready;
+        end else if (y_return) begin
+            y_guide_valid <= 1'b1;
+        end
+    end
+
+    clock_gate y_guide_gate (
+        .clk       (clk),
+        .enable    ((advance & x_valid) | lookup_done),
+        .scan_en   (scan_en),
+        .gated_clk (y_guide_clk)
+    );
+
+    always_ff @(posedge y_guide_clk) begin
+        if (advance) begin
+            y_guide <= x_guide;
+        end else if (y_return) begin
+            y_guide <= lookup_value;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
@@ -477,9 +633,11 @@ module spot_tracker_writer
                 end
             end
             RANK: begin
-                counter_next = counter + COUNT'(1);
-                if (counter == bank_count - COUNT'(1)) begin
-                    phase_next = RANK_DRAIN;
+                if (advance) begin
+                    counter_next = counter + COUNT'(1);
+                    if (counter == bank_count - COUNT'(1)) begin
+                        phase_next = RANK_DRAIN;
+                    end
                 end
             end
             RANK_DRAIN: begin
@@ -804,7 +962,7 @@ module spot_tracker_writer
                           | issue | x_valid | y_valid
                           | load_element | load_tail | load_trailer | out_record | out_entry | out_trailer
                           | (hold_next != hold_input)
-                          | lookup_done | y_guide_valid
+                          | lookup_valid | lookup_done
                           | row_push | rows_done | entry_valid
                           | trailer_taken | frame_start;
 

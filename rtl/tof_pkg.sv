@@ -14,6 +14,7 @@ package tof_pkg;
     localparam int GUIDE_RING     = 51;
     localparam int GUIDE_KEEP     = 24;
     localparam int ROW_QUEUE      = 12;
+    localparam int GUIDE_LOOKUPS  = 4;
 
     // Configuration of one frame, effective values
     typedef struct packed {

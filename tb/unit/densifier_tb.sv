@@ -152,13 +152,17 @@ module densifier_tb;
     logic [199:0] row_events [64];
     int           row_length;
     int           row_position;
+    int           row_asked;
     bit           row_active;
     bit           row_measured;
     logic [8:0]   row_first;
     logic [8:0]   row_base;
     logic         row_parity;
-    bit           value_held;
-    logic [3:0]   value;
+    int           asked;
+    int           answered;
+    int           credits;
+    int           asking [64];
+    logic [3:0]   values [64];
     int           write_pointer;
     logic [39:0]  list_memory [LIST_WORDS];
     int           lookups;
@@ -225,7 +229,9 @@ module densifier_tb;
         frames_ended     = 0;
         cycle            = 0;
         row_active       = 1'b0;
-        value_held       = 1'b0;
+        asked            = 0;
+        answered         = 0;
+        credits          = GUIDE_LOOKUPS;
         write_pointer    = 0;
         lookups          = 0;
         rows_queued      = 0;
@@ -255,7 +261,9 @@ module densifier_tb;
             frames        = 0;
             frames_ended  = 0;
             row_active    = 1'b0;
-            value_held    = 1'b0;
+            asked         = 0;
+            answered      = 0;
+            credits       = GUIDE_LOOKUPS;
             write_pointer = 0;
             lookups       = 0;
             rows_queued   = 0;
@@ -313,9 +321,24 @@ module densifier_tb;
             end
 
             // Tracker side: a row starts once the queue has room, as the
-            // writer checks before it emits. Its entries are then stored one
-            // a cycle, each measured one after its guide lookup, and the row
-            // is queued behind its last entry if it holds a measured one.
+            // writer checks before it emits. The guide lookups of its
+            // measured entries are asked one a cycle while credits last, and
+            // a credit returns with each answer. The entries are then stored
+            // one a cycle, each measured one once its value has returned,
+            // and the row is queued behind its last entry if it holds a
+            // measured one.
+            if (lookup_done) begin
+                entry = row_events[asking[answered]];
+                if (lookup_value !== entry[3:0]) begin
+                    $error("lookup of bin (%0d, %0d) parity %0d: got %0d, expected %0d",
+                           entry[105:98], entry[88:82], entry[152], lookup_value, entry[3:0]);
+                    errors = errors + 1;
+                end
+                values[asking[answered]] = lookup_value;
+                answered = answered + 1;
+                credits  = credits + 1;
+                lookups  = lookups + 1;
+            end
             if (flooding) begin
                 row_entry = flood_entry;
                 if (!queue_ready) begin
@@ -334,9 +357,15 @@ module densifier_tb;
                     end else begin
                         row_length   = 0;
                         row_measured = 1'b0;
+                        asked        = 0;
+                        answered     = 0;
                         while (event_kind(tracker[tracker_next]) != ROW_END) begin
                             row_events[row_length] = tracker[tracker_next];
-                            row_measured = row_measured | (event_kind(tracker[tracker_next]) == SPOT);
+                            if (event_kind(tracker[tracker_next]) == SPOT) begin
+                                row_measured   = 1'b1;
+                                asking[asked]  = row_length;
+                                asked          = asked + 1;
+                            end
                             row_length   = row_length + 1;
                             tracker_next = tracker_next + 1;
                         end
@@ -345,59 +374,54 @@ module densifier_tb;
                         tracker_next = tracker_next + 1;
                         row_first    = 9'(write_pointer);
                         row_position = 0;
+                        row_asked    = 0;
                         row_active   = 1'b1;
-                        value_held   = 1'b0;
                     end
                 end
-            end else if (row_position < row_length) begin
-                entry = row_events[row_position];
-                if (event_kind(entry) == SPOT && !value_held) begin
+            end else begin
+                if (row_asked < asked && credits > 0 && (gaps == 0 || ($urandom % 3) != 0)) begin
+                    entry = row_events[asking[row_asked]];
                     lookup.valid  = 1'b1;
                     lookup.parity = entry[152];
                     lookup.row    = entry[88:82];
                     lookup.column = entry[105:98];
-                    if (lookup_done) begin
-                        if (lookup_value !== entry[3:0]) begin
-                            $error("lookup of bin (%0d, %0d) parity %0d: got %0d, expected %0d",
-                                   entry[105:98], entry[88:82], entry[152], lookup_value, entry[3:0]);
-                            errors = errors + 1;
+                    row_asked     = row_asked + 1;
+                    credits       = credits - 1;
+                end
+                if (row_position < row_length) begin
+                    entry = row_events[row_position];
+                    if ((event_kind(entry) != SPOT || (answered > 0 && asking[answered - 1] >= row_position))
+                        && cycle != stray_at && (gaps == 0 || ($urandom % 3) != 0)) begin
+                        list_store         = 1'b1;
+                        list_store_address = 9'(write_pointer);
+                        list_memory[write_pointer] = {event_kind(entry) == SPOT,
+                                                      (event_kind(entry) == SPOT) ? values[row_position] : 4'd0,
+                                                      entry[105:96], entry[88:80], entry[79:64]};
+                        write_pointer = (write_pointer + 1) % LIST_WORDS;
+                        row_position  = row_position + 1;
+                    end
+                end else begin
+                    if (row_measured) begin
+                        row_entry.valid  = 1'b1;
+                        row_entry.parity = row_parity;
+                        row_entry.base   = row_base;
+                        row_entry.first  = row_first;
+                        row_entry.count  = 6'(row_length);
+                        rows_queued      = rows_queued + 1;
+                        if (bad == "overflow" && !flooded) begin
+                            flooding    = 1'b1;
+                            flooded     = 1'b1;
+                            flood_entry = row_entry;
                         end
-                        lookup.valid = 1'b0;
-                        value        = lookup_value;
-                        value_held   = 1'b1;
-                        lookups      = lookups + 1;
+                        // The row waits in the queue while both buffers are held,
+                        // and the first row is loaded at once
+                        if (stray_at < 0 && ((bad == "retention" && dut.held == 2'b11) || bad == "loading")) begin
+                            stray_at      = cycle + 3;
+                            stray_address = row_first + 9'(row_length - 1);
+                        end
                     end
-                end else if (cycle != stray_at && (gaps == 0 || ($urandom % 3) != 0)) begin
-                    list_store         = 1'b1;
-                    list_store_address = 9'(write_pointer);
-                    list_memory[write_pointer] = {event_kind(entry) == SPOT,
-                                                  (event_kind(entry) == SPOT) ? value : 4'd0,
-                                                  entry[105:96], entry[88:80], entry[79:64]};
-                    write_pointer = (write_pointer + 1) % LIST_WORDS;
-                    row_position  = row_position + 1;
-                    value_held    = 1'b0;
+                    row_active = 1'b0;
                 end
-            end else begin
-                if (row_measured) begin
-                    row_entry.valid  = 1'b1;
-                    row_entry.parity = row_parity;
-                    row_entry.base   = row_base;
-                    row_entry.first  = row_first;
-                    row_entry.count  = 6'(row_length);
-                    rows_queued      = rows_queued + 1;
-                    if (bad == "overflow" && !flooded) begin
-                        flooding    = 1'b1;
-                        flooded     = 1'b1;
-                        flood_entry = row_entry;
-                    end
-                    // The row waits in the queue while both buffers are held,
-                    // and the first row is loaded at once
-                    if (stray_at < 0 && ((bad == "retention" && dut.held == 2'b11) || bad == "loading")) begin
-                        stray_at      = cycle + 3;
-                        stray_address = row_first + 9'(row_length - 1);
-                    end
-                end
-                row_active = 1'b0;
             end
             if (cycle == stray_at) begin
                 list_store         = 1'b1;

@@ -244,13 +244,18 @@ module spot_tracker_tb #(
     longint      held_full_cycles;
     int          rows_loaded;
 
-    // Guide lookups: one at a time, answered once the bin row is complete
-    int          lookup_stage;
-    longint      lookup_due;
-    bit          lookup_parity;
-    int          lookup_row;
-    int          lookup_column;
+    // Guide lookups, answered in order once their bin row is complete
+    typedef struct {
+        longint due;
+        bit     parity;
+        int     row;
+        int     column;
+    } lookup_t;
+
+    lookup_t     lookups [$];
+    longint      lookup_last_due;
     int          lookup_count;
+    int          lookup_most;
 
     // List stores in ring order
     int          store_pointer;
@@ -500,35 +505,39 @@ module spot_tracker_tb #(
             end
             m_spot_tready <= (($urandom % 100) >= sink_stalls);
 
-            // Guide lookups: the request is taken while idle and answered
-            // after at least four cycles, and the port looks again only the
-            // cycle after its answer
+            // Guide lookups: every request is taken, and each is answered at
+            // least four cycles after it and after the one before, and not
+            // before its bin row is complete. The writer keeps at most
+            // GUIDE_LOOKUPS unanswered.
             lookup_done <= 1'b0;
-            case (lookup_stage)
-                0: begin
-                    if (lookup.valid) begin
-                        lookup_parity = lookup.parity;
-                        lookup_row    = int'(lookup.row);
-                        lookup_column = int'(lookup.column);
-                        lookup_due    = cycle + 4 + ((($urandom % 4) == 0) ? longint'($urandom % 8) : 0);
-                        lookup_stage  = 1;
-                        if ((lookup_row >= frame_height[lookup_parity] / 4) || (lookup_column >= 160)) begin
-                            fail($sformatf("lookup of bin (%0d, %0d) outside the frame", lookup_column, lookup_row));
-                        end
-                    end
+            if ((lookups.size() > 0) && (lookups[0].due <= cycle)
+                && (bins_complete[lookups[0].parity] > lookups[0].row)) begin
+                lookup_done  <= 1'b1;
+                lookup_value <= guide_bin(lookups[0].row, lookups[0].column, lookups[0].parity);
+                void'(lookups.pop_front());
+                lookup_count++;
+            end
+            if (lookup.valid) begin
+                lookup_t request;
+                request.parity = lookup.parity;
+                request.row    = int'(lookup.row);
+                request.column = int'(lookup.column);
+                request.due    = cycle + 4 + ((($urandom % 4) == 0) ? longint'($urandom % 8) : 0);
+                if (request.due <= lookup_last_due) begin
+                    request.due = lookup_last_due + 1;
                 end
-                1: begin
-                    if ((lookup_due <= cycle) && (bins_complete[lookup_parity] > lookup_row)) begin
-                        lookup_done  <= 1'b1;
-                        lookup_value <= guide_bin(lookup_row, lookup_column, lookup_parity);
-                        lookup_stage  = 2;
-                        lookup_count++;
-                    end
+                lookup_last_due = request.due;
+                if ((request.row >= frame_height[request.parity] / 4) || (request.column >= 160)) begin
+                    fail($sformatf("lookup of bin (%0d, %0d) outside the frame", request.column, request.row));
                 end
-                default: begin
-                    lookup_stage = 0;
-                end
-            endcase
+                lookups.push_back(request);
+            end
+            if (lookups.size() > GUIDE_LOOKUPS) begin
+                fail($sformatf("%0d guide lookups on their way", lookups.size()));
+            end
+            if (lookups.size() > lookup_most) begin
+                lookup_most = lookups.size();
+            end
 
             // List stores follow one another around the ring
             if (list_store) begin
@@ -748,9 +757,9 @@ module spot_tracker_tb #(
         if (handover && (handovers == 0)) fail("no frame started as an untracked peak of the frame before was decided");
         if ((bad != "") && (bad != "queue_ready")) fail($sformatf("unknown bad input %s", bad));
 
-        $display("%0d frames, %0d spot words, %0d queued rows, %0d entries, %0d lookups, %0d loads, %0d cycles, %0d cycles of frame start held, %0d cycles of queue full, %0d of them with the input held",
-                 frame_count, spot_index, row_index - marker_count, entry_next, lookup_count, load_index, cycle,
-                 start_waits, queue_full_cycles, held_full_cycles);
+        $display("%0d frames, %0d spot words, %0d queued rows, %0d entries, %0d lookups (at most %0d unanswered), %0d loads, %0d cycles, %0d cycles of frame start held, %0d cycles of queue full, %0d of them with the input held",
+                 frame_count, spot_index, row_index - marker_count, entry_next, lookup_count, lookup_most, load_index,
+                 cycle, start_waits, queue_full_cycles, held_full_cycles);
         if (handover) begin
             $display("%0d frame starts met an untracked peak of the frame before", handovers);
         end
