@@ -174,19 +174,54 @@ module spot_tracker_matcher
 
     queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) (6'(level) + 6'(pushes) - 6'(pop)) <= 6'(QUEUE));
 
+    // The head event and its lowest reachable row are kept in registers, so
+    // that the wait starts from flops. It feeds the pop, which gates clocks.
+    // The next head is either the one after the present head or the present
+    // one, each possibly arriving in this cycle.
+    event_t     head_event;
+    logic [9:0] head_reach;
+    event_t     stay_event;
+    event_t     move_event;
+    logic [3:0] head_after;
+
+    function automatic logic [9:0] reach(input event_t event_in);
+        return {1'b0, event_in.y} + {8'd0, event_in.parity ? window_odd : window_even};
+    endfunction
+
+    assign head_after = head + 4'd1;
+
+    always_comb begin
+        stay_event = queue[head];
+        move_event = queue[head_after];
+        for (int a = 0; a < 3; a++) begin
+            if (arrival_valid[a] && place[a] == head) begin
+                stay_event = arrival[a];
+            end
+            if (arrival_valid[a] && place[a] == head_after) begin
+                move_event = arrival[a];
+            end
+        end
+    end
+
+    always_ff @(posedge control_clk) begin
+        if (pop) begin
+            head_event <= move_event;
+            head_reach <= reach(move_event);
+        end else begin
+            head_event <= stay_event;
+            head_reach <= reach(stay_event);
+        end
+    end
+
     // A peak within the window of the next old row of its frame waits at the
     // head until that row is filled. The input is held while it waits, since
     // the queue has room only for the events already on their way.
-    event_t     head_event;
     logic [1:0] head_frame;
-    logic [9:0] head_reach;
     logic       slot_waits;
     logic       fill_waits;
     logic       hold_next;
 
-    assign head_event = queue[head];
     assign head_frame = (head_event.parity == event_frame[0]) ? event_frame : event_frame + 2'd1;
-    assign head_reach = {1'b0, head_event.y} + {8'd0, head_event.parity ? window_odd : window_even};
     assign slot_waits = slot_valid & (slot_frame == head_frame) & (head_reach >= {1'b0, slot_base});
     assign fill_waits = bank_busy & bank_filling & (bank_frame == head_frame) & (head_reach >= {1'b0, bank_base});
     assign waiting    = (level != 5'd0) & ~head_event.done & (slot_waits | fill_waits);
@@ -219,12 +254,12 @@ module spot_tracker_matcher
     // The window of the event's frame travels with it, so that the
     // comparators take it from a register.
     always_ff @(posedge first_clk) begin
-        first        <= queue[head];
-        first_window <= queue[head].parity ? window_odd : window_even;
+        first        <= head_event;
+        first_window <= head_event.parity ? window_odd : window_even;
     end
 
     assign peak_load   = pop;
-    assign peak_next_x = queue[head].x;
+    assign peak_next_x = head_event.x;
 
     // A row counts as open only while its frame's events are being taken
     logic              closed_flag;
