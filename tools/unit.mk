@@ -32,8 +32,15 @@ UNIT_ARGS_spot_tracker_handover   := +vectors=tb/unit/spot_tracker_vectors/hando
 UNIT_PASS_spot_tracker         := ^1 passed, 0 failed
 
 # Two rows 11 apart, lower peaks at the edge of the window
-UNIT_RUNS += spot_tracker_close_40_w2 spot_tracker_close_40_w1 spot_tracker_close_40_w0 spot_tracker_close_24_w3
+UNIT_RUNS += spot_tracker_close_40 spot_tracker_close_40_w3 spot_tracker_close_40_w2 spot_tracker_close_40_w1 \
+             spot_tracker_close_40_w0 spot_tracker_close_35_w3 spot_tracker_close_24_w3
 
+UNIT_BENCH_spot_tracker_close_40     := spot_tracker
+UNIT_PARAMS_spot_tracker_close_40    := -GLANES=40
+UNIT_ARGS_spot_tracker_close_40      := +vectors=tb/unit/spot_tracker_vectors/close_40
+UNIT_BENCH_spot_tracker_close_40_w3  := spot_tracker
+UNIT_PARAMS_spot_tracker_close_40_w3 := -GLANES=40
+UNIT_ARGS_spot_tracker_close_40_w3   := +vectors=tb/unit/spot_tracker_vectors/close_40_w3
 UNIT_BENCH_spot_tracker_close_40_w2  := spot_tracker
 UNIT_PARAMS_spot_tracker_close_40_w2 := -GLANES=40
 UNIT_ARGS_spot_tracker_close_40_w2   := +vectors=tb/unit/spot_tracker_vectors/close_40_w2
@@ -43,23 +50,12 @@ UNIT_ARGS_spot_tracker_close_40_w1   := +vectors=tb/unit/spot_tracker_vectors/cl
 UNIT_BENCH_spot_tracker_close_40_w0  := spot_tracker
 UNIT_PARAMS_spot_tracker_close_40_w0 := -GLANES=40
 UNIT_ARGS_spot_tracker_close_40_w0   := +vectors=tb/unit/spot_tracker_vectors/close_40_w0
-UNIT_BENCH_spot_tracker_close_24_w3  := spot_tracker
-UNIT_PARAMS_spot_tracker_close_24_w3 := -GLANES=24
-UNIT_ARGS_spot_tracker_close_24_w3   := +vectors=tb/unit/spot_tracker_vectors/close_24_w3
-
-# These runs give the right records but still hold the input with the sinks
-# ready, which the bench fails. They build and run one by one, outside make unit.
-UNIT_OPEN_RUNS := spot_tracker_close_40 spot_tracker_close_40_w3 spot_tracker_close_35_w3
-
-UNIT_BENCH_spot_tracker_close_40     := spot_tracker
-UNIT_PARAMS_spot_tracker_close_40    := -GLANES=40
-UNIT_ARGS_spot_tracker_close_40      := +vectors=tb/unit/spot_tracker_vectors/close_40
-UNIT_BENCH_spot_tracker_close_40_w3  := spot_tracker
-UNIT_PARAMS_spot_tracker_close_40_w3 := -GLANES=40
-UNIT_ARGS_spot_tracker_close_40_w3   := +vectors=tb/unit/spot_tracker_vectors/close_40_w3
 UNIT_BENCH_spot_tracker_close_35_w3  := spot_tracker
 UNIT_PARAMS_spot_tracker_close_35_w3 := -GLANES=35
 UNIT_ARGS_spot_tracker_close_35_w3   := +vectors=tb/unit/spot_tracker_vectors/close_35_w3
+UNIT_BENCH_spot_tracker_close_24_w3  := spot_tracker
+UNIT_PARAMS_spot_tracker_close_24_w3 := -GLANES=24
+UNIT_ARGS_spot_tracker_close_24_w3   := +vectors=tb/unit/spot_tracker_vectors/close_24_w3
 
 # ----------------------------------------------------------------------------
 # Builds and runs
@@ -69,7 +65,7 @@ unit_bench  = $(UNIT_BENCH_$(1))
 unit_pass   = $(or $(UNIT_PASS_$(1)),$(UNIT_PASS_$(call unit_bench,$(1))))
 unit_binary = $(UNIT_DIR)/$(1)/V$(call unit_bench,$(1))_tb
 
-.PHONY: unit $(addprefix unit-,$(UNIT_RUNS) $(UNIT_OPEN_RUNS))
+.PHONY: unit $(addprefix unit-,$(UNIT_RUNS))
 
 # UNIT_BUILD takes: run
 define UNIT_BUILD
@@ -88,7 +84,7 @@ unit-$(1): $(call unit_binary,$(1))
 	test $$$$verdict = pass || { grep -v '^- ' $(UNIT_DIR)/$(1)/run.log | tail -5; exit 1; }
 endef
 
-$(foreach run,$(UNIT_RUNS) $(UNIT_OPEN_RUNS),$(eval $(call UNIT_BUILD,$(run))))
+$(foreach run,$(UNIT_RUNS),$(eval $(call UNIT_BUILD,$(run))))
 
 # Every run, with a closing count
 unit:
