@@ -75,7 +75,7 @@ below:
 - between frames while ``CTRL.ENABLE`` is low,
 - while an output sink holds its ``tready`` low, once an output FIFO, the
   guide ring, the spot tracker's write-back or the densifier's row queue is
-  full,
+  full, or while a peak waits for the spot tracker's next old row,
 - at the first beat of a frame, while the trailing work of the frame two
   before it is still running,
 - for one cycle at a frame's last beat, when the source paused before that

@@ -189,6 +189,20 @@ An entry stays open for matching until every peak with y <= cy + MATCH_WINDOW
 has been taken, which is when the detector has passed input row
 cy + MATCH_WINDOW + 2. Its lane may have closed before.
 
+An old spot row opens for matching once it has been filled into the tracker's
+row under construction, which follows the write-back of the row above it. A
+peak with y >= b - ``MATCH_WINDOW``, where b is the base of the next old row
+of its frame, waits until that row is open, so that it is compared with every
+entry it could match. The input is held while a peak waits (section 9.3).
+
+The write-back of a closed row with ``LANES`` measured entries and the fill of
+the next old row take at most 240 cycles with ``LANES`` = 40 (201 cycles when
+every guide lookup of section 7.5 is granted at once). The first peak that can
+reach the next old row follows the close of the row above it by at least one
+input row (320 cycles), which is the case of rows 11 apart with
+``MATCH_WINDOW`` = 3. With both output sinks ready, no peak therefore waits
+and the input is not held.
+
 4.5 Entry update
 ----------------
 
@@ -455,13 +469,22 @@ full, the writer waits with the descriptor or marker, and the tracker holds the
 input behind it (section 9.3). With both output sinks ready the queue does not
 fill (section 7.6).
 
-As it stores a measured entry, the writer reads G(cx >> 2, cy >> 2) from the
-guide ring into the entry's ``guide`` field, through the ring's read port,
-which the bin writes take first. This stalls the writer for about 6 cycles per
-measured entry. If the bin row is not complete yet, which can happen with
-``MATCH_WINDOW`` = 0, the writer waits for it. The bin row holds the spot's own
-pixel row, so it is among the newest bin rows, and no band that could free it
-starts before the row is loaded, so the ring still holds it.
+The writer stores G(cx >> 2, cy >> 2) in the ``guide`` field of each measured
+entry. It asks the densifier for these values during the rank pass of the
+row's write-back, at most one a cycle, and keeps each returned value by
+element until the entry is stored. The densifier reads the values through the
+ring's read port at the lowest priority, after the bin writes and the point
+reads of a band, and returns them in the order asked. At most
+``GUIDE_LOOKUPS`` = 4 lookups are on their way, all of which the densifier
+holds without stopping its pipeline. With the port free, a value returns 7
+cycles after the writer's request, so the rank pass asks for 4 values every 7
+cycles. The store of a measured entry waits only while its value has not
+returned.
+
+If the bin row is not complete yet, which can happen with ``MATCH_WINDOW`` =
+0, the lookup waits for it, and so do the lookups behind it. The bin row holds
+the spot's own pixel row, so it is among the newest bin rows, and no band that
+could free it starts before the row is loaded, so the ring still holds it.
 
 The densifier has two row buffers. When a buffer is free and the head of the
 queue is a row descriptor, the densifier loads the row. It reads the ``count``
@@ -711,6 +734,8 @@ between frames. Once a frame has started it continues to its last beat even if
   For the row queue, the tracker's writer waits with a row or a frame-end
   marker and the input waits behind it (section 7.5). Each of these happens
   only while an output sink holds ``tready`` low.
+- A peak waits for the next old spot row to open for matching (section 4.4).
+  This also happens only while an output sink holds ``tready`` low.
 - At the first beat of a frame, the trailing work of the frame two before it
   is still running.
 - For one cycle at a frame's last beat, when the source paused before that
@@ -790,16 +815,17 @@ of the depths above.
 - The valley estimator writes a tile's means one cycle later for each close
   that takes the memory port in the cycle of the word read or of the write.
 - The matcher takes one event a cycle from its queue, and a peak waits a
-  cycle for each peak or finished row ahead of it.
+  cycle for each peak or finished row ahead of it. A peak that can reach the
+  next old row also waits until that row is open (section 4.4).
 - The list memory's port serves the row fill, the look-ahead, the write-back
   and the densifier's reads in that order, and each waits while an earlier one
   holds the port. A lane load also waits for its lane to be free, and the
   write-back of a row waits for the row to close and for every measurement of
   it.
-- The write-back holds a measured entry in its element stage for about
-  6 cycles, until its guide value returns (section 7.5). Every stage of the
-  write-back waits while the spot output does not take a record or the port
-  does not grant a list store.
+- The rank pass of the write-back waits while four guide lookups are on
+  their way, and the store of a measured entry waits until its guide value
+  has returned (section 7.5). Every stage of the write-back waits while the
+  spot output does not take a record or the port does not grant a list store.
 - The densifier's point pipeline and divider stop together while the dense
   output holds its beat, and points enter them as the sweep of section 7.6
   allows.
