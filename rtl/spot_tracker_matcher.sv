@@ -87,7 +87,8 @@ module spot_tracker_matcher
     output logic [9:0]        untracked_even,
     output logic [9:0]        untracked_odd,
     output logic [1:0]        capacity_error,
-    output logic [1:0]        spacing_error
+    output logic [1:0]        spacing_error,
+    output logic              hold_input
 );
 
     // ------------------------------------------------------------------------
@@ -103,15 +104,19 @@ module spot_tracker_matcher
 
     // The tie rule of the detector allows one peak per beat, so one event a
     // cycle drains the queue. It still takes both peaks and a finished row in
-    // one cycle, in that order.
-    event_t     queue [4];
+    // one cycle, in that order. The queue is deep enough for the events that
+    // are already on their way when the matcher waits and holds the input.
+    localparam int QUEUE = 16;
+
+    event_t     queue [QUEUE];
     event_t     arrival [3];
     logic [2:0] arrival_valid;
-    logic [1:0] place [3];
-    logic [1:0] head;
-    logic [1:0] tail;
-    logic [2:0] level;
-    logic [2:0] pushes;
+    logic [3:0] place [3];
+    logic [3:0] head;
+    logic [3:0] tail;
+    logic [4:0] level;
+    logic [4:0] pushes;
+    logic       waiting;
     logic       pop;
     logic       control_clk;
 
@@ -121,18 +126,18 @@ module spot_tracker_matcher
     assign arrival_valid = {row_done_valid, peak1.valid, peak0.valid};
 
     assign place[0] = tail;
-    assign place[1] = tail + 2'(arrival_valid[0]);
-    assign place[2] = place[1] + 2'(arrival_valid[1]);
-    assign pushes   = 3'(arrival_valid[0]) + 3'(arrival_valid[1]) + 3'(arrival_valid[2]);
-    assign pop      = (level != 3'd0);
+    assign place[1] = tail + 4'(arrival_valid[0]);
+    assign place[2] = place[1] + 4'(arrival_valid[1]);
+    assign pushes   = 5'(arrival_valid[0]) + 5'(arrival_valid[1]) + 5'(arrival_valid[2]);
+    assign pop      = (level != 5'd0) & ~waiting;
 
-    for (genvar s = 0; s < 4; s++) begin : entry
+    for (genvar s = 0; s < QUEUE; s++) begin : entry
         logic [2:0] take;
         logic       entry_clk;
         event_t     stored;
 
         for (genvar a = 0; a < 3; a++) begin : source
-            assign take[a] = arrival_valid[a] & (place[a] == 2'(s));
+            assign take[a] = arrival_valid[a] & (place[a] == 4'(s));
         end
 
         clock_gate entry_gate (
@@ -161,13 +166,74 @@ module spot_tracker_matcher
             tail  <= '0;
             level <= '0;
         end else begin
-            head  <= head + 2'(pop);
-            tail  <= tail + pushes[1:0];
-            level <= level + pushes - 3'(pop);
+            head  <= head + 4'(pop);
+            tail  <= tail + pushes[3:0];
+            level <= level + pushes - 5'(pop);
         end
     end
 
-    queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) (4'(level) + 4'(pushes) - 4'(pop)) <= 4'd4);
+    queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) (6'(level) + 6'(pushes) - 6'(pop)) <= 6'(QUEUE));
+
+    // The head event and its lowest reachable row are kept in registers, so
+    // that the wait starts from flops. It feeds the pop, which gates clocks.
+    // The next head is either the one after the present head or the present
+    // one, each possibly arriving in this cycle.
+    event_t     head_event;
+    logic [9:0] head_reach;
+    event_t     stay_event;
+    event_t     move_event;
+    logic [3:0] head_after;
+
+    function automatic logic [9:0] reach(input event_t event_in);
+        return {1'b0, event_in.y} + {8'd0, event_in.parity ? window_odd : window_even};
+    endfunction
+
+    assign head_after = head + 4'd1;
+
+    always_comb begin
+        stay_event = queue[head];
+        move_event = queue[head_after];
+        for (int a = 0; a < 3; a++) begin
+            if (arrival_valid[a] && place[a] == head) begin
+                stay_event = arrival[a];
+            end
+            if (arrival_valid[a] && place[a] == head_after) begin
+                move_event = arrival[a];
+            end
+        end
+    end
+
+    always_ff @(posedge control_clk) begin
+        if (pop) begin
+            head_event <= move_event;
+            head_reach <= reach(move_event);
+        end else begin
+            head_event <= stay_event;
+            head_reach <= reach(stay_event);
+        end
+    end
+
+    // A peak within the window of the next old row of its frame waits at the
+    // head until that row is filled. The input is held while it waits, since
+    // the queue has room only for the events already on their way.
+    logic [1:0] head_frame;
+    logic       slot_waits;
+    logic       fill_waits;
+    logic       hold_next;
+
+    assign head_frame = (head_event.parity == event_frame[0]) ? event_frame : event_frame + 2'd1;
+    assign slot_waits = slot_valid & (slot_frame == head_frame) & (head_reach >= {1'b0, slot_base});
+    assign fill_waits = bank_busy & bank_filling & (bank_frame == head_frame) & (head_reach >= {1'b0, bank_base});
+    assign waiting    = (level != 5'd0) & ~head_event.done & (slot_waits | fill_waits);
+    assign hold_next  = waiting;
+
+    always_ff @(posedge control_clk) begin
+        if (rst) begin
+            hold_input <= 1'b0;
+        end else begin
+            hold_input <= hold_next;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Stage 1: column and row distance to every element
@@ -188,12 +254,12 @@ module spot_tracker_matcher
     // The window of the event's frame travels with it, so that the
     // comparators take it from a register.
     always_ff @(posedge first_clk) begin
-        first        <= queue[head];
-        first_window <= queue[head].parity ? window_odd : window_even;
+        first        <= head_event;
+        first_window <= head_event.parity ? window_odd : window_even;
     end
 
     assign peak_load   = pop;
-    assign peak_next_x = queue[head].x;
+    assign peak_next_x = head_event.x;
 
     // A row counts as open only while its frame's events are being taken
     logic              closed_flag;
@@ -562,7 +628,8 @@ module spot_tracker_matcher
 
     clock_gate control_gate (
         .clk       (clk),
-        .enable    (rst | pop | (|arrival_valid) | first_valid | second_valid | third_valid | write_valid),
+        .enable    (rst | pop | (|arrival_valid) | first_valid | second_valid | third_valid | write_valid
+                    | (hold_next != hold_input)),
         .scan_en   (scan_en),
         .gated_clk (control_clk)
     );

@@ -36,6 +36,32 @@ UNIT_PARAMS_spot_tracker_handover := -GLANES=24
 UNIT_ARGS_spot_tracker_handover   := +vectors=tb/unit/spot_tracker_vectors/handover +handover
 UNIT_PASS_spot_tracker         := ^1 passed, 0 failed
 
+# Two rows 11 apart, lower peaks at the edge of the window
+UNIT_RUNS += spot_tracker_close_40 spot_tracker_close_40_w3 spot_tracker_close_40_w2 spot_tracker_close_40_w1 \
+             spot_tracker_close_40_w0 spot_tracker_close_35_w3 spot_tracker_close_24_w3
+
+UNIT_BENCH_spot_tracker_close_40     := spot_tracker
+UNIT_PARAMS_spot_tracker_close_40    := -GLANES=40
+UNIT_ARGS_spot_tracker_close_40      := +vectors=tb/unit/spot_tracker_vectors/close_40
+UNIT_BENCH_spot_tracker_close_40_w3  := spot_tracker
+UNIT_PARAMS_spot_tracker_close_40_w3 := -GLANES=40
+UNIT_ARGS_spot_tracker_close_40_w3   := +vectors=tb/unit/spot_tracker_vectors/close_40_w3
+UNIT_BENCH_spot_tracker_close_40_w2  := spot_tracker
+UNIT_PARAMS_spot_tracker_close_40_w2 := -GLANES=40
+UNIT_ARGS_spot_tracker_close_40_w2   := +vectors=tb/unit/spot_tracker_vectors/close_40_w2
+UNIT_BENCH_spot_tracker_close_40_w1  := spot_tracker
+UNIT_PARAMS_spot_tracker_close_40_w1 := -GLANES=40
+UNIT_ARGS_spot_tracker_close_40_w1   := +vectors=tb/unit/spot_tracker_vectors/close_40_w1
+UNIT_BENCH_spot_tracker_close_40_w0  := spot_tracker
+UNIT_PARAMS_spot_tracker_close_40_w0 := -GLANES=40
+UNIT_ARGS_spot_tracker_close_40_w0   := +vectors=tb/unit/spot_tracker_vectors/close_40_w0
+UNIT_BENCH_spot_tracker_close_35_w3  := spot_tracker
+UNIT_PARAMS_spot_tracker_close_35_w3 := -GLANES=35
+UNIT_ARGS_spot_tracker_close_35_w3   := +vectors=tb/unit/spot_tracker_vectors/close_35_w3
+UNIT_BENCH_spot_tracker_close_24_w3  := spot_tracker
+UNIT_PARAMS_spot_tracker_close_24_w3 := -GLANES=24
+UNIT_ARGS_spot_tracker_close_24_w3   := +vectors=tb/unit/spot_tracker_vectors/close_24_w3
+
 # ----------------------------------------------------------------------------
 # Builds and runs
 # ----------------------------------------------------------------------------
