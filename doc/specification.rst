@@ -196,8 +196,9 @@ of its frame, waits until that row is open, so that it is compared with every
 entry it could match. The input is held while a peak waits (section 9.3).
 
 The write-back of a closed row with ``LANES`` measured entries and the fill of
-the next old row take at most 240 cycles with ``LANES`` = 40 (201 cycles when
-every guide lookup of section 7.5 is granted at once). The first peak that can
+the next old row take 201 cycles with ``LANES`` = 40 when every guide lookup of
+section 7.5 is granted at once. The budget allows 240 cycles, for lookups that
+the ring port's other users delay. The first peak that can
 reach the next old row follows the close of the row above it by at least one
 input row (320 cycles), which is the case of rows 11 apart with
 ``MATCH_WINDOW`` = 3. With both output sinks ready, no peak therefore waits
