@@ -30,9 +30,12 @@ module spot_tracker_tb #(
     int    sink_stalls;
     int    dense_hold;
     int    queue_hold;
+    int    lookup_delay;
     int    seed;
     bit    handover;
     int    handovers;
+    bit    expect_wait;
+    longint wait_cycles;
     int    errors;
     longint cycle;
 
@@ -506,9 +509,9 @@ module spot_tracker_tb #(
             m_spot_tready <= (($urandom % 100) >= sink_stalls);
 
             // Guide lookups: every request is taken, and each is answered at
-            // least four cycles after it and after the one before, and not
-            // before its bin row is complete. The writer keeps at most
-            // GUIDE_LOOKUPS unanswered.
+            // least four cycles (plus lookup_delay) after it and after the one
+            // before, and not before its bin row is complete. The writer keeps
+            // at most GUIDE_LOOKUPS unanswered.
             lookup_done <= 1'b0;
             if ((lookups.size() > 0) && (lookups[0].due <= cycle)
                 && (bins_complete[lookups[0].parity] > lookups[0].row)) begin
@@ -522,7 +525,7 @@ module spot_tracker_tb #(
                 request.parity = lookup.parity;
                 request.row    = int'(lookup.row);
                 request.column = int'(lookup.column);
-                request.due    = cycle + 4 + ((($urandom % 4) == 0) ? longint'($urandom % 8) : 0);
+                request.due    = cycle + 4 + lookup_delay + ((($urandom % 4) == 0) ? longint'($urandom % 8) : 0);
                 if (request.due <= lookup_last_due) begin
                     request.due = lookup_last_due + 1;
                 end
@@ -655,6 +658,11 @@ module spot_tracker_tb #(
                 && (dut.matcher.second.parity != frame_parity)) begin
                 handovers++;
             end
+
+            // Peaks held at the head until the next old row is filled
+            if (dut.matcher.waiting) begin
+                wait_cycles++;
+            end
         end
     end
 
@@ -678,10 +686,14 @@ module spot_tracker_tb #(
         if (!$value$plusargs("queue_hold=%d", queue_hold)) begin
             queue_hold = 0;
         end
+        if (!$value$plusargs("lookup_delay=%d", lookup_delay)) begin
+            lookup_delay = 0;
+        end
         if (!$value$plusargs("bad=%s", bad)) begin
             bad = "";
         end
-        handover = $test$plusargs("handover");
+        handover    = $test$plusargs("handover");
+        expect_wait = $test$plusargs("expect_wait");
         if ($value$plusargs("seed=%d", seed)) begin
             void'($urandom(seed));
         end
@@ -755,6 +767,7 @@ module spot_tracker_tb #(
         if (busy != 2'b00) fail("still busy");
         if ((queue_hold > 0) && (held_full_cycles == 0)) fail("the queue never held the input");
         if (handover && (handovers == 0)) fail("no frame started as an untracked peak of the frame before was decided");
+        if (expect_wait && (wait_cycles == 0)) fail("no peak waited for the next old row");
         if ((bad != "") && (bad != "queue_ready")) fail($sformatf("unknown bad input %s", bad));
 
         $display("%0d frames, %0d spot words, %0d queued rows, %0d entries, %0d lookups (at most %0d unanswered), %0d loads, %0d cycles, %0d cycles of frame start held, %0d cycles of queue full, %0d of them with the input held",
@@ -763,6 +776,7 @@ module spot_tracker_tb #(
         if (handover) begin
             $display("%0d frame starts met an untracked peak of the frame before", handovers);
         end
+        $display("%0d cycles of a peak waiting for the next old row", wait_cycles);
         if (errors == 0) begin
             $display("1 passed, 0 failed");
         end else begin
