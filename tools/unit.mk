@@ -62,6 +62,19 @@ UNIT_BENCH_spot_tracker_close_24_w3  := spot_tracker
 UNIT_PARAMS_spot_tracker_close_24_w3 := -GLANES=24
 UNIT_ARGS_spot_tracker_close_24_w3   := +vectors=tb/unit/spot_tracker_vectors/close_24_w3
 
+# Slow guide lookups, so that lower peaks wait for the next old row. The input
+# is held while they wait, which the bench accepts only with sink stalls.
+UNIT_RUNS += spot_tracker_wait_40 spot_tracker_wait_24
+
+UNIT_BENCH_spot_tracker_wait_40  := spot_tracker
+UNIT_PARAMS_spot_tracker_wait_40 := -GLANES=40
+UNIT_ARGS_spot_tracker_wait_40   := +vectors=tb/unit/spot_tracker_vectors/close_40_w3 +lookup_delay=32 \
+                                    +stalls=10 +expect_wait
+UNIT_BENCH_spot_tracker_wait_24  := spot_tracker
+UNIT_PARAMS_spot_tracker_wait_24 := -GLANES=24
+UNIT_ARGS_spot_tracker_wait_24   := +vectors=tb/unit/spot_tracker_vectors/close_24_w3 +lookup_delay=64 \
+                                    +stalls=10 +expect_wait
+
 # ----------------------------------------------------------------------------
 # Builds and runs
 # ----------------------------------------------------------------------------
