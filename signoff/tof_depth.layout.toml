@@ -28,7 +28,7 @@ gds   = "$layout/tof_depth.gds"
 start  = "signoff/tof_depth_1.2_frozen.def"
 keep   = ["pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-reason = "release 1.3 is laid out again from synthesis at the 1200 MHz grade's period on the released floorplan: the chip keeps the pins, their order along each edge, the outline and the M8 and M9 supply straps of release 1.2, so that the block drops into its place, while cells, signal wiring and the clock tree are new"
+reason = "releases 1.3 and 1.3.1 are laid out again from synthesis at the 1200 MHz grade's period on the released floorplan: the chip keeps the pins, their order along each edge, the outline and the M8 and M9 supply straps of release 1.2, so that the block drops into its place, while cells, signal wiring and the clock tree are new"
 
 # ----------------------------------------------------------------------------
 # Hand-off views kept in the repository

@@ -1,6 +1,6 @@
 # ============================================================================
 # tof_depth.toml
-# Sign-off configuration of the tof_depth block at 1066.67 MHz, release 1.3
+# Sign-off of tof_depth at 1066.67 MHz, releases 1.3 and 1.3.1
 # ============================================================================
 
 include = ["signoff/tof_depth.limits.toml", "signoff/tof_depth.design.toml", "signoff/grade_1066.toml",

@@ -1,6 +1,6 @@
 # ============================================================================
 # tof_depth_1200.toml
-# Sign-off configuration of the tof_depth block at 1200 MHz, release 1.3
+# Sign-off of tof_depth at 1200 MHz, releases 1.3 and 1.3.1
 # ============================================================================
 
 include = ["signoff/tof_depth_1200.limits.toml", "signoff/tof_depth.design.toml", "signoff/grade_1200.toml",
