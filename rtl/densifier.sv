@@ -459,13 +459,25 @@ module densifier
     logic         lookup_grant;
     logic [8:0]   lookup_address;
     logic         read_valid;
+    logic [WAITS-1:0] wait_valid;
     logic [3:0]   read_nibble;
     logic         value_clk;
     logic [63:0]  ring_read_data;
 
+    // The pipeline's gates hang behind one gate, open while a lookup is
+    // on its way
+    logic lookups_clk;
+
+    clock_gate lookups_gate (
+        .clk       (clk),
+        .enable    (lookup.valid | capture_valid | lookup_slot_valid | wait_valid[0] | read_valid),
+        .scan_en   (scan_en),
+        .gated_clk (lookups_clk)
+    );
+
     // Capture
     clock_gate capture_gate (
-        .clk       (clk),
+        .clk       (lookups_clk),
         .enable    (lookup.valid),
         .scan_en   (scan_en),
         .gated_clk (capture_clk)
@@ -479,7 +491,7 @@ module densifier
 
     // Slot
     clock_gate lookup_gate (
-        .clk       (clk),
+        .clk       (lookups_clk),
         .enable    (capture_valid),
         .scan_en   (scan_en),
         .gated_clk (lookup_clk)
@@ -503,7 +515,6 @@ module densifier
     // alone. The queue shifts on a grant, and a bin row counts as complete
     // one cycle after the ring has taken it.
     lookup_wait_t      waiting      [WAITS];
-    logic [WAITS-1:0]  wait_valid;
     lookup_wait_t      shifted      [WAITS];
     logic [WAITS-1:0]  shifted_valid;
     lookup_wait_t      waiting_next [WAITS];
@@ -544,7 +555,7 @@ module densifier
     assign head_complete_next = take[0] ? arriving_complete : lookup_grant ? head_moves : head_stays;
 
     clock_gate wait_gate (
-        .clk       (clk),
+        .clk       (lookups_clk),
         .enable    (lookup_slot_valid | wait_valid[0]),
         .scan_en   (scan_en),
         .gated_clk (wait_clk)
@@ -577,7 +588,7 @@ module densifier
 
     // Read, then value
     clock_gate value_gate (
-        .clk       (clk),
+        .clk       (lookups_clk),
         .enable    (read_valid),
         .scan_en   (scan_en),
         .gated_clk (value_clk)

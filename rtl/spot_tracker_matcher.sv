@@ -131,6 +131,17 @@ module spot_tracker_matcher
     assign pushes   = 5'(arrival_valid[0]) + 5'(arrival_valid[1]) + 5'(arrival_valid[2]);
     assign pop      = (level != 5'd0) & ~waiting;
 
+    // The entries hang behind one gate of the queue, so that the clock
+    // stops above all of them while no event arrives
+    logic queue_clk;
+
+    clock_gate queue_gate (
+        .clk       (clk),
+        .enable    (|arrival_valid),
+        .scan_en   (scan_en),
+        .gated_clk (queue_clk)
+    );
+
     for (genvar s = 0; s < QUEUE; s++) begin : entry
         logic [2:0] take;
         logic       entry_clk;
@@ -141,7 +152,7 @@ module spot_tracker_matcher
         end
 
         clock_gate entry_gate (
-            .clk       (clk),
+            .clk       (queue_clk),
             .enable    (|take),
             .scan_en   (scan_en),
             .gated_clk (entry_clk)

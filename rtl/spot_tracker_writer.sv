@@ -393,14 +393,25 @@ module spot_tracker_writer
     logic [6:0]        lookup_row;
     logic [7:0]        lookup_column;
     logic              lookup_clk;
+    logic              lookup_side_clk;
+    logic              row_start;
 
     // A rank element leaves the y stage in the cycle of its request, since
     // nothing else stops the rank pass
     assign lookup_stall = y_valid & (y_item == ITEM_RANK) & y_matched & (lookup_credits == '0);
     assign lookup_issue = y_valid & (y_item == ITEM_RANK) & y_matched & (lookup_credits != '0);
 
-    clock_gate lookup_gate (
+    // The gates of the requests, the returned values and their table hang
+    // behind one gate, open while a row starts or a lookup is on its way
+    clock_gate lookup_side_gate (
         .clk       (clk),
+        .enable    (rst | row_start | lookup_issue | lookup_done),
+        .scan_en   (scan_en),
+        .gated_clk (lookup_side_clk)
+    );
+
+    clock_gate lookup_gate (
+        .clk       (lookup_side_clk),
         .enable    (lookup_issue),
         .scan_en   (scan_en),
         .gated_clk (lookup_clk)
@@ -432,7 +443,7 @@ module spot_tracker_writer
     assign issued_place = CREDIT'(GUIDE_LOOKUPS) - lookup_credits - CREDIT'(lookup_done);
 
     clock_gate issued_gate (
-        .clk       (clk),
+        .clk       (lookup_side_clk),
         .enable    (lookup_issue | lookup_done),
         .scan_en   (scan_en),
         .gated_clk (issued_clk)
@@ -457,7 +468,6 @@ module spot_tracker_writer
     end
 
     // Returned values by element, cleared as a row's write-back starts
-    logic               row_start;
     logic [LANES-1:0]   guide_ready;
     logic [3:0]         guide_table [LANES];
     logic               ready_clk;
@@ -466,7 +476,7 @@ module spot_tracker_writer
     assign row_start = (phase == IDLE) & row_ready;
 
     clock_gate ready_gate (
-        .clk       (clk),
+        .clk       (lookup_side_clk),
         .enable    (rst | row_start | lookup_done),
         .scan_en   (scan_en),
         .gated_clk (ready_clk)
@@ -484,7 +494,7 @@ module spot_tracker_writer
 
     // The element gates hang behind one gate of the table
     clock_gate table_gate (
-        .clk       (clk),
+        .clk       (lookup_side_clk),
         .enable    (lookup_done),
         .scan_en   (scan_en),
         .gated_clk (table_clk)
