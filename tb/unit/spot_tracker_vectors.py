@@ -19,6 +19,7 @@ CAPACITY = 512
 LIST_WORDS = 512
 BAND = 4
 SPACING = 11
+ROW_QUEUE = 12
 
 
 def clamp(value, low, high):
@@ -293,6 +294,20 @@ def scene_handover(rng):
     return frames
 
 
+def scene_queue_block(rng):
+    """Rows 11 apart from 2 down, one more than the densifier's queue holds,
+    matched in the second frame, and three new spots far below the last row."""
+    frames = []
+    height = 240
+    bases = [2 + SPACING * k for k in range(ROW_QUEUE + 1)]
+    for frame in range(2):
+        rows = {base: [60 + 170 * k + base % 7 for k in range(3)] for base in bases}
+        if frame == 1:
+            rows[200] = [150, 330, 510]
+        frames.append(dict(height=height, window=3, peaks=grid_peaks(rows, height, rng)))
+    return frames
+
+
 SCENES = {'basic': scene_basic, 'shrink': scene_shrink, 'full': scene_full, 'limits': scene_limits,
           'handover': scene_handover,
           'close_40': scene_close(36, 6, 3),
@@ -301,7 +316,8 @@ SCENES = {'basic': scene_basic, 'shrink': scene_shrink, 'full': scene_full, 'lim
           'close_40_w1': scene_close(40, 40, 1),
           'close_40_w0': scene_close(40, 40, 0),
           'close_35_w3': scene_close(35, 35, 3),
-          'close_24_w3': scene_close(24, 24, 3)}
+          'close_24_w3': scene_close(24, 24, 3),
+          'queue_block': scene_queue_block}
 
 # Scenes built for a lane count of their own
 SCENE_LANES = {'handover': 24, 'close_40': 40, 'close_40_w3': 40, 'close_40_w2': 40, 'close_40_w1': 40,
