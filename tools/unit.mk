@@ -75,6 +75,15 @@ UNIT_PARAMS_spot_tracker_wait_24 := -GLANES=24
 UNIT_ARGS_spot_tracker_wait_24   := +vectors=tb/unit/spot_tracker_vectors/close_24_w3 +lookup_delay=64 \
                                     +stalls=10 +expect_wait
 
+# Row queue held for 80,000 cycles from frame 0's marker. The thirteenth row
+# of frame 1 waits for room from about input row 142, and the input must stay
+# held until the queue drains. Otherwise the new spots on row 200 arrive while
+# the row under construction is still busy, and cannot open their row.
+UNIT_RUNS += spot_tracker_queue_block
+
+UNIT_BENCH_spot_tracker_queue_block := spot_tracker
+UNIT_ARGS_spot_tracker_queue_block  := +vectors=tb/unit/spot_tracker_vectors/queue_block +queue_hold=80000
+
 # ----------------------------------------------------------------------------
 # Builds and runs
 # ----------------------------------------------------------------------------
