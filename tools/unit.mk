@@ -3,8 +3,10 @@
 # Unit bench builds and runs in Verilator
 # ============================================================================
 
-UNIT_DIR    := build/unit
-UNIT_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
+UNIT_DIR     := build/unit
+UNIT_MODELS  := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
+# In seconds, for a run that no longer advances simulated time
+UNIT_TIMEOUT ?=
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -105,7 +107,8 @@ $(call unit_binary,$(1)): $(SIM_RTL) $(UNIT_MODELS) tb/unit/$(call unit_bench,$(
 	    || (tail -40 $(UNIT_DIR)/$(1)/build.log; exit 1)
 
 unit-$(1): $(call unit_binary,$(1))
-	@$(call unit_binary,$(1)) $(UNIT_ARGS_$(1)) > $(UNIT_DIR)/$(1)/run.log 2>&1; \
+	@$(if $(UNIT_TIMEOUT),timeout $(UNIT_TIMEOUT)) $(call unit_binary,$(1)) $(UNIT_ARGS_$(1)) \
+	    > $(UNIT_DIR)/$(1)/run.log 2>&1; \
 	if grep -q -E '$(call unit_pass,$(1))' $(UNIT_DIR)/$(1)/run.log; then verdict=pass; else verdict=FAIL; fi; \
 	printf '%-28s %s\n' $(1) $$$$verdict; \
 	test $$$$verdict = pass || { grep -v '^- ' $(UNIT_DIR)/$(1)/run.log | tail -5; exit 1; }
