@@ -647,9 +647,9 @@ check-grades-bad:
 # The sign-off command draws its mutants over the whole RTL. These patches
 # each break one part of the row queue, its frame-end marker, its loads, the
 # entry fields or the writer's wait, and their Runs line names the bench runs
-# that must catch them. A mutant is caught when one of its runs ends other
-# than BENCH PASS, at the bench's watchdog too. The unchanged RTL must pass
-# every run named, and is run first.
+# that must catch them, top-level runs by their name and unit runs as
+# unit:RUN. A mutant is caught when one of its runs fails, at the bench's
+# watchdog too. The unchanged RTL must pass every run named, and is run first.
 MUTANT_CASES   := tests/cases/mutants_queue
 MUTANT_WORK    := build/mutants_queue
 MUTANT_JOBS    ?= 4
@@ -658,22 +658,25 @@ MUTANT_OPT     ?= -O0
 MUTANTS        := $(sort $(basename $(notdir $(wildcard $(MUTANT_CASES)/*.patch))))
 MUTANT_RESULTS := $(addprefix $(MUTANT_WORK)/,$(addsuffix /result,$(MUTANTS)))
 
-mutant_runs  = $(shell sed -n 's/^Runs: *//p' $(MUTANT_CASES)/$(1).patch)
-MUTANT_RUNS := $(sort $(foreach mutant,$(MUTANTS),$(call mutant_runs,$(mutant))))
+mutant_runs       = $(shell sed -n 's/^Runs: *//p' $(MUTANT_CASES)/$(1).patch)
+MUTANT_RUNS      := $(sort $(foreach mutant,$(MUTANTS),$(call mutant_runs,$(mutant))))
+MUTANT_SIM_RUNS  := $(filter-out unit:%,$(MUTANT_RUNS))
+MUTANT_UNIT_RUNS := $(patsubst unit:%,%,$(filter unit:%,$(MUTANT_RUNS)))
 
-# MUTANT_SIM takes: folder, simulation target. The bench is built and run on
-# the copy of the RTL in that folder. A mutant's model is compiled without
-# optimization, since most mutants are caught in their first run and the
-# builds take most of the time.
+# MUTANT_SIM takes: folder, simulation or unit target. The bench is built and
+# run on the copy of the RTL in that folder, the unit benches in its unit
+# folder. A mutant's model is compiled without optimization, since most
+# mutants are caught in their first run and the builds take most of the time.
 MUTANT_SIM = $(MAKE) --no-print-directory SIM_DIR=$(1) SIM_RTL="$(addprefix $(1)/,$(SIM_RTL))" SIM_THREADS=1 \
-    SIM_OPT=$(MUTANT_OPT) SIM_TIMEOUT=$(MUTANT_TIMEOUT) $(2)
+    SIM_OPT=$(MUTANT_OPT) SIM_TIMEOUT=$(MUTANT_TIMEOUT) UNIT_DIR=$(1)/unit UNIT_TIMEOUT=$(MUTANT_TIMEOUT) $(2)
 
 # Unchanged RTL, in the bench's own folder
 $(MUTANT_WORK)/unchanged: FORCE
 	@mkdir -p $(MUTANT_WORK)
 	@$(MAKE) --no-print-directory SIM_THREADS=1 sim-build > $(MUTANT_WORK)/unchanged_build.log 2>&1 \
 	    || { cat $(MUTANT_WORK)/unchanged_build.log; exit 1; }
-	@$(MAKE) --no-print-directory -k SIM_TIMEOUT=$(MUTANT_TIMEOUT) $(addprefix sim-,$(MUTANT_RUNS)) \
+	@$(MAKE) --no-print-directory -k SIM_THREADS=1 SIM_TIMEOUT=$(MUTANT_TIMEOUT) UNIT_TIMEOUT=$(MUTANT_TIMEOUT) \
+	    $(addprefix sim-,$(MUTANT_SIM_RUNS)) $(addprefix unit-,$(MUTANT_UNIT_RUNS)) \
 	    || { echo "mutants-queue: the unchanged RTL fails a run"; exit 1; }
 	@touch $@
 
@@ -702,17 +705,22 @@ $(MUTANT_WORK)/%/built: FORCE
 # A result line holds the mutant, the run that caught it and the bench's
 # first error. A run whose log is missing is a fault of the check itself.
 $(MUTANT_WORK)/%/result: $(MUTANT_WORK)/%/built $(MUTANT_WORK)/unchanged
-	@rm -f $@ $(foreach run,$(SIM_RUNS),$(MUTANT_WORK)/$*/$(run).log $(MUTANT_WORK)/$*/$(run).line)
+	@rm -f $@ $(MUTANT_WORK)/$*/*.line $(foreach run,$(SIM_RUNS),$(MUTANT_WORK)/$*/$(run).log) \
+	    $(MUTANT_WORK)/$*/unit/*/run.log
 	@caught=-; fault=-; \
 	for run in $(call mutant_runs,$*); do \
-	    rm -f $(MUTANT_WORK)/$*/$$run.log; \
-	    $(call MUTANT_SIM,$(MUTANT_WORK)/$*,sim-$$run) > $(MUTANT_WORK)/$*/$$run.line 2>&1 && continue; \
-	    if [ ! -s $(MUTANT_WORK)/$*/$$run.log ]; then cat $(MUTANT_WORK)/$*/$$run.line; exit 1; fi; \
+	    case $$run in \
+	        unit:*) target=unit-$${run#unit:}; log=$(MUTANT_WORK)/$*/unit/$${run#unit:}/run.log ;; \
+	        *)      target=sim-$$run; log=$(MUTANT_WORK)/$*/$$run.log ;; \
+	    esac; \
+	    rm -f $$log; \
+	    $(call MUTANT_SIM,$(MUTANT_WORK)/$*,$$target) > $(MUTANT_WORK)/$*/$$target.line 2>&1 && continue; \
+	    if [ ! -s $$log ]; then cat $(MUTANT_WORK)/$*/$$target.line; exit 1; fi; \
 	    caught=$$run; \
-	    fault=$$(grep -m 1 -E '^error: |%Error' $(MUTANT_WORK)/$*/$$run.log | sed -E \
+	    fault=$$(grep -m 1 -E '^error: |^ERROR cycle |%Error' $$log | sed -E \
 	        -e 's/^error: core cycle [0-9]+: //' -e 's/ is [0-9a-f]+ .*expected .*/ differs from the model/' \
-	        -e 's/.*Assertion failed in ([^:]*\.)?([^.:]*): /\2: /' | cut -c 1-60); \
-	    [ -n "$$fault" ] || fault=$$($(call SIM_VERDICT,$(MUTANT_WORK)/$*/$$run.log) | cut -c 1-60); \
+	        -e 's/^ERROR cycle [0-9]+: //' -e 's/.*Assertion failed in ([^:]*\.)?([^.:]*): /\2: /' | cut -c 1-60); \
+	    [ -n "$$fault" ] || fault=$$($(call SIM_VERDICT,$$log) | cut -c 1-60); \
 	    break; \
 	done; \
 	if [ $$caught = - ]; then verdict=survived; echo "mutants-queue: $* survived"; \
@@ -722,9 +730,9 @@ $(MUTANT_WORK)/%/result: $(MUTANT_WORK)/%/built $(MUTANT_WORK)/unchanged
 mutants-queue:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(MUTANT_RESULTS) || exit 1; \
-	printf '\n%-24s %-18s %-9s %s\n' mutant run verdict "first error"; \
+	printf '\n%-24s %-30s %-9s %s\n' mutant run verdict "first error"; \
 	cat $(MUTANT_RESULTS) | while IFS="$$(printf '\t')" read -r name run verdict fault; do \
-	    printf '%-24s %-18s %-9s %s\n' "$$name" "$$run" "$$verdict" "$$fault"; \
+	    printf '%-24s %-30s %-9s %s\n' "$$name" "$$run" "$$verdict" "$$fault"; \
 	done; \
 	survivors=$$(cut -f 3 $(MUTANT_RESULTS) | grep -c survived); \
 	echo "$(words $(MUTANTS)) mutants, $$survivors survived, $$(( $$(date +%s) - start )) s"; \
