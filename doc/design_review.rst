@@ -269,3 +269,37 @@ below.
                                                                                                           and after the repair and after
                                                                                                           the tree
    ==== ========= ========================================== ============================================ ===============================
+
+7. Faults found in release 1.3
+==============================
+
+Release 1.3.1 mends the faults below, which were found in release 1.3 with
+concrete cases after its sign-off. Each mend changes the RTL or the shift
+mode's constraints, and the block was laid out again with all of them
+(record 019).
+
+.. table:: Faults found in release 1.3
+
+   ==== ========= ========================================== ============================================ ===============================
+   ID   Severity  Failing case                               Fix                                          Covered by
+   ==== ========= ========================================== ============================================ ===============================
+   D1   serious   A commit sampled 2 to 5 register cycles    A commit is refused only while               Register unit bench, runs
+                  after the write that raises ``ENABLE`` is  ``COMMIT_BUSY`` is set. One that meets a     ``register_file`` and
+                  refused while ``STATUS`` reads 0, and one  handshake sets a waiting level, read in      ``register_file_request_low``
+                  programmed before the core clock runs is   ``STATUS``, and freezes the copy once both
+                  refused when the core's request level      levels are low
+                  powered up at 1
+   D2   moderate  The last untracked peak of a frame,        The update of the stage 2 peak's parity      Spot tracker unit bench, run
+                  decided as the next frame starts at once,  always takes place, and a frame start        ``spot_tracker_handover``
+                  is lost from the trailer, the count and    clears its own parity after it
+                  ``ERRORS``
+   D3   serious   With ``LANES`` 35 to 40, rows 11 apart     A peak that can reach the next old row       Spot tracker unit bench, runs
+                  and ``MATCH_WINDOW`` = 3, the first peaks  waits until that row is open, and the        ``spot_tracker_close_*``,
+                  that can reach the lower row are judged    write-back's guide lookups are pipelined so  ``spot_tracker_wait_40`` and
+                  before it is filled, and are untracked for that with both sinks ready no peak waits     ``spot_tracker_wait_24``
+                  spacing                                    (specification, section 4.4)
+   D4   moderate  The shift mode holds ``scan_en`` at 1, so  The shift mode leaves ``scan_en`` free       ``make check-scan-enable`` and
+                  no register behind a clock gate has a                                                   its failing case; sign-off's
+                  clock in the timer and no mode times the                                                shift mode
+                  paths from ``scan_en``
+   ==== ========= ========================================== ============================================ ===============================

@@ -55,3 +55,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization,res
 018_gatebufs,slew_repair,18.2,0.0,9.9,0,0,57470,10178.1,0.616,commit 731e6fa: the hold buffer moved from RVT to SLVT; no wire changed; 0 pins over 310 ps
 018_record,signoff,21.3,,9.8,0,0,57470,10178.1,0.616,kept (release 1.3): tof_depth_1200 with --record on a clean checkout of commit bc11e95 (layout inputs of 731e6fa): SIGNOFF PASS; 29 checks; goals 9 of 9; cell power 8.203 mW; leakage 0.0366 mW; frozen 0 changes; 612 hold buffers (own check)
 018_record,signoff_1066,125.5,,9.8,0,0,57470,10178.1,0.616,tof_depth (1066.67 MHz; release 1.2's goals) with --record on the same build: SIGNOFF PASS; 29 checks; goals 9 of 9; cell power 7.312 mW of 7.603; leakage 0.0366 mW
+019_release13,signoff_1066,125.5,,9.8,0,0,57470,10178.1,0.616,release 1.3 (clean checkout of commit 90323dc): tof_depth with --release: SIGNOFF PASS; 30 checks; record 22 of 22
+019_shift,recovery,18.2,0.0,9.0,0,0,57470,,,release 1.3 rebuilt with the shift mode that leaves scan_en free (commit 61ba047 inputs): sign-off --only slack and electrical pass; setup +21.3 ps; hold +9.8 ps; shift setup +5969 ps; check-scan-enable 0 untimed inputs; 16323 paths from scan_en; hold +28.4 ps at FF; with release 1.3's shift constraints 32133 untimed inputs
+019_repairs1,place,42.6,0.0,1.0,,,57917,10293.9,0.620,first layout with the repairs (commit 05c4c1f): placed cells +3.1% against the plan
+019_repairs1,recovery,20.1,0.0,4.4,4,0,59439,10504.2,0.628,dropped: sign-off --only slack +23.8 ps; hold +6.5 ps; cell power 8.351 mW; idle 15.2% at 1066.67 MHz (at most 15%); about nineteen new clock gates on the free-running clock; 1043 clock buffers; 600 hold buffers
+019_repairs2,recovery,20.7,0.0,9.9,0,0,59324,10488.5,0.628,second layout (commit afa06b7): new gates behind unit gates; 929 clock buffers; 556 hold buffers; idle 14.2% and 14.1%; sign-off --only slack +24.4 ps; hold +9.5 ps; cell power 7.971 mW
