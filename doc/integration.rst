@@ -11,28 +11,52 @@ tof_depth Depth Processor: Integration
 ========
 
 tof_depth is a flat hard block in ASAP7 with an outline of 238.680 x
-119.340 um, long edge north. Release 1.3, as routed in run record 018,
-contains 57,470 standard cells (clock trees and hold buffers included, taps,
-fill and decaps not counted), 79.4% of them RVT, 18.7% LVT and 1.9% SLVT,
-with 1,134 clock-tree buffers and 612 hold buffers. Nine ``fakeram_256x64``
+119.340 um, long edge north. Release 1.3.1, as routed in run record 019,
+contains 59,324 standard cells (clock trees and hold buffers included, taps,
+fill and decaps not counted), 81.4% of them RVT, 17.2% LVT and 1.3% SLVT,
+with 929 clock-tree buffers and 556 hold buffers. Nine ``fakeram_256x64``
 SRAMs are placed in a row along the south edge. Signals route on M2 to M7,
 and M8 and M9 carry only the supply mesh, so the chip routes nothing over
 the block. The register clock runs at 200 MHz. The block abuts the camera
 subsystem's stream DMA along its north edge. Ports and registers are
 specified in "tof_depth Depth Processor: Interface", sections 1 to 3.
 
-Release 1.3 is one layout with two speed grades: it is closed with its core
-clock at 1200 MHz (0.8333 ns) and signed off at 1200 MHz and at 1066.67 MHz
-(0.9375 ns), so a chip on either memory speed takes the same hardened
-block ("tof_depth Depth Processor: Specification", section 10.8). Its RTL is
-that of release 1.2; it was laid out again from synthesis at 0.8333 ns on
-release 1.2's floorplan, and the recovery of release 1.1 follows the route.
-Releases 1.0, 1.1 and 1.2 are built from their release commits, as the
-README describes. The figures of this document are those of release 1.3
-unless a table names another release.
+Releases 1.3 and 1.3.1 are each one layout with two speed grades: closed
+with the core clock at 1200 MHz (0.8333 ns) and signed off at 1200 MHz and at
+1066.67 MHz (0.9375 ns), so a chip on either memory speed takes the same
+hardened block ("tof_depth Depth Processor: Specification", section 10.8).
+Release 1.3.1 mends three defects of release 1.3's RTL and the shift mode's
+constraints, and is laid out again from synthesis on the same floorplan,
+with the same flow. Releases 1.0 to 1.3 are built from their release
+commits, as the README describes. The figures of this document are those of
+release 1.3.1 unless a table names another release.
 
-1.1 Changes for the chip in release 1.3
----------------------------------------
+1.1 Changes for the chip in releases 1.3 and 1.3.1
+--------------------------------------------------
+
+Release 1.3.1 changes the following against release 1.3.
+
+- Commits. A commit written while a configuration handshake runs, or before
+  the core clock has run through a core reset, is accepted and waits with
+  ``STATUS.COMMIT_BUSY`` set, instead of being refused. Software that
+  retried a refused commit needs no change.
+- Untracked peaks. A frame's last untracked peak is counted in the trailer,
+  ``UNTRACKED_COUNT`` and ``ERRORS.UNTRACKED`` also when the next frame
+  starts at once.
+- Spot rows. A peak that can reach the next old spot row waits until that
+  row is open for matching, and the input is held meanwhile. With both sinks
+  ready this never happens, for every ``LANES`` from 24 to 40 (this block
+  has 24), so the backpressure that a chip sees is that of release 1.3.
+- Shift constraints. ``tof_depth_shift.sdc`` leaves ``scan_en`` free, so
+  that the chip's timing of the shift mode clocks the registers behind the
+  clock gates and times ``scan_en`` (section 5).
+- Layout. Pins, pin order, outline, SRAM places and the M8 and M9 supply
+  straps are unchanged, as the frozen check of the sign-off runs of record
+  019 shows. Cells, wiring and both clock trees are new, so the insertion
+  delays of section 3, the timing models and the power figures differ from
+  release 1.3's.
+
+Release 1.3 changed the following against release 1.2.
 
 - Pins, outline and supply. The pins, their order along each edge, the
   outline, the SRAM places and the M8 and M9 supply straps are those of
@@ -150,25 +174,25 @@ The block has two clock inputs, generates no clock and drives none out. Both
 trees are built inside the block, so the chip delivers each clock to its pin
 only. The insertion delays below are those of the timing models at an input
 transition of 20 ps, from the earliest to the latest clock pin inside the
-block, SRAMs included, in the models of the routed layout of record 018.
+block, SRAMs included, in the models of the routed layout of record 019.
 
 .. table:: Clocks
 
    ============ ====== ================================ ================ ======================= =======================
    Clock        Pin    Source                           Period           Insertion, SS           Insertion, FF
    ============ ====== ================================ ================ ======================= =======================
-   ``core_clk`` north  chip core clock, shared with the 0.8333 ns or     176 to 274 ps           109 to 167 ps
+   ``core_clk`` north  chip core clock, shared with the 0.8333 ns or     184 to 278 ps           109 to 168 ps
                        stream DMA                       0.9375 ns
-   ``reg_clk``  west   configuration bus clock,         5.0 ns           192 to 206 ps           116 to 126 ps
+   ``reg_clk``  west   configuration bus clock,         5.0 ns           160 to 173 ps           100 to 110 ps
                        asynchronous to ``core_clk``
    ============ ====== ================================ ================ ======================= =======================
 
-Both clock trees are new in release 1.3. Against the models of release 1.2
-at SS (183 to 288 ps), the core clock's earliest and latest pins come 7 and
-14 ps earlier. The register clock's come 51 and 52 ps later (141 to 154 ps
-in release 1.2); it is asynchronous to the core clock, and its ports have a
-budget of 2.5 ns. The core clock's tree is built for 1200 MHz and serves
-1066.67 MHz unchanged.
+Both clock trees are new in release 1.3.1. Against the models of release
+1.3 at SS (176 to 274 ps), the core clock's earliest and latest pins come 8
+and 4 ps later. The register clock's come 32 and 33 ps earlier (192 to
+206 ps in release 1.3); it is asynchronous to the core clock, and its ports
+have a budget of 2.5 ns. The core clock's tree is built for 1200 MHz and
+serves 1066.67 MHz unchanged.
 
 Both resets are active low and may be asserted and released at any time. Each
 pin is sampled by a two-flop synchronizer in its own domain, and every flop of
@@ -223,9 +247,14 @@ the period; the top times them against its own clock.
 The block has two modes. In ``func``, ``scan_en`` is 0. In ``shift``,
 ``scan_en`` is 1 and both clocks run at 10 ns. While ``scan_en`` is 1 every
 flop loads its scan input, every clock gate passes its clock (the test enable
-of each gate is ``scan_en``), and the SRAMs are not enabled. The sixteen chains
+of each gate is ``scan_en``), and the SRAMs are not enabled. The constraints
+of the shift mode (``tof_depth_shift.sdc``) leave ``scan_en`` free rather
+than holding it at 1, since a constant 1 makes each gate's clock arc
+constant in the timer, and the registers behind the gates would then have
+no clock. They time the paths from ``scan_en`` with 30% of the period (3 ns)
+as input delay. The sixteen chains
 are listed below, as the scan shift check (``make check-scan``) traced them on
-the routed netlist of record 018, as in release 1.2. The kit's scan flop has an inverting output
+the routed netlist of record 019. The kit's scan flop has an inverting output
 only, so the polarity of a chain follows from the number of its flops.
 
 .. table:: Scan chains
@@ -233,13 +262,13 @@ only, so the polarity of a chain follows from the number of its flops.
    ================== ============ ============ ==================
    Chain              Clock        Flops        ``scan_out``
    ================== ============ ============ ==================
-   0 to 3, 5, 6,      ``core_clk`` 1,039 each   inverted
-   8 to 14
-   4 and 7            ``core_clk`` 1,040 each   true
-   15                 ``reg_clk``  263          inverted
+   0 to 3, 6 to 10,   ``core_clk`` 1,076 each   true
+   12 and 13
+   4, 5, 11 and 14    ``core_clk`` 1,075 each   inverted
+   15                 ``reg_clk``  264          true
    ================== ============ ============ ==================
 
-A full load takes 1,040 shift cycles, about 10.4 us at 100 MHz.
+A full load takes 1,076 shift cycles, about 10.8 us at 100 MHz.
 
 6. Supply
 =========
@@ -319,20 +348,20 @@ to the chip's own budget.
 
 .. table:: Static drop at the feed points
 
-   ======= ============= ======================== ============================= ========
-   Rail    Release       Block power              Worst drop                    Limit
-   ======= ============= ======================== ============================= ========
-   ``VDD`` 1.3, 1200 MHz 32.52 mW                 16.6 mV (2.37%)               3%
-   ``VSS`` 1.3, 1200 MHz 32.52 mW                 17.0 mV (2.42%)               3%
-   ``VDD`` 1.2           28.96 mW                 14.8 mV (2.12%)               3%
-   ``VSS`` 1.2           28.96 mW                 15.1 mV (2.16%)               3%
-   ======= ============= ======================== ============================= ========
+   ======= =============== ======================== ============================= ========
+   Rail    Release         Block power              Worst drop                    Limit
+   ======= =============== ======================== ============================= ========
+   ``VDD`` 1.3.1, 1200 MHz 32.30 mW                 16.6 mV (2.37%)               3%
+   ``VSS`` 1.3.1, 1200 MHz 32.30 mW                 17.0 mV (2.43%)               3%
+   ``VDD`` 1.3, 1200 MHz   32.52 mW                 16.6 mV (2.37%)               3%
+   ``VSS`` 1.3, 1200 MHz   32.52 mW                 17.0 mV (2.42%)               3%
+   ======= =============== ======================== ============================= ========
 
 The drop check takes each SRAM at its typical Liberty's power under the
 workload plus the specification's 1.5 mW at 1066.67 MHz, or 1.69 mW at
 1200 MHz, which is more than one access a cycle would give. The figures are
-therefore estimates, and pessimistic in this respect. Those of release 1.3
-are from the whole sign-off run of ``tof_depth_1200`` in record 018, whose
+therefore estimates, and pessimistic in this respect. Those of release 1.3.1
+are from the whole sign-off run of ``tof_depth_1200`` in record 019, whose
 drop is the larger of the two grades', and the worst drop lies at the
 SRAMs of the peak detector's line buffers:
 ``u_peak_detector.line_buffer_2`` at (72.1, 23.3) um on ``VDD`` and
@@ -352,8 +381,8 @@ the one just built. Text files must be equal, and Liberty figures may differ
 by 1% or 0.5 ps. ``make views-commit`` copies the eight files from
 ``build/views/`` into ``views/`` and is run with every layout of record. The
 GDS, DEF, netlist, SPEF, activity files and bench logs are never committed.
-The files in ``views/`` are those of release 1.3, written from the routed
-layout of record 018. The views of releases 1.0 to 1.2 are built from their
+The files in ``views/`` are those of release 1.3.1, written from the routed
+layout of record 019. The views of releases 1.0 to 1.3 are built from their
 release commits.
 
 .. table:: Views
@@ -412,17 +441,17 @@ corner's Liberty alone. Every port is given a zero external delay against each
 clock in turn, with no uncertainty and the block's loads and derates, and
 every setup, hold and clock-to-output arc must lie within 5 ps of the block's.
 The table gives the largest difference of each kind on the routed layout of
-record 018.
+record 019.
 
 .. table:: Port arcs of the models against the routed block
 
    ========================== ============ ==================== ====================
    Arc                        Arcs         Slow                 Fast
    ========================== ============ ==================== ====================
-   input setup                150          0.0 ps               0.0 ps
+   input setup                150          0.1 ps               0.0 ps
    input hold                 150          0.0 ps               0.0 ps
-   clock-to-output, latest    183          0.8 ps               0.5 ps
-   clock-to-output, earliest  183          -0.5 ps              -0.2 ps
+   clock-to-output, latest    183          0.8 ps               0.4 ps
+   clock-to-output, earliest  183          -0.4 ps              -0.2 ps
    ========================== ============ ==================== ====================
 
 ``make check-views-bad`` shows the checks failing: once with the slow model
@@ -440,8 +469,8 @@ clock, and each power report (``power_1066/power.rpt`` and
 ``power_1200/power.rpt``, kept as ``tof_depth_power.rpt`` and
 ``tof_depth_1200_power.rpt``) names the run, its case, seed, plusargs and
 window. The activity files and the logs of the traced runs lie beside it.
-The figures of release 1.3 below are from ``make views`` on the build of
-record 018.
+The figures of release 1.3.1 below are from ``make views`` on the build of
+record 019.
 
 .. table:: Activity of the three loads
 
@@ -454,8 +483,8 @@ record 018.
    ======== =========== ======== ===== ============================= ==================
 
 The windows hold the same cycles at both clocks. The split below gives
-release 1.3 at both clocks first. The rows of release 1.2 are those of its
-record (017), from its own hand-off report at 1066.67 MHz. The clock tree
+release 1.3.1 at both clocks first. The rows of release 1.3 are those of its
+record (018), from its own hand-off reports. The clock tree
 holds the buffers and clock gates on clock nets with the wires they drive,
 and the registers hold the flops with their clock pins. The SRAM share is an
 estimate of 1.5 mW per SRAM at one access a cycle at 1066.67 MHz (1.69 mW at
@@ -467,32 +496,34 @@ total is an estimate too.
    ========= ======================= =========== ========== ======= ================ =======
    Load      Release, clock          Clock tree  Registers  Logic   SRAMs (estimate) Total
    ========= ======================= =========== ========== ======= ================ =======
-   full      1.3, 1200 MHz           3.182       4.116      1.378   4.283            12.959
-   idle      1.3, 1200 MHz           1.145       0.046      0.035   0.000            1.227
-   quarter   1.3, 1200 MHz           1.707       1.249      0.409   1.066            4.431
-   full      1.3, 1066.67 MHz        2.832       3.661      1.227   3.801            11.520
-   idle      1.3, 1066.67 MHz        1.021       0.044      0.035   0.000            1.100
-   quarter   1.3, 1066.67 MHz        1.520       1.113      0.366   0.946            3.945
-   full      1.2, 1066.67 MHz (017)  2.776       3.642      1.220   3.801            11.438
-   idle      1.2, 1066.67 MHz (017)  0.987       0.041      0.026   0.000            1.054
-   quarter   1.2, 1066.67 MHz (017)  1.469       1.105      0.363   0.946            3.882
+   full      1.3.1, 1200 MHz         2.943       4.121      1.363   4.283            12.710
+   idle      1.3.1, 1200 MHz         1.107       0.046      0.031   0.000            1.184
+   quarter   1.3.1, 1200 MHz         1.635       1.249      0.400   1.066            4.350
+   full      1.3.1, 1066.67 MHz      2.619       3.665      1.214   3.801            11.298
+   idle      1.3.1, 1066.67 MHz      0.987       0.043      0.030   0.000            1.061
+   quarter   1.3.1, 1066.67 MHz      1.456       1.113      0.358   0.946            3.873
+   full      1.3, 1200 MHz (018)     3.182       4.116      1.378   4.283            12.959
+   idle      1.3, 1200 MHz (018)     1.145       0.046      0.035   0.000            1.227
+   quarter   1.3, 1200 MHz (018)     1.707       1.249      0.409   1.066            4.431
+   full      1.3, 1066.67 MHz (018)  2.832       3.661      1.227   3.801            11.520
+   idle      1.3, 1066.67 MHz (018)  1.021       0.044      0.035   0.000            1.100
+   quarter   1.3, 1066.67 MHz (018)  1.520       1.113      0.366   0.946            3.945
    ========= ======================= =========== ========== ======= ================ =======
 
-In release 1.3, idle standard-cell power is 14.1% of the cells' full-load
-power of 8.676 mW at 1200 MHz and 14.2% of 7.719 mW at 1066.67 MHz (at most
-15%), and quarter-load power 34.2% of full load at both clocks (at most
-40%). Against release 1.2 at 1066.67 MHz, the clock tree spends 0.056 mW
-more at full load and 0.034 mW more at idle: the tree is built for 1200 MHz,
-with the chains of buffers that feed one gate alone moved below their gates
-so that the always-toggling trunk holds 102 buffers, about as many as
-release 1.2's. Standard-cell leakage at full load is 0.036 mW, against
-0.027 mW in release 1.2.
+In release 1.3.1, idle standard-cell power is 14.1% of the cells' full-load
+power of 8.426 mW at 1200 MHz and 14.2% of 7.497 mW at 1066.67 MHz (at most
+15%), and quarter-load power 34.2% and 34.3% of full load (at most 40%).
+Against release 1.3 the clock tree spends less at full load and at idle
+(929 clock-tree buffers against 1,134), and the new logic of the repairs
+hangs behind clock gates of its unit, so that it does not clock in idle.
+Standard-cell leakage at full load is 0.033 mW, against 0.036 mW in release
+1.3. The tree is built for 1200 MHz, with the chains of buffers that feed
+one gate alone moved below their gates.
 
 These figures trace the bench's workload run on the routed netlist. The
 sign-off command's power check simulates its own workload window and reads
-less: 8.203 mW of standard-cell power at full load at 1200 MHz on the
-layout before the slew repair (record 018, section 4); its figures on the
-release layout are in section 6 of the record. The power goals of the
+less: 7.971 mW of standard-cell power at full load at 1200 MHz and
+7.105 mW at 1066.67 MHz (record 019, section 7). The power goals of the
 sign-off configurations are judged on the sign-off command's figures.
 
 8. SRAM models
@@ -511,21 +542,24 @@ therefore an estimate.
 
 The limitations below are also listed in the README.
 
-- Four mutants of the RTL survive the bench, each argued equivalent from
+- Three mutants of the RTL survive the bench, each argued equivalent from
   the RTL in section 8 of record 017: the depth scaler's first valid bit
-  without its reset, a guide word popped with no next word ready, a
-  redundant term of the tracker's trailer load, and the writer's
-  guide-valid bit in the enable of its control clock. Release 1.3 keeps
-  that RTL, and the sign-off runs of record 018 find the same survivors.
-  None lies in the row queue, whose twelve own mutants are all caught.
+  without its reset, a guide word popped with no next word ready, and a
+  redundant term of the tracker's trailer load. The fourth of releases 1.2
+  and 1.3, the writer's guide-valid bit, is gone with the pipelined guide
+  lookups. None lies in the row queue, whose twelve own mutants are all
+  caught.
 - The SRAMs have a typical view only, so every path through an SRAM, the
   SRAM share of the power figures and the static drop are estimates
   (section 8).
 - The sign-off command's DRC judges a sample of the die's 10 um windows in
   each run. Release 1.3 was judged on 182 of the 288 windows (63.2%) over
-  six seeds (record 018), against the 90% asked for. No seed found a marker
+  six seeds (record 018), against the 90% asked for; release 1.3.1, with
+  the same cells, deck and floorplan, was judged on the default seed's 58
+  windows only (record 019). No seed found a marker
   outside the stock classes. The chip's own DRC must cover the rest, the
   window rows over the SRAMs above all.
 - The CORDIC's z add-subtracts are chains of full adders, not the
   parallel-prefix adders that the review of the 1200 MHz plan asks for;
-  they meet the clock with margin (record 018).
+  they meet the clock with margin (record 018). The CORDIC's RTL is the
+  same in release 1.3.1.

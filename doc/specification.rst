@@ -833,8 +833,8 @@ of the depths above.
 - The spot output passes a record straight to its port register when its
   FIFO of two records is empty and the port is free, and queues it otherwise.
 
-These latencies are unchanged in release 1.3, because no register stage was
-added, and they hold at both speed grades.
+These latencies are unchanged in releases 1.3 and 1.3.1, because no
+register stage was added to these paths, and they hold at both speed grades.
 
 10. Clock domains and resets
 ============================
@@ -1119,7 +1119,10 @@ placement's repair, which sizes and buffers more paths, so the plan follows
 the trial rather than release 1.2's 56,337. The layout of release 1.3 is
 placed from the same synthesis and holds the same 56,234 cells, 0.1% above
 the plan (``make check-size``). Routed and recovered, it holds 57,470
-cells, among them 1,134 clock-tree buffers and 612 hold buffers.
+cells, among them 1,134 clock-tree buffers and 612 hold buffers. The
+repairs of release 1.3.1 add logic to the spot tracker and the densifier,
+and its layout holds 57,785 placed cells, 2.8% above the plan (run record
+019).
 
 11.2 Size by unit
 -----------------
