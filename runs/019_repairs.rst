@@ -370,3 +370,30 @@ where the margins are smallest; the README gives both clocks.
   argued equivalent in record 017 (section 8): 14 in the depth scale, 29 in
   the densifier and 90 in the tracker's writer. The fourth of release 1.3
   (109, the writer's guide-valid bit) is gone with the pipelined lookups.
+
+12. Rebuilt from the committed files
+====================================
+
+On a machine with an empty build folder, a working checkout of commit
+51df47e ran ``make recovery`` (synthesis to the recovered layout, at the
+default LAYOUT_THREADS of 6): 124,069 components in the DEF, and ``make
+check-hold-buffers`` counted 556 hold buffers, as in section 8. A clean
+checkout of the same commit ran ``.ci/run`` with an empty HOME: 15 of 15
+steps passed in 19.6 minutes.
+
+``signoff run signoff/tof_depth.toml -v`` on that layout, before the views
+were built, passed 30 checks with lock among them, and failed rebuilt alone,
+since build/views/tof_depth.lef did not yet exist; antenna, levels and
+faults were not applicable. Its figures equal those of section 7 (setup
++128.6 ps at SS, hold +9.5 ps at FF, shift setup +5,958 ps, cell power
+7.105 mW, leakage 0.0332 mW, drop 2.17%, 59,324 placed cells). ``make views
+check-views`` then rebuilt the views and passed (power idle 14.2% and
+14.1%, quarter load 34.3% and 34.2%, every port arc of both models within
+5 ps of the routed block), and ``signoff run --only rebuilt`` with its own
+``--out`` passed 8 of 8 items for signoff/tof_depth.toml and for
+signoff/tof_depth_1200.toml. The whole run of signoff/tof_depth_1200.toml
+was not repeated on this machine.
+
+Of the run's figures, none counts hold buffers (cells_added counts all
+59,324 cells against the frozen cut), so the hold-buffer rows of
+signoff/pending stay.
