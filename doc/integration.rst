@@ -103,7 +103,10 @@ below:
 - at the first beat of a frame, while the trailing work of the frame two
   before it is still running,
 - for one cycle at a frame's last beat, when the source paused before that
-  beat and the next frame could not start at once.
+  beat and the next frame could not start at once,
+- for one cycle after a frame's first beat, when ``ENABLE`` falls as that
+  beat is taken (a register reset does the same); the frame then continues
+  to its last beat.
 
 The last dense beat and the trailer of a frame of H rows leave within
 54 x H + 2,000 core cycles after the later of its own last beat and the

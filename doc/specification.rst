@@ -744,13 +744,20 @@ between frames. Once a frame has started it continues to its last beat even if
   refresh running, or the case above). Ready is registered, so while the
   beat before the last is taken the block cannot tell whether the last beat
   follows in the next cycle. No beat is lost.
+- For one cycle after a frame's first beat, when the synchronized ``ENABLE``
+  falls as that beat is taken (a register reset does the same, since it
+  clears ``ENABLE``); the frame then continues to its last beat. The port is
+  sampled in a register, so the block counts a beat in the cycle after it is
+  taken, and in the cycle of the first beat it does not yet hold the frame as
+  started: its ready follows the start condition, which falls with
+  ``ENABLE``. No beat is lost.
 
-By the bound of section 9.2, the last case needs the tail of the frame two
-before to outlast the frame between, which never happens for frames of equal
-height (54 x H + 2,000 < 320 x H for every H of at least 16). With ``ENABLE``
-high, both sinks always ready and frames of equal height, ``s_pixel_tready``
-therefore stays high,
-and the row queue holds at most 8 of its 12 entries (section 7.6).
+By the bound of section 9.2, the case of the trailing work at a frame's first
+beat needs the tail of the frame two before to outlast the frame between,
+which never happens for frames of equal height (54 x H + 2,000 < 320 x H for
+every H of at least 16). With ``ENABLE`` high, both sinks always ready and
+frames of equal height, ``s_pixel_tready`` therefore stays high, and the row
+queue holds at most 8 of its 12 entries (section 7.6).
 
 9.4 Unit latency
 ----------------
