@@ -26,8 +26,12 @@ SYNTHESIZE = SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_NETLIST=$(
 
 LAYOUT_EXE = /usr/local/bin/laypnr
 
-# LAYOUT_FLOW runs stock flow targets on the design's config.mk
-LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# LAYOUT_FLOW runs stock flow targets on the design's config.mk. The stock
+# targets are named in the order of their steps, and some of them call make
+# again with several steps, each reading the database of the one before. Its
+# make therefore runs one job at a time (-j 1) whatever -j the project's make
+# was given; each step's own threads are NUM_CORES.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT_HOME)) \
     OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
 
