@@ -19,27 +19,6 @@ tof_depth,setup_slack_ns,0.128599
 tof_depth,synth_cells,55638
 tof_depth,timed_endpoints,84996
 tof_depth,wire_length_um,408348
-tof_depth-recovery,bench_idle_end_ns,6006
-tof_depth-recovery,bench_idle_start_ns,382
-tof_depth-recovery,bench_pixels_per_kcycle,2000
-tof_depth-recovery,bench_traffic_end_ns,38782
-tof_depth-recovery,bench_traffic_start_ns,383
-tof_depth-recovery,cell_area_um2,10022
-tof_depth-recovery,cell_leakage_mw,0.031494
-tof_depth-recovery,cell_power_mw,7.31673
-tof_depth-recovery,core_area_um2,26956.1
-tof_depth-recovery,die_area_um2,28484.1
-tof_depth-recovery,excepted_endpoints,464
-tof_depth-recovery,exceptions,6
-tof_depth-recovery,hold_buffers,547
-tof_depth-recovery,hold_slack_ns,0.00652
-tof_depth-recovery,max_delays_ns,10.9375
-tof_depth-recovery,period_ns,0.9375
-tof_depth-recovery,power_mw,29.0504
-tof_depth-recovery,setup_slack_ns,0.023269
-tof_depth-recovery,synth_cells,52645
-tof_depth-recovery,timed_endpoints,64509
-tof_depth-recovery,wire_length_um,381441
 tof_depth_1200,bench_idle_end_ns,5381
 tof_depth_1200,bench_idle_start_ns,382
 tof_depth_1200,bench_pixels_per_kcycle,2000
