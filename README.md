@@ -276,6 +276,20 @@ applicable (record 019, section 7). The frozen table of release 1.2's
 floorplan held, and the hand-off views pass the rebuilt check and `make
 check-views`.
 
+The build from the committed files alone was run again on a clean
+checkout of commit aa9ce68 with no build folder: `make -j 2 signoff` ran
+synthesis, the layout through the recovery, the views, both sign-off
+runs and the own checks in 148 minutes and exited with 0. The layout's
+counts were those of record 019 (124,069 components in the DEF, 59,324
+routed cells, 556 hold buffers), both configurations gave SIGNOFF PASS
+with 30 checks, the record's 22 of 22 figures within 2% and the nine
+goals met (lock, antenna, levels and faults not applicable), the figures
+equal to those of the sign-off record and the table above (setup +24.4
+ps and +128.6 ps, hold +9.5 ps, cell power 7.971 and 7.105 mW), and the
+own checks passed at both clocks. The commits after it change only
+documents, and commit 7bb9ea9 removed the rows of release 1.1's
+configuration from the sign-off record.
+
 Release 1.3 is signed off at both grades with `--record` and `--release`
 (records 018 and 019): the run of signoff/tof_depth.toml with `--release`,
 which record 018 left open, gave SIGNOFF PASS with 30 checks on a clean
@@ -369,8 +383,10 @@ and power reports kept in views/), `make signoff` (the sign-off command
 whole for both configurations, then the own checks on the recovered netlist
 at each configuration's clock; `make -j 2 signoff` runs the two side by
 side; `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release` passes a flag to
-the sign-off command), `make checks` (scan flush, four-state outputs, Vt
-mix, power), `make check-size`, `make check-hold-buffers`, `make leakage`,
+the sign-off command; in an empty build folder it first builds the layout
+from synthesis through the recovery, and the views), `make checks` (scan
+flush, four-state outputs, Vt mix, power), `make check-size`, `make
+check-hold-buffers`, `make leakage`,
 `make check-scan-enable` and `make check-scan-enable-bad` (the shift mode
 in the sign-off's timer on the routed layout, and its failing case),
 `make frozen-start` and `make check-frozen-start` (which need a rebuilt
@@ -382,6 +398,8 @@ sign-off's constraints), `make clock-skew`, `make clock-trunk`, `make
 congestion-map` and `make picture-units`. `GRADE=1066` runs the bench and
 the own checks at 1066.67 MHz. The layout stages are redone when their
 inputs' content or the thread count (LAYOUT_THREADS, 6 by default) changes.
+Under any `-j`, the layout tool's own flow runs its steps one at a time,
+each with LAYOUT_THREADS threads (tools/README.rst).
 
 Needed tools: the sign-off command `signoff`, which is the project's sign-off
 (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
